@@ -1,0 +1,466 @@
+Palila-NMPC interface
+=====================
+
+The engine ``palila_nmpc`` talks to the host over a 32-bit packet link on the
+north edge, takes the measured state from sensor fusion on the west edge and
+drives the actuator command on the east edge. Memory test and scan come in on
+the south edge. This document says what is seen at every port and every
+host-visible register, fully enough to verify the block from it.
+
+Ports
+-----
+
+Every port is registered next to its pin. "Cycle" means a rising edge of the
+port's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 6.45 ns (155 MHz)
+   * - ``rst_core_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``clk_fabric``
+     - in
+     -
+     - fabric clock, 10.0 ns, asynchronous to ``clk_core``
+   * - ``rst_fabric_n``
+     - in
+     - async
+     - fabric reset, active low
+   * - ``pkt_in_data[31:0]``
+     - in
+     - fabric
+     - inbound packet word
+   * - ``pkt_in_sop``
+     - in
+     - fabric
+     - word is a packet header
+   * - ``pkt_in_valid``
+     - in
+     - fabric
+     - inbound word offered
+   * - ``pkt_in_ready``
+     - out
+     - fabric
+     - inbound word taken when valid and ready are both high
+   * - ``pkt_out_data[31:0]``
+     - out
+     - fabric
+     - outbound packet word
+   * - ``pkt_out_sop``
+     - out
+     - fabric
+     - word is a packet header
+   * - ``pkt_out_valid``
+     - out
+     - fabric
+     - outbound word offered
+   * - ``pkt_out_ready``
+     - in
+     - fabric
+     - host takes the outbound word
+   * - ``state_data[191:0]``
+     - in
+     - core
+     - measured state, six binary32 values, element i in bits 32i+31 to 32i
+   * - ``state_flags[7:0]``
+     - in
+     - core
+     - sensor-fusion flags, carried into the step status
+   * - ``state_valid``
+     - in
+     - core
+     - data and flags are offered in this cycle
+   * - ``cmd_data[63:0]``
+     - out
+     - core
+     - actuator command, steering angle in bits 31 to 0, acceleration in 63 to 32
+   * - ``cmd_valid``
+     - out
+     - core
+     - one-cycle pulse, a new command is on ``cmd_data``
+   * - ``bist_en``
+     - in
+     - core
+     - memory test owns the macros and the engine stops
+   * - ``bist_men[13:0]``
+     - in
+     - core
+     - macro enables, one per memory (see the memory numbering)
+   * - ``bist_wen``, ``bist_ren``
+     - in
+     - core
+     - write and read request for the enabled macros
+   * - ``bist_addr[7:0]``, ``bist_din[31:0]``, ``bist_bm[31:0]``
+     - in
+     - core
+     - word address, write data and bit write mask (1 writes the bit)
+   * - ``bist_sel[3:0]``
+     - in
+     - core
+     - memory whose read data appears on ``bist_dout``
+   * - ``bist_dout[31:0]``
+     - out
+     - core
+     - read data of the selected memory
+   * - ``scan_en``, ``test_mode``
+     - in
+     - both
+     - scan shift enable, and test mode (bypasses the reset synchronizers)
+   * - ``scan_core_in[15:0]``, ``scan_core_out[15:0]``
+     - in, out
+     - core
+     - the 16 core scan chains
+   * - ``scan_fabric_in``, ``scan_fabric_out``
+     - in, out
+     - fabric
+     - the fabric scan chain
+
+``pkt_in_sop`` and ``pkt_out_sop`` mark headers in the link itself, so a
+receiver that has lost its place finds the next packet without guessing from
+the data. Payload words are arbitrary 32-bit values.
+
+Packets
+-------
+
+A packet is one header word with ``sop`` high followed by ``length`` payload
+words with ``sop`` low. The header has the same layout in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31 to 24
+     - sync, always ``0xA5``
+   * - 23 to 20
+     - type
+   * - 19 to 12
+     - length, the number of payload words
+   * - 11 to 0
+     - argument (register address inbound, sequence number outbound)
+
+Inbound packets
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - name
+     - length
+     - payload and effect
+   * - 1
+     - ``CFG_WRITE``
+     - 1
+     - writes the payload word to the register at the argument
+   * - 2
+     - ``CFG_READ``
+     - 0
+     - sends a ``READ_DATA`` packet with the register at the argument
+   * - 3
+     - ``REFERENCE``
+     - 160
+     - state references of nodes 1 to 20 (six words per node, node by node),
+       then input references of nodes 0 to 19 (steering, acceleration)
+   * - 4
+     - ``WARM_START``
+     - 46
+     - initial state (six words), then inputs of nodes 0 to 19 (steering,
+       acceleration)
+
+The decoder accepts a word with ``sop`` high as a header at any time. If a
+packet is still open, it is discarded and counted in ``DROP_COUNT``. A header
+is rejected, and its packet dropped up to the next ``sop``, when its sync is
+not ``0xA5``, its type is not listed above or its length is not the one listed.
+Words with ``sop`` low while no packet is open are dropped and each one is
+counted. A packet takes effect only when its last word has been received, so a
+packet that is cut short by a new header or by a reset changes nothing that
+the engine uses (see ``REFERENCE`` and ``WARM_START`` below).
+
+``REFERENCE`` and ``WARM_START`` write the memories while the engine is not
+using them. Their header is held in the decoder, and ``pkt_in_ready`` falls
+once the inbound buffer is full, until the engine is idle or waiting for a
+state. The engine then stays in that state until the packet is complete. The
+first payload word marks the stored copy invalid and the last word marks it
+valid again. If the engine was waiting for a state, it prepares again with the
+new data before it accepts a state. A ``WARM_START`` never touches the live
+trajectory: the next preparation starts from it (see the specification,
+section "Warm start and recovery").
+
+Outbound packets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - name
+     - length
+     - payload
+   * - 1
+     - ``RESET_STATUS``
+     - 1
+     - bit 0 a core reset, bit 1 a fabric reset was seen since the last one
+   * - 2
+     - ``PREP_DONE``
+     - 1
+     - ``STEP_COUNT`` at the end of the preparation
+   * - 3
+     - ``STEP_STATUS``
+     - 10
+     - word 0: bit 0 command sent, bit 1 step failed, bit 2 abandoned by
+       memory test, bit 3 an overrun since the last step status; word 1:
+       ``state_flags`` of the sample in bits 7 to 0; words 2 and 3: the
+       command (steering, acceleration), zero if none was sent; words 4 to 9:
+       the measured state used by the step
+   * - 4
+     - ``READ_DATA``
+     - 1
+     - the register value
+   * - 5
+     - ``MEMORY_LOST``
+     - 0
+     - memory test ended and references and warm start must be sent again
+
+The argument of an outbound header is a 12-bit sequence number that counts
+every packet sent since the last reset of the packet path, from 0.
+
+Each kind of outbound packet has one pending slot. A packet is written into
+the outbound buffer only whole, when the buffer has room for all its words.
+When two kinds are pending, the order is ``RESET_STATUS``, ``MEMORY_LOST``,
+``STEP_STATUS``, ``PREP_DONE``, ``READ_DATA``. An event whose kind is still
+pending replaces the pending payload and increments ``STATUS_LOST``. The
+engine never waits for the host, so a host that holds ``pkt_out_ready`` low
+loses status packets but never delays a command.
+
+Registers
+---------
+
+Registers are 32 bits wide and addressed by word. Binary32 values follow the
+arithmetic rules of the specification. Unlisted addresses read as zero and
+ignore writes. Every register resets to zero except ``QP_ITERS`` (50).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - addr
+     - name
+     - latched at
+     - meaning
+   * - 0x00
+     - ``CONTROL``
+     - written
+     - bit 0 ``RUN``: the engine prepares and runs steps while set
+   * - 0x01
+     - ``STEP_H``
+     - preparation
+     - Runge-Kutta step h in seconds
+   * - 0x02
+     - ``STEP_H2``
+     - preparation
+     - h/2
+   * - 0x03
+     - ``STEP_H3``
+     - preparation
+     - h/3
+   * - 0x04
+     - ``STEP_H6``
+     - preparation
+     - h/6
+   * - 0x05
+     - ``TIRE_KF``
+     - preparation
+     - front cornering stiffness over mass, C_f/m
+   * - 0x06
+     - ``TIRE_KR``
+     - preparation
+     - rear cornering stiffness over mass, C_r/m
+   * - 0x07
+     - ``TIRE_JF``
+     - preparation
+     - l_f C_f / I_z
+   * - 0x08
+     - ``TIRE_JR``
+     - preparation
+     - l_r C_r / I_z
+   * - 0x09
+     - ``AXLE_LF``
+     - preparation
+     - distance from the centre of gravity to the front axle
+   * - 0x0A
+     - ``AXLE_LR``
+     - preparation
+     - distance from the centre of gravity to the rear axle
+   * - 0x0B
+     - ``V_MIN``
+     - preparation
+     - smallest speed magnitude used in the slip angles (positive)
+   * - 0x0C to 0x11
+     - ``WEIGHT_Q0`` to ``Q5``
+     - preparation
+     - state weights of nodes 1 to 19
+   * - 0x12 to 0x17
+     - ``WEIGHT_P0`` to ``P5``
+     - preparation
+     - state weights of node 20
+   * - 0x18, 0x19
+     - ``WEIGHT_R0``, ``R1``
+     - preparation
+     - input weights (steering, acceleration)
+   * - 0x1A, 0x1B
+     - ``STEER_MIN``, ``STEER_MAX``
+     - step start
+     - steering bounds of every node
+   * - 0x1C, 0x1D
+     - ``ACCEL_MIN``, ``ACCEL_MAX``
+     - step start
+     - acceleration bounds of every node
+   * - 0x1E
+     - ``QP_STEP``
+     - step start
+     - gradient step 1/L
+   * - 0x1F
+     - ``QP_BETA``
+     - step start
+     - momentum factor
+   * - 0x20
+     - ``QP_ITERS``
+     - step start
+     - fast-gradient iterations, 1 to 255 (bits 7 to 0)
+   * - 0x30
+     - ``ENGINE_STATUS``
+     - read only
+     - bits 2 to 0 engine state (0 idle, 1 prepare, 2 wait, 3 feedback,
+       4 expand, 5 memory test), bit 4 references valid, bit 5 warm start
+       valid, bit 6 memory lost
+   * - 0x31
+     - ``STEP_COUNT``
+     - read only
+     - steps started since the core reset
+   * - 0x32
+     - ``OVERRUN_COUNT``
+     - read only
+     - states that replaced a waiting state
+   * - 0x33
+     - ``DROP_COUNT``
+     - read only
+     - inbound words and packets dropped by the decoder
+   * - 0x34
+     - ``FAIL_COUNT``
+     - read only
+     - failed steps
+   * - 0x35
+     - ``STATUS_LOST``
+     - read only
+     - outbound status packets replaced before they were sent
+
+"Preparation" registers are copied into the engine's working set at the start
+of each preparation, and "step start" registers when a state is accepted for
+feedback, so a write during a step takes effect at the next one of those
+events and never in the middle of one.
+
+Engine states and the measured state
+------------------------------------
+
+After a core reset the engine is idle. It leaves idle to prepare when ``RUN``
+is set and both the references and the warm start are valid. A preparation
+ends with ``PREP_DONE`` and the engine waits for a state.
+
+A state offered on ``state_valid`` while the engine prepares, waits, runs
+feedback or expands is captured. If a captured state is already waiting, the
+new one replaces it and ``OVERRUN_COUNT`` increments. States offered while the
+engine is idle, in memory test, or while the core domain is in reset are
+ignored. The step starts in the first cycle in which the engine waits and a
+captured state is present. In that cycle the state and all eight flags are
+copied into the sample register, the "step start" registers are copied, and
+the capture register is emptied. The step start is the only meaning of "step
+start" in this document and in the specification.
+
+The step then runs feedback. A step whose results are all finite drives the
+command on ``cmd_data`` with ``cmd_valid`` high for one cycle and sends
+``STEP_STATUS`` with bit 0 set. A step with any non-finite lane result or
+command is failed: ``cmd_valid`` stays low, ``cmd_data`` keeps its last value,
+``STEP_STATUS`` has bit 1 set, ``FAIL_COUNT`` increments, and the next
+preparation starts from the stored warm start. After feedback the engine
+expands and shifts the trajectory and prepares the next step. Clearing
+``RUN`` takes the engine to idle at the end of the phase in progress.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - ``CFG_WRITE`` to a bound during feedback
+     - the running step keeps the bounds copied at its start, the next step
+       uses the new value
+   * - ``CFG_WRITE`` to a model or weight register during a preparation
+     - the preparation in progress keeps its copy, the next one uses the new
+       value
+   * - ``REFERENCE`` or ``WARM_START`` during a preparation or a step
+     - the packet is held until the engine is idle or waiting, then applied
+       whole; a waiting engine prepares again before it accepts a state
+   * - a second state during a step
+     - replaces the waiting one, ``OVERRUN_COUNT`` increments, bit 3 of the
+       next ``STEP_STATUS`` is set
+   * - a state in the cycle the engine starts waiting
+     - captured, and the step starts in the next cycle
+   * - ``bist_en`` raised during any engine state
+     - the engine stops in the next cycle, a step in progress sends no
+       command and reports bit 2, the waiting state is dropped
+   * - ``bist_en`` falls
+     - the engine is idle, references and warm start are invalid,
+       ``MEMORY_LOST`` is sent, and preparation starts again only after both
+       have been received again
+   * - ``pkt_out_ready`` held low
+     - status packets wait in their slots, a later one of the same kind
+       replaces the earlier one and ``STATUS_LOST`` increments
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are asserted asynchronously and released
+through two-flop synchronizers in their own clock domain. ``test_mode``
+bypasses the synchronizers. Each reset must be held low for at least 16 cycles
+of ``clk_fabric`` (160 ns) with both clocks running. The specification derives
+this length in "Resets and the packet path".
+
+A core reset clears the whole engine, every register, the sample register and
+the packet path on both sides. The memories keep their contents but the
+engine treats references and warm start as invalid. A fabric reset clears only
+the packet path on both sides: the engine, its registers and the step in
+progress carry on, and a command due during the reset is still sent.
+
+The packet path is one reset group. Either reset blocks both sides of the link
+and empties both clock-domain buffers, and each side leaves reset only when
+the other side has emptied its buffer. A packet in progress in either
+direction is discarded at either reset. ``pkt_in_ready`` and ``pkt_out_valid``
+are low while either side of the packet path is in reset. After every reset
+the engine sends ``RESET_STATUS`` before any other packet.
+
+Memory test
+-----------
+
+The memories are numbered 0 to 7 for ``u_hbank_0`` to ``u_hbank_7``, 8 to 11
+for ``u_sbank_0`` to ``u_sbank_3``, and 12 and 13 for ``u_tbank_0`` and
+``u_tbank_1``. While ``bist_en`` is high, each macro whose bit of
+``bist_men`` is set takes ``bist_addr``, ``bist_din`` and ``bist_bm`` and
+reads or writes as ``bist_ren`` and ``bist_wen`` request. ``bist_dout`` shows
+the read data of the memory selected by ``bist_sel`` four cycles after the
+request is sampled at the pins. Memory test reaches the macros through their
+functional pins.

@@ -1,0 +1,114 @@
+Lane array and operand broadcast
+--------------------------------
+
+Every matrix product of the engine runs on ``LANES`` identical lanes (8 in
+this design). The lanes work in lock step on one micro-operation stream, each
+on its own data, so a sequencer drives the whole array with one 32-bit
+broadcast operand and one micro-operation a cycle. A lane multiplies two
+operands and adds the product to a running sum. Each lane owns a 16-word
+register file and its Hessian bank (``u_hbank_k`` for lane k).
+
+Micro-operation
+~~~~~~~~~~~~~~~
+
+The micro-operation type ``lane_uop_t`` is defined in ``nmpc_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - field
+     - meaning
+   * - ``op``
+     - ``OP_NOP``, ``OP_MAC`` (multiply and accumulate), ``OP_LOAD``
+       (register file word ``wd`` takes the broadcast operand)
+   * - ``mask``
+     - one bit per lane, a lane whose bit is low treats the operation as a NOP
+   * - ``first``
+     - the product starts a new sum (it is added to -0.0, which returns it)
+   * - ``last``
+     - the sum is finished after this product, and its destinations are written
+   * - ``a_sel``
+     - multiplier operand A: the broadcast operand, register ``ra`` or 1.0
+   * - ``b_sel``
+     - multiplier operand B: register ``rb``, the bank word at ``bank_raddr`` or 1.0
+   * - ``wr_rf``, ``wd``
+     - a finished sum is written to register ``wd``
+   * - ``wr_bank``, ``bank_waddr``
+     - a finished sum is written to the lane's bank at ``bank_waddr``
+   * - ``to_hub``, ``tag``
+     - a finished sum enters the lane's result queue with ``tag``
+
+A MAC with ``first`` and ``last`` set and a 1.0 operand moves a word: from the
+register file to the bank (``a_sel`` register, ``b_sel`` 1.0, ``wr_bank``),
+from the bank to the register file, or from either to the hub. The move goes
+through the multiplier and adder, so it also applies the arithmetic rules
+(a subnormal becomes zero and a NaN becomes 0x7FC00000).
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Cycle t is the cycle in which the micro-operation is in the lane's input
+register (stage U0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - action
+   * - t
+     - U0. A bank read is issued at ``bank_raddr`` when ``b_sel`` is the bank.
+   * - t+1
+     - U1. The macro drives its read data.
+   * - t+2
+     - U2. The bank word is in the wrapper's capture register, the broadcast
+       operand is in the lane's operand register, the register file is read.
+       A LOAD writes ``wd`` at the end of this cycle. The operands enter the
+       multiplier.
+   * - t+5
+     - The product enters the adder together with the running sum, which is
+       the adder's own result of three cycles before (or -0.0 for ``first``).
+   * - t+8
+     - The sum is in the lane's result register. For ``last``, it is written
+       to ``wd`` at the end of this cycle, to the bank at ``bank_waddr`` in this
+       cycle, and into the result queue.
+
+Because the adder result returns to its own input three cycles after issue,
+the lane keeps three independent sums in flight, one in each of the slots t
+mod 3. A sum must take its products strictly in index order, one every three
+cycles in its slot. Consecutive terms of one sum are therefore issued exactly
+three cycles apart, with no other operation of that slot in between.
+
+A register written at the end of cycle c can be read in cycle c+1 (at U2). The
+sequencer must not read a register at U2 in the cycle in which it is written.
+A bank write at t+8 of one operation and a bank read at U0 of another in the
+same cycle conflict on the single port, and the sequencer must avoid them.
+
+Operand broadcast hub
+~~~~~~~~~~~~~~~~~~~~~
+
+The hub sits at the die centre. It carries the micro-operation and the
+broadcast operand from the active sequencer to the lanes, and the finished
+sums from the lanes back to the sequencers.
+
+The micro-operation takes three register stages to the lanes: the hub's
+micro-operation register, one column register per lane column, and the lane's
+input register. A micro-operation that a sequencer presents in cycle s is at
+U0 in cycle s+3.
+
+The broadcast operand takes the same three stages: the hub's select register,
+the column register and the lane's operand register. The sequencer presents it
+two cycles after the micro-operation (cycle s+2), so that it is at U2 with the
+operation in cycle s+5. The select register takes either a value given by the
+sequencer or the result register of one lane, chosen by the sequencer. A sum
+that a lane finishes into its result register in cycle r is therefore at
+every lane's multiplier input in cycle r+3, and the earliest operation that
+can use it enters U0 in cycle r+1. These four registers (result, select,
+column, operand) form the broadcast loop, and no register may be added to it.
+
+Each lane has a result queue of four entries in the hub. The hub passes one
+finished sum a cycle to the consumer port, from the lowest-numbered lane with
+a waiting entry, as ``lane_result_t`` (lane, tag, data) with valid and ready.
+The sequencer must never have more than four results waiting in one lane's
+queue.

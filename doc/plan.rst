@@ -1,0 +1,331 @@
+Palila-NMPC engine specification
+================================
+
+Palila-NMPC is the model-predictive control engine of the vehicle
+motion-control SoC. Once per control sample it runs one real-time-iteration
+Gauss-Newton step of a 20-node multiple-shooting problem on a dynamic
+single-track vehicle model with linear tires, and sends the first node's
+inputs to the actuator timer block as the command. The block is one flat
+level, ``palila_nmpc``, on IHP SG13G2 at 155 MHz. What is seen at the ports
+and registers is in the interface document (Palila-NMPC interface). This
+document says how the engine computes, in enough detail that the reference
+model in ``model/`` and the RTL give equal results bit for bit.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Problem and step
+----------------
+
+The state is x = (px, py, psi, vx, vy, r): position, yaw angle, longitudinal
+and lateral speed and yaw rate. The inputs are u = (delta, a): steering angle
+and longitudinal acceleration. With the slip angles
+
+    alpha_f = delta - (vy + l_f r) / vx,    alpha_r = (l_r r - vy) / vx
+
+the model is
+
+    px' = vx cos psi - vy sin psi,   py' = vx sin psi + vy cos psi,   psi' = r,
+    vx' = a + vy r,   vy' = k_f alpha_f + k_r alpha_r - vx r,   r' = j_f alpha_f - j_r alpha_r
+
+with k_f = C_f/m, k_r = C_r/m, j_f = l_f C_f/I_z and j_r = l_r C_r/I_z given as
+registers. The division by vx uses sign(vx) max(|vx|, v_min), so a vehicle at
+standstill gives finite slip angles (DR-02).
+
+The horizon has nodes 0 to 20. Shooting states s_0 to s_20 and inputs u_0 to
+u_19 are kept between samples. The cost is
+
+    sum over k = 1..20 of (s_k - xref_k)' W_k (s_k - xref_k) + sum over k = 0..19 of (u_k - uref_k)' R (u_k - uref_k)
+
+with W_k = diag(Q) for k < 20 and diag(P) for k = 20. Inputs are bounded by
+the box [STEER_MIN, STEER_MAX] x [ACCEL_MIN, ACCEL_MAX] at every node.
+
+A step has three phases.
+
+1. Preparation. Every node is integrated by one Runge-Kutta step of four
+   stages with forward sensitivities, which gives phi_k, A_k and B_k and the
+   defect d_k = phi_k - s_{k+1}. The linearized problem is condensed into the
+   Hessian H (40x40), the gradient map F (40x6) and the gradient offset g0,
+   and then g0' = g0 - H u. The engine sends ``PREP_DONE`` and waits.
+2. Feedback. When a state is accepted (the step start), the engine forms
+   ds0 = x_meas - s_0 and the gradient g = g0' + F ds0, runs ``QP_ITERS``
+   projected fast-gradient iterations on the absolute inputs v = u + du, and
+   sends v_0 (steering, acceleration) as the command.
+3. Expansion. du = v - u, ds_{k+1} = A_k ds_k + B_k du_k + d_k,
+   s <- s + ds and u <- v, written one node earlier, so that the trajectory is
+   shifted by one node at the same time. The last node is kept twice.
+
+Arithmetic
+----------
+
+Every value is IEEE 754 binary32 and every operation rounds to nearest even.
+A subnormal input reads as zero with its sign. A result is flushed to zero
+(with its sign) when its magnitude, rounded at unbounded exponent, is below
+2^-126, so a result that rounds up to 2^-126 is kept. Overflow gives infinity.
+Every NaN result, from a NaN input or an invalid operation (inf x 0,
+inf - inf), is 0x7FC00000. x + (-x) is +0 and -0 + -0 is -0. Multiply and add
+round separately. Negation flips the sign bit, except that a NaN gives
+0x7FC00000. ``model/fp32.py`` implements these rules on bit patterns.
+
+A dot product sum(a_i b_i), i = 0..n-1, is always formed in index order: the
+first product is added to -0.0 (which returns it), and each further product
+is added to the running sum. Where this document writes a dot product as a
+list of terms, that list is its order. The order of every sum is part of the
+specification, because it decides the last bits.
+
+Special functions
+~~~~~~~~~~~~~~~~~
+
+The special functions use only multiply, add and bit-field operations, so
+that the model reproduces them exactly.
+
+Reciprocal of the speed, ``recip_clamped(vx, v_min)``:
+
+1. mag = max(|vx|, V_MIN), compared as unsigned patterns (both are
+   non-negative), NaN if vx is NaN.
+2. m = mag with its exponent field set to 126, so m lies in [0.5, 1).
+3. y = 48/17 + (-32/17) m, then three Newton steps t = m y, e = 1 + (-t),
+   y = y + y e.
+4. The result is y with 126 - exp(mag) added to its exponent field (flushed to
+   zero if the field falls to 0 or below), with the sign of vx. It is NaN if vx
+   is NaN.
+
+Sine and cosine, ``sincos(psi)``:
+
+1. t = psi (2/pi), big = t + 1.5 2^23, quadrant = bits 1..0 of big,
+   n = big + (-1.5 2^23).
+2. r = (psi + n (-1.5703125)) + n (-(pi/2 - 1.5703125)).
+3. r2 = r r, the sine polynomial ps = c9, then ps = c + r2 ps for c = c7, c5,
+   c3, and sin r = r + (r r2) ps; the cosine polynomial pc = d8, then
+   pc = d + r2 pc for d = d6, d4, d2, and cos r = 1 + r2 pc. The coefficients
+   are the binary32 values nearest to the Taylor coefficients (c3 = -1/6,
+   c5 = 1/120, c7 = -1/5040, c9 = 1/362880, d2 = -1/2, d4 = 1/24,
+   d6 = -1/720, d8 = 1/40320).
+4. The quadrant selects (sin, cos) = (sr, cr), (cr, -sr), (-sr, -cr) or
+   (-cr, sr) for quadrant 0 to 3. A non-finite psi gives NaN for both.
+
+.. list-table:: Accuracy against double precision
+   :header-rows: 1
+
+   * - function
+     - input range
+     - bound
+   * - sine and cosine
+     - abs(psi) <= 50 rad
+     - 2.0e-7 absolute
+   * - reciprocal
+     - abs(vx) <= 100 m/s, v_min = 1
+     - 2.0e-7 relative
+   * - one node's phi
+     - the workload's states
+     - 1.0e-6 absolute
+
+``model/check_model.py`` measures these bounds and the condensing against a
+double-precision condensing.
+
+Right-hand side and Jacobian
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rhs_jacobian`` in the model is the order of operations of the model
+evaluator. It returns f (6) and the 6x8 Jacobian J = [df/dx | df/du]. Columns
+0 and 1 of J (position) are zero, because f does not depend on position, so
+they are never stored or multiplied. The nonzero entries are -f1, cos, -sin,
+f0, sin, cos, 1, r, vy, 1, k_f, j_f and six computed entries of rows 4 and 5
+(j43 to j55 in the model). The Jacobian uses the formula of the unclamped
+reciprocal also where |vx| < v_min.
+
+Integration with sensitivities
+------------------------------
+
+For node k with x0 = s_k and u = u_k, the model evaluator computes the stage
+states on its own scalar units:
+
+    x2 = x0 + (h/2) f(x0),  x3 = x0 + (h/2) f(x2),  x4 = x0 + h f(x3),
+    phi = (((x0 + (h/6) f1) + (h/3) f2) + (h/3) f3) + (h/6) f4
+
+where each line is a multiply then an add, element by element, in that order.
+
+The sensitivities run on lanes 2 to 7, lane j holding column j of the 8x8
+augmented sensitivity S (rows 0 to 5 the state, rows 6 and 7 the input
+selector, 1 in row j for j = 6, 7). S starts as the identity column. Lanes 0
+and 1 would hold the position columns, which stay the unit vectors, so they
+are idle in this phase, and columns 0 and 1 of A_k are the unit vectors by
+definition. For each stage s = 1..4 with Jacobian J_s:
+
+- K[i] = dot over m = 2..7 of (J_s[i][m], S[m]) for i = 0..5.
+- The running total T starts as T[i] = dot(1.0 I[i], (h/6) K[i]) and is
+  updated as T[i] = dot(1.0 T[i], w_s K[i]) with w_s = h/3, h/3, h/6 for
+  stages 2, 3 and 4. I is the identity column of the lane.
+- For stages 1 to 3, rows 2 to 5 of S become dot(1.0 I[i], c_s K[i]) with
+  c_s = h/2, h/2, h. Rows 0 and 1 of S are never read by K, so they are not
+  updated.
+
+After stage 4, column j of [A_k | B_k] is T (A_k column j for j = 2..5, B_k
+column j-6 for j = 6, 7).
+
+Then, on the scalar units:
+
+- d_k[i] = phi[i] + (-s_{k+1}[i]).
+- v'_{k+1}[i] = W_{k+1}[i] (s_{k+1}[i] + (-xref_{k+1}[i])), the weighted
+  residual of node k+1.
+- rho_k[b] = R[b] (u_k[b] + (-uref_k[b])).
+
+When the preparation starts from the warm start (after a core reset, a
+``WARM_START`` packet, memory test, leaving idle, or a failed step), s_0 and
+u_0..u_19 are first copied from the stored warm start, and after each node
+s_{k+1} is set to phi_k before d_k is formed, so d_k = +0. The nodes are then
+integrated strictly one after the other.
+
+Condensing
+----------
+
+Condensing builds, for each input index c = 2j + a (node j, input a), row c
+of H, F and g0. Lane l computes the rows c = 8q + l in group q = 0..4, so
+each lane builds the five rows of its own Hessian bank, and the QP later
+reads them from there. The eight columns of a group start at different nodes
+(j = 4q to 4q+3), so every lane of a group runs the same node range with an
+input selector E(k) = e_a if k = j and 0 otherwise. Every lane then executes
+the same dot products, and the unstarted lanes carry zeros.
+
+A row of A_k times a vector z skips the structural zeros of columns 0 and 1:
+for i < 2 the terms are (1.0, z[i]) followed by (A_k[i][m], z[m]) for
+m = 2..5; for i >= 2 only the terms m = 2..5. ``structural_terms`` in the
+model gives this list.
+
+Forward pass, k = 4q..19, starting from z = 0 and gacc = +0:
+
+- z_{k+1}[i] = dot(structural terms of A_k row i with z_k, then
+  (B_k[i][0], E(k)[0]), (B_k[i][1], E(k)[1])).
+- gacc = dot((1.0, gacc), (v'_{k+1}[i], z_{k+1}[i]) for i = 0..5).
+- z_{k+1} is kept in the lane's bank for k+1 <= 19 (the z history).
+
+Backward pass, lambda_20[i] = dot((P[i], z_20[i])), then for k = 19 down to 0,
+with lambda = lambda_{k+1}:
+
+- H[c][2k+b] = dot((B_k[i][b], lambda[i]) for i = 0..5, then (R[b], E(k)[b]))
+  for b = 0, 1.
+- gacc = dot((1.0, gacc), (d_k[i], lambda[i]) for i = 0..5, then
+  (rho_k[b], E(k)[b]) for b = 0, 1).
+- lambda_k[i] = dot((W_k[i], z_k[i]) if k > 4q, then for i < 2 (1.0,
+  lambda[i]), for i >= 2 (A_k[m][i], lambda[m]) for m = 0..5). For k = 0
+  there is no weight term.
+
+After k = 0, F[c] = lambda_0 and g0[c] = gacc.
+
+The gradient offset uses the QP's gradient pass with y = -u:
+g0'[c] = dot((H[c][r], -u_r) for r = 0..39, then (g0[c], 1.0)).
+
+Feedback
+--------
+
+At the step start:
+
+- ds0[i] = x_meas[i] + (-s_0[i]).
+- g[c] = dot((1.0, g0'[c]), then (F[c][i], ds0[i]) for i = 0..5).
+- The iterate starts at z = y = clamp(u), where clamp(x) = hi if x > hi,
+  lo if x < lo, else x, with lo and hi the bounds of the input (a NaN stays
+  NaN, and -0 and +0 compare equal).
+
+Each of ``QP_ITERS`` iterations runs:
+
+- grad[c] = dot((H[c][r], y_r) for r = 0..39, then (g[c], 1.0)).
+- z_new[c] = clamp(y[c] + (-QP_STEP) grad[c]).
+- y_new[c] = z_new[c] + QP_BETA (z_new[c] + (-z[c])).
+
+The command is (z[0], z[1]) after the last iteration.
+
+A step fails when any finished lane sum, model evaluator result or QP stage
+result of its preparation or feedback is not finite. A failed step sends no
+command, and the next preparation starts from the warm start.
+
+Expansion and shift
+-------------------
+
+After a successful step, on the model evaluator's scalar units, for
+k = 0..19 with ds_0 = ds0:
+
+- du_k[b] = z[2k+b] + (-u_k[b]).
+- ds_{k+1}[i] = dot(structural terms of A_k row i with ds_k, then
+  (B_k[i][b], du_k[b]) for b = 0, 1, then (d_k[i], 1.0)).
+- s_{k+1} + ds_{k+1} is written as the new s_k, and z[2k+2], z[2k+3] as the
+  new u_k (k <= 18).
+
+The new s_20 equals the new s_19, and the new u_19 equals the new u_18.
+Nothing else moves, so the shift costs no cycles.
+
+.. include:: lanes.rst
+
+Memories
+--------
+
+All 14 memories are single-port 256x32 macros behind ``sram_256x32``. A word
+address is given as bank and offset.
+
+.. list-table:: Trajectory bank u_tbank_0
+   :header-rows: 1
+
+   * - words
+     - contents
+   * - 0 to 125
+     - s_k, k = 0..20, at 6k + i
+   * - 126 to 165
+     - u_k, k = 0..19, at 126 + 2k + b
+   * - 166 to 205
+     - QP iterate z, at 166 + c
+   * - 206 to 211
+     - stored warm-start state
+   * - 212 to 251
+     - stored warm-start inputs, at 212 + 2k + b
+
+.. list-table:: Trajectory bank u_tbank_1
+   :header-rows: 1
+
+   * - words
+     - contents
+   * - 0 to 119
+     - xref_k, k = 1..20, at 6(k-1) + i
+   * - 120 to 159
+     - uref_k, k = 0..19, at 120 + 2k + b
+   * - 160 to 199
+     - momentum point y, copy 0, at 160 + c
+   * - 200 to 239
+     - momentum point y, copy 1, at 200 + c
+
+.. list-table:: Sensitivity bank u_sbank_b holds nodes k with k mod 4 = b, in a record of 50 words at 50 (k div 4)
+   :header-rows: 1
+
+   * - offset
+     - contents
+   * - 0 to 23
+     - A_k[i][m], m = 2..5, at 4i + (m - 2)
+   * - 24 to 35
+     - B_k[i][b], at 24 + 2i + b
+   * - 36 to 41
+     - d_k[i]
+   * - 42 to 47
+     - v'_{k+1}[i]
+   * - 48, 49
+     - rho_k[b]
+
+.. list-table:: Hessian bank u_hbank_l holds rows c = 8q + l in a record of 47 words at 47q
+   :header-rows: 1
+
+   * - offset
+     - contents
+   * - 0 to 39
+     - H[c][r]
+   * - 40
+     - g0[c], replaced by g0'[c] and at the step start by g[c]
+   * - 41 to 46
+     - F[c][i]
+
+During condensing group q, the z history z_k, k = 4q+1..19, of lane l lies at
+47(q+1) + 6(k - 4q - 1) + i in its bank, above the rows already built. Group 4
+needs 18 words from offset 235, so the history always fits. During the model
+phase the banks are free, and a lane keeps its identity column and its
+running total there.
+
+The QP keeps y twice in u_tbank_1 and uses copy n mod 2 as the y that
+iteration n reads, so the stage writes y_{n+1} into the other copy while the
+second pass still reads y_n (DR-08).
