@@ -118,8 +118,11 @@ Sine and cosine, ``sincos(psi)``:
      - abs(vx) <= 100 m/s, v_min = 1
      - 2.0e-7 relative
    * - one node's phi
-     - the workload's states
-     - 1.0e-6 absolute
+     - states and inputs of the workload's range
+     - 5.0e-7 of max(1, abs(x)) per element
+   * - H, F, g0 and g0' of a preparation
+     - perturbed workload trajectory
+     - 2.0e-6 of the largest element
 
 ``model/check_model.py`` measures these bounds and the condensing against a
 double-precision condensing.
