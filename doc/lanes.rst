@@ -21,7 +21,8 @@ The micro-operation type ``lane_uop_t`` is defined in ``nmpc_pkg``.
      - meaning
    * - ``op``
      - ``OP_NOP``, ``OP_MAC`` (multiply and accumulate), ``OP_LOAD``
-       (register file word ``wd`` takes the broadcast operand)
+       (register file word ``wd`` takes the broadcast operand); any other
+       value is a NOP
    * - ``mask``
      - one bit per lane, a lane whose bit is low treats the operation as a NOP
    * - ``first``
@@ -78,9 +79,12 @@ Because the adder result returns to its own input three cycles after issue,
 the lane keeps three independent sums in flight, one in each of the slots t
 mod 3. A sum must take its products strictly in index order, one every three
 cycles in its slot. Consecutive terms of one sum are therefore issued exactly
-three cycles apart, with no other operation of that slot in between.
+three cycles apart, with no other operation of that slot in between, and
+every term of one sum carries the same mask.
 
-A register written at the end of cycle c can be read in cycle c+1 (at U2). The
+A register written at the end of cycle c can be read in cycle c+1 (at U2).
+When a LOAD and a finished sum write the same register in one cycle, the
+LOAD is kept. The
 sequencer must not read a register at U2 in the cycle in which it is written.
 A bank write at t+8 of one operation and a bank read at U0 of another in the
 same cycle conflict on the single port, and the sequencer must avoid them.
@@ -110,5 +114,6 @@ column, operand) form the broadcast loop, and no register may be added to it.
 Each lane has a result queue of four entries in the hub. The hub passes one
 finished sum a cycle to the consumer port, from the lowest-numbered lane with
 a waiting entry, as ``lane_result_t`` (lane, tag, data) with valid and ready.
+A sum finished in cycle t+8 can leave the consumer port from cycle t+9.
 The sequencer must never have more than four results waiting in one lane's
 queue.

@@ -1,0 +1,357 @@
+// One FP32 multiply-add lane with its register file and the port to its Hessian bank.
+// A micro-operation enters U0 from the hub's column register, reads the bank at U0 and the
+// register file and broadcast operand at U2, and then runs through the three-stage multiplier
+// and the three-stage adder. The adder's output register is the result register and also feeds
+// the adder's own y input, so the lane carries one running sum in each slot t mod 3.
+module nmpc_lane
+  import nmpc_pkg::*;
+#(
+  parameter int LANE_INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        uop_valid,
+  input  lane_uop_t   uop,
+  input  logic [31:0] operand,
+
+  output logic        bank_request,
+  output logic        bank_write,
+  output logic [7:0]  bank_address,
+  output logic [31:0] bank_write_data,
+  input  logic [31:0] bank_read_data,
+
+  output logic        result_valid,
+  output logic [31:0] result_data,
+  output logic [9:0]  result_tag
+);
+
+  // Fields carried beside the arithmetic
+  typedef struct packed {
+    logic       last;
+    logic       wr_rf;
+    logic [3:0] wd;
+    logic       wr_bank;
+    logic [7:0] bank_waddr;
+    logic       to_hub;
+    logic [9:0] tag;
+  } finish_t;
+
+  typedef struct packed {
+    logic       load;
+    logic       first;
+    a_sel_e     a_sel;
+    b_sel_e     b_sel;
+    logic [3:0] ra;
+    logic [3:0] rb;
+    finish_t    finish;
+  } issue_t;
+
+  typedef struct packed {
+    logic                load;
+    logic                first;
+    logic                a_operand;
+    logic                a_register;
+    logic                a_one;
+    logic                b_register;
+    logic                b_bank;
+    logic                b_one;
+    logic [RF_WORDS-1:0] read_a;
+    logic [RF_WORDS-1:0] read_b;
+    finish_t             finish;
+  } fetch_t;
+
+  // Stage valids
+  logic u0_take;
+  logic u0_valid;
+  logic u1_valid;
+  logic u2_valid;
+  logic mul_1_valid;
+  logic mul_2_valid;
+  logic mul_3_valid;
+  logic add_1_valid;
+  logic add_2_valid;
+  logic add_3_valid;
+
+  issue_t u0;
+  issue_t u1;
+  fetch_t u2;
+  logic   multiply;
+
+  // The hub passes only MAC and LOAD on, so the mask bit is all the lane has to check.
+  assign u0_take = uop_valid && uop.mask[LANE_INDEX];
+  assign multiply = u2_valid && !u2.load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      u0_valid <= 1'b0;
+      u1_valid <= 1'b0;
+      u2_valid <= 1'b0;
+      mul_1_valid <= 1'b0;
+      mul_2_valid <= 1'b0;
+      mul_3_valid <= 1'b0;
+      add_1_valid <= 1'b0;
+      add_2_valid <= 1'b0;
+      add_3_valid <= 1'b0;
+    end else begin
+      u0_valid <= u0_take;
+      u1_valid <= u0_valid;
+      u2_valid <= u1_valid;
+      mul_1_valid <= multiply;
+      mul_2_valid <= mul_1_valid;
+      mul_3_valid <= mul_2_valid;
+      add_1_valid <= mul_3_valid;
+      add_2_valid <= add_1_valid;
+      add_3_valid <= add_2_valid;
+    end
+  end
+
+  // U0 input register
+  issue_t     issue;
+  logic [7:0] u0_bank_raddr;
+  logic       u0_clk;
+
+  assign issue.load = (uop.op == OP_LOAD);
+  assign issue.first = uop.first;
+  assign issue.a_sel = uop.a_sel;
+  assign issue.b_sel = uop.b_sel;
+  assign issue.ra = uop.ra;
+  assign issue.rb = uop.rb;
+  assign issue.finish.last = uop.last;
+  assign issue.finish.wr_rf = uop.wr_rf;
+  assign issue.finish.wd = uop.wd;
+  assign issue.finish.wr_bank = uop.wr_bank;
+  assign issue.finish.bank_waddr = uop.bank_waddr;
+  assign issue.finish.to_hub = uop.to_hub;
+  assign issue.finish.tag = uop.tag;
+
+  clock_gate u_gate_u0 (
+    .clk(clk),
+    .enable(u0_take),
+    .test_enable(scan_en),
+    .gated_clk(u0_clk)
+  );
+
+  always_ff @(posedge u0_clk) begin
+    u0 <= issue;
+    u0_bank_raddr <= uop.bank_raddr;
+  end
+
+  // U1
+  logic u1_clk;
+
+  clock_gate u_gate_u1 (
+    .clk(clk),
+    .enable(u0_valid),
+    .test_enable(scan_en),
+    .gated_clk(u1_clk)
+  );
+
+  always_ff @(posedge u1_clk) begin
+    u1 <= u0;
+  end
+
+  // U2 and operand register
+  // Operand and register selects are decoded into one-hot form on the way into U2, so the
+  // register file read and the operand choice are a plain AND-OR in front of the multiplier.
+  fetch_t      fetch;
+  logic        u2_clk;
+  logic [31:0] u2_operand;
+
+  assign fetch.load = u1.load;
+  assign fetch.first = u1.first;
+  assign fetch.a_operand = (u1.a_sel == A_OPND);
+  assign fetch.a_register = (u1.a_sel == A_RF);
+  assign fetch.a_one = (u1.a_sel != A_OPND) && (u1.a_sel != A_RF);
+  assign fetch.b_register = (u1.b_sel == B_RF);
+  assign fetch.b_bank = (u1.b_sel == B_BANK);
+  assign fetch.b_one = (u1.b_sel != B_RF) && (u1.b_sel != B_BANK);
+  assign fetch.read_a = RF_WORDS'(1) << u1.ra;
+  assign fetch.read_b = RF_WORDS'(1) << u1.rb;
+  assign fetch.finish = u1.finish;
+
+  clock_gate u_gate_u2 (
+    .clk(clk),
+    .enable(u1_valid),
+    .test_enable(scan_en),
+    .gated_clk(u2_clk)
+  );
+
+  always_ff @(posedge u2_clk) begin
+    u2 <= fetch;
+    u2_operand <= operand;
+  end
+
+  // Register file
+  logic        load_enable;
+  logic        sum_enable;
+  logic [31:0] sum;
+  logic [31:0] read_a;
+  logic [31:0] read_b;
+  finish_t     add_3;
+
+  assign load_enable = u2_valid && u2.load;
+  assign sum_enable = add_3_valid && add_3.last && add_3.wr_rf;
+
+  lane_regfile u_regfile (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load_enable(load_enable),
+    .load_index(u2.finish.wd),
+    .load_data(u2_operand),
+    .sum_enable(sum_enable),
+    .sum_index(add_3.wd),
+    .sum_data(sum),
+    .read_select_a(u2.read_a),
+    .read_data_a(read_a),
+    .read_select_b(u2.read_b),
+    .read_data_b(read_b)
+  );
+
+  // Multiplier operands
+  logic [31:0] multiplier_a;
+  logic [31:0] multiplier_b;
+
+  assign multiplier_a = ({32{u2.a_operand}} & u2_operand) | ({32{u2.a_register}} & read_a) | ({32{u2.a_one}} & FP_ONE);
+  assign multiplier_b = ({32{u2.b_register}} & read_b) | ({32{u2.b_bank}} & bank_read_data) | ({32{u2.b_one}} & FP_ONE);
+
+  // Multiplier
+  logic        product_valid;
+  logic [31:0] product;
+
+  fp_mul u_mul (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(multiply),
+    .a(multiplier_a),
+    .b(multiplier_b),
+    .out_valid(product_valid),
+    .p(product)
+  );
+
+  // Multiplier-side fields
+  logic    mul_1_clk;
+  logic    mul_2_clk;
+  logic    mul_3_clk;
+  logic    mul_1_first;
+  logic    mul_2_first;
+  logic    mul_3_first;
+  finish_t mul_1;
+  finish_t mul_2;
+  finish_t mul_3;
+
+  clock_gate u_gate_mul_1 (
+    .clk(clk),
+    .enable(multiply),
+    .test_enable(scan_en),
+    .gated_clk(mul_1_clk)
+  );
+
+  clock_gate u_gate_mul_2 (
+    .clk(clk),
+    .enable(mul_1_valid),
+    .test_enable(scan_en),
+    .gated_clk(mul_2_clk)
+  );
+
+  clock_gate u_gate_mul_3 (
+    .clk(clk),
+    .enable(mul_2_valid),
+    .test_enable(scan_en),
+    .gated_clk(mul_3_clk)
+  );
+
+  always_ff @(posedge mul_1_clk) begin
+    mul_1_first <= u2.first;
+    mul_1 <= u2.finish;
+  end
+
+  always_ff @(posedge mul_2_clk) begin
+    mul_2_first <= mul_1_first;
+    mul_2 <= mul_1;
+  end
+
+  always_ff @(posedge mul_3_clk) begin
+    mul_3_first <= mul_2_first;
+    mul_3 <= mul_2;
+  end
+
+  // Accumulate loop
+  // The adder's y input is its own output register, which holds the previous term of the
+  // same slot exactly three cycles after that term entered. No register may be added here.
+  logic [31:0] addend;
+
+  assign addend = mul_3_first ? FP_NEG_ZERO : sum;
+
+  fp_add u_add (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(product_valid),
+    .x(product),
+    .y(addend),
+    .out_valid(),
+    .s(sum)
+  );
+
+  // Adder-side fields
+  logic    add_1_clk;
+  logic    add_2_clk;
+  logic    add_3_clk;
+  finish_t add_1;
+  finish_t add_2;
+
+  clock_gate u_gate_add_1 (
+    .clk(clk),
+    .enable(mul_3_valid),
+    .test_enable(scan_en),
+    .gated_clk(add_1_clk)
+  );
+
+  clock_gate u_gate_add_2 (
+    .clk(clk),
+    .enable(add_1_valid),
+    .test_enable(scan_en),
+    .gated_clk(add_2_clk)
+  );
+
+  clock_gate u_gate_add_3 (
+    .clk(clk),
+    .enable(add_2_valid),
+    .test_enable(scan_en),
+    .gated_clk(add_3_clk)
+  );
+
+  always_ff @(posedge add_1_clk) begin
+    add_1 <= mul_3;
+  end
+
+  always_ff @(posedge add_2_clk) begin
+    add_2 <= add_1;
+  end
+
+  always_ff @(posedge add_3_clk) begin
+    add_3 <= add_2;
+  end
+
+  // Bank port
+  logic bank_read;
+  logic bank_store;
+
+  assign bank_read = u0_valid && !u0.load && (u0.b_sel == B_BANK);
+  assign bank_store = add_3_valid && add_3.last && add_3.wr_bank;
+  assign bank_request = bank_read || bank_store;
+  assign bank_write = bank_store;
+  assign bank_address = bank_store ? add_3.bank_waddr : u0_bank_raddr;
+  assign bank_write_data = sum;
+
+  // Finished sums
+  assign result_valid = add_3_valid && add_3.last && add_3.to_hub;
+  assign result_data = sum;
+  assign result_tag = add_3.tag;
+
+  // The single port takes a read or a write in one cycle, never both
+  bank_port_conflict : assert property (@(posedge clk) disable iff (!rst_n) !(bank_read && bank_store))
+    else $error("lane %0d: bank read and bank write in one cycle", LANE_INDEX);
+
+endmodule
