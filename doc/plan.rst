@@ -236,7 +236,11 @@ Each of ``QP_ITERS`` iterations runs:
 - z_new[c] = clamp(y[c] + (-QP_STEP) grad[c]).
 - y_new[c] = z_new[c] + QP_BETA (z_new[c] + (-z[c])).
 
-The command is (z[0], z[1]) after the last iteration.
+The command is (z[0], z[1]) after the last iteration. The gradients leave
+the lanes through the hub into one shared projection and momentum stage,
+which takes one element per beat of three cycles, because u_tbank_1 also
+serves the broadcast reads of y. The QP unit's section below gives the
+schedule.
 
 A step fails when any finished lane sum, model evaluator result or QP stage
 result of its preparation or feedback is not finite. A failed step sends no
@@ -258,6 +262,8 @@ The new s_20 equals the new s_19, and the new u_19 equals the new u_18.
 Nothing else moves, so the shift costs no cycles.
 
 .. include:: lanes.rst
+
+.. include:: qp.rst
 
 Memories
 --------
