@@ -126,6 +126,11 @@ port's clock.
      - fabric
      - the fabric scan chain
 
+An outbound word is taken at a rising edge where ``pkt_out_valid`` and
+``pkt_out_ready`` are both high. After each offer ``pkt_out_valid`` is low
+for one cycle, and the same word is offered again unless it was taken, so the
+link carries at most one outbound word every two cycles.
+
 ``pkt_in_sop`` and ``pkt_out_sop`` mark headers in the link itself, so a
 receiver that has lost its place finds the next packet without guessing from
 the data. Payload words are arbitrary 32-bit values.
@@ -183,8 +188,9 @@ The decoder accepts a word with ``sop`` high as a header at any time. If a
 packet is still open, it is discarded and counted in ``DROP_COUNT``. A header
 is rejected, and its packet dropped up to the next ``sop``, when its sync is
 not ``0xA5``, its type is not listed above or its length is not the one listed.
-Words with ``sop`` low while no packet is open are dropped and each one is
-counted. A packet takes effect only when its last word has been received, so a
+Words with ``sop`` low while no packet is open are dropped. A rejected
+header counts one in ``DROP_COUNT`` and every following word with ``sop`` low
+counts one more. A packet discarded by a reset is not counted. A packet takes effect only when its last word has been received, so a
 packet that is cut short by a new header or by a reset changes nothing that
 the engine uses (see ``REFERENCE`` and ``WARM_START`` below).
 
@@ -248,8 +254,8 @@ Registers
 ---------
 
 Registers are 32 bits wide and addressed by word. Binary32 values follow the
-arithmetic rules of the specification. Unlisted addresses read as zero and
-ignore writes. Every register resets to zero except ``QP_ITERS`` (50).
+arithmetic rules of the specification. Unlisted addresses and the unused bits
+of ``CONTROL`` and ``QP_ITERS`` read as zero, and writes to them are ignored. Every register resets to zero except ``QP_ITERS`` (50).
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +456,11 @@ The packet path is one reset group. Either reset blocks both sides of the link
 and empties both clock-domain buffers, and each side leaves reset only when
 the other side has emptied its buffer. A packet in progress in either
 direction is discarded at either reset. ``pkt_in_ready`` and ``pkt_out_valid``
-are low while either side of the packet path is in reset. After every reset
+fall with ``rst_fabric_n``, and within 4 cycles of ``clk_fabric`` after
+``rst_core_n`` falls; words taken in those cycles are discarded. Both stay
+low until the packet path runs again, at most 200 ns after the later reset
+ends. Status events that occur while the packet path is in reset are lost
+and not counted in ``STATUS_LOST``. After every reset
 the engine sends ``RESET_STATUS`` before any other packet.
 
 Memory test

@@ -338,3 +338,5 @@ running total there.
 The QP keeps y twice in u_tbank_1 and uses copy n mod 2 as the y that
 iteration n reads, so the stage writes y_{n+1} into the other copy while the
 second pass still reads y_n (DR-08).
+
+.. include:: packet_path.rst

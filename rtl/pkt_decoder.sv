@@ -1,0 +1,181 @@
+// Core-side packet decoder. Words leave the inbound buffer into a one-word stage,
+// where a word with sop high always starts a new packet and a checked header opens
+// it. CFG_WRITE and CFG_READ act on the register bank, while REFERENCE and
+// WARM_START hold their header until the engine grants the memory port and then
+// write one payload word a cycle.
+module pkt_decoder
+  import port_pkg::*;
+(
+  input  logic clk_core,
+  input  logic rst_core_n,
+  input  logic run,
+
+  // Inbound buffer
+  input  logic in_avail,
+  input  logic [FIFO_WORD-1:0] in_word,
+  output logic in_pop,
+
+  // Register bank
+  output logic cfg_write,
+  output logic cfg_read,
+  output logic [11:0] cfg_addr,
+  output logic [31:0] cfg_data,
+  output logic [1:0] drop_count_up,
+
+  // Trajectory memory port
+  output logic mem_request,
+  input  logic mem_grant,
+  output logic mem_busy,
+  output logic mem_write,
+  output logic mem_bank,
+  output logic [7:0] mem_addr,
+  output logic [31:0] mem_data,
+  output logic ref_begin,
+  output logic ref_end,
+  output logic warm_begin,
+  output logic warm_end
+);
+
+  typedef enum logic [1:0] {
+    DEC_IDLE = 2'd0,
+    DEC_CFG_PAYLOAD = 2'd1,
+    DEC_MEM_WAIT = 2'd2,
+    DEC_MEM_PAYLOAD = 2'd3
+  } dec_state_e;
+
+  dec_state_e dec_state;
+  logic word_valid;
+  logic word_sop;
+  logic [31:0] word_data;
+  logic stall;
+  logic consume;
+  logic [7:0] header_sync;
+  logic [3:0] header_type;
+  logic [7:0] header_length;
+  logic header_good;
+  logic packet_open;
+  logic mem_warm;
+  logic [7:0] mem_count;
+  logic [7:0] mem_last;
+  logic [11:0] write_addr;
+  logic mem_word;
+
+  // Word stage
+  assign stall = word_valid && !word_sop && dec_state == DEC_MEM_WAIT;
+  assign consume = run && word_valid && !stall;
+  assign in_pop = in_avail && (!word_valid || consume);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      word_valid <= 1'b0;
+      word_sop <= 1'b0;
+      word_data <= '0;
+    end else if (!run) begin
+      word_valid <= 1'b0;
+    end else if (in_pop) begin
+      word_valid <= 1'b1;
+      {word_sop, word_data} <= in_word;
+    end else if (consume) begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  // Header check
+  assign header_sync = word_data[31:24];
+  assign header_type = word_data[23:20];
+  assign header_length = word_data[19:12];
+
+  always_comb begin
+    case (header_type)
+      IN_CFG_WRITE: header_good = header_length == LEN_CFG_WRITE;
+      IN_CFG_READ: header_good = header_length == LEN_CFG_READ;
+      IN_REFERENCE: header_good = header_length == LEN_REFERENCE;
+      IN_WARM_START: header_good = header_length == LEN_WARM_START;
+      default: header_good = 1'b0;
+    endcase
+    header_good = header_good && header_sync == PKT_SYNC;
+  end
+
+  assign packet_open = dec_state != DEC_IDLE;
+
+  // Drops: an open packet cut by a header, a bad header, a stray payload word
+  always_comb begin
+    drop_count_up = 2'd0;
+    if (consume && word_sop) begin
+      drop_count_up = 2'(packet_open) + 2'(!header_good);
+    end else if (consume && dec_state == DEC_IDLE) begin
+      drop_count_up = 2'd1;
+    end
+  end
+
+  // Register access
+  assign cfg_write = consume && !word_sop && dec_state == DEC_CFG_PAYLOAD;
+  assign cfg_read = consume && word_sop && header_good && header_type == IN_CFG_READ;
+  assign cfg_addr = dec_state == DEC_CFG_PAYLOAD ? write_addr : word_data[11:0];
+  assign cfg_data = word_data;
+
+  // Packet state
+  assign mem_last = mem_warm ? LEN_WARM_START - 1'b1 : LEN_REFERENCE - 1'b1;
+  assign mem_word = consume && !word_sop && dec_state == DEC_MEM_PAYLOAD;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dec_state <= DEC_IDLE;
+      mem_warm <= 1'b0;
+      mem_count <= '0;
+      write_addr <= '0;
+    end else if (!run) begin
+      dec_state <= DEC_IDLE;
+    end else if (consume && word_sop) begin
+      dec_state <= DEC_IDLE;
+      write_addr <= word_data[11:0];
+      mem_warm <= header_type == IN_WARM_START;
+      mem_count <= '0;
+      if (header_good && header_type == IN_CFG_WRITE) begin
+        dec_state <= DEC_CFG_PAYLOAD;
+      end
+      if (header_good && (header_type == IN_REFERENCE || header_type == IN_WARM_START)) begin
+        dec_state <= DEC_MEM_WAIT;
+      end
+    end else if (cfg_write) begin
+      dec_state <= DEC_IDLE;
+    end else if (dec_state == DEC_MEM_WAIT && mem_grant) begin
+      dec_state <= DEC_MEM_PAYLOAD;
+    end else if (mem_word) begin
+      mem_count <= mem_count + 1'b1;
+      if (mem_count == mem_last) begin
+        dec_state <= DEC_IDLE;
+      end
+    end
+  end
+
+  assign mem_request = dec_state == DEC_MEM_WAIT || dec_state == DEC_MEM_PAYLOAD;
+  // Busy also covers the last write, which leaves while the decoder is already idle
+  assign mem_busy = dec_state == DEC_MEM_PAYLOAD || mem_write;
+
+  // Memory write, registered
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      mem_write <= 1'b0;
+      mem_bank <= 1'b0;
+      mem_addr <= '0;
+      mem_data <= '0;
+      ref_begin <= 1'b0;
+      ref_end <= 1'b0;
+      warm_begin <= 1'b0;
+      warm_end <= 1'b0;
+    end else begin
+      mem_write <= mem_word;
+      ref_begin <= mem_word && !mem_warm && mem_count == '0;
+      ref_end <= mem_word && !mem_warm && mem_count == mem_last;
+      warm_begin <= mem_word && mem_warm && mem_count == '0;
+      warm_end <= mem_word && mem_warm && mem_count == mem_last;
+      if (mem_word) begin
+        mem_bank <= mem_warm ? WARM_BANK : REF_BANK;
+        mem_addr <= mem_count + (mem_warm ? WARM_BASE : REF_BASE);
+        mem_data <= word_data;
+      end
+    end
+  end
+
+endmodule

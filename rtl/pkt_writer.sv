@@ -1,0 +1,217 @@
+// Status packet writer. Each outbound kind has one pending slot that an event fills
+// or replaces, and the writer takes the first pending kind in the fixed order and
+// writes its whole packet, one word a cycle, once the outbound buffer has room for
+// it. While the path is blocked the slots and the sequence number are cleared.
+module pkt_writer
+  import port_pkg::*;
+(
+  input  logic clk_core,
+  input  logic rst_core_n,
+  input  logic scan_en,
+  input  logic run,
+
+  // Events
+  input  logic fabric_reset_seen,
+  input  logic ev_prep_done,
+  input  logic [31:0] step_count,
+  input  logic ev_step,
+  input  logic [3:0] step_status,
+  input  logic [63:0] step_cmd,
+  input  logic [191:0] sample_state,
+  input  logic [7:0] sample_flags,
+  input  logic ev_memory_lost,
+  input  logic cfg_read,
+  input  logic [31:0] read_data,
+  output logic [2:0] lost_count_up,
+
+  // Outbound buffer
+  input  logic [FIFO_PTR-1:0] out_free,
+  output logic out_push,
+  output logic [FIFO_WORD-1:0] out_word
+);
+
+  typedef enum logic [2:0] {
+    KIND_NONE = 3'd0,
+    KIND_RESET = 3'd1,
+    KIND_MEMORY = 3'd2,
+    KIND_STEP = 3'd3,
+    KIND_PREP = 3'd4,
+    KIND_READ = 3'd5
+  } kind_e;
+
+  logic reset_core;
+  logic reset_fabric;
+  logic prep_pending;
+  logic step_pending;
+  logic read_pending;
+  logic memory_pending;
+  logic [31:0] prep_word;
+  logic [31:0] read_word;
+  logic [3:0] step_bits;
+  logic [7:0] step_flags;
+  logic [63:0] step_command;
+  logic [191:0] step_state;
+  logic step_clk;
+  kind_e next_kind;
+  kind_e active_kind;
+  logic [3:0] next_type;
+  logic [7:0] next_length;
+  logic start;
+  logic [11:0] sequence_number;
+  logic [3:0] word_index;
+  logic [31:0] hold_word;
+  logic [31:0] payload_word;
+
+  // Pick the first pending kind
+  always_comb begin
+    next_kind = KIND_NONE;
+    next_type = OUT_READ_DATA;
+    next_length = LEN_READ_DATA;
+    if (reset_core || reset_fabric) begin
+      next_kind = KIND_RESET;
+      next_type = OUT_RESET_STATUS;
+      next_length = LEN_RESET_STATUS;
+    end else if (memory_pending) begin
+      next_kind = KIND_MEMORY;
+      next_type = OUT_MEMORY_LOST;
+      next_length = LEN_MEMORY_LOST;
+    end else if (step_pending) begin
+      next_kind = KIND_STEP;
+      next_type = OUT_STEP_STATUS;
+      next_length = LEN_STEP_STATUS;
+    end else if (prep_pending) begin
+      next_kind = KIND_PREP;
+      next_type = OUT_PREP_DONE;
+      next_length = LEN_PREP_DONE;
+    end else if (read_pending) begin
+      next_kind = KIND_READ;
+    end
+  end
+
+  assign start = run && active_kind == KIND_NONE && next_kind != KIND_NONE && next_length < 8'(out_free);
+
+  // Reset flags outlast a blocked path, since they report it. A core reset sets its own flag.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      reset_core <= 1'b1;
+      reset_fabric <= 1'b0;
+    end else begin
+      if (start && next_kind == KIND_RESET) begin
+        reset_core <= 1'b0;
+        reset_fabric <= 1'b0;
+      end
+      if (fabric_reset_seen) begin
+        reset_fabric <= 1'b1;
+      end
+    end
+  end
+
+  // Pending slots, freed when their header is written
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      prep_pending <= 1'b0;
+      step_pending <= 1'b0;
+      read_pending <= 1'b0;
+      memory_pending <= 1'b0;
+      prep_word <= '0;
+      read_word <= '0;
+    end else if (!run) begin
+      prep_pending <= 1'b0;
+      step_pending <= 1'b0;
+      read_pending <= 1'b0;
+      memory_pending <= 1'b0;
+    end else begin
+      prep_pending <= ev_prep_done || (prep_pending && !(start && next_kind == KIND_PREP));
+      step_pending <= ev_step || (step_pending && !(start && next_kind == KIND_STEP));
+      read_pending <= cfg_read || (read_pending && !(start && next_kind == KIND_READ));
+      memory_pending <= ev_memory_lost || (memory_pending && !(start && next_kind == KIND_MEMORY));
+      if (ev_prep_done) begin
+        prep_word <= step_count;
+      end
+      if (cfg_read) begin
+        read_word <= read_data;
+      end
+    end
+  end
+
+  // An event that finds its kind still pending replaces it
+  assign lost_count_up = run ? 3'(ev_prep_done && prep_pending && !(start && next_kind == KIND_PREP))
+                             + 3'(ev_step && step_pending && !(start && next_kind == KIND_STEP))
+                             + 3'(cfg_read && read_pending && !(start && next_kind == KIND_READ))
+                             + 3'(ev_memory_lost && memory_pending && !(start && next_kind == KIND_MEMORY))
+                             : 3'd0;
+
+  // STEP_STATUS payload
+  clock_gate u_step_gate (
+    .clk(clk_core),
+    .enable(run && ev_step),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      step_bits <= '0;
+      step_flags <= '0;
+      step_command <= '0;
+      step_state <= '0;
+    end else begin
+      step_bits <= step_status;
+      step_flags <= sample_flags;
+      step_command <= step_cmd;
+      step_state <= sample_state;
+    end
+  end
+
+  // Packet in progress
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      active_kind <= KIND_NONE;
+      word_index <= '0;
+      sequence_number <= '0;
+      hold_word <= '0;
+    end else if (!run) begin
+      active_kind <= KIND_NONE;
+      word_index <= '0;
+      sequence_number <= '0;
+    end else if (start) begin
+      sequence_number <= sequence_number + 1'b1;
+      word_index <= '0;
+      active_kind <= next_length == 8'd0 ? KIND_NONE : next_kind;
+      case (next_kind)
+        KIND_RESET: hold_word <= {30'd0, reset_fabric, reset_core};
+        KIND_PREP: hold_word <= prep_word;
+        default: hold_word <= read_word;
+      endcase
+    end else if (active_kind != KIND_NONE) begin
+      word_index <= word_index + 1'b1;
+      if (active_kind != KIND_STEP || word_index == 4'(LEN_STEP_STATUS - 1)) begin
+        active_kind <= KIND_NONE;
+      end
+    end
+  end
+
+  // Outbound words
+  always_comb begin
+    case (word_index)
+      4'd0: payload_word = {28'd0, step_bits};
+      4'd1: payload_word = {24'd0, step_flags};
+      4'd2: payload_word = step_command[31:0];
+      4'd3: payload_word = step_command[63:32];
+      4'd4: payload_word = step_state[31:0];
+      4'd5: payload_word = step_state[63:32];
+      4'd6: payload_word = step_state[95:64];
+      4'd7: payload_word = step_state[127:96];
+      4'd8: payload_word = step_state[159:128];
+      default: payload_word = step_state[191:160];
+    endcase
+    if (active_kind != KIND_STEP) begin
+      payload_word = hold_word;
+    end
+  end
+
+  assign out_push = start || active_kind != KIND_NONE;
+  assign out_word = start ? {1'b1, PKT_SYNC, next_type, next_length, sequence_number}
+                          : {1'b0, payload_word};
+
+endmodule

@@ -1,0 +1,160 @@
+// Fabric side of the north packet link: the pin registers, the write side of the
+// inbound buffer and the read side of the outbound buffer. Since the host's ready is
+// registered at the pin, an outbound word is offered for one cycle and offered again
+// two cycles later unless the registered ready shows that the host took it.
+module port_link
+  import port_pkg::*;
+(
+  input  logic clk_fabric,
+  input  logic rst_fabric_n,
+
+  // North pins
+  input  logic [31:0] pkt_in_data,
+  input  logic pkt_in_sop,
+  input  logic pkt_in_valid,
+  output logic pkt_in_ready,
+  output logic [31:0] pkt_out_data,
+  output logic pkt_out_sop,
+  output logic pkt_out_valid,
+  input  logic pkt_out_ready,
+
+  // Path reset handshake with the core side
+  input  logic run,
+  input  logic clear,
+
+  // Inbound buffer, written here
+  output logic in_write,
+  output logic [FIFO_ADDR-1:0] in_write_addr,
+  output logic [FIFO_WORD-1:0] in_write_word,
+  output logic [FIFO_PTR-1:0] in_write_gray,
+  input  logic [FIFO_PTR-1:0] in_read_gray,
+
+  // Outbound buffer, read here
+  output logic [FIFO_ADDR-1:0] out_read_addr,
+  input  logic [FIFO_WORD-1:0] out_read_word,
+  output logic [FIFO_PTR-1:0] out_read_gray,
+  input  logic [FIFO_PTR-1:0] out_write_gray
+);
+
+  logic [31:0] in_data_q;
+  logic in_sop_q;
+  logic in_valid_q;
+  logic in_ready_q;
+  logic [FIFO_PTR-1:0] in_write_ptr;
+  logic [FIFO_PTR-1:0] in_read_sync;
+  logic [FIFO_PTR-1:0] in_used;
+  logic out_ready_q;
+  logic out_offered;
+  logic out_held;
+  logic out_taken;
+  logic out_load;
+  logic [FIFO_PTR-1:0] out_read_ptr;
+  logic [FIFO_PTR-1:0] out_write_sync;
+  logic out_avail;
+
+  // Pointers from the core side
+  sync_2ff #(.WIDTH(FIFO_PTR)) u_in_read_sync (
+    .clk(clk_fabric),
+    .rst_n(rst_fabric_n),
+    .d(in_read_gray),
+    .q(in_read_sync)
+  );
+
+  sync_2ff #(.WIDTH(FIFO_PTR)) u_out_write_sync (
+    .clk(clk_fabric),
+    .rst_n(rst_fabric_n),
+    .d(out_write_gray),
+    .q(out_write_sync)
+  );
+
+  // Inbound pin registers
+  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      in_data_q <= '0;
+      in_sop_q <= 1'b0;
+      in_valid_q <= 1'b0;
+      in_ready_q <= 1'b0;
+    end else begin
+      in_data_q <= pkt_in_data;
+      in_sop_q <= pkt_in_sop;
+      in_valid_q <= pkt_in_valid;
+      in_ready_q <= pkt_in_ready;
+    end
+  end
+
+  // Inbound buffer write
+  assign in_write = run && in_valid_q && in_ready_q;
+  assign in_write_addr = in_write_ptr[FIFO_ADDR-1:0];
+  assign in_write_word = {in_sop_q, in_data_q};
+  assign in_used = in_write_ptr - gray_to_bin(in_read_sync);
+
+  // Pointers have no reset: they are cleared only while both sides are blocked
+  always_ff @(posedge clk_fabric) begin
+    if (clear) begin
+      in_write_ptr <= '0;
+      in_write_gray <= '0;
+    end else if (in_write) begin
+      in_write_ptr <= in_write_ptr + 1'b1;
+      in_write_gray <= bin_to_gray(in_write_ptr + 1'b1);
+    end
+  end
+
+  // Room for the word in the pin register, the one being written and one more
+  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      pkt_in_ready <= 1'b0;
+    end else begin
+      pkt_in_ready <= run && in_used <= FIFO_PTR'(FIFO_DEPTH - 3);
+    end
+  end
+
+  // Outbound pin registers
+  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      out_ready_q <= 1'b0;
+      out_offered <= 1'b0;
+    end else begin
+      out_ready_q <= pkt_out_ready;
+      out_offered <= pkt_out_valid;
+    end
+  end
+
+  assign out_taken = out_offered && out_ready_q;
+  assign out_avail = out_read_ptr != gray_to_bin(out_write_sync);
+  assign out_load = run && !pkt_out_valid && (!out_held || out_taken) && out_avail;
+  assign out_read_addr = out_read_ptr[FIFO_ADDR-1:0];
+
+  always_ff @(posedge clk_fabric) begin
+    if (clear) begin
+      out_read_ptr <= '0;
+      out_read_gray <= '0;
+    end else if (out_load) begin
+      out_read_ptr <= out_read_ptr + 1'b1;
+      out_read_gray <= bin_to_gray(out_read_ptr + 1'b1);
+    end
+  end
+
+  // Offer, wait a cycle for the verdict, then offer again or move on
+  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      pkt_out_valid <= 1'b0;
+      out_held <= 1'b0;
+      pkt_out_sop <= 1'b0;
+      pkt_out_data <= '0;
+    end else if (!run) begin
+      pkt_out_valid <= 1'b0;
+      out_held <= 1'b0;
+    end else if (pkt_out_valid) begin
+      pkt_out_valid <= 1'b0;
+    end else if (out_load) begin
+      pkt_out_valid <= 1'b1;
+      out_held <= 1'b1;
+      {pkt_out_sop, pkt_out_data} <= out_read_word;
+    end else if (out_held && !out_taken) begin
+      pkt_out_valid <= 1'b1;
+    end else begin
+      out_held <= 1'b0;
+    end
+  end
+
+endmodule
