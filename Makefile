@@ -1,0 +1,54 @@
+# Palila-NMPC engine: model checks, unit tests, sign-off, flow and hand-off views.
+# Tool commands live in tools/; build output goes to build/.
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF ?= signoff
+CONFIG = signoff/palila_nmpc.toml
+PYTHON ?= python3
+UNITS = fp lane port qp model_eval condense
+
+include tools/tools.mk
+include tools/sim.mk
+
+.PHONY: test check-model vectors unit bench early check-floorplan signoff lock
+
+# Reference model
+check-model:
+	cd model && $(PYTHON) check_model.py
+
+# Regenerate every generated test input; CI then checks that nothing changed
+vectors:
+	cd model && $(PYTHON) gen_fp_cases.py && $(PYTHON) gen_lane_cases.py && $(PYTHON) gen_qp_cases.py
+	cd model && for script in gen_model_eval_cases.py gen_condense_cases.py gen_bench_vectors.py; do \
+	  test ! -f $$script || $(PYTHON) $$script || exit 1; done
+
+# Unit testbenches
+unit: $(addprefix unit-,$(UNITS))
+
+# Bench, design and lock through the sign-off command
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+lock:
+	$(SIGNOFF) lock
+
+# Early sign-off on the placed design
+early: $(FLOW_BUILD)/palila_nmpc.placed.def
+	$(SIGNOFF) run $(CONFIG) --early $<
+
+check-floorplan: $(FLOW_BUILD)/palila_nmpc.placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk
+
+# Full sign-off from a clean build
+signoff: final
+	$(SIGNOFF) run $(CONFIG)
+
+# What CI runs (.ci/run installs the tools' packages and calls this)
+test: check-model unit bench flow-checks
+
+flow-checks: placed-def
+	$(MAKE) early check-floorplan
+
+# Microprogram tables of the model evaluator
+microprogram:
+	cd model/microprogram && $(PYTHON) svgen.py ../../rtl
