@@ -1,0 +1,10 @@
+# After the clock tree: budgets against the real clock arrival, then repair
+
+# Budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(IMPLEMENT_SDC)
+
+# Repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,407 @@
+#!/usr/bin/env python3
+"""Hold the floorplan and placement of palila_nmpc to the physical plan."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+# Plan
+UTILIZATION_TARGET = 62.0
+UTILIZATION_TOLERANCE = 2.0
+KEEP_OUT_UM = 40.0
+SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+ORIENTATION = {
+    **{f"u_hbank_{k}": "N" for k in range(4)},
+    **{f"u_hbank_{k}": "FS" for k in range(4, 8)},
+    "u_tbank_0": "N",
+    "u_tbank_1": "FS",
+    "u_sbank_0": "W",
+    "u_sbank_1": "W",
+    "u_sbank_2": "E",
+    "u_sbank_3": "E",
+}
+EDGE = {
+    **{f"u_hbank_{k}": "north" for k in range(4)},
+    **{f"u_hbank_{k}": "south" for k in range(4, 8)},
+    "u_tbank_0": "north",
+    "u_tbank_1": "south",
+    "u_sbank_0": "west",
+    "u_sbank_1": "west",
+    "u_sbank_2": "east",
+    "u_sbank_3": "east",
+}
+PIN_CHANNEL = {
+    "north": ("u_tbank_0", "u_hbank_2"),
+    "south": ("u_tbank_1", "u_hbank_6"),
+    "west": ("u_sbank_1", "u_sbank_0"),
+    "east": ("u_sbank_3", "u_sbank_2"),
+}
+CHAINS = {"clk_core": ("scan_core_in", "scan_core_out", 16), "clk_fabric": ("scan_fabric_in", "scan_fabric_out", 1)}
+SIGNAL_LAYERS = ("Metal2", "Metal5")
+
+
+def pin_side(name):
+    if name.startswith("pkt_") or name in ("clk_fabric", "rst_fabric_n"):
+        return "north"
+    if name.startswith("state_"):
+        return "west"
+    if name.startswith("cmd_"):
+        return "east"
+    if name.startswith(("bist_", "scan_")) or name in ("test_mode", "clk_core", "rst_core_n"):
+        return "south"
+    return None
+
+
+class Failures:
+    def __init__(self):
+        self.items = []
+
+    def add(self, text):
+        self.items.append(text)
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*[:?+]?=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def read_lef(paths):
+    """Cell sizes in microns and output pin names."""
+    sizes = {}
+    outputs = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                outputs.setdefault(macro, set())
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                outputs[macro].add(pin)
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes, outputs
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {"components": {}, "pins": {}, "directions": {}, "nets": {}, "wire_layers": set()}
+    design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(float(value) / design["units"] for value in die.groups())
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    for entry in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        if place:
+            x, y, orient = float(place.group(1)) / design["units"], float(place.group(2)) / design["units"], place.group(3)
+        else:
+            x = y = orient = None
+        design["components"][match.group(1)] = (match.group(2), x, y, orient)
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    for entry in section.group(1).split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name or re.search(r"USE (POWER|GROUND)", entry):
+            continue
+        direction = re.search(r"DIRECTION\s+(\w+)", entry)
+        design["directions"][name.group(1)] = direction.group(1) if direction else "INPUT"
+        match = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        design["pins"][name.group(1)] = (float(match.group(2)) / design["units"], float(match.group(3)) / design["units"]) if match else None
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    for entry in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        body = match.group(2)
+        design["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body.split("+")[0])
+        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", body))
+    return design
+
+
+def box_of(design, sizes, name):
+    master, x, y, orient = design["components"][name]
+    width, height = sizes[master]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def gap(first, second):
+    return max(second[0] - first[2], first[0] - second[2], second[1] - first[3], first[1] - second[3])
+
+
+def macro_names(design):
+    return {name.split(".")[0]: name for name, (master, *_rest) in design["components"].items() if master == SRAM}
+
+
+def check_macros(design, sizes, core, failures):
+    macros = macro_names(design)
+    boxes = {}
+    for bank, orientation in ORIENTATION.items():
+        if bank not in macros:
+            failures.add(f"macro of {bank} is missing")
+            continue
+        name = macros[bank]
+        boxes[bank] = box_of(design, sizes, name)
+        if design["components"][name][3] != orientation:
+            failures.add(f"{bank} is placed {design['components'][name][3]}, the plan has {orientation}")
+        left, bottom, right, top = boxes[bank]
+        if left < core[0] - 0.01 or bottom < core[1] - 0.01 or right > core[2] + 0.01 or top > core[3] + 0.01:
+            failures.add(f"{bank} lies outside the core")
+        edge = {"north": abs(top - core[3]), "south": abs(bottom - core[1]), "west": abs(left - core[0]), "east": abs(right - core[2])}
+        if edge[EDGE[bank]] > 3.78:
+            failures.add(f"{bank} is {edge[EDGE[bank]]:.2f} um off the {EDGE[bank]} core edge")
+    extra = set(macros) - set(ORIENTATION)
+    if extra:
+        failures.add(f"macros outside the plan: {sorted(extra)}")
+    banks = sorted(boxes)
+    for index, first in enumerate(banks):
+        for second in banks[index + 1:]:
+            distance = gap(boxes[first], boxes[second])
+            if distance < KEEP_OUT_UM:
+                failures.add(f"{first} and {second} are {distance:.1f} um apart, under {KEEP_OUT_UM} um")
+    return boxes
+
+
+def check_keep_out(design, sizes, boxes, failures):
+    near = 0
+    for name, (master, x, y, orient) in design["components"].items():
+        if master == SRAM or master not in sizes or x is None:
+            continue
+        width, height = sizes[master]
+        cell = (x, y, x + width, y + height)
+        for bank, box in boxes.items():
+            if gap(cell, box) < KEEP_OUT_UM - 0.01:
+                near += 1
+                if near <= 5:
+                    failures.add(f"cell {name} lies {gap(cell, box):.1f} um from {bank}")
+                break
+    if near > 5:
+        failures.add(f"{near} cells in all lie inside a macro keep-out")
+
+
+def check_utilization(design, sizes, core, failures):
+    area = 0.0
+    for master, *_rest in design["components"].values():
+        if master not in sizes:
+            failures.add(f"no LEF size for {master}")
+            return None
+        if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+            continue
+        area += sizes[master][0] * sizes[master][1]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * area / core_area
+    if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
+        failures.add(f"utilization at the floorplan is {utilization:.1f} %, the plan has {UTILIZATION_TARGET} +- {UTILIZATION_TOLERANCE} %")
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    if abs(aspect - 1.4) > 0.05:
+        failures.add(f"core aspect ratio is {aspect:.2f}, the plan has 1.4")
+    return utilization
+
+
+def check_pins(design, boxes, failures):
+    left, bottom, right, top = design["die"]
+    for name, place in sorted(design["pins"].items()):
+        side = pin_side(name)
+        if side is None:
+            failures.add(f"port {name} has no side in the plan")
+            continue
+        if place is None:
+            failures.add(f"port {name} is not placed")
+            continue
+        x, y = place
+        found = min((abs(y - top), "north"), (abs(y - bottom), "south"), (abs(x - left), "west"), (abs(x - right), "east"))[1]
+        if found != side:
+            failures.add(f"port {name} is on the {found} edge, the plan has {side}")
+            continue
+        low_bank, high_bank = PIN_CHANNEL[side]
+        if low_bank in boxes and high_bank in boxes:
+            position = x if side in ("north", "south") else y
+            low = boxes[low_bank][2] if side in ("north", "south") else boxes[low_bank][3]
+            high = boxes[high_bank][0] if side in ("north", "south") else boxes[high_bank][1]
+            if not low <= position <= high:
+                failures.add(f"port {name} lies outside the channel between {low_bank} and {high_bank}")
+
+
+def check_chains(design, outputs, failures):
+    pins_on_net = {}
+    net_of = {}
+    driver = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            master = "PIN" if inst == "PIN" else design["components"].get(inst, ("?",))[0]
+            if inst == "PIN" and design["directions"].get(pin) == "INPUT":
+                driver[net] = ("PIN", pin)
+            elif inst != "PIN" and pin in outputs.get(master, ()):
+                driver[net] = (inst, pin)
+        pins_on_net[net] = connections
+
+    scan_flops = {name for name, (master, *_rest) in design["components"].items() if master.startswith("sg13g2_sdf")}
+    plain_flops = [name for name, (master, *_rest) in design["components"].items() if re.match(r"sg13g2_df|sg13g2_dl[^y]", master)]
+    if plain_flops:
+        failures.add(f"{len(plain_flops)} flops are not scan flops, such as {plain_flops[0]}")
+
+    domain_of_net = {}
+
+    def domain(net):
+        trail = []
+        while net not in domain_of_net:
+            trail.append(net)
+            source = driver.get(net)
+            if source is None or len(trail) > 40:
+                result = None
+                break
+            inst, pin = source
+            if inst == "PIN":
+                result = pin
+                break
+            master = design["components"][inst][0]
+            next_pin = "CLK" if (inst, "CLK") in net_of and master.startswith("sg13g2_slgcp") else "A"
+            net = net_of.get((inst, next_pin))
+            if net is None:
+                result = None
+                break
+        else:
+            result = domain_of_net[net]
+        for visited in trail:
+            domain_of_net[visited] = result
+        return result
+
+    def next_sync_stage(flop):
+        if "sync_stage" not in flop:
+            return None
+        for inst, pin in pins_on_net.get(net_of.get((flop, "Q")), ()):
+            if pin == "D" and "sync_stage" in inst and inst in scan_flops:
+                return inst
+        return None
+
+    def reached(net):
+        """Scan inputs and output ports that a net reaches through buffers, inverters and delay cells."""
+        found = set()
+        todo = [net]
+        seen = set()
+        while todo:
+            current = todo.pop()
+            if current is None or current in seen or len(seen) > 4096:
+                continue
+            seen.add(current)
+            for inst, pin in pins_on_net.get(current, ()):
+                if inst == "PIN" or pin == "SCD":
+                    found.add((inst, pin))
+                elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", design["components"][inst][0]):
+                    master = design["components"][inst][0]
+                    for output in outputs.get(master, ()):
+                        todo.append(net_of.get((inst, output)))
+        return found
+
+    on_chain = set()
+    for clock, (in_port, out_port, count) in CHAINS.items():
+        names = [in_port] if count == 1 else [f"{in_port}[{index}]" for index in range(count)]
+        for index, name in enumerate(names):
+            out_name = out_port if count == 1 else f"{out_port}[{index}]"
+            net = net_of.get(("PIN", name))
+            if net is None:
+                failures.add(f"chain {name} does not start at its port")
+                continue
+            flops = []
+            ended = False
+            while True:
+                loads = reached(net)
+                flop_loads = [inst for inst, pin in loads if pin == "SCD"]
+                if ("PIN", out_name) in loads:
+                    ended = True
+                    break
+                if len(flop_loads) != 1:
+                    failures.add(f"chain {name} breaks after {len(flops)} flops, at {flops[-1] if flops else name}")
+                    break
+                flop = flop_loads[0]
+                if flop in on_chain or len(flops) > len(scan_flops):
+                    failures.add(f"chain {name} loops or meets another chain at {flop}")
+                    break
+                flops.append(flop)
+                on_chain.add(flop)
+                net = net_of.get((flop, "Q"))
+            if not flops:
+                failures.add(f"chain {name} holds no flop")
+                continue
+            if not ended:
+                failures.add(f"chain {name} does not end at {out_name}")
+            domains = {domain(net_of.get((flop, "CLK"))) for flop in flops}
+            if domains != {clock}:
+                failures.add(f"chain {name} crosses clocks {sorted(str(item) for item in domains)}")
+            for position, flop in enumerate(flops):
+                following = next_sync_stage(flop)
+                if following is not None and (position + 1 == len(flops) or flops[position + 1] != following):
+                    failures.add(f"chain {name} leaves synchronizer stage {flop} before its next stage")
+    missing = scan_flops - on_chain
+    if missing:
+        failures.add(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    return len(on_chain)
+
+
+def check_layers(settings, design, failures):
+    if settings.get("MIN_ROUTING_LAYER") != SIGNAL_LAYERS[0] or settings.get("MAX_ROUTING_LAYER") != SIGNAL_LAYERS[1]:
+        failures.add(f"routing layers are {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}, the plan has Metal2 to Metal5")
+    high = {layer for layer in design["wire_layers"] if layer.startswith("TopMetal")}
+    if high:
+        failures.add(f"signal wires on {sorted(high)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
+    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--lef", action="append", help="LEF files of the cells and macros (default: the kit's cells and the SRAM)")
+    arguments = parser.parse_args()
+
+    lefs = arguments.lef or [
+        os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"),
+        os.path.join(os.environ["PDK_ROOT"], f"ihp-sg13g2/libs.ref/sg13g2_sram/lef/{SRAM}.lef"),
+    ]
+    failures = Failures()
+    settings = read_settings(arguments.settings)
+    sizes, outputs = read_lef(lefs)
+    core_values = [float(value) for value in settings["CORE_AREA"].split()]
+    core = tuple(core_values)
+
+    floorplan = read_def(arguments.floorplan)
+    utilization = check_utilization(floorplan, sizes, core, failures)
+    boxes = check_macros(floorplan, sizes, core, failures)
+
+    placed = read_def(arguments.placed)
+    placed_boxes = check_macros(placed, sizes, core, Failures())
+    check_keep_out(placed, sizes, placed_boxes, failures)
+    check_pins(placed, placed_boxes, failures)
+    stitched = check_chains(placed, outputs, failures)
+    check_layers(settings, placed, failures)
+
+    if utilization is not None:
+        print(f"utilization at the floorplan {utilization:.1f} %")
+    print(f"macros {len(boxes)}, ports {len(placed['pins'])}, flops on chains {stitched}")
+    for item in failures.items:
+        print(f"FAIL {item}")
+    print("floorplan check:", "failed" if failures.items else "passed")
+    return 1 if failures.items else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
