@@ -1,0 +1,85 @@
+# Synthesis with gatesyn and the layout stages on laypnr
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+ifndef PROJECT_ROOT
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+FLOW_THREADS ?= 8
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/palila_nmpc/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/palila_nmpc/base
+FLOW_CONFIG = $(PROJECT_ROOT)/flow/config.mk
+RTL_FILES ?= $(wildcard $(PROJECT_ROOT)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+# laypnr's tree builder takes a bound on skew, which only the full argument
+# list can pass. The leaf size and span repeat those of the flow settings.
+CTS_LEAF_SIZE = $(shell sed -n 's/^export CTS_CLUSTER_SIZE = //p' $(FLOW_CONFIG))
+CTS_LEAF_SPAN = $(shell sed -n 's/^export CTS_CLUSTER_DIAMETER = //p' $(FLOW_CONFIG))
+FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_LEAF_SIZE) \
+  -sink_clustering_max_diameter $(CTS_LEAF_SPAN) -max_skew 0.3
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
+  OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr CTS_ARGS="$(FLOW_CTS_ARGS)"
+
+FLOOR_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,floorplan.tcl macros.tcl pins.tcl \
+  scan_swap.tcl tracks.tcl routing_layers.tcl rows.tcl pdn.tcl)
+
+.PHONY: synth floorplan place cts route final floorplan-def placed-def final-def
+
+# Synthesis
+# The netlist goes straight to the flow's results, and the flow's copy of the
+# constraints sources the project's file, whose siblings it reads.
+$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	cd $(PROJECT_ROOT) && \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	SYNTH_DIR=$(FLOW_RESULTS) SYNTH_THREADS=$(FLOW_THREADS) DESIGN_NAME=palila_nmpc \
+	SYNTH_SDC=constraints/implement.sdc RTL_FILES="$(RTL_FILES)" \
+	$(GATESYN) tools/synth.tcl > $(FLOW_LOGS)/1_2_synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/1_2_synth.log; exit 1)
+	echo "source $(PROJECT_ROOT)/constraints/implement.sdc" > $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(ORFS) do-1_synth
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+# Layout stages, each restarted only when its input or its scripts change
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) $(FLOOR_SCRIPTS)
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/scan_stitch.tcl
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/clock_tree.tcl
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) do-final
+	$(ORFS) do-gds
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+
+# DEFs for sign-off and the floorplan check
+$(FLOW_BUILD)/palila_nmpc.floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
+	DEF_SOURCE=$< DEF_TARGET=$@ $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_def.tcl > $(FLOW_BUILD)/floorplan_def.log 2>&1
+
+$(FLOW_BUILD)/palila_nmpc.placed.def: $(FLOW_RESULTS)/3_place.odb
+	DEF_SOURCE=$< DEF_TARGET=$@ $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_def.tcl > $(FLOW_BUILD)/placed_def.log 2>&1
+
+$(FLOW_BUILD)/palila_nmpc.final.def: $(FLOW_RESULTS)/6_final.odb
+	DEF_SOURCE=$< DEF_TARGET=$@ $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_def.tcl > $(FLOW_BUILD)/final_def.log 2>&1
+
+floorplan-def: $(FLOW_BUILD)/palila_nmpc.floorplan.def
+placed-def: $(FLOW_BUILD)/palila_nmpc.placed.def
+final-def: $(FLOW_BUILD)/palila_nmpc.final.def
+
