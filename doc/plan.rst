@@ -219,6 +219,8 @@ After k = 0, F[c] = lambda_0 and g0[c] = gacc.
 The gradient offset uses the QP's gradient pass with y = -u:
 g0'[c] = dot((H[c][r], -u_r) for r = 0..39, then (g0[c], 1.0)).
 
+.. include:: condense.rst
+
 Feedback
 --------
 
@@ -260,6 +262,8 @@ k = 0..19 with ds_0 = ds0:
 
 The new s_20 equals the new s_19, and the new u_19 equals the new u_18.
 Nothing else moves, so the shift costs no cycles.
+
+.. include:: model_eval.rst
 
 .. include:: lanes.rst
 
