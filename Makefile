@@ -36,8 +36,9 @@ lock:
 early: $(FLOW_BUILD)/palila_nmpc.placed.def
 	$(SIGNOFF) run $(CONFIG) --early $<
 
-check-floorplan: $(FLOW_BUILD)/palila_nmpc.placed.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk
+check-floorplan: floorplan-def placed-def
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/palila_nmpc.floorplan.def \
+	  --placed $(FLOW_BUILD)/palila_nmpc.placed.def --settings flow/config.mk
 
 # Full sign-off from a clean build
 signoff: final

@@ -10,6 +10,7 @@ module bcast_hub
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             flush,
 
   input  logic             uop_valid,
   input  lane_uop_t        uop,
@@ -159,6 +160,7 @@ module bcast_hub
     result_queue u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .flush(flush),
       .scan_en(scan_en),
       .push(lane_result_valid[lane]),
       .push_tag(lane_result_tag[lane]),

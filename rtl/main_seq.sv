@@ -40,6 +40,7 @@ module main_seq
   input  logic        expand_done,
   output logic        stop_all,
   input  logic        nonfinite_seen,
+  input  logic        units_busy,
 
   // command and status
   output logic        cmd_load,
@@ -92,7 +93,8 @@ module main_seq
   assign model_rollout = rollout;
 
   logic ready_to_prepare;
-  assign ready_to_prepare = run && refs_valid && warm_valid;
+  // A unit stopped by memory test finishes its phase unseen before the next start
+  assign ready_to_prepare = run && refs_valid && warm_valid && !units_busy;
 
   logic bist_enter;
   assign bist_enter = bist_en && (engine != ENGINE_BIST);

@@ -17,6 +17,7 @@ module model_eval
   input  logic         expand_start,
   output logic         expand_done,
   output logic         nonfinite,
+  output logic         busy,
 
   input  prep_cfg_t    cfg,
   input  logic [191:0] sample_state,
@@ -52,6 +53,8 @@ module model_eval
 
   assign unit_enable = model_start || expand_start || running || was_running || lanes_active || (drain != '0) || finishing
                     || model_done || expand_done;
+
+  assign busy = unit_enable;
 
   clock_gate u_gate_unit (
     .clk(clk),

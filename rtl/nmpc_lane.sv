@@ -24,7 +24,8 @@ module nmpc_lane
 
   output logic        result_valid,
   output logic [31:0] result_data,
-  output logic [9:0]  result_tag
+  output logic [9:0]  result_tag,
+  output logic        sum_nonfinite
 );
 
   // Fields carried beside the arithmetic
@@ -349,6 +350,15 @@ module nmpc_lane
   assign result_valid = add_3_valid && add_3.last && add_3.to_hub;
   assign result_data = sum;
   assign result_tag = add_3.tag;
+
+  // Non-finite finished sums fail the step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_nonfinite <= 1'b0;
+    end else begin
+      sum_nonfinite <= add_3_valid && add_3.last && nonfinite(sum);
+    end
+  end
 
   // The single port takes a read or a write in one cycle, never both
   bank_port_conflict : assert property (@(posedge clk) disable iff (!rst_n) !(bank_read && bank_store))

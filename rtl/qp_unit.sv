@@ -14,6 +14,7 @@ module qp_unit
   input  logic             feedback_start,
   output logic             done,
   output logic             nonfinite,
+  output logic             unit_busy,
   input  logic [NX*32-1:0] sample_state,
   input  step_cfg_t        step_cfg,
   output logic [63:0]      cmd_value,
@@ -39,6 +40,7 @@ module qp_unit
   logic unit_clk;
 
   assign start = offset_start || feedback_start;
+  assign unit_busy = busy || done;
 
   clock_gate u_gate_unit (
     .clk(clk),

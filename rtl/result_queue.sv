@@ -5,6 +5,7 @@ module result_queue
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        flush,
 
   input  logic        push,
   input  logic [9:0]  push_tag,
@@ -29,6 +30,10 @@ module result_queue
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else if (flush) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;

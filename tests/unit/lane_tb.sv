@@ -45,6 +45,7 @@ module lane_tb;
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .flush(1'b0),
     .uop_valid(uop_valid),
     .uop(uop),
     .operand_source(operand_source),
@@ -81,7 +82,8 @@ module lane_tb;
       .bank_read_data(bank_read_data[lane]),
       .result_valid(lane_result_valid[lane]),
       .result_data(lane_result_data[lane]),
-      .result_tag(lane_result_tag[lane])
+      .result_tag(lane_result_tag[lane]),
+      .sum_nonfinite()
     );
 
     for (genvar word = 0; word < RF_WORDS; word++) begin : g_word

@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was checked twice by reviewers who had only the requirements and the
+plan, working concrete cases through it. The table keeps every finding that
+held, with the fix that went into the specification and the test or run that
+covers it. A run named "first full pass" has not been made yet, and its row is
+open until it has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - A fabric reset in the middle of a long packet leaves the core decoder
+       counting payload, so the next header and an FP32 word are decoded as
+       configuration
+     - serious
+     - one reset group for the whole packet path, cleared on both sides
+       before either side leaves reset; a start-of-packet bit on the link;
+       headers with sync and length; ``RESET_STATUS`` after every reset
+     - bench runs ``reset_fabric``, ``reset_core``, ``reset_both`` (every
+       word position of a packet, new header in the first cycle after); unit
+       test of the packet path
+   * - DR-02
+     - vx = 0 makes the reciprocal infinite and every later step NaN
+     - serious
+     - reciprocal of sign(vx) max(abs(vx), v_min); any non-finite result
+       fails the step, which sends no command, and the next preparation
+       starts from the stored warm start
+     - bench run ``fp_edges`` (vx = 0, subnormal vx, infinity, NaN, recovery)
+   * - DR-03
+     - a second state with flag bit 0 clear, arriving during the QP,
+       changes the bounds of the step in progress
+     - serious
+     - state and all flags copied into the sample register at the step
+       start; bounds and QP settings copied at the step start
+     - bench run ``overrun``
+   * - DR-04
+     - the SRAM read path has about 0.4 ns left, and an early macro clock
+       cannot fix hold within the skew limit
+     - serious
+     - capture register on the macro's clock gate, hold fixed by delay cells
+       on the macro inputs
+     - placed timing run for the read paths; slow read paths and hold at
+       both corners in the first full pass
+   * - DR-05
+     - the rotated sensitivity banks have horizontal supply bars that Metal5
+       stripes cannot reach
+     - serious
+     - a TopMetal1 macro grid over each rotated bank, via stacks to the bars
+     - power grid check and sign-off grid and macros checks in the first
+       full pass
+   * - DR-06
+     - a grid fed over whole straps shows almost no drop
+     - serious as reported, fixed in part
+     - feed points at the chip's TopMetal2 crossings at the pitch of the
+       integration notes; the 3% stays the block's own because the block is
+       one level
+     - sign-off ir check in the first full pass
+   * - DR-07
+     - eight scan flops on one clock gate break the 150 ps clock slew
+     - minor
+     - gated leaves of about five or six sinks, or a buffer after the gate
+     - clock slew in the first full pass
+   * - DR-08
+     - one copy of y is overwritten by the first pass's rows while the second
+       pass still reads it
+     - serious
+     - two copies of y in u_tbank_1, alternating by iteration
+     - bench run ``workload`` (every command bit for bit against the model)
+   * - DR-09
+     - lane counts 5 to 7 do not fit the model phase's working set
+     - serious if chosen
+     - LANES is 8 or 4 only, chosen from the first cell count
+     - first synthesis, recorded in the runs table
+   * - DR-10
+     - the cycle budget left out the input update, the state expansion and
+       the shift
+     - minor
+     - lines added, shift folded into the expansion's writes
+     - ``FIGURE step_cycles`` of the workload run, with the model's phase
+       counts in the specification
+   * - DR-11
+     - plain float32 in a model gives subnormals, other NaN patterns and
+       payloads
+     - minor
+     - the model's own binary32 operations with the flush and NaN rules
+     - directed cases of the arithmetic unit test (1.5e-38 x 0.5, inf - inf,
+       NaN payloads, the product that rounds up to 2^-126)
+   * - DR-12
+     - memory test in mid-step swaps the lanes' operands and the engine sends
+       a wrong command
+     - minor
+     - ``bist_en`` stops the engine in the next cycle with no command and a
+       status report
+     - bench run ``bist``
+   * - R2-1
+     - a warm-start packet while the engine waits replaces s_0 and u, so the
+       command mixes the new u with the old gradient
+     - serious
+     - references and warm start are applied whole and only while the engine
+       is idle or waiting; a waiting engine prepares again
+     - bench run ``packets_during_step``
+   * - R2-2
+     - the configured warm start has no storage, so a failed step can only
+       restart from the poisoned trajectory
+     - serious
+     - 46 words of u_tbank_0 hold the warm start; recovery integrates
+       forward from it
+     - bench run ``fp_edges`` (recovery command against the model)
+   * - R2-3
+     - one domain's reset clears flops that feed running registers of the
+       other domain
+     - serious
+     - each side learns of the other side's reset through a synchronizer,
+       blocks, and then clears synchronously
+     - unit test of the packet path; bench runs ``reset_*``
+   * - R2-4
+     - after memory test the engine restarts from the test patterns
+     - serious
+     - memory test leaves the engine idle with references and warm start
+       invalid, ``MEMORY_LOST`` is sent
+     - bench run ``bist``
+   * - R2-5
+     - a core reset in mid-packet loses framing in both directions, and a
+       payload word equal to the sync field is taken as a header
+     - serious
+     - start-of-packet bit beside the data in both directions
+     - bench runs ``packets`` and ``reset_core``
+   * - R2-6
+     - "step start" has two meanings, so new bounds may apply one sample
+       late
+     - minor
+     - the step start is the cycle in which the state is accepted
+     - bench run ``overrun`` (bound write during the QP)
