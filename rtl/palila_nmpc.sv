@@ -254,6 +254,21 @@ module palila_nmpc
     .fail_count(fail_count)
   );
 
+  // Memory test cuts a phase short by resetting the sequencers for one cycle.
+  // Scan keeps control of every reset through test_mode.
+  logic unit_stop;
+  logic unit_rst_n;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_stop <= 1'b0;
+    end else begin
+      unit_stop <= stop_all;
+    end
+  end
+
+  assign unit_rst_n = rst_n && (test_mode || !unit_stop);
+
   assign model_done = model_phase_done && (phase == PHASE_MODEL);
   assign expand_done = expand_phase_done && (phase == PHASE_EXPAND);
   assign offset_done = qp_done && (phase == PHASE_OFFSET);
@@ -875,7 +890,7 @@ module palila_nmpc
   // Model evaluator
   model_eval u_model (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .scan_en(scan_en),
     .model_start(model_start),
     .model_rollout(model_rollout),
@@ -907,7 +922,7 @@ module palila_nmpc
 
   condense_seq u_condense (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .scan_en(scan_en),
     .start(condense_start),
     .done(condense_done),
@@ -926,7 +941,7 @@ module palila_nmpc
   // QP unit
   qp_unit u_qp (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .scan_en(scan_en),
     .offset_start(offset_start),
     .feedback_start(feedback_start),

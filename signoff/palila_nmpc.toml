@@ -26,7 +26,6 @@ extra_rules = false
 name = "bist_*"
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 3.2]
-against = "mean"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -34,7 +33,6 @@ load_ff = 10
 name = "scan_*"
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
-against = "mean"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
