@@ -1,7 +1,7 @@
 Physical design
 ---------------
 
-The block is one flat level on a core of 2,559.84 x 1,829.52 um (1.4:1). The
+The block is one flat level on a core of 2,671.68 x 1,908.90 um (1.4:1). The
 14 memory macros line the core edges, so that each lane column reads its own
 Hessian bank without crossing another column, and the operand broadcast runs
 east to west along the middle of the die. The layout scripts find every macro,
@@ -25,17 +25,17 @@ The size follows from three figures:
   the 200 um pin channel and 40 um for each of the other three, the core must be
   at least 5 x 416.64 + 200 + 3 x 40 = 2,403.2 um wide.
 
-The core is set to 5,333 sites by 484 rows (2,559.84 x 1,829.52 um). The
-present netlist, which has the model evaluator but not yet the condensing
-sequencer, has 3.11 mm\ :sup:`2` of cells and macros after the scan swap, so
-it fills this core to 66.4 %. At 62 % it would need 3.11 / 0.62 =
-5.01 mm\ :sup:`2`, or about 2,650 x 1,893 um, before the condensing sequencer
-is added. The size is therefore derived again from the full netlist, once
-the lane count is settled, and the outline is frozen only then. The floorplan
-check holds the result to 62 +- 2 %.
+The first estimate gave a core of 2,559.84 x 1,829.52 um. The full netlist
+(8 lanes, every unit, 130,201 cells at synthesis) has 3.16 mm\ :sup:`2` of
+cells and macros after the scan swap and filled that core to 67.5 %. At
+62 % it needs 3.16 / 0.62 = 5.10 mm\ :sup:`2`, which at 1.4:1 is
+2,671.8 x 1,908.4 um. The core is set to 5,566 sites by 505 rows
+(2,671.68 x 1,908.90 um, 5.100 mm\ :sup:`2`), and the floorplan stage then
+reports 62.0 %. The floorplan check holds the result to 62 +- 2 %.
 
 The die adds 20.16 um on the left and right and 22.68 um at the top and bottom
-for the supply ring, which needs 16.5 um outside the core.
+for the supply ring, which needs 16.5 um outside the core, so the die is
+2,712.00 x 1,954.26 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -265,57 +265,3 @@ section. It fails on any of these:
   no chain
 - signal routing layers other than Metal2 to Metal5
 
-First layout at full size
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The first runs took the present netlist (with the model evaluator, without
-the condensing sequencer) through detailed routing on the core above, on 8
-threads. Timing is from the router's estimates up to the clock tree and from
-its own extraction after routing, at the slow corner for setup and the fast
-corner for hold. Sign-off has not judged it, and the floorplan check fails on
-its 66.4 % utilization.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - cells
-     - setup WNS
-     - hold WNS
-     - run time
-   * - synthesis
-     - 128,187 (20,443 flops)
-     -
-     -
-     - 12 s
-   * - floorplan and power grid
-     - 128,187
-     -
-     -
-     - 5 s
-   * - placement
-     - 143,150
-     - -0.265 ns
-     - -0.123 ns
-     - 21 s
-   * - clock tree and repair
-     - 148,917
-     - +0.015 ns
-     - +0.100 ns
-     - 75 s
-   * - routing
-     - 150,769 and fill
-     - +0.221 ns
-     - +0.074 ns
-     - 42 s
-
-At placement the worst path was the read of ``u_sbank_2`` into its capture
-register (-0.265 ns), whose last stage drove 0.22 pF because the register had
-drifted away from the turned bank towards its readers. The next ones, reads
-of the Hessian banks and the model evaluator's multiplier inputs, kept about
-+0.08 ns. The tree and its repair closed them all. After the tree,
-``clk_core`` reaches its sinks in 2.05 to 2.16 ns with 105 ps of skew and a
-largest slew of 103 ps. Without the derates, every macro's ``A_CLK`` arrives
-between 0.18 ns before and 0.05 ns after its capture registers. After routing,
-the macro read paths keep 0.22 to 0.45 ns of slack with the derates. Routing
-ended with no violations and 9.38 m of wire.

@@ -25,10 +25,10 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # Floorplan
-# Core 2559.84 x 1829.52 um (5333 sites, 484 rows), 1.4:1; the margin holds
+# Core 2671.68 x 1908.90 um (5566 sites, 505 rows), 1.4:1; the margin holds
 # the supply ring. The size is derived in the physical design section.
-export DIE_AREA = 0 0 2600.16 1874.88
-export CORE_AREA = 20.16 22.68 2580.00 1852.20
+export DIE_AREA = 0 0 2712.00 1954.26
+export CORE_AREA = 20.16 22.68 2691.84 1931.58
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
@@ -52,6 +52,9 @@ export CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Extraction reads some long routed nets slower than the estimate after the tree
+# (0.24 ns on a turned bank's read path), so the repair keeps a setup margin.
+export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
