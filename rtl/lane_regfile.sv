@@ -56,12 +56,38 @@ module lane_regfile
   end
 
   // Read ports, one-hot selects
+  logic [31:0] stored_a;
+  logic [31:0] stored_b;
+
   always_comb begin
-    read_data_a = '0;
-    read_data_b = '0;
+    stored_a = '0;
+    stored_b = '0;
     for (int index = 0; index < RF_WORDS; index++) begin
-      read_data_a = read_data_a | ({32{read_select_a[index]}} & words[index]);
-      read_data_b = read_data_b | ({32{read_select_b[index]}} & words[index]);
+      stored_a = stored_a | ({32{read_select_a[index]}} & words[index]);
+      stored_b = stored_b | ({32{read_select_b[index]}} & words[index]);
+    end
+  end
+
+  // Write forwarding
+  // A read returns the word as it will stand after this cycle's writes, LOAD first, because the
+  // lane reads a cycle early and registers the word for its multiplier.
+  always_comb begin
+    if (load_enable && read_select_a[load_index]) begin
+      read_data_a = load_data;
+    end else if (sum_enable && read_select_a[sum_index]) begin
+      read_data_a = sum_data;
+    end else begin
+      read_data_a = stored_a;
+    end
+  end
+
+  always_comb begin
+    if (load_enable && read_select_b[load_index]) begin
+      read_data_b = load_data;
+    end else if (sum_enable && read_select_b[sum_index]) begin
+      read_data_b = sum_data;
+    end else begin
+      read_data_b = stored_b;
     end
   end
 

@@ -1,6 +1,6 @@
 // One FP32 multiply-add lane with its register file and the port to its Hessian bank.
-// A micro-operation enters U0 from the hub's column register, reads the bank at U0 and the
-// register file and broadcast operand at U2, and then runs through the three-stage multiplier
+// A micro-operation enters U0 from the hub's column register, reads the bank at U0, the register
+// file at U1 and the broadcast operand at U2, and then runs through the three-stage multiplier
 // and the three-stage adder. The adder's output register is the result register and also feeds
 // the adder's own y input, so the lane carries one running sum in each slot t mod 3.
 module nmpc_lane
@@ -58,8 +58,6 @@ module nmpc_lane
     logic                b_register;
     logic                b_bank;
     logic                b_one;
-    logic [RF_WORDS-1:0] read_a;
-    logic [RF_WORDS-1:0] read_b;
     finish_t             finish;
   } fetch_t;
 
@@ -75,10 +73,13 @@ module nmpc_lane
   logic add_2_valid;
   logic add_3_valid;
 
-  issue_t u0;
-  issue_t u1;
-  fetch_t u2;
-  logic   multiply;
+  issue_t      u0;
+  issue_t      u1;
+  fetch_t      u2;
+  logic [31:0] u2_operand;
+  logic [31:0] u2_read_a;
+  logic [31:0] u2_read_b;
+  logic        multiply;
 
   // The hub passes only MAC and LOAD on, so the mask bit is all the lane has to check.
   assign u0_take = uop_valid && uop.mask[LANE_INDEX];
@@ -153,45 +154,20 @@ module nmpc_lane
     u1 <= u0;
   end
 
-  // U2 and operand register
-  // Operand and register selects are decoded into one-hot form on the way into U2, so the
-  // register file read and the operand choice are a plain AND-OR in front of the multiplier.
-  fetch_t      fetch;
-  logic        u2_clk;
-  logic [31:0] u2_operand;
+  // Register file read at U1
+  // The U1 read sees the writes at the edge that ends the cycle, so its U2 copy holds what
+  // a direct read at U2 would return.
+  logic [RF_WORDS-1:0] read_select_a;
+  logic [RF_WORDS-1:0] read_select_b;
+  logic                load_enable;
+  logic                sum_enable;
+  logic [31:0]         sum;
+  logic [31:0]         read_a;
+  logic [31:0]         read_b;
+  finish_t             add_3;
 
-  assign fetch.load = u1.load;
-  assign fetch.first = u1.first;
-  assign fetch.a_operand = (u1.a_sel == A_OPND);
-  assign fetch.a_register = (u1.a_sel == A_RF);
-  assign fetch.a_one = (u1.a_sel != A_OPND) && (u1.a_sel != A_RF);
-  assign fetch.b_register = (u1.b_sel == B_RF);
-  assign fetch.b_bank = (u1.b_sel == B_BANK);
-  assign fetch.b_one = (u1.b_sel != B_RF) && (u1.b_sel != B_BANK);
-  assign fetch.read_a = RF_WORDS'(1) << u1.ra;
-  assign fetch.read_b = RF_WORDS'(1) << u1.rb;
-  assign fetch.finish = u1.finish;
-
-  clock_gate u_gate_u2 (
-    .clk(clk),
-    .enable(u1_valid),
-    .test_enable(scan_en),
-    .gated_clk(u2_clk)
-  );
-
-  always_ff @(posedge u2_clk) begin
-    u2 <= fetch;
-    u2_operand <= operand;
-  end
-
-  // Register file
-  logic        load_enable;
-  logic        sum_enable;
-  logic [31:0] sum;
-  logic [31:0] read_a;
-  logic [31:0] read_b;
-  finish_t     add_3;
-
+  assign read_select_a = RF_WORDS'(1) << u1.ra;
+  assign read_select_b = RF_WORDS'(1) << u1.rb;
   assign load_enable = u2_valid && u2.load;
   assign sum_enable = add_3_valid && add_3.last && add_3.wr_rf;
 
@@ -204,18 +180,48 @@ module nmpc_lane
     .sum_enable(sum_enable),
     .sum_index(add_3.wd),
     .sum_data(sum),
-    .read_select_a(u2.read_a),
+    .read_select_a(read_select_a),
     .read_data_a(read_a),
-    .read_select_b(u2.read_b),
+    .read_select_b(read_select_b),
     .read_data_b(read_b)
   );
+
+  // U2 and operand registers
+  // Operand selects are decoded into one-hot form on the way into U2. The register file words
+  // were read at U1, so only a plain AND-OR stands in front of the multiplier.
+  fetch_t fetch;
+  logic   u2_clk;
+
+  assign fetch.load = u1.load;
+  assign fetch.first = u1.first;
+  assign fetch.a_operand = (u1.a_sel == A_OPND);
+  assign fetch.a_register = (u1.a_sel == A_RF);
+  assign fetch.a_one = (u1.a_sel != A_OPND) && (u1.a_sel != A_RF);
+  assign fetch.b_register = (u1.b_sel == B_RF);
+  assign fetch.b_bank = (u1.b_sel == B_BANK);
+  assign fetch.b_one = (u1.b_sel != B_RF) && (u1.b_sel != B_BANK);
+  assign fetch.finish = u1.finish;
+
+  clock_gate u_gate_u2 (
+    .clk(clk),
+    .enable(u1_valid),
+    .test_enable(scan_en),
+    .gated_clk(u2_clk)
+  );
+
+  always_ff @(posedge u2_clk) begin
+    u2 <= fetch;
+    u2_operand <= operand;
+    u2_read_a <= read_a;
+    u2_read_b <= read_b;
+  end
 
   // Multiplier operands
   logic [31:0] multiplier_a;
   logic [31:0] multiplier_b;
 
-  assign multiplier_a = ({32{u2.a_operand}} & u2_operand) | ({32{u2.a_register}} & read_a) | ({32{u2.a_one}} & FP_ONE);
-  assign multiplier_b = ({32{u2.b_register}} & read_b) | ({32{u2.b_bank}} & bank_read_data) | ({32{u2.b_one}} & FP_ONE);
+  assign multiplier_a = ({32{u2.a_operand}} & u2_operand) | ({32{u2.a_register}} & u2_read_a) | ({32{u2.a_one}} & FP_ONE);
+  assign multiplier_b = ({32{u2.b_register}} & u2_read_b) | ({32{u2.b_bank}} & bank_read_data) | ({32{u2.b_one}} & FP_ONE);
 
   // Multiplier
   logic        product_valid;
