@@ -2,6 +2,7 @@
 
 # Budgets against the built tree
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] wire_rc.tcl]
 read_sdc $::env(IMPLEMENT_SDC)
 
 # Repair

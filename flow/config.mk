@@ -57,6 +57,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/wire_rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
