@@ -10,7 +10,7 @@ UNITS = fp lane port qp model_eval condense
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: test check-model vectors unit bench early check-floorplan signoff lock
+.PHONY: test xprop check-model vectors unit bench early check-floorplan signoff lock
 
 # Reference model
 check-model:
@@ -45,7 +45,7 @@ signoff: final
 	$(SIGNOFF) run $(CONFIG)
 
 # What CI runs (.ci/run installs the tools' packages and calls this)
-test: check-model unit bench flow-checks
+test: check-model unit xprop bench flow-checks
 
 flow-checks: placed-def
 	$(MAKE) early check-floorplan

@@ -190,7 +190,9 @@ is rejected, and its packet dropped up to the next ``sop``, when its sync is
 not ``0xA5``, its type is not listed above or its length is not the one listed.
 Words with ``sop`` low while no packet is open are dropped. A rejected
 header counts one in ``DROP_COUNT`` and every following word with ``sop`` low
-counts one more. A packet discarded by a reset is not counted. A packet takes effect only when its last word has been received, so a
+counts one more. A packet discarded by a reset is not counted, and a fabric reset leaves
+``DROP_COUNT`` and ``STATUS_LOST`` unchanged. The inbound buffer holds 16
+words. A packet takes effect only when its last word has been received, so a
 packet that is cut short by a new header or by a reset changes nothing that
 the engine uses (see ``REFERENCE`` and ``WARM_START`` below).
 
@@ -200,7 +202,10 @@ once the inbound buffer is full, until the engine is idle or waiting for a
 state. The engine then stays in that state until the packet is complete. The
 first payload word marks the stored copy invalid and the last word marks it
 valid again. If the engine was waiting for a state, it prepares again with the
-new data before it accepts a state. A ``WARM_START`` never touches the live
+new data before it accepts a state, and a held packet is always applied before
+a captured state starts a step. If a packet is cut short and leaves the
+references or the warm start invalid, the engine goes idle when the packet
+path lets go of the memories. A ``WARM_START`` never touches the live
 trajectory: the next preparation starts from it (see the specification,
 section "Warm start and recovery").
 
@@ -229,7 +234,8 @@ Outbound packets
        memory test, bit 3 an overrun since the last step status; word 1:
        ``state_flags`` of the sample in bits 7 to 0; words 2 and 3: the
        command (steering, acceleration), zero if none was sent; words 4 to 9:
-       the measured state used by the step
+       the measured state used by the step, as the bit patterns arrived on
+       ``state_data``
    * - 4
      - ``READ_DATA``
      - 1
@@ -394,6 +400,9 @@ copied into the sample register, the "step start" registers are copied, and
 the capture register is emptied. The step start is the only meaning of "step
 start" in this document and in the specification.
 
+A preparation takes the same number of cycles whatever its data, and
+whether or not it starts from the warm start.
+
 The step then runs feedback. A step whose results are all finite drives the
 command on ``cmd_data`` with ``cmd_valid`` high for one cycle and sends
 ``STEP_STATUS`` with bit 0 set. A step with any non-finite lane result or
@@ -432,7 +441,7 @@ Concurrent requests
    * - ``bist_en`` falls
      - the engine is idle, references and warm start are invalid,
        ``MEMORY_LOST`` is sent, and preparation starts again only after both
-       have been received again
+       have been received again; ``ENGINE_STATUS`` bit 6 is cleared then
    * - ``pkt_out_ready`` held low
      - status packets wait in their slots, a later one of the same kind
        replaces the earlier one and ``STATUS_LOST`` increments
@@ -470,7 +479,8 @@ The memories are numbered 0 to 7 for ``u_hbank_0`` to ``u_hbank_7``, 8 to 11
 for ``u_sbank_0`` to ``u_sbank_3``, and 12 and 13 for ``u_tbank_0`` and
 ``u_tbank_1``. While ``bist_en`` is high, each macro whose bit of
 ``bist_men`` is set takes ``bist_addr``, ``bist_din`` and ``bist_bm`` and
-reads or writes as ``bist_ren`` and ``bist_wen`` request. ``bist_dout`` shows
-the read data of the memory selected by ``bist_sel`` four cycles after the
-request is sampled at the pins. Memory test reaches the macros through their
+reads or writes as ``bist_ren`` and ``bist_wen`` request. ``bist_sel`` is
+sampled with the request, and ``bist_dout`` takes the read data of the
+selected memory at the fourth clock edge after the edge that samples the
+request. Memory test reaches the macros through their
 functional pins.

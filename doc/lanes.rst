@@ -64,7 +64,9 @@ register (stage U0).
      - U1. The macro drives its read data.
    * - t+2
      - U2. The bank word is in the wrapper's capture register, the broadcast
-       operand is in the lane's operand register, the register file is read.
+       operand is in the lane's operand register, and the register-file
+       operands are in their own registers (read in U1, with the writes of
+       the edge that ends U1 forwarded).
        A LOAD writes ``wd`` at the end of this cycle. The operands enter the
        multiplier.
    * - t+5

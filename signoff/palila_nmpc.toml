@@ -1,4 +1,4 @@
-include = "signoff/palila_nmpc.limits.toml"
+include = ["signoff/palila_nmpc.limits.toml", "signoff/palila_nmpc.power.toml"]
 design = "design.json"
 patience = 3
 
