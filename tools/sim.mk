@@ -21,3 +21,30 @@ unit-%: $(SIM_BUILD)/%.f
 
 .PHONY: FORCE
 FORCE:
+
+# Four-state check of the whole block after reset
+SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+XPROP_FILES = $(SIM_KIT_MODELS) $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+xprop:
+	mkdir -p $(SIM_BUILD)
+	cd $(PROJECT_ROOT) && printf '%s\n' $(XPROP_FILES) \
+	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  tests/xprop/xprop_tb.sv > $(SIM_BUILD)/xprop.f
+	cd $(PROJECT_ROOT) && $(POPPY) sim -f $(SIM_BUILD)/xprop.f --top xprop_tb -D FUNCTIONAL \
+	  --threads $(SIM_THREADS) > $(SIM_BUILD)/xprop.log 2>&1; status=$$?; tail -1 $(SIM_BUILD)/xprop.log; \
+	  test $$status -eq 0 && grep -q '^XPROP PASS' $(SIM_BUILD)/xprop.log
+
+# Scan shift through every chain of the routed netlist, with the chain
+# lengths that the stitching step reported
+SCAN_NETLIST = $(FLOW_RESULTS)/6_final.v
+SCAN_LOG = $(FLOW_LOGS)/3_1_place_gp_skip_io.log
+
+scan-shift: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(XPROP_FILES) $(SCAN_NETLIST) $(PROJECT_ROOT)/tests/scan/scan_shift_tb.sv > $(SIM_BUILD)/scan.f
+	cd $(PROJECT_ROOT) && $(POPPY) sim -f $(SIM_BUILD)/scan.f --top scan_shift_tb -D FUNCTIONAL -nospecify \
+	  --threads $(SIM_THREADS) $$(awk '/^scan chain/ {sub(":", "", $$4); n = ($$3 == "clk_fabric") ? 16 : $$4; \
+	  printf "+length%d=%d ", n, $$5}' $(SCAN_LOG)) > $(SIM_BUILD)/scan.log 2>&1; status=$$?; \
+	  tail -1 $(SIM_BUILD)/scan.log; test $$status -eq 0 && grep -q '^SCAN PASS' $(SIM_BUILD)/scan.log

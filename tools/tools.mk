@@ -83,3 +83,14 @@ floorplan-def: $(FLOW_BUILD)/palila_nmpc.floorplan.def
 placed-def: $(FLOW_BUILD)/palila_nmpc.placed.def
 final-def: $(FLOW_BUILD)/palila_nmpc.final.def
 
+
+# Insertion delay and skew of clk_core at every flop and SRAM clock pin
+clock-insertion: $(FLOW_RESULTS)/6_final.odb
+	STAGE_DB=$< STAGE_SDC=$(FLOW_RESULTS)/6_final.sdc $(LAYPNR) -exit -threads $(FLOW_THREADS) \
+	  $(PROJECT_ROOT)/flow/clock_insertion.tcl > $(FLOW_LOGS)/clock_insertion.log 2>&1; \
+	  tail -5 $(FLOW_LOGS)/clock_insertion.log; grep -q '^CLOCK PASS' $(FLOW_LOGS)/clock_insertion.log
+
+# Feed points of the static IR-drop check, from the routed supply straps
+ir-sources: final-def
+	$(PYTHON) $(PROJECT_ROOT)/scripts/ir_sources.py --def $(FLOW_BUILD)/palila_nmpc.final.def \
+	  --output $(PROJECT_ROOT)/signoff/palila_nmpc.power.toml
