@@ -58,9 +58,12 @@ The block's supply pins are its TopMetal1 straps for ``VDD`` and ``VSS``
 (the SRAMs' ``VDDARRAY!`` is joined to ``VDD`` inside the block). The chip
 joins them from its TopMetal2 straps, which cross the block's TopMetal1 straps
 at the chip's strap pitch. Sign-off feeds the block's static IR-drop analysis
-only at those crossing points, not along the whole straps. The feed-point
-pitch used for the block's sign-off is stated in the physical design section
-of the specification with the run that used it. The block is one level, so
+only at those crossing points, not along the whole straps. The block's sign-off
+assumes one chip TopMetal2 strap of each net every 180 um, running east to
+west, with ``VDD`` at 60 um + k 180 um and ``VSS`` at 150 um + k 180 um above
+the die's lower edge. Each crossing with a TopMetal1 strap of the same net is a
+feed point (968 for ``VDD`` and 890 for ``VSS``). A chip grid that is sparser
+than this needs the block's drop checked again. The block is one level, so
 its whole 3% per rail is its own.
 
 Memory test and scan
