@@ -1,0 +1,165 @@
+# Timing ECO on the routed layout, at the sign-off extraction corners
+
+# Libraries
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
+
+# Routed layout and its constraints
+read_db $::env(ECO_SOURCE)
+read_sdc $::env(ECO_SDC)
+source [file join [file dirname [info script]] routing_layers.tcl]
+source [file join [file dirname [info script]] wire_rc.tcl]
+
+# Sign-off scales one nominal extraction, 1.12 times the capacitance at the slow
+# corner and 0.88 times at the fast one. Each corner therefore reads a copy of
+# the SPEF whose capacitance unit carries its factor.
+proc report_extracted_slack {stem} {
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $stem.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set nominal [open $stem.spef]
+    set scaled [open ${stem}_$corner.spef w]
+    while {[gets $nominal line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+        puts $scaled "*C_UNIT [expr {$value * $scale}] $unit"
+        break
+      }
+      puts $scaled $line
+    }
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+    read_spef -corner $corner ${stem}_$corner.spef
+    file delete ${stem}_$corner.spef
+  }
+  file delete $stem.spef
+
+  report_tns -digits 3
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 1 -format end -digits 3
+    report_checks -path_delay min -corner $corner -group_path_count 1 -format end -digits 3
+  }
+  report_checks -path_delay max -corner slow -slack_max 0.2 -group_path_count 100 -endpoint_path_count 1 -format end -digits 3
+  report_checks -path_delay min -corner fast -slack_max 0.05 -group_path_count 100 -endpoint_path_count 1 -format end -digits 3
+}
+
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Slack before
+set stem [file rootname $::env(ECO_DB)]
+report_extracted_slack ${stem}_before
+
+# Repair
+# On the routed flow layout, extraction here read up to 0.18 ns more setup slack
+# and 0.04 ns more hold slack than sign-off, and rerouting the repaired nets lost
+# another 0.03 ns, so the repair keeps 0.25 ns and 0.05 ns in hand. A few SRAM
+# read paths stay at about 0.22 ns, which no sizing improves, and there the two
+# agree within 0.01 ns.
+remove_fillers
+set cells_before [cell_places]
+set pins_before [net_pins]
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.25 -skip_placing_again
+repair_timing -hold -hold_margin 0.05 -hold_missed_only -setup_margin 0.25 -skip_placing_again
+
+# Legalize new, resized and moved cells
+set repaired [cell_places]
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $repaired $name]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of changed nets
+set touched {}
+set added 0
+set resized 0
+set moved 0
+dict for {name place} [cell_places] {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $place 0]} {
+    incr resized
+  } elseif {[dict get $cells_before $name] ne $place} {
+    incr moved
+  } else {
+    continue
+  }
+  dict set touched $name 1
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {![dict exists $repaired $name]} {
+    incr removed
+  }
+}
+
+set rerouted 0
+set pins_after [net_pins]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $touched [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {!$changed} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO cells: $added added, $resized resized, $removed removed, $moved moved; $rerouted nets rerouted"
+
+# Routing
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 \
+  -output_drc ${stem}_drc.rpt -verbose 1
+check_antennas
+
+# Fill and supplies
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_placement
+
+write_db $::env(ECO_DB)
+write_def $::env(ECO_DEF)
+
+# Slack after
+report_extracted_slack ${stem}_after
