@@ -233,6 +233,19 @@ What a reset does to the path
 * ``pkt_in_ready`` and ``pkt_out_valid`` change only on ``clk_fabric`` edges,
   except for their asynchronous clear by ``rst_fabric_n``.
 
+Every output pin of the unit (the north pins and ``cmd_data`` and
+``cmd_valid``) is its register ANDed with its own domain's reset, and every
+clock gate in front of a register with a reset is also enabled while the reset
+is low. In silicon both are redundant, since the asynchronous clear already
+holds those registers. They matter in simulation from a random start, as in the
+gate-level runs at sign-off. There a ``reset_sync`` whose output flop starts at
+0 gives the unit a reset that is low from time zero and never falls, so no
+asynchronous clear fires. Without the mask ``pkt_out_valid`` kept its start
+value up to the first ``clk_fabric`` edge, and without the open gates the host
+registers, both working copies, the capture, sample and command registers and
+the ``STEP_STATUS`` payload kept theirs through the whole reset. The mask costs
+one AND gate per pin bit, 100 in all.
+
 The configuration registers, the counters, the capture and sample registers
 and the command register belong to the core reset only, so a fabric reset
 leaves the engine and its step running. A register write needs the decoder to
@@ -256,7 +269,8 @@ effect on ``DROP_COUNT``.
      - action
      - ``DROP_COUNT``
    * - header while a packet is open
-     - the open packet is discarded, then the header is checked
+     - the open packet is discarded, then the header is checked and acts
+       with its own argument
      - +1
    * - header with a bad sync, type or length
      - rejected, no packet is open afterwards
@@ -467,12 +481,19 @@ clock edges and the resets. Its last line is ``UNIT PASS`` or ``UNIT FAIL``.
    * - part
      - cases
    * - power-up
-     - both resets at 50 ns from a random start, then every address 0x00 to
-       0x3F read back
+     - both pins low from time zero for 50 ns, the pins checked at each edge
+       of both clocks while their reset is low and the engine-side outputs
+       from the first core edge, until ``pkt_in_ready`` rises, then every
+       address 0x00 to 0x3F read back
    * - registers
      - ``CFG_WRITE`` and ``CFG_READ`` of every address, both working copies
    * - drop rules
      - every row of the decoder table, header-shaped payload words
+   * - header cuts
+     - a header before every payload word of ``CFG_WRITE``, ``REFERENCE`` and
+       ``WARM_START``, each of a ``CFG_READ`` and a ``CFG_WRITE`` of another
+       register and a ``CFG_READ`` of ``DROP_COUNT``, checked for acting on
+       its own address
    * - memory port
      - both kinds with grant delays of 0, 1, 7 and 60 cycles, full buffer
    * - state and status
@@ -493,12 +514,19 @@ clock edges and the resets. Its last line is ``UNIT PASS`` or ``UNIT FAIL``.
      - each reset and both together, at 50 ns and at 160 ns, at every core or
        fabric cycle of a ``CFG_READ`` and its answer crossing both ways
 
-A run applies 508 core and 459 fabric resets and checks about 32,000
-memory writes and 3,500 outbound packets.
+A run applies 508 core and 459 fabric resets and checks about 73,000
+memory writes and 4,100 outbound packets. The power-up part is meant to run
+with ``port_unit`` also in two states from random start values, and it passes
+so for seeds 1 to 8. A four-state run only shows that nothing is unknown.
 
 The test found faults planted in copies of the RTL: a payload word taken as a
 header when no packet is open, a fabric reset that leaves the decoder's open
-packet, and a ``pkt_in_ready`` that ignores the reset protocol. A pointer
+packet, and a ``pkt_in_ready`` that ignores the reset protocol. It also finds
+two faults of an earlier revision. A ``CFG_READ`` that cut an open
+``CFG_WRITE`` read the register of the cut packet, because the register
+address was chosen by the decoder state instead of by the word's ``sop``. From
+a random start, the pins and the clock-gated registers kept their start values
+while the reset was low, as described under the reset rules above. A pointer
 cleared by its own domain's reset, or a hold count of 0, passes the test,
 because the simulator resolves every synchronizer in exactly two cycles. Those
 two rules rest on the derivation above and on the crossing check at sign-off.

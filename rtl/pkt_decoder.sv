@@ -111,7 +111,8 @@ module pkt_decoder
   // Register access
   assign cfg_write = consume && !word_sop && dec_state == DEC_CFG_PAYLOAD;
   assign cfg_read = consume && word_sop && header_good && header_type == IN_CFG_READ;
-  assign cfg_addr = dec_state == DEC_CFG_PAYLOAD ? write_addr : word_data[11:0];
+  // A header takes its own argument, also when it cuts an open CFG_WRITE
+  assign cfg_addr = word_sop ? word_data[11:0] : write_addr;
   assign cfg_data = word_data;
 
   // Packet state

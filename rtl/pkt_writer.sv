@@ -141,10 +141,10 @@ module pkt_writer
                              + 3'(ev_memory_lost && memory_pending && !(start && next_kind == KIND_MEMORY))
                              : 3'd0;
 
-  // STEP_STATUS payload
+  // STEP_STATUS payload, its gate open during reset as in the register bank
   clock_gate u_step_gate (
     .clk(clk_core),
-    .enable(run && ev_step),
+    .enable(run && ev_step || !rst_core_n),
     .test_enable(scan_en),
     .gated_clk(step_clk)
   );

@@ -40,6 +40,10 @@ module port_link
   logic in_sop_q;
   logic in_valid_q;
   logic in_ready_q;
+  logic pkt_in_ready_q;
+  logic pkt_out_valid_q;
+  logic pkt_out_sop_q;
+  logic [31:0] pkt_out_data_q;
   logic [FIFO_PTR-1:0] in_write_ptr;
   logic [FIFO_PTR-1:0] in_read_sync;
   logic [FIFO_PTR-1:0] in_used;
@@ -78,7 +82,7 @@ module port_link
       in_data_q <= pkt_in_data;
       in_sop_q <= pkt_in_sop;
       in_valid_q <= pkt_in_valid;
-      in_ready_q <= pkt_in_ready;
+      in_ready_q <= pkt_in_ready_q;
     end
   end
 
@@ -102,9 +106,9 @@ module port_link
   // Room for the word in the pin register, the one being written and one more
   always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
     if (!rst_fabric_n) begin
-      pkt_in_ready <= 1'b0;
+      pkt_in_ready_q <= 1'b0;
     end else begin
-      pkt_in_ready <= run && in_used <= FIFO_PTR'(FIFO_DEPTH - 3);
+      pkt_in_ready_q <= run && in_used <= FIFO_PTR'(FIFO_DEPTH - 3);
     end
   end
 
@@ -115,13 +119,13 @@ module port_link
       out_offered <= 1'b0;
     end else begin
       out_ready_q <= pkt_out_ready;
-      out_offered <= pkt_out_valid;
+      out_offered <= pkt_out_valid_q;
     end
   end
 
   assign out_taken = out_offered && out_ready_q;
   assign out_avail = out_read_ptr != gray_to_bin(out_write_sync);
-  assign out_load = run && !pkt_out_valid && (!out_held || out_taken) && out_avail;
+  assign out_load = run && !pkt_out_valid_q && (!out_held || out_taken) && out_avail;
   assign out_read_addr = out_read_ptr[FIFO_ADDR-1:0];
 
   always_ff @(posedge clk_fabric) begin
@@ -137,24 +141,32 @@ module port_link
   // Offer, wait a cycle for the verdict, then offer again or move on
   always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
     if (!rst_fabric_n) begin
-      pkt_out_valid <= 1'b0;
+      pkt_out_valid_q <= 1'b0;
       out_held <= 1'b0;
-      pkt_out_sop <= 1'b0;
-      pkt_out_data <= '0;
+      pkt_out_sop_q <= 1'b0;
+      pkt_out_data_q <= '0;
     end else if (!run) begin
-      pkt_out_valid <= 1'b0;
+      pkt_out_valid_q <= 1'b0;
       out_held <= 1'b0;
-    end else if (pkt_out_valid) begin
-      pkt_out_valid <= 1'b0;
+    end else if (pkt_out_valid_q) begin
+      pkt_out_valid_q <= 1'b0;
     end else if (out_load) begin
-      pkt_out_valid <= 1'b1;
+      pkt_out_valid_q <= 1'b1;
       out_held <= 1'b1;
-      {pkt_out_sop, pkt_out_data} <= out_read_word;
+      {pkt_out_sop_q, pkt_out_data_q} <= out_read_word;
     end else if (out_held && !out_taken) begin
-      pkt_out_valid <= 1'b1;
+      pkt_out_valid_q <= 1'b1;
     end else begin
       out_held <= 1'b0;
     end
   end
+
+  // Output pins, also masked by the reset level. A simulation that starts with the
+  // synchronized reset already low never fires the asynchronous clear, and the registers
+  // would show their start values until the first clock edge.
+  assign pkt_in_ready = pkt_in_ready_q && rst_fabric_n;
+  assign pkt_out_valid = pkt_out_valid_q && rst_fabric_n;
+  assign pkt_out_sop = pkt_out_sop_q && rst_fabric_n;
+  assign pkt_out_data = pkt_out_data_q & {32{rst_fabric_n}};
 
 endmodule

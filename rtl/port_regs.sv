@@ -51,14 +51,16 @@ module port_regs
     end
   end
 
-  // Model, weight, bound and QP registers from address 0x01, a clock gate each
+  // Model, weight, bound and QP registers from address 0x01, a clock gate each. Every
+  // gate is also open during reset, so the first edge clears its registers even where
+  // a simulation starts with the reset already low and the asynchronous clear never fires.
   for (genvar i = 0; i < BANK_WORDS; i++) begin : g_bank
     logic word_clk;
     logic [31:0] word_q;
 
     clock_gate u_gate (
       .clk(clk_core),
-      .enable(cfg_write && cfg_addr == REG_FIRST_PREP + 12'(i)),
+      .enable(cfg_write && cfg_addr == REG_FIRST_PREP + 12'(i) || !rst_core_n),
       .test_enable(scan_en),
       .gated_clk(word_clk)
     );
@@ -76,7 +78,7 @@ module port_regs
 
   clock_gate u_qp_iters_gate (
     .clk(clk_core),
-    .enable(cfg_write && cfg_addr == REG_QP_ITERS),
+    .enable(cfg_write && cfg_addr == REG_QP_ITERS || !rst_core_n),
     .test_enable(scan_en),
     .gated_clk(qp_iters_clk)
   );
@@ -92,7 +94,7 @@ module port_regs
   // Working copies
   clock_gate u_prep_gate (
     .clk(clk_core),
-    .enable(prep_latch),
+    .enable(prep_latch || !rst_core_n),
     .test_enable(scan_en),
     .gated_clk(prep_clk)
   );
@@ -107,7 +109,7 @@ module port_regs
 
   clock_gate u_step_gate (
     .clk(clk_core),
-    .enable(step_latch),
+    .enable(step_latch || !rst_core_n),
     .test_enable(scan_en),
     .gated_clk(step_clk)
   );

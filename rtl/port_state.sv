@@ -36,6 +36,8 @@ module port_state (
   logic capture_clk;
   logic sample_clk;
   logic cmd_clk;
+  logic [63:0] cmd_data_q;
+  logic cmd_valid_q;
 
   // Pin registers
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -50,12 +52,13 @@ module port_state (
     end
   end
 
-  // Capture register
+  // Capture register. Each clock gate here is also open during reset, so the first edge
+  // clears its registers even where a simulation starts with the reset already low.
   assign capture_load = state_valid_q && capture_enable;
 
   clock_gate u_capture_gate (
     .clk(clk_core),
-    .enable(capture_load),
+    .enable(capture_load || !rst_core_n),
     .test_enable(scan_en),
     .gated_clk(capture_clk)
   );
@@ -86,7 +89,7 @@ module port_state (
   // Sample register
   clock_gate u_sample_gate (
     .clk(clk_core),
-    .enable(step_latch),
+    .enable(step_latch || !rst_core_n),
     .test_enable(scan_en),
     .gated_clk(sample_clk)
   );
@@ -104,25 +107,29 @@ module port_state (
   // Command register at the east pins
   clock_gate u_cmd_gate (
     .clk(clk_core),
-    .enable(cmd_load),
+    .enable(cmd_load || !rst_core_n),
     .test_enable(scan_en),
     .gated_clk(cmd_clk)
   );
 
   always_ff @(posedge cmd_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      cmd_data <= '0;
+      cmd_data_q <= '0;
     end else begin
-      cmd_data <= cmd_value;
+      cmd_data_q <= cmd_value;
     end
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      cmd_valid <= 1'b0;
+      cmd_valid_q <= 1'b0;
     end else begin
-      cmd_valid <= cmd_load;
+      cmd_valid_q <= cmd_load;
     end
   end
+
+  // East pins, also masked by the reset level, as the north pins are
+  assign cmd_data = cmd_data_q & {64{rst_core_n}};
+  assign cmd_valid = cmd_valid_q && rst_core_n;
 
 endmodule

@@ -384,6 +384,62 @@ module port_tb;
     end
   end
 
+  // Every output at its reset value from power-up until the path runs. The pins must be
+  // clear whenever their domain's synchronized reset is low, the engine-side outputs from
+  // the first core edge of the reset on. A synchronizer output that is still unknown in a
+  // four-state run is not judged.
+  bit power_up_watch = 1'b1;
+  bit core_reset_acted = 1'b0;
+  bit fabric_reset_acted = 1'b0;
+
+  function automatic void expect_clear(string name, logic [799:0] value);
+    if (value !== '0) begin
+      fail($sformatf("%s is %0h at power-up, %0.3f ns after the pins fell", name, value, $realtime));
+    end
+  endfunction
+
+  // The watch ends when pkt_in_ready rises after the release, because the path then runs
+  function automatic void check_power_up_pins();
+    if (rst_core_pin_n && rst_fabric_pin_n && pkt_in_ready === 1'b1) begin
+      power_up_watch = 1'b0;
+      return;
+    end
+    if (rst_fabric_n === 1'b0 || fabric_reset_acted) begin
+      expect_clear("pkt_in_ready", pkt_in_ready);
+      expect_clear("pkt_out_valid", pkt_out_valid);
+      expect_clear("pkt_out_sop", pkt_out_sop);
+      expect_clear("pkt_out_data", pkt_out_data);
+    end
+    if (rst_core_n === 1'b0 || core_reset_acted) begin
+      expect_clear("cmd_valid", cmd_valid);
+      expect_clear("cmd_data", cmd_data);
+    end
+  endfunction
+
+  always @(posedge clk_fabric) begin
+    if (power_up_watch) begin
+      check_power_up_pins();
+      fabric_reset_acted |= rst_fabric_n === 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (power_up_watch) begin
+      check_power_up_pins();
+    end
+    if (power_up_watch && core_reset_acted) begin
+      expect_clear("run", run);
+      expect_clear("state_waiting", state_waiting);
+      expect_clear("sample_state", sample_state);
+      expect_clear("sample_flags", sample_flags);
+      expect_clear("prep_cfg", prep_cfg);
+      expect_clear("step_cfg", step_cfg);
+      expect_clear("memory port", {mem_request, mem_busy, mem_write, mem_bank, mem_addr, mem_data});
+      expect_clear("begin and end pulses", {ref_begin, ref_end, warm_begin, warm_end});
+    end
+    core_reset_acted |= power_up_watch && rst_core_n === 1'b0;
+  end
+
   // Engine side: grant after a chosen delay and hold it while requested
   int grant_delay_max = 0;
   bit grant_exact = 1'b0;
@@ -487,14 +543,14 @@ module port_tb;
     return {8'(packet), 8'h5A, 16'(index)};
   endfunction
 
-  function automatic void send_memory(bit warm, bit header_like, int cut_at);
+  function automatic void send_memory(bit warm, bit header_like, int cut_at, int argument = 0);
     int length = warm ? WARM_LENGTH : REFERENCE_LENGTH;
     int packet = mem_packet_warm.size();
 
     mem_packet_warm.push_back(warm);
     mem_packet_affected.push_back(cut_at >= 0);
     mem_packet_offset.push_back(mem_payload.size());
-    send_word(1'b1, header(warm ? WARM_START : REFERENCE, length, 0));
+    send_word(1'b1, header(warm ? WARM_START : REFERENCE, length, argument));
     for (int i = 0; i < length; i++) begin
       mem_payload.push_back(payload_word(packet, i, header_like));
       if (cut_at < 0 || i < cut_at) begin
@@ -688,30 +744,20 @@ module port_tb;
     return result;
   endfunction
 
-  // Power-up with both resets at their minimum length. The pins start high for two fabric
-  // cycles, so that a synchronizer which starts at 0 still gives its flops a falling reset edge.
+  // Power-up: both pins fall at time zero, before any clock edge, and rise together after the
+  // minimum length. The synchronizers then clear at once, and where the port unit's resets
+  // already start low in a two-state run they do not fall at all.
   task automatic test_power_up();
     logic [31:0] value;
 
     model_core_reset();
     core_resets = 1;
     fabric_resets = 1;
-    fork
-      begin
-        #(21.3);
-        core_reset_fall = $realtime;
-        rst_core_pin_n = 1'b0;
-        #(RESET_MIN);
-        rst_core_pin_n = 1'b1;
-      end
-      begin
-        #(24.1);
-        fabric_reset_fall = $realtime;
-        rst_fabric_pin_n = 1'b0;
-        #(RESET_MIN);
-        rst_fabric_pin_n = 1'b1;
-      end
-    join
+    rst_core_pin_n = 1'b0;
+    rst_fabric_pin_n = 1'b0;
+    #(RESET_MIN);
+    rst_core_pin_n = 1'b1;
+    rst_fabric_pin_n = 1'b1;
     judging = 1'b1;
     reset_release = $realtime;
     recovery_kind = 2;
@@ -854,6 +900,65 @@ module port_tb;
     expect_drops(base, 1, "WARM_START cut in its payload");
     base += 1;
     check_reg(SENTINEL_ADDRESS);
+  endtask
+
+  // A header in every position of every packet kind cuts the open packet and acts with its
+  // own argument: a read or a write of the probe register, or a read of DROP_COUNT, which
+  // returns the count from before the cut. The cut packets carry the sentinel's address.
+  task automatic test_header_cuts();
+    logic [31:0] sentinel = 32'h5E47_1E10;
+    logic [31:0] probe = unique_value(7000);
+    logic [31:0] drops;
+    logic [31:0] value;
+    int kinds[3] = '{CFG_WRITE, REFERENCE, WARM_START};
+    int length;
+    int cuts = 0;
+
+    write_reg(SENTINEL_ADDRESS, sentinel);
+    write_reg(PROBE_ADDRESS, probe);
+    read_reg(51, drops);
+    grant_delay_max = 2;
+    foreach (kinds[k]) begin
+      int kind = kinds[k];
+      length = kind == CFG_WRITE ? 1 : kind == REFERENCE ? REFERENCE_LENGTH : WARM_LENGTH;
+      for (int position = 0; position < length; position++) begin
+        for (int cutter = 0; cutter < 3; cutter++) begin
+          if (kind == CFG_WRITE) begin
+            send_word(1'b1, header(CFG_WRITE, 1, SENTINEL_ADDRESS));
+          end else begin
+            send_memory(kind == WARM_START, position % 2 == 1, position, SENTINEL_ADDRESS);
+          end
+          case (cutter)
+            0: begin
+              read_reg(PROBE_ADDRESS, value);
+              if (value !== probe) begin
+                fail($sformatf("CFG_READ cutting kind %0d at word %0d returned %08h, expected %08h", kind, position,
+                               value, probe));
+              end
+            end
+            1: begin
+              probe = unique_value(7001 + position);
+              write_reg(PROBE_ADDRESS, probe);
+              check_reg(PROBE_ADDRESS);
+            end
+            default: begin
+              read_reg(51, value);
+              if (value !== drops + 32'(cuts)) begin
+                fail($sformatf("DROP_COUNT read cutting kind %0d at word %0d returned %0d, expected %0d", kind, position,
+                               value, drops + 32'(cuts)));
+              end
+            end
+          endcase
+          cuts++;
+        end
+      end
+    end
+    check_reg(SENTINEL_ADDRESS);
+    read_reg(51, value);
+    if (value !== drops + 32'(cuts)) begin
+      fail($sformatf("DROP_COUNT rose by %0d over %0d cut packets", value - drops, cuts));
+    end
+    wait_idle();
   endtask
 
   // REFERENCE and WARM_START with grant delays and a full inbound buffer
@@ -1267,6 +1372,7 @@ module port_tb;
     test_registers();
     $display("registers done, %0d errors", errors);
     test_drops();
+    test_header_cuts();
     $display("drop rules done, %0d errors", errors);
     test_memory();
     $display("memory port done, %0d errors", errors);
