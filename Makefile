@@ -23,7 +23,7 @@ vectors:
 	  test ! -f $$script || $(PYTHON) $$script || exit 1; done
 
 # Unit testbenches
-unit: $(addprefix unit-,$(UNITS))
+unit: $(addprefix unit-,$(UNITS)) unit-port-random
 
 # Bench, design and lock through the sign-off command
 bench:
@@ -40,15 +40,21 @@ check-floorplan: floorplan-def placed-def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/palila_nmpc.floorplan.def \
 	  --placed $(FLOW_BUILD)/palila_nmpc.placed.def --settings flow/config.mk
 
-# Full sign-off from a clean build
-signoff: final
+# Full sign-off from a clean build, with the project's own checks
+signoff: eco
+	$(MAKE) xprop scan-shift clock-insertion
 	$(SIGNOFF) run $(CONFIG)
 
 # What CI runs (.ci/run installs the tools' packages and calls this)
-test: check-model unit xprop bench flow-checks
+test: check-model unit xprop bench layout-checks
 
-flow-checks: placed-def
-	$(MAKE) early check-floorplan
+# The flow at full size through routing and the timing ECO, then the checks
+# that judge it: early sign-off on the placed design, the floorplan and scan
+# targets, the clock targets, the scan shift, equivalence with the RTL, and
+# sign-off's routing, slack and crossing checks on the routed layout.
+layout-checks: eco placed-def
+	$(MAKE) early check-floorplan clock-insertion scan-shift eqcheck
+	$(SIGNOFF) run $(CONFIG) --only routing,slack,crossings --out build/signoff_layout_checks
 
 # Microprogram tables of the model evaluator
 microprogram:

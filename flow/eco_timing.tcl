@@ -160,6 +160,7 @@ check_placement
 
 write_db $::env(ECO_DB)
 write_def $::env(ECO_DEF)
+write_verilog $::env(ECO_NETLIST) -remove_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # Slack after
 report_extracted_slack ${stem}_after

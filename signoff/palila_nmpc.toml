@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/palila_nmpc/base/1_2_yosys.v"
-def = "build/flow/palila_nmpc.final.def"
-gds = "build/flow/results/ihp-sg13g2/palila_nmpc/base/6_final.gds"
+def = "build/flow/palila_nmpc.eco.def"
+gds = "build/flow/results/ihp-sg13g2/palila_nmpc/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
