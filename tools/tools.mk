@@ -83,9 +83,32 @@ floorplan-def: $(FLOW_BUILD)/palila_nmpc.floorplan.def
 placed-def: $(FLOW_BUILD)/palila_nmpc.placed.def
 final-def: $(FLOW_BUILD)/palila_nmpc.final.def
 
+# Timing ECO on the routed layout, the last layout stage before the hand-off views
+FLOW_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/palila_nmpc/eco
+FLOW_ECO_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/palila_nmpc/eco
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_timing.tcl wire_rc.tcl routing_layers.tcl)
+
+.PHONY: eco
+
+$(FLOW_RESULTS)/6_eco.odb $(FLOW_RESULTS)/6_eco.v $(FLOW_BUILD)/palila_nmpc.eco.def &: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	ECO_SOURCE=$< ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_DB=$(FLOW_RESULTS)/6_eco.odb ECO_NETLIST=$(FLOW_RESULTS)/6_eco.v \
+	  ECO_DEF=$(FLOW_BUILD)/palila_nmpc.eco.def $(LAYPNR) -exit -threads $(FLOW_THREADS) \
+	  $(PROJECT_ROOT)/flow/eco_timing.tcl > $(FLOW_LOGS)/6_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_eco.log; exit 1)
+	grep '^ECO cells' $(FLOW_LOGS)/6_eco.log
+
+# The flow's GDS step reads 6_final.def of its own variant, so the ECO's DEF is
+# merged in a variant named eco, at the depth that the layout view's relative
+# LEF paths expect.
+$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_BUILD)/palila_nmpc.eco.def
+	mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_LOGS)
+	cp $< $(FLOW_ECO_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+eco: $(FLOW_ECO_RESULTS)/6_final.gds
+
 
 # Insertion delay and skew of clk_core at every flop and SRAM clock pin
-clock-insertion: $(FLOW_RESULTS)/6_final.odb
+clock-insertion: $(FLOW_RESULTS)/6_eco.odb
 	STAGE_DB=$< STAGE_SDC=$(FLOW_RESULTS)/6_final.sdc $(LAYPNR) -exit -threads $(FLOW_THREADS) \
 	  $(PROJECT_ROOT)/flow/clock_insertion.tcl > $(FLOW_LOGS)/clock_insertion.log 2>&1; \
 	  tail -5 $(FLOW_LOGS)/clock_insertion.log; grep -q '^CLOCK PASS' $(FLOW_LOGS)/clock_insertion.log
@@ -94,3 +117,39 @@ clock-insertion: $(FLOW_RESULTS)/6_final.odb
 ir-sources: final-def
 	$(PYTHON) $(PROJECT_ROOT)/scripts/ir_sources.py --def $(FLOW_BUILD)/palila_nmpc.final.def \
 	  --output $(PROJECT_ROOT)/signoff/palila_nmpc.power.toml
+
+# Equivalence of the routed netlist with the RTL
+# eqcheck refuses paths through symbolic links and inputs in its own folder,
+# so it runs in the resolved build folder with every input in in/ below it.
+EQCHECK ?= eqcheck
+EQCHECK_NETLIST ?= $(FLOW_RESULTS)/6_eco.v
+EQCHECK_WORK ?= $(FLOW_BUILD)/eqcheck
+EQCHECK_THREADS ?= $(FLOW_THREADS)
+EQCHECK_DIR = $(shell readlink -m $(EQCHECK_WORK))
+DESIGN_FIELD = $(shell python3 -c 'import json; value = json.load(open("$(PROJECT_ROOT)/design.json"))["$(1)"]; \
+  print(value if isinstance(value, str) else " ".join(value))')
+STDCELL_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_VERILOG_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SCAN_OUTPUTS = scan_core_out|scan_fabric_out
+
+.PHONY: eqcheck
+
+$(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb ;
+
+# The macro's own model is read only for its pins, since it stays a black box.
+eqcheck: $(EQCHECK_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	cd $(PROJECT_ROOT) && $(GATESYN) ref --top $(call DESIGN_FIELD,top) --threads $(EQCHECK_THREADS) \
+	  --lib $(shell readlink -f $(STDCELL_SLOW_LIB)) \
+	  $(foreach macro,$(call DESIGN_FIELD,macros),--blackbox $(macro)) \
+	  $(foreach port,$(subst |, ,$(SCAN_OUTPUTS)),--remove-port $(port)) \
+	  -o $(EQCHECK_DIR)/in/reference.v --findings $(EQCHECK_DIR)/in/reference.findings \
+	  $(call DESIGN_FIELD,files) $(foreach macro,$(call DESIGN_FIELD,macros),$(SRAM_VERILOG_DIR)/$(macro).v) \
+	  > $(EQCHECK_DIR)/reference.log 2>&1 || (tail -5 $(EQCHECK_DIR)/reference.log; exit 1)
+	sed -E -e '/^module /,/\);/{/^ +($(SCAN_OUTPUTS)),$$/d}' \
+	  -e 's/^ output (\[[0-9]+:[0-9]+\] )?($(SCAN_OUTPUTS));/ wire \1\2;/' $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/netlist.v
+	sed -e 's|@TOP@|$(call DESIGN_FIELD,top)|' -e 's|@LIBERTY@|$(shell readlink -f $(STDCELL_SLOW_LIB))|' \
+	  -e 's|@THREADS@|$(EQCHECK_THREADS)|' $(PROJECT_ROOT)/tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -E 'diagnosis|Verdict' $(EQCHECK_DIR)/run.log || tail -5 $(EQCHECK_DIR)/run.log; exit $$status
