@@ -85,7 +85,7 @@
       "+test=packets",
       "+test=reset_fabric",
       "+test=reset_core",
-      "+test=reset_both",
+      "+test=reset_both +seed=3",
       "+test=overrun",
       "+test=bist",
       "+test=fp_edges",

@@ -263,6 +263,46 @@ k = 0..19 with ds_0 = ds0:
 The new s_20 equals the new s_19, and the new u_19 equals the new u_18.
 Nothing else moves, so the shift costs no cycles.
 
+Cycle budget
+------------
+
+A step is counted from the cycle in which a state is accepted to the
+``PREP_DONE`` packet of the next preparation. Every phase has a fixed length,
+derived in its unit's section below, so the count depends only on
+``QP_ITERS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - unit
+     - cycles
+   * - feedback: ds0, gradient, start iterate, 50 iterations of 246 cycles
+     - QP unit
+     - 12,452
+   * - expansion and shift (the shift costs nothing)
+     - model evaluator
+     - 1,164
+   * - model phase, 20 nodes of 254 cycles
+     - model evaluator
+     - 5,227
+   * - condensing, five groups of 2,048 - 208q cycles
+     - condensing sequencer
+     - 8,184
+   * - gradient offset g0 - H u
+     - QP unit
+     - 270
+   * - sum
+     -
+     - 27,297
+
+The workload run of the testbench measures 27,314 cycles, the sum plus the
+hand-over cycles between phases and the packet's way out to the north pins,
+against the 28,000 of the requirement. The architecture's estimate had the
+condensing at about 7,500 cycles; every lane runs every term of its group, so
+the terms alone take 7,960. At four lanes the lane-bound phases would take
+about twice as long, which is why the block keeps eight.
+
 .. include:: model_eval.rst
 
 .. include:: lanes.rst

@@ -1,0 +1,379 @@
+Palila-NMPC verification
+========================
+
+The top-level testbench ``palila_tb`` (``tb/palila_tb.sv`` and its package
+``tb/palila_tb_pkg.sv``) plays the host on the north link, sensor fusion on the
+west port, the actuator timer on the east port and the chip's memory tester on
+the south port. It sees the block only at its ports and judges every packet,
+command and memory read against the interface specification (Palila-NMPC
+interface) and against vectors from the reference model. It was written from
+the specification and the model, not from the RTL of the units. A run is
+chosen with ``+test=NAME``, and the core clock period is taken from
+``+period_ns``. The fabric clock runs at 10.0 ns, and both clocks start at
+seeded phases on different 50 ps grids, so their rising edges never coincide.
+
+Vectors
+-------
+
+A testbench cannot call Python, so ``model/gen_bench_vectors.py`` writes one
+file per run, ``tests/cases/bench_NAME.hex``, which the bench reads with
+``$readmemh``. The generator takes the model through the same events as the
+run: preparations, steps, failed and abandoned steps, and packets that arrive
+while the engine is busy. The measured state of a sample is the plant
+(double precision) driven by the previous command, plus seeded sensor noise,
+so the loop is closed as it is on the vehicle. ``QP_STEP`` and ``QP_BETA`` come
+from the spectrum of the first preparation's Hessian. The seed is fixed, so
+the files change only when the model does. Regenerating all of them takes about
+8 seconds::
+
+    python3 model/gen_bench_vectors.py
+
+A file is a list of records. The first word of a record holds its kind in bits
+31 to 24 and the number of words that follow in bits 15 to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - kind
+     - record
+     - words that follow
+   * - ``7B``
+     - file
+     - none; the count is the length of the whole file
+   * - ``C1``
+     - configuration
+     - pairs of register address and value
+   * - ``C2``
+     - references
+     - the 160 payload words of a ``REFERENCE`` packet
+   * - ``C3``
+     - warm start
+     - the 46 payload words of a ``WARM_START`` packet
+   * - ``C4``
+     - step
+     - six state words, flags, ``STEP_STATUS`` word 0, steering and
+       acceleration command (zero when none is sent)
+   * - ``C5``
+     - state
+     - six state words and flags of a state that is offered but never starts
+       a step
+   * - ``CF``
+     - end
+     - none
+
+Checks in every run
+-------------------
+
+* Every outbound packet: ``sop`` on the header only, sync ``0xA5``, a listed
+  type and its listed length, and a sequence number that counts from 0 after
+  each reset of the packet path. After every reset ``RESET_STATUS`` comes
+  first, and its payload names the resets asserted since the last one.
+* ``READ_DATA`` only in answer to a ``CFG_READ``.
+* ``pkt_out_valid`` is never high at two fabric edges running, and a word that
+  was offered and not taken is offered again unchanged.
+* ``pkt_in_ready`` and ``pkt_out_valid`` are low at every fabric edge while
+  ``rst_fabric_n`` is low, and from the fifth fabric edge after ``rst_core_n``
+  falls. In the four edges before that the bench goes on as a host would, and
+  throws away outbound words it takes then. Inbound words taken then must
+  have no effect: during every reset the bench offers a ``CFG_READ`` of
+  ``QP_ITERS``, whose answer would show up as an unasked ``READ_DATA`` or as a
+  wrong register value, and a word of a cut packet would raise ``DROP_COUNT``
+  above the value the run expects.
+* The probe offered during a reset is not taken at the first edge after the
+  reset ends, and ``pkt_in_ready`` is high at some fabric edge within 200 ns
+  of the later reset's end (210 ns, so that a rise at 200 ns can be sampled).
+* ``cmd_valid`` low during a core reset and never high in two cycles running.
+  No unknown value on ``cmd_valid``, ``pkt_in_ready`` or ``pkt_out_valid`` once
+  the power-up reset has been asserted.
+* Every command bit for bit against the model, at the cycle the run predicts
+  where it predicts one, and every ``STEP_STATUS`` word, with words 4 to 9
+  equal to the state words as offered, NaN and subnormal patterns included.
+  Each ``PREP_DONE`` must report the number of steps started so far.
+* No packet or command left over at the end, and every vector record used.
+
+Every wait has a timeout (150,000 core cycles for a preparation, 60,000 for a
+step, 5,000 for a register read), and a watchdog ends the run after 3 ms of
+simulated time. The first failed check prints ``BENCH FAIL`` with its cause and
+ends the run, so ``BENCH PASS`` is printed only when every check held.
+
+Runs
+----
+
+QP_ITERS is 50 in the workload run only. The other runs use a few iterations,
+so their steps stay short. A preparation takes about 14,800 core cycles, so
+the runs are arranged around as few of them as the cases allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 6 37 32 10
+
+   * - run
+     - QP_ITERS
+     - drives
+     - checks
+     - findings
+   * - ``workload``
+     - 50
+     - configuration, references, warm start, then four steps back to back,
+       each state offered as soon as ``PREP_DONE`` arrives
+     - commands and status of every step, ``STEP_COUNT``, ``FAIL_COUNT``,
+       ``OVERRUN_COUNT``; prints ``FIGURE step_cycles``
+     - DR-08, DR-10
+   * - ``packets``
+     - 4
+     - writes of random words to every register twice and reads back, writes
+       to the read-only registers and to 12 unlisted addresses, with random
+       gaps inbound and random ``pkt_out_ready``; every decoder drop rule,
+       a header that both cuts a packet and is rejected, a ``CFG_READ`` of
+       ``DROP_COUNT`` whose header cuts a packet; payload words equal to
+       headers; a cut ``WARM_START``; references sent during the feedback of
+       step 1 and cut after 40 words, then sent whole; step 2 and 20 reads
+       with ``pkt_out_ready`` held low, and ``RUN`` cleared during the
+       feedback of step 2
+     - reset values, the unused bits of ``CONTROL`` and ``QP_ITERS`` read as
+       zero, the exact ``DROP_COUNT`` after each rule, the count before the
+       drop in the cutting read, 17 or 18 words of the held ``REFERENCE``
+       taken before ``pkt_in_ready`` stays low, the engine idle with the
+       references invalid after the cut, a preparation from the warm start
+       after the whole packet, the command of step 2 on time with the link
+       held, pending slots drained in priority order with the newest
+       ``READ_DATA``, ``STATUS_LOST``, the engine idle after step 2 and
+       preparing once ``RUN`` is set again
+     - DR-01, R2-5
+   * - ``reset_fabric``
+     - 6
+     - 20 reads with ``pkt_out_ready`` held, so that ``STATUS_LOST`` is not
+       zero; ``rst_fabric_n`` after each word of a ``WARM_START`` and at
+       word 60 of a ``REFERENCE``, then a header in the first cycle; during
+       preparation 2 a reset at each of 16 cycles after a ``CFG_WRITE`` and
+       24 cycles after a ``CFG_READ`` is taken; a fabric reset in
+       mid-traffic while the command of step 2 falls due
+     - ``DROP_COUNT`` and ``STATUS_LOST`` unchanged by every reset,
+       ``DROP_COUNT`` up by exactly 2 for the stray rest of the cut packet,
+       the register old or new after a cut write, no stale ``READ_DATA``,
+       step 2 from the undisturbed engine with its command in the predicted
+       cycle
+     - DR-01, R2-3
+   * - ``reset_core``
+     - 6
+     - a core reset during preparation 1 with writes in flight and a state
+       offered during the reset, the same sweeps with ``rst_core_n``, a
+       state offered while idle
+     - the four-edge window and no effect of the words taken in it, no
+       command, every register at its reset value, ``DROP_COUNT`` 0 after
+       each reset, then a full setup and a step
+     - DR-01, R2-3, R2-5
+   * - ``reset_both``
+     - 6
+     - both resets together halfway through the feedback of step 1, the same
+       sweeps, then three resets of seeded kind, overlap (up to 100 ns apart)
+       and instant on a running engine (``+seed``)
+     - as ``reset_core``, and ``RESET_STATUS`` naming both resets
+     - DR-01, R2-3
+   * - ``overrun``
+     - 8
+     - step A with flag 0 set; during its QP a state B with flag 0 clear, a
+       bound write that would clip A's command, and a state C that replaces
+       B; state D offered in the cycle the engine starts waiting
+     - A's command and flags from its own start, ``OVERRUN_COUNT`` and bit 3,
+       C with the new bound, D in its predicted cycle
+     - DR-03, R2-6
+   * - ``bist``
+     - 10
+     - memory test on all 14 macros from idle (own pattern per macro, bit
+       masks, one pattern to all at once, ``bist_sel`` moving on at every
+       read) with a state offered meanwhile; references alone, then the warm
+       start; ``bist_en`` while the engine waits; reload; ``bist_en`` during
+       the QP of step 1 with a state waiting; reload
+     - every word read back at the fourth edge after its request,
+       ``ENGINE_STATUS`` bit 6 until both packets are back, no status and no
+       command for the waiting engine, ``STEP_STATUS`` bit 2 without a
+       command in step 1, ``ENGINE_STATUS`` 5, ``MEMORY_LOST``, no step from
+       the dropped state, step 2 from the warm start
+     - DR-12, R2-4
+   * - ``fp_edges``
+     - 4
+     - vx = +inf, vx = 0x7FA00001, then vx = 0x80000001 with px and vy
+       chosen so that ``F ds0`` has a product rounded up to 2^-126 and a
+       flushed one, then vx = 0
+     - bit 1 and no command on the failed steps, ``cmd_data`` unchanged,
+       recovery from the warm start with the model's command,
+       ``FAIL_COUNT`` 3
+     - DR-02, DR-11, R2-2
+   * - ``packets_during_step``
+     - 8
+     - references during preparation 1, a warm start during preparation 2,
+       references while waiting, a warm start while waiting with the state
+       right behind it, a warm start during the feedback of step 1, and two
+       states during preparation 6, the second replacing the first
+     - each packet held and applied whole, every repeated preparation (five
+       ``PREP_DONE`` before step 1 and two before step 2), steps only after
+       the repeated preparation, the held warm start applied before the
+       waiting state starts step 2, both commands against the model,
+       ``OVERRUN_COUNT`` and bit 3 of step 2
+     - R2-1
+
+A packet meets a busy engine in these places: ``REFERENCE`` during a
+preparation, ``WARM_START`` during a preparation, ``REFERENCE`` while waiting,
+``WARM_START`` while waiting and ``WARM_START`` during feedback in
+``packets_during_step``, and ``REFERENCE`` during feedback in ``packets``,
+where it is also cut once applied.
+
+The generator checks that the wanted cases occur. It fails if the bound write
+would not change step A's command, or if the third step of ``fp_edges`` has no
+rounded-up or flushed product beyond those of the same step with those
+elements at zero.
+
+Step 4 of ``fp_edges`` fails whatever its state. After a measured vx that
+reads as zero, the shifted trajectory runs below 2 m/s, where the slip terms
+with ``V_MIN`` at 1.0 give a lateral eigenvalue of about -113 1/s. With
+h = 0.05 s the product is about -5.7, outside the stability interval of the
+four-stage Runge-Kutta step (about -2.79), so the condensed Hessian overflows
+and the specification makes the step a failure. The next preparation would
+start from the warm start.
+
+Timing conventions
+------------------
+
+A cycle is a rising edge of the port's clock, as in the interface
+specification. A state is offered in cycle t when ``state_valid`` is high at
+edge t, and a command is seen in cycle c when ``cmd_valid`` is high at edge c.
+
+The ``overrun`` run needs the cycle in which the engine starts waiting, which
+no port shows. State C is captured during preparation 2, so its step starts
+as soon as the engine waits, and its command gives that cycle. A preparation
+takes the same number of cycles whatever its data, so the bench can place D on
+the exact cycle of the next one.
+
+For the memory test, ``bist_sel`` is set with each request, and ``bist_dout``
+takes the read data at the fourth core edge after the edge that samples the
+request. The bench samples it at the fifth, where the value taken at the
+fourth is seen.
+
+Both resets fall 5 ps after the clocks are started, before any clock edge,
+and are held for 170 ns, so that at least 16 fabric cycles run during the
+power-up reset. Falling from high gives every reset flop an edge, also in a
+two-state simulator, and no flop clocks a value from before the reset, which
+keeps the RTL's own assertions quiet in the four-state simulator.
+
+``ENGINE_STATUS`` is read only after the link has been quiet for 32 core
+cycles, because the engine acts on a register write or a finished packet some
+cycles after the decoder, and the specification gives no bound.
+
+``FIGURE step_cycles`` is the largest number of core cycles over the first
+three steps of the workload run from the edge at which a state is offered to an
+engine that is waiting, to the edge at which the last word of the next
+``PREP_DONE`` has been taken at the north port. It includes the crossing of
+the status packet into the fabric domain. The goal is at most 28,000.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the reading below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - question
+     - what the bench does
+   * - How many words of a held ``REFERENCE`` are taken before
+       ``pkt_in_ready`` stays low? The header is held in the decoder and the
+       inbound buffer holds 16 words, but the first payload word may already
+       sit in the decoder's word stage.
+     - accepts 17 or 18; both occur, depending on the phase of the clocks
+   * - When does the ``STEP_STATUS`` event of a step occur, relative to its
+       command? It decides whether a command due during a fabric reset loses
+       its status.
+     - accepts the ``STEP_STATUS`` or its loss, and requires
+       ``STATUS_LOST`` unchanged
+   * - Clearing ``RUN`` while the engine prepares or waits: is ``PREP_DONE``
+       sent, and when is the engine idle?
+     - clears ``RUN`` only during feedback
+   * - ``ENGINE_STATUS`` bits 4 and 5 during memory test
+     - checks only bits 2 to 0 then
+   * - A write of 0 to ``QP_ITERS`` bits 7 to 0
+     - never writes it
+
+Not covered
+-----------
+
+The bench does not drive scan, which has its own shift simulation. The
+arithmetic rules and the lane pipeline are covered by the unit testbenches,
+and the bench sees them only through the commands. The halved steering bounds
+of the functional ECO have no run yet.
+
+The link checks were seen to fail on faults placed at the block's ports in a
+scratch build: ``pkt_out_valid`` held for two cycles, a word changed when
+offered again, and words taken after ``rst_core_n`` fell and fed in again
+after the reset. Shrinking the four-edge window to one edge, the 200 ns to
+100 ns, or the inbound buffer to 15 words made ``reset_core`` or ``packets``
+fail as well.
+
+Results
+-------
+
+The runs below were made on the RTL in Verilator, built and run as sign-off
+does, and in the four-state simulator. The times are Verilator's wall-clock
+seconds on one core of the build machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - run
+     - simulated
+     - seconds
+     - four-state seconds
+     - result
+   * - ``workload``
+     - 703 us
+     - 4.5
+     - 15.9
+     - pass, ``step_cycles`` 27,314
+   * - ``packets``
+     - 335 us
+     - 2.0
+     - 8.6
+     - pass
+   * - ``reset_fabric``
+     - 258 us
+     - 1.5
+     - 5.7
+     - pass
+   * - ``reset_core``
+     - 234 us
+     - 1.3
+     - 3.0
+     - pass, 225 words taken in the four-edge windows
+   * - ``reset_both``
+     - 356 us
+     - 2.1
+     - 6.0
+     - pass (``+seed=3``)
+   * - ``overrun``
+     - 327 us
+     - 2.1
+     - 7.9
+     - pass
+   * - ``bist``
+     - 408 us
+     - 2.4
+     - 6.1
+     - pass
+   * - ``fp_edges``
+     - 396 us
+     - 2.5
+     - 10.0
+     - pass
+   * - ``packets_during_step``
+     - 663 us
+     - 4.1
+     - 14.2
+     - pass
+
+The nine runs take 22.6 s together in Verilator on a quiet machine and up to
+about 29 s under load, within the aim of 40 s. The four-state simulator gave
+the same verdict and the same figure in every run, with no assertion message.
+Every run other than the workload also passed with seeds 1, 2, 4 and 5.
