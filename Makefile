@@ -27,7 +27,7 @@ unit: $(addprefix unit-,$(UNITS)) unit-port-random
 
 # Bench, design and lock through the sign-off command
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 lock:
 	$(SIGNOFF) lock

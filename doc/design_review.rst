@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was checked twice by reviewers who had only the requirements and the
-plan, working concrete cases through it. The table keeps every finding that
+plan, working concrete cases through it. The second review's cases are R2-1
+to R2-6. The table keeps every finding that
 held, with the fix that went into the specification and the test or run that
-covers it. A run named "first full pass" has not been made yet, and its row is
-open until it has.
+covers it. Runs are named as in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -47,27 +47,26 @@ open until it has.
      - serious
      - capture register on the macro's clock gate, hold fixed by delay cells
        on the macro inputs
-     - placed timing run for the read paths; slow read paths and hold at
-       both corners in the first full pass
+     - run r02 (placed read paths); run r06 (sign-off setup and hold at every
+       corner, including every macro input and capture register)
    * - DR-05
      - the rotated sensitivity banks have horizontal supply bars that Metal5
        stripes cannot reach
      - serious
      - a TopMetal1 macro grid over each rotated bank, via stacks to the bars
-     - power grid check and sign-off grid and macros checks in the first
-       full pass
+     - run r06 (sign-off grid and macros checks pass for all 14 macros)
    * - DR-06
      - a grid fed over whole straps shows almost no drop
      - serious as reported, fixed in part
      - feed points at the chip's TopMetal2 crossings at the pitch of the
        integration notes; the 3% stays the block's own because the block is
        one level
-     - sign-off ir check in the first full pass
+     - run r06 (sign-off ir check fed at 968 and 890 crossing points: 0.044%)
    * - DR-07
      - eight scan flops on one clock gate break the 150 ps clock slew
      - minor
      - gated leaves of about five or six sinks, or a buffer after the gate
-     - clock slew in the first full pass
+     - run r06 (sign-off clocks check: 58.7 ps at the typical corner)
    * - DR-08
      - one copy of y is overwritten by the first pass's rows while the second
        pass still reads it
@@ -78,7 +77,7 @@ open until it has.
      - lane counts 5 to 7 do not fit the model phase's working set
      - serious if chosen
      - LANES is 8 or 4 only, chosen from the first cell count
-     - first synthesis, recorded in the runs table
+     - run r01 (8 lanes kept, 130,201 cells at synthesis)
    * - DR-10
      - the cycle budget left out the input update, the state expansion and
        the shift

@@ -41,6 +41,11 @@ u_19 are kept between samples. The cost is
 with W_k = diag(Q) for k < 20 and diag(P) for k = 20. Inputs are bounded by
 the box [STEER_MIN, STEER_MAX] x [ACCEL_MIN, ACCEL_MAX] at every node.
 
+The RTL is frozen, and so is the outline: a die of 2,712.00 x 1,954.26 um
+with a core of 2,671.68 x 1,908.90 um (the physical design section derives
+it). A later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, and is recorded with it in ``runs/``.
+
 A step has three phases.
 
 1. Preparation. Every node is integrated by one Runge-Kutta step of four

@@ -41,4 +41,4 @@ unchanged and fails when any forwarding path is removed. Placed timing:
      - -0.53 ns
      - +0.24 ns
 
-The layout picture ``layout_r04.png`` is from this run.
+The picture of this run was replaced by the one of r06.

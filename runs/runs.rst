@@ -1,0 +1,76 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner for
+setup and the fast corner for hold, with 5% derates and the specification's
+uncertainty. "Placed" figures are the router's estimate with ideal clocks;
+"sign-off" figures come from the sign-off command on the extracted layout.
+Each run has its own record in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 12 12 10 10 8 16 10
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - cells
+   * - r01
+     - synthesis
+     - +0.10 (estimate)
+     -
+     -
+     -
+     -
+     - 2.06 mm2 of cells
+     - 130,201
+   * - r02
+     - placement, first-estimate core
+     - -0.33 placed
+     - -1.51
+     - -0.14
+     -
+     -
+     - 67.5% at floorplan
+     - 146,664
+   * - r03
+     - routing, core at 62%
+     - -0.53 placed, -0.238 sign-off
+     - -18.82 placed
+     - +0.014 sign-off
+     - 0
+     - 0
+     - 62.0% at floorplan
+     - 146,334 placed
+   * - r04
+     - routing, 0.2 ns setup margin
+     - -0.566 sign-off
+     - -2.98 sign-off
+     -
+     - 0
+     - 0
+     - 62.0%
+     -
+   * - r05
+     - routing and timing ECO
+     - -0.04 placed, -0.205 to +0.131 sign-off
+     - -1.21 to 0 sign-off
+     - +0.030 to +0.063 sign-off
+     - 0
+     - 0
+     - 62.0%, 2.66 mm2 of cells
+     - 163,770 placed
+   * - r06
+     - full sign-off after the packet-path fix
+     - +0.103 sign-off
+     - 0
+     - +0.053 sign-off
+     - 0
+     - 0
+     - 62.0% at floorplan, 2.64 mm2 of cells
+     - 161,789 placed
