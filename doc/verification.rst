@@ -157,18 +157,22 @@ the runs are arranged around as few of them as the cases allow.
      - DR-01, R2-3
    * - ``reset_core``
      - 6
-     - a core reset during preparation 1 with writes in flight and a state
-       offered during the reset, the same sweeps with ``rst_core_n``, a
-       state offered while idle
-     - the four-edge window and no effect of the words taken in it, no
+     - random words written to every word of the 14 macros through the
+       memory-test port, a core reset of minimum length with ``bist_en``
+       low, then every word read back; a core reset during preparation 1
+       with writes in flight and a state offered during the reset, the same
+       sweeps with ``rst_core_n``, a state offered while idle
+     - every memory word unchanged by the reset and the engine idle after
+       it, the four-edge window and no effect of the words taken in it, no
        command, every register at its reset value, ``DROP_COUNT`` 0 after
        each reset, then a full setup and a step
      - DR-01, R2-3, R2-5
    * - ``reset_both``
      - 6
-     - both resets together halfway through the feedback of step 1, the same
-       sweeps, then three resets of seeded kind, overlap (up to 100 ns apart)
-       and instant on a running engine (``+seed``)
+     - the memory words kept through both resets together, both resets
+       halfway through the feedback of step 1, the same sweeps, then three
+       resets of seeded kind, overlap (up to 100 ns apart) and instant on
+       a running engine (``+seed``)
      - as ``reset_core``, and ``RESET_STATUS`` naming both resets
      - DR-01, R2-3
    * - ``overrun``
@@ -205,25 +209,32 @@ the runs are arranged around as few of them as the cases allow.
      - 8
      - references during preparation 1, a warm start during preparation 2,
        references while waiting, a warm start while waiting with the state
-       right behind it, a warm start during the feedback of step 1, and two
-       states during preparation 6, the second replacing the first
+       right behind it, a warm start during the feedback of step 1, two
+       states during preparation 6, the second replacing the first, and new
+       references while waiting after step 2
      - each packet held and applied whole, every repeated preparation (five
        ``PREP_DONE`` before step 1 and two before step 2), steps only after
        the repeated preparation, the held warm start applied before the
-       waiting state starts step 2, both commands against the model,
-       ``OVERRUN_COUNT`` and bit 3 of step 2
+       waiting state starts step 2, all three commands against the model,
+       ``OVERRUN_COUNT`` and bit 3 of step 2, and step 3 from a preparation
+       on the shifted trajectory with the new references
      - R2-1
 
 A packet meets a busy engine in these places: ``REFERENCE`` during a
 preparation, ``WARM_START`` during a preparation, ``REFERENCE`` while waiting,
 ``WARM_START`` while waiting and ``WARM_START`` during feedback in
-``packets_during_step``, and ``REFERENCE`` during feedback in ``packets``,
+``packets_during_step``, which also sends ``REFERENCE`` while waiting after a
+step, and ``REFERENCE`` during feedback in ``packets``,
 where it is also cut once applied.
 
 The generator checks that the wanted cases occur. It fails if the bound write
-would not change step A's command, or if the third step of ``fp_edges`` has no
+would not change step A's command, if the third step of ``fp_edges`` has no
 rounded-up or flushed product beyond those of the same step with those
-elements at zero.
+elements at zero, or if step 3 of ``packets_during_step`` would get the same
+command from a preparation that starts from the warm start or that keeps the
+old references. Only a ``WARM_START``, a failed step, leaving idle or memory
+test sends the engine back to the warm start, so a ``REFERENCE`` while
+waiting must keep the shifted trajectory.
 
 Step 4 of ``fp_edges`` fails whatever its state. After a measured vx that
 reads as zero, the shifted trajectory runs below 2 m/s, where the slip terms
@@ -309,7 +320,10 @@ scratch build: ``pkt_out_valid`` held for two cycles, a word changed when
 offered again, and words taken after ``rst_core_n`` fell and fed in again
 after the reset. Shrinking the four-edge window to one edge, the 200 ns to
 100 ns, or the inbound buffer to 15 words made ``reset_core`` or ``packets``
-fail as well.
+fail as well. Step 3 of ``packets_during_step`` failed when its vectors were
+written from a preparation that starts from the warm start, and the memory
+check of ``reset_core`` failed when one word was overwritten through the
+memory-test port between the reset and the read-back.
 
 Results
 -------
@@ -329,51 +343,55 @@ seconds on one core of the build machine.
      - result
    * - ``workload``
      - 703 us
-     - 4.5
+     - 2.3
      - 15.9
      - pass, ``step_cycles`` 27,314
    * - ``packets``
      - 335 us
-     - 2.0
+     - 1.0
      - 8.6
      - pass
    * - ``reset_fabric``
      - 258 us
-     - 1.5
+     - 0.8
      - 5.7
      - pass
    * - ``reset_core``
-     - 234 us
-     - 1.3
-     - 3.0
-     - pass, 225 words taken in the four-edge windows
+     - 282 us
+     - 1.0
+     - 3.4
+     - pass, 227 words taken in the four-edge windows
    * - ``reset_both``
-     - 356 us
-     - 2.1
-     - 6.0
+     - 416 us
+     - 1.2
+     - 5.8
      - pass (``+seed=3``)
    * - ``overrun``
      - 327 us
-     - 2.1
+     - 1.0
      - 7.9
      - pass
    * - ``bist``
      - 408 us
-     - 2.4
+     - 1.2
      - 6.1
      - pass
    * - ``fp_edges``
      - 396 us
-     - 2.5
+     - 1.2
      - 10.0
      - pass
    * - ``packets_during_step``
-     - 663 us
-     - 4.1
-     - 14.2
+     - 866 us
+     - 2.7
+     - 16.9
      - pass
 
-The nine runs take 22.6 s together in Verilator on a quiet machine and up to
-about 29 s under load, within the aim of 40 s. The four-state simulator gave
-the same verdict and the same figure in every run, with no assertion message.
-Every run other than the workload also passed with seeds 1, 2, 4 and 5.
+The nine runs took 12.5 s together in Verilator, with a load average of
+about 6 on the build machine, within the aim of 40 s. An earlier build took
+22.6 s on a quiet machine and up to about 29 s under load. The four-state
+simulator gave the same verdict and the same figure in every run, with no
+assertion message. Its times for ``reset_core``, ``reset_both`` and
+``packets_during_step`` were taken after the memory and ``REFERENCE`` checks
+were added, the others before. Every run other than the workload also passed
+with seeds 1, 2, 4 and 5.

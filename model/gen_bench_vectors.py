@@ -305,7 +305,24 @@ def packets_during_step(vectors, rng):
     vectors.state(plant.measure(), flags_for(rng), "state replaced during preparation 6")
     engine.fail_recovery()
     engine.prepare()
-    run_step(vectors, engine, plant.measure(), flags_for(rng), "step 2, from the held warm start", OVERRUN)
+    command, _ = run_step(vectors, engine, plant.measure(), flags_for(rng), "step 2, from the held warm start",
+                          OVERRUN)
+    plant.advance(command)
+
+    # references sent while waiting after step 2: preparation 8 runs on the shifted trajectory
+    engine.prepare()
+    state = plant.measure()
+    unchanged = copy.deepcopy(engine)
+    engine.xref, engine.uref = scenario.reference(20)
+    fresh = copy.deepcopy(engine)
+    fresh.fail_recovery()
+    fresh.prepare()
+    vectors.reference(engine.xref, engine.uref, "references sent while waiting after step 2")
+    engine.prepare()
+    command, failed = run_step(vectors, engine, state, flags_for(rng), "step 3, shifted trajectory, new references")
+    assert not failed
+    assert fresh.feedback(state)[0] != command, "step 3 from the warm start gives the same command"
+    assert unchanged.feedback(state)[0] != command, "step 3 without the new references gives the same command"
 
 
 def set_warm(engine, state, inputs):

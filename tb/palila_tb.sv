@@ -874,6 +874,40 @@ module palila_tb;
     bist_idle();
   endtask
 
+  // Random words in every memory, a reset of minimum length with memory test off, then every word read back
+  task automatic memory_through_reset(int mask);
+    logic [31:0] contents [MEMORIES][256];
+    packet_t packet;
+
+    @(core_tick);
+    bist_en <= 1'b1;
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      for (int address = 0; address < 256; address++) begin
+        contents[memory][address] = random_word();
+        bist_request(14'(1 << memory), 1'b1, 8'(address), contents[memory][address], '1, 4'(memory), '0);
+      end
+    end
+    bist_idle();
+    bist_en <= 1'b0;
+    wait_packet(PKT_MEMORY_LOST, READ_TIMEOUT, packet);
+    expect_engine(ENGINE_IDLE, MEMORY_LOST);
+
+    pulse_reset(mask);
+    expect_engine(ENGINE_IDLE, 32'd0);
+    expect_quiet("after the reset that the memories must survive");
+
+    @(core_tick);
+    bist_en <= 1'b1;
+    for (int address = 0; address < 256; address++) begin
+      for (int memory = 0; memory < MEMORIES; memory++)
+        bist_request('1, 1'b0, 8'(address), '0, '0, 4'(memory), contents[memory][address]);
+    end
+    bist_idle();
+    bist_en <= 1'b0;
+    wait_packet(PKT_MEMORY_LOST, READ_TIMEOUT, packet);
+    expect_engine(ENGINE_IDLE, MEMORY_LOST);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1339,6 +1373,21 @@ module palila_tb;
     check_step(step, "step 2", -1, done);
     expect_reg(REG_OVERRUN_COUNT, 32'd1);
     expect_reg(REG_STEP_COUNT, 32'd2);
+
+    // REFERENCE while waiting after step 2. The engine prepares again on the shifted trajectory,
+    // and the vectors hold the command of that preparation, which differs from one from the warm start.
+    expect_prep_done(prep_cycle);
+    block = take_record(KIND_REFERENCE);
+    step = take_step();
+    expect_engine(ENGINE_WAIT, REFERENCES_VALID | WARM_VALID);
+    send_block(block);
+    wait_inbound_drained();
+    expect_prep_done(prep_cycle);
+    expect_no_command(500);
+    offer_now(step, offered);
+    steps_started++;
+    check_step(step, "step 3", -1, done);
+    expect_reg(REG_STEP_COUNT, 32'd3);
   endtask
 
   // Fabric reset alone: the engine and its step carry on
@@ -1418,8 +1467,11 @@ module palila_tb;
     longint done;
     longint prep_cycle;
 
-    // A reset in mid-traffic: during preparation 1 alone, during feedback with both
+    // The memories keep their contents through the reset
     power_up();
+    memory_through_reset(mask);
+
+    // A reset in mid-traffic: during preparation 1 alone, during feedback with both
     take_setup();
     send_setup();
     stopped = take_state();
