@@ -21,6 +21,16 @@ register-file read bit of lane 7's port A, a lookahead bit of the condensing
 sequencer's program counter, an unused tag bit of a hub queue and a missing
 reset of a request register whose first write is overwritten.
 
+With the two bench cases added, the mutant check (``--only mutants,bench``)
+catches 26 of 30 in the general draw and 17 of 20 in control logic, and
+passes. The survivors that stay are the four named above (the memory-contents
+case did not catch the unreset request register, whose stray write at
+power-up comes before the test's own writes) and three in control logic: a
+stage valid of the QP stage's multiplier feeding only a sticky bit, the hub
+queue flush condition during the model and condensing phases, and the
+decoder's memory-bank select. They are weaknesses of the bench, not faults
+that a run shows.
+
 .. list-table:: Main figures of the run
    :header-rows: 1
 
