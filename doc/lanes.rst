@@ -1,12 +1,18 @@
 Lane array and operand broadcast
 --------------------------------
 
-Every matrix product of the engine runs on ``LANES`` identical lanes (8 in
+Every matrix product of the engine runs on ``LANES`` identical lanes (four in
 this design). The lanes work in lock step on one micro-operation stream, each
 on its own data, so a sequencer drives the whole array with one 32-bit
 broadcast operand and one micro-operation a cycle. A lane multiplies two
 operands and adds the product to a running sum. Each lane owns a 16-word
-register file and its Hessian bank (``u_hbank_k`` for lane k).
+register file and two Hessian banks: lane k has ``u_hbank_k`` on the north
+edge and ``u_hbank_(k+4)`` on the south edge, and sits on the spine between
+them.
+
+Every lane program is written for four lanes. The top level and every
+sequencer that holds a program stop elaboration when ``LANES`` has another
+value.
 
 Micro-operation
 ~~~~~~~~~~~~~~~
@@ -33,6 +39,9 @@ The micro-operation type ``lane_uop_t`` is defined in ``nmpc_pkg``.
      - multiplier operand A: the broadcast operand, register ``ra`` or 1.0
    * - ``b_sel``
      - multiplier operand B: register ``rb``, the bank word at ``bank_raddr`` or 1.0
+   * - ``bank_raddr``, ``bank_waddr``
+     - nine bits: bit 8 selects the south bank ``u_hbank_(k+4)`` (1) or the
+       north bank ``u_hbank_k`` (0), bits 7 to 0 are the word
    * - ``wr_rf``, ``wd``
      - a finished sum is written to register ``wd``
    * - ``wr_bank``, ``bank_waddr``
@@ -58,12 +67,16 @@ register (stage U0).
 
    * - cycle
      - action
+   * - t-1
+     - The operation is in the hub's column register. When ``b_sel`` is the
+       bank, the lane issues the bank read at ``bank_raddr`` straight from it.
    * - t
-     - U0. A bank read is issued at ``bank_raddr`` when ``b_sel`` is the bank.
+     - U0. The macro drives its read data.
    * - t+1
-     - U1. The macro drives its read data.
+     - U1. The bank word is in the wrapper's capture register beside the
+       macro, and the lane registers it at the end of the cycle.
    * - t+2
-     - U2. The bank word is in the wrapper's capture register, the broadcast
+     - U2. The bank word is in the lane's bank register, the broadcast
        operand is in the lane's operand register, and the register-file
        operands are in their own registers (read in U1, with the writes of
        the edge that ends U1 forwarded).
@@ -88,8 +101,16 @@ A register written at the end of cycle c can be read in cycle c+1 (at U2).
 When a LOAD and a finished sum write the same register in one cycle, the
 LOAD is kept. The
 sequencer must not read a register at U2 in the cycle in which it is written.
-A bank write at t+8 of one operation and a bank read at U0 of another in the
-same cycle conflict on the single port, and the sequencer must avoid them.
+
+The bank read leaves one cycle ahead of U0 because the far bank is 0.7 to
+1.0 mm from the lane (design review R3-4). The word is registered at the
+lane, so it still enters the multiplier at U2. Each bank has a single port,
+so the write at t+8 of an operation and the read of a later operation at U0
+in cycle t' conflict when both go to the same bank and t' = t+9. A bank word
+written in cycle w can be read by an operation at U0 in cycle w+2 or later.
+A read of one bank and a write of the other in the same cycle do not
+conflict. The lane asserts the rule in simulation, and the sequencers
+avoid it by schedule.
 
 Operand broadcast hub
 ~~~~~~~~~~~~~~~~~~~~~
@@ -115,7 +136,8 @@ column, operand) form the broadcast loop, and no register may be added to it.
 
 Each lane has a result queue of four entries in the hub. The hub passes one
 finished sum a cycle to the consumer port, from the lowest-numbered lane with
-a waiting entry, as ``lane_result_t`` (lane, tag, data) with valid and ready.
+a waiting entry, as ``lane_result_t`` (lane in two bits, tag, data) with
+valid and ready. The tag's meaning belongs to the sequencer that wrote it.
 A sum finished in cycle t+8 can leave the consumer port from cycle t+9.
 The sequencer must never have more than four results waiting in one lane's
 queue.

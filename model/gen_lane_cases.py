@@ -15,13 +15,17 @@ OP_NOP, OP_MAC, OP_LOAD = 0, 1, 2
 A_OPND, A_RF, A_ONE = 0, 1, 2
 B_RF, B_BANK, B_ONE = 0, 1, 2
 OPND_VALUE, OPND_LANE, OPND_HOLD = 0, 1, 2
+# Width of lane_uop_t without its mask
+UOP_FIXED_BITS = 51
 
 RF_WORDS = 16
-BANK_WORDS = 256
+# A lane's two banks as one space: bit 8 of an address selects the south bank
+BANK_WORDS = 512
+BANK_SOUTH = 256
 QUEUE_DEPTH = 4
 
 # Cycles after the sequencer presents a micro-operation in cycle s
-U0 = 3
+READ = 2
 U2 = 5
 RESULT = 11
 OPERAND_LINE = 2
@@ -159,9 +163,12 @@ class Generator:
             return earlier.wd
         return None
 
-    def bank_written_at_u0(self, s):
-        earlier = self.ops.get(s - (RESULT - U0))
-        return bool(earlier and earlier.kind == OP_MAC and earlier.last and earlier.wr_bank and earlier.mask)
+    def bank_written_at_read(self, s):
+        """The bank (0 north, 1 south) that a finished sum writes in the cycle op s reads, if any."""
+        earlier = self.ops.get(s - (RESULT - READ))
+        if earlier and earlier.kind == OP_MAC and earlier.last and earlier.wr_bank and earlier.mask:
+            return earlier.bank_waddr // BANK_SOUTH
+        return None
 
     def pick_register(self, s, busy):
         """A register to read at U2, often the one that became readable in this very cycle."""
@@ -174,11 +181,17 @@ class Generator:
             if register != busy:
                 return register
 
-    def pick_bank_address(self, s):
-        recent = self.ops.get(s - (RESULT - U0) - 1)
-        if recent and recent.kind == OP_MAC and recent.last and recent.wr_bank and self.rng.random() < 0.5:
+    def pick_bank_address(self, s, busy_bank):
+        """A bank word to read, often the one written in the cycle before the read, never in the
+        bank that is written in the read cycle itself."""
+        recent = self.ops.get(s - (RESULT - READ) - 1)
+        if (recent and recent.kind == OP_MAC and recent.last and recent.wr_bank
+                and recent.bank_waddr // BANK_SOUTH != busy_bank and self.rng.random() < 0.5):
             return recent.bank_waddr
-        return self.rng.randrange(BANK_WORDS)
+        while True:
+            address = self.rng.randrange(BANK_WORDS)
+            if address // BANK_SOUTH != busy_bank:
+                return address
 
     def present_operand(self, s, op):
         """Choose the broadcast operand for op s, shown to the hub in cycle s + 2."""
@@ -228,15 +241,14 @@ class Generator:
         else:
             op.a_sel = rng.choices([A_OPND, A_RF, A_ONE], [0.35, 0.45, 0.2])[0]
             op.b_sel = rng.choices([B_RF, B_BANK, B_ONE], [0.45, 0.4, 0.15])[0]
-        if op.b_sel == B_BANK and self.bank_written_at_u0(s):
-            op.b_sel = B_RF
+        busy_bank = self.bank_written_at_read(s)
 
         if op.a_sel == A_RF:
             op.ra = self.pick_register(s, busy)
         if op.b_sel == B_RF:
             op.rb = self.pick_register(s, busy)
         if op.b_sel == B_BANK:
-            op.bank_raddr = self.pick_bank_address(s)
+            op.bank_raddr = self.pick_bank_address(s, busy_bank)
         op.needs_operand = op.a_sel == A_OPND
 
         lanes = lanes_of(op.mask, self.lanes)
@@ -330,12 +342,12 @@ class Generator:
         self.last_issue = s
 
     def advance(self, s):
-        """Derived flags as op s will see them at U0 (bank) and U2 (registers)."""
+        """Derived flags as op s will see them at its bank read and at U2 (registers)."""
         for cycle in sorted(c for c in self.rf_events if c <= s + U2 - 1):
             for lane, register, derived, special in self.rf_events.pop(cycle):
                 self.rf_derived[lane][register] = derived
                 self.rf_special[lane][register] = special
-        for cycle in sorted(c for c in self.bank_events if c <= s + U0 - 1):
+        for cycle in sorted(c for c in self.bank_events if c <= s + READ - 1):
             for lane, address in self.bank_events.pop(cycle):
                 self.bank_derived[lane][address] = True
                 self.bank_special[lane][address] = False
@@ -388,11 +400,11 @@ class Generator:
             load_writes = []
             bank_writes = []
 
-            # U0 bank reads
-            op = self.ops.get(c - U0)
+            # Bank reads, one cycle ahead of U0
+            op = self.ops.get(c - READ)
             if op and op.kind == OP_MAC and op.b_sel == B_BANK:
                 for lane in lanes_of(op.mask, lanes):
-                    bank_word[(c - U0, lane)] = bank[lane][op.bank_raddr]
+                    bank_word[(c - READ, lane)] = bank[lane][op.bank_raddr]
 
             # U2 operands and loads
             op = self.ops.get(c - U2)
@@ -493,16 +505,16 @@ class Generator:
         if op is None:
             # Idle cycles carry random fields, half of them as a valid NOP
             valid = rng.getrandbits(1)
-            uop = rng.getrandbits(49 + self.lanes)
-            uop &= ~(3 << (47 + self.lanes))
+            uop = rng.getrandbits(UOP_FIXED_BITS + self.lanes)
+            uop &= ~(3 << (UOP_FIXED_BITS - 2 + self.lanes))
             if not valid:
-                uop |= rng.choice([OP_MAC, OP_LOAD]) << (47 + self.lanes)
+                uop |= rng.choice([OP_MAC, OP_LOAD]) << (UOP_FIXED_BITS - 2 + self.lanes)
             word |= valid << 41
             word |= uop << 64
             return word
         fields = [(op.kind, 2), (op.mask, self.lanes), (op.first, 1), (op.last, 1), (op.a_sel, 2),
-                  (op.b_sel, 2), (op.ra, 4), (op.rb, 4), (op.bank_raddr, 8), (op.wr_rf, 1), (op.wd, 4),
-                  (op.wr_bank, 1), (op.bank_waddr, 8), (op.to_hub, 1), (op.tag, 10)]
+                  (op.b_sel, 2), (op.ra, 4), (op.rb, 4), (op.bank_raddr, 9), (op.wr_rf, 1), (op.wd, 4),
+                  (op.wr_bank, 1), (op.bank_waddr, 9), (op.to_hub, 1), (op.tag, 10)]
         uop = 0
         for value, width in fields:
             uop = (uop << width) | (value & ((1 << width) - 1))
@@ -558,7 +570,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
-    parser.add_argument("--lanes", type=int, default=8, choices=[4, 8])
+    parser.add_argument("--lanes", type=int, default=4, choices=[4])
     parser.add_argument("cases", nargs="*", default=sorted(CASES))
     args = parser.parse_args()
     for name in args.cases:

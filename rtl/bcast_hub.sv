@@ -16,7 +16,7 @@ module bcast_hub
   input  lane_uop_t        uop,
   input  opnd_src_e        operand_source,
   input  logic [31:0]      operand_value,
-  input  logic [2:0]       operand_lane,
+  input  logic [LANE_BITS-1:0] operand_lane,
 
   output logic [LANES-1:0] lane_uop_valid,
   output lane_uop_t        lane_uop [LANES],
@@ -30,12 +30,12 @@ module bcast_hub
   input  logic             result_ready
 );
 
-  // Lane k sits in column k mod 4
-  localparam int COLUMNS = (LANES < 4) ? LANES : 4;
+  // One column register per lane, each on the spine beside its lane
+  localparam int COLUMNS = LANES;
 
   function automatic logic [LANES-1:0] column_lanes(int column);
     for (int lane = 0; lane < LANES; lane++) begin
-      column_lanes[lane] = ((lane % COLUMNS) == column);
+      column_lanes[lane] = (lane == column);
     end
   endfunction
 
@@ -173,13 +173,13 @@ module bcast_hub
   end
 
   // Consumer port
-  logic [2:0] winner;
+  logic [LANE_BITS-1:0] winner;
 
   always_comb begin
     winner = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (head_valid[lane]) begin
-        winner = 3'(lane);
+        winner = LANE_BITS'(lane);
       end
     end
   end
@@ -191,7 +191,7 @@ module bcast_hub
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      pop[lane] = result_valid && result_ready && (winner == 3'(lane));
+      pop[lane] = result_valid && result_ready && (winner == LANE_BITS'(lane));
     end
   end
 

@@ -1,8 +1,10 @@
-// One FP32 multiply-add lane with its register file and the port to its Hessian bank.
-// A micro-operation enters U0 from the hub's column register, reads the bank at U0, the register
-// file at U1 and the broadcast operand at U2, and then runs through the three-stage multiplier
-// and the three-stage adder. The adder's output register is the result register and also feeds
-// the adder's own y input, so the lane carries one running sum in each slot t mod 3.
+// One FP32 multiply-add lane with its register file and the ports to its two Hessian banks.
+// A micro-operation enters U0 from the hub's column register, reads the register file at U1 and
+// the broadcast operand at U2, and then runs through the three-stage multiplier and the
+// three-stage adder. A bank read leaves one cycle before U0, straight from the column register,
+// because the far bank is a millimetre away; its word is registered here at the end of U1.
+// The adder's output register is the result register and also feeds the adder's own y input,
+// so the lane carries one running sum in each slot t mod 3.
 module nmpc_lane
   import nmpc_pkg::*;
 #(
@@ -16,11 +18,17 @@ module nmpc_lane
   input  lane_uop_t   uop,
   input  logic [31:0] operand,
 
-  output logic        bank_request,
-  output logic        bank_write,
-  output logic [7:0]  bank_address,
-  output logic [31:0] bank_write_data,
-  input  logic [31:0] bank_read_data,
+  output logic        north_request,
+  output logic        north_write,
+  output logic [7:0]  north_address,
+  output logic [31:0] north_write_data,
+  input  logic [31:0] north_read_data,
+
+  output logic        south_request,
+  output logic        south_write,
+  output logic [7:0]  south_address,
+  output logic [31:0] south_write_data,
+  input  logic [31:0] south_read_data,
 
   output logic        result_valid,
   output logic [31:0] result_data,
@@ -34,7 +42,7 @@ module nmpc_lane
     logic       wr_rf;
     logic [3:0] wd;
     logic       wr_bank;
-    logic [7:0] bank_waddr;
+    logic [8:0] bank_waddr;
     logic       to_hub;
     logic [9:0] tag;
   } finish_t;
@@ -110,9 +118,9 @@ module nmpc_lane
   end
 
   // U0 input register
-  issue_t     issue;
-  logic [7:0] u0_bank_raddr;
-  logic       u0_clk;
+  issue_t issue;
+  logic   u0_bank_south;
+  logic   u0_clk;
 
   assign issue.load = (uop.op == OP_LOAD);
   assign issue.first = uop.first;
@@ -137,7 +145,7 @@ module nmpc_lane
 
   always_ff @(posedge u0_clk) begin
     u0 <= issue;
-    u0_bank_raddr <= uop.bank_raddr;
+    u0_bank_south <= uop.bank_raddr[8];
   end
 
   // U1
@@ -152,6 +160,28 @@ module nmpc_lane
 
   always_ff @(posedge u1_clk) begin
     u1 <= u0;
+  end
+
+  // Bank word registered at the end of U1
+  // The read went out in the cycle before U0, so the capture register beside the macro holds
+  // the word during U1, and this register keeps the long bank wire out of the multiplier's cycle.
+  logic        u1_bank_south;
+  logic        bank_word_clk;
+  logic [31:0] u2_bank_word;
+
+  always_ff @(posedge u1_clk) begin
+    u1_bank_south <= u0_bank_south;
+  end
+
+  clock_gate u_gate_bank_word (
+    .clk(clk),
+    .enable(u1_valid && (u1.b_sel == B_BANK)),
+    .test_enable(scan_en),
+    .gated_clk(bank_word_clk)
+  );
+
+  always_ff @(posedge bank_word_clk) begin
+    u2_bank_word <= u1_bank_south ? south_read_data : north_read_data;
   end
 
   // Register file read at U1
@@ -221,7 +251,7 @@ module nmpc_lane
   logic [31:0] multiplier_b;
 
   assign multiplier_a = ({32{u2.a_operand}} & u2_operand) | ({32{u2.a_register}} & u2_read_a) | ({32{u2.a_one}} & FP_ONE);
-  assign multiplier_b = ({32{u2.b_register}} & u2_read_b) | ({32{u2.b_bank}} & bank_read_data) | ({32{u2.b_one}} & FP_ONE);
+  assign multiplier_b = ({32{u2.b_register}} & u2_read_b) | ({32{u2.b_bank}} & u2_bank_word) | ({32{u2.b_one}} & FP_ONE);
 
   // Multiplier
   logic        product_valid;
@@ -341,16 +371,29 @@ module nmpc_lane
     add_3 <= add_2;
   end
 
-  // Bank port
-  logic bank_read;
+  // Bank ports
+  // Reads are issued from the column register, one cycle ahead of U0. Writes of finished sums
+  // leave from the result register, so a read and a write meet on one bank only when the read
+  // belongs to an operation nine cycles behind the write's.
+  logic early_read;
+  logic read_south;
   logic bank_store;
+  logic store_south;
 
-  assign bank_read = u0_valid && !u0.load && (u0.b_sel == B_BANK);
+  assign early_read = u0_take && (uop.op != OP_LOAD) && (uop.b_sel == B_BANK);
+  assign read_south = uop.bank_raddr[8];
   assign bank_store = add_3_valid && add_3.last && add_3.wr_bank;
-  assign bank_request = bank_read || bank_store;
-  assign bank_write = bank_store;
-  assign bank_address = bank_store ? add_3.bank_waddr : u0_bank_raddr;
-  assign bank_write_data = sum;
+  assign store_south = add_3.bank_waddr[8];
+
+  assign north_request = (early_read && !read_south) || (bank_store && !store_south);
+  assign north_write = bank_store && !store_south;
+  assign north_address = (bank_store && !store_south) ? add_3.bank_waddr[7:0] : uop.bank_raddr[7:0];
+  assign north_write_data = sum;
+
+  assign south_request = (early_read && read_south) || (bank_store && store_south);
+  assign south_write = bank_store && store_south;
+  assign south_address = (bank_store && store_south) ? add_3.bank_waddr[7:0] : uop.bank_raddr[7:0];
+  assign south_write_data = sum;
 
   // Finished sums
   assign result_valid = add_3_valid && add_3.last && add_3.to_hub;
@@ -366,8 +409,13 @@ module nmpc_lane
     end
   end
 
-  // The single port takes a read or a write in one cycle, never both
-  bank_port_conflict : assert property (@(posedge clk) disable iff (!rst_n) !(bank_read && bank_store))
-    else $error("lane %0d: bank read and bank write in one cycle", LANE_INDEX);
+  // Each single port takes a read or a write in one cycle, never both
+  north_port_conflict : assert property (@(posedge clk) disable iff (!rst_n)
+    !(early_read && !read_south && bank_store && !store_south))
+    else $error("lane %0d: north bank read and write in one cycle", LANE_INDEX);
+
+  south_port_conflict : assert property (@(posedge clk) disable iff (!rst_n)
+    !(early_read && read_south && bank_store && store_south))
+    else $error("lane %0d: south bank read and write in one cycle", LANE_INDEX);
 
 endmodule

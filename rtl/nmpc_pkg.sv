@@ -1,7 +1,9 @@
 package nmpc_pkg;
 
   // Sizing
-  localparam int LANES = 8;
+  // Every lane program is written for four lanes, so no other value elaborates.
+  localparam int LANES = 4;
+  localparam int LANE_BITS = 2;
   localparam int RF_WORDS = 16;
   localparam int RESULT_QUEUE = 4;
 
@@ -44,11 +46,11 @@ package nmpc_pkg;
     b_sel_e b_sel;
     logic [3:0] ra;
     logic [3:0] rb;
-    logic [7:0] bank_raddr;
+    logic [8:0] bank_raddr;
     logic wr_rf;
     logic [3:0] wd;
     logic wr_bank;
-    logic [7:0] bank_waddr;
+    logic [8:0] bank_waddr;
     logic to_hub;
     logic [9:0] tag;
   } lane_uop_t;
@@ -64,7 +66,7 @@ package nmpc_pkg;
 
   // Finished sum leaving the hub's result queues
   typedef struct packed {
-    logic [2:0] lane;
+    logic [LANE_BITS-1:0] lane;
     logic [9:0] tag;
     logic [31:0] data;
   } lane_result_t;

@@ -316,7 +316,7 @@ module palila_nmpc
   lane_uop_t   model_uop;
   opnd_src_e   model_operand_source;
   logic [31:0] model_operand_value;
-  logic [2:0]  model_operand_lane;
+  logic [LANE_BITS-1:0] model_operand_lane;
   logic        model_result_ready;
   logic        model_nonfinite;
 
@@ -324,13 +324,13 @@ module palila_nmpc
   lane_uop_t   condense_uop;
   opnd_src_e   condense_operand_source;
   logic [31:0] condense_operand_value;
-  logic [2:0]  condense_operand_lane;
+  logic [LANE_BITS-1:0] condense_operand_lane;
 
   logic        qp_uop_valid;
   lane_uop_t   qp_uop;
   opnd_src_e   qp_operand_source;
   logic [31:0] qp_operand_value;
-  logic [2:0]  qp_operand_lane;
+  logic [LANE_BITS-1:0] qp_operand_lane;
   logic        qp_result_ready;
   logic        qp_nonfinite;
 
@@ -338,7 +338,7 @@ module palila_nmpc
   lane_uop_t   hub_uop;
   opnd_src_e   hub_operand_source;
   logic [31:0] hub_operand_value;
-  logic [2:0]  hub_operand_lane;
+  logic [LANE_BITS-1:0] hub_operand_lane;
   logic        hub_result_valid;
   lane_result_t hub_result;
   logic        hub_result_ready;
@@ -392,8 +392,8 @@ module palila_nmpc
   logic [31:0]      lane_result_data [LANES];
   logic [9:0]       lane_result_tag [LANES];
   logic [LANES-1:0] lane_nonfinite;
-  mem_request_t     hbank_request [LANES];
-  logic [31:0]      hbank_read_data [LANES];
+  mem_request_t     hbank_request [2 * LANES];
+  logic [31:0]      hbank_read_data [2 * LANES];
 
   bcast_hub u_hub (
     .clk(clk_core),
@@ -416,6 +416,11 @@ module palila_nmpc
     .result_ready(hub_result_ready)
   );
 
+  // The lane instances below and the bank wiring are written for four lanes
+  if (LANES != 4) begin : g_lane_count
+    $error("palila_nmpc: four lane instances, but LANES is %0d", LANES);
+  end
+
   nmpc_lane #(
     .LANE_INDEX(0)
   ) u_lane_0 (
@@ -425,11 +430,16 @@ module palila_nmpc
     .uop_valid(lane_uop_valid[0]),
     .uop(lane_uop[0]),
     .operand(lane_operand[0]),
-    .bank_request(hbank_request[0].request),
-    .bank_write(hbank_request[0].write),
-    .bank_address(hbank_request[0].address),
-    .bank_write_data(hbank_request[0].write_data),
-    .bank_read_data(hbank_read_data[0]),
+    .north_request(hbank_request[0].request),
+    .north_write(hbank_request[0].write),
+    .north_address(hbank_request[0].address),
+    .north_write_data(hbank_request[0].write_data),
+    .north_read_data(hbank_read_data[0]),
+    .south_request(hbank_request[4].request),
+    .south_write(hbank_request[4].write),
+    .south_address(hbank_request[4].address),
+    .south_write_data(hbank_request[4].write_data),
+    .south_read_data(hbank_read_data[4]),
     .result_valid(lane_result_valid[0]),
     .result_data(lane_result_data[0]),
     .result_tag(lane_result_tag[0]),
@@ -445,11 +455,16 @@ module palila_nmpc
     .uop_valid(lane_uop_valid[1]),
     .uop(lane_uop[1]),
     .operand(lane_operand[1]),
-    .bank_request(hbank_request[1].request),
-    .bank_write(hbank_request[1].write),
-    .bank_address(hbank_request[1].address),
-    .bank_write_data(hbank_request[1].write_data),
-    .bank_read_data(hbank_read_data[1]),
+    .north_request(hbank_request[1].request),
+    .north_write(hbank_request[1].write),
+    .north_address(hbank_request[1].address),
+    .north_write_data(hbank_request[1].write_data),
+    .north_read_data(hbank_read_data[1]),
+    .south_request(hbank_request[5].request),
+    .south_write(hbank_request[5].write),
+    .south_address(hbank_request[5].address),
+    .south_write_data(hbank_request[5].write_data),
+    .south_read_data(hbank_read_data[5]),
     .result_valid(lane_result_valid[1]),
     .result_data(lane_result_data[1]),
     .result_tag(lane_result_tag[1]),
@@ -465,11 +480,16 @@ module palila_nmpc
     .uop_valid(lane_uop_valid[2]),
     .uop(lane_uop[2]),
     .operand(lane_operand[2]),
-    .bank_request(hbank_request[2].request),
-    .bank_write(hbank_request[2].write),
-    .bank_address(hbank_request[2].address),
-    .bank_write_data(hbank_request[2].write_data),
-    .bank_read_data(hbank_read_data[2]),
+    .north_request(hbank_request[2].request),
+    .north_write(hbank_request[2].write),
+    .north_address(hbank_request[2].address),
+    .north_write_data(hbank_request[2].write_data),
+    .north_read_data(hbank_read_data[2]),
+    .south_request(hbank_request[6].request),
+    .south_write(hbank_request[6].write),
+    .south_address(hbank_request[6].address),
+    .south_write_data(hbank_request[6].write_data),
+    .south_read_data(hbank_read_data[6]),
     .result_valid(lane_result_valid[2]),
     .result_data(lane_result_data[2]),
     .result_tag(lane_result_tag[2]),
@@ -485,95 +505,20 @@ module palila_nmpc
     .uop_valid(lane_uop_valid[3]),
     .uop(lane_uop[3]),
     .operand(lane_operand[3]),
-    .bank_request(hbank_request[3].request),
-    .bank_write(hbank_request[3].write),
-    .bank_address(hbank_request[3].address),
-    .bank_write_data(hbank_request[3].write_data),
-    .bank_read_data(hbank_read_data[3]),
+    .north_request(hbank_request[3].request),
+    .north_write(hbank_request[3].write),
+    .north_address(hbank_request[3].address),
+    .north_write_data(hbank_request[3].write_data),
+    .north_read_data(hbank_read_data[3]),
+    .south_request(hbank_request[7].request),
+    .south_write(hbank_request[7].write),
+    .south_address(hbank_request[7].address),
+    .south_write_data(hbank_request[7].write_data),
+    .south_read_data(hbank_read_data[7]),
     .result_valid(lane_result_valid[3]),
     .result_data(lane_result_data[3]),
     .result_tag(lane_result_tag[3]),
     .sum_nonfinite(lane_nonfinite[3])
-  );
-
-  nmpc_lane #(
-    .LANE_INDEX(4)
-  ) u_lane_4 (
-    .clk(clk_core),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .uop_valid(lane_uop_valid[4]),
-    .uop(lane_uop[4]),
-    .operand(lane_operand[4]),
-    .bank_request(hbank_request[4].request),
-    .bank_write(hbank_request[4].write),
-    .bank_address(hbank_request[4].address),
-    .bank_write_data(hbank_request[4].write_data),
-    .bank_read_data(hbank_read_data[4]),
-    .result_valid(lane_result_valid[4]),
-    .result_data(lane_result_data[4]),
-    .result_tag(lane_result_tag[4]),
-    .sum_nonfinite(lane_nonfinite[4])
-  );
-
-  nmpc_lane #(
-    .LANE_INDEX(5)
-  ) u_lane_5 (
-    .clk(clk_core),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .uop_valid(lane_uop_valid[5]),
-    .uop(lane_uop[5]),
-    .operand(lane_operand[5]),
-    .bank_request(hbank_request[5].request),
-    .bank_write(hbank_request[5].write),
-    .bank_address(hbank_request[5].address),
-    .bank_write_data(hbank_request[5].write_data),
-    .bank_read_data(hbank_read_data[5]),
-    .result_valid(lane_result_valid[5]),
-    .result_data(lane_result_data[5]),
-    .result_tag(lane_result_tag[5]),
-    .sum_nonfinite(lane_nonfinite[5])
-  );
-
-  nmpc_lane #(
-    .LANE_INDEX(6)
-  ) u_lane_6 (
-    .clk(clk_core),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .uop_valid(lane_uop_valid[6]),
-    .uop(lane_uop[6]),
-    .operand(lane_operand[6]),
-    .bank_request(hbank_request[6].request),
-    .bank_write(hbank_request[6].write),
-    .bank_address(hbank_request[6].address),
-    .bank_write_data(hbank_request[6].write_data),
-    .bank_read_data(hbank_read_data[6]),
-    .result_valid(lane_result_valid[6]),
-    .result_data(lane_result_data[6]),
-    .result_tag(lane_result_tag[6]),
-    .sum_nonfinite(lane_nonfinite[6])
-  );
-
-  nmpc_lane #(
-    .LANE_INDEX(7)
-  ) u_lane_7 (
-    .clk(clk_core),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .uop_valid(lane_uop_valid[7]),
-    .uop(lane_uop[7]),
-    .operand(lane_operand[7]),
-    .bank_request(hbank_request[7].request),
-    .bank_write(hbank_request[7].write),
-    .bank_address(hbank_request[7].address),
-    .bank_write_data(hbank_request[7].write_data),
-    .bank_read_data(hbank_read_data[7]),
-    .result_valid(lane_result_valid[7]),
-    .result_data(lane_result_data[7]),
-    .result_tag(lane_result_tag[7]),
-    .sum_nonfinite(lane_nonfinite[7])
   );
 
   assign units_busy = model_busy || condense_busy || qp_busy;
@@ -878,7 +823,7 @@ module palila_nmpc
     .bist_mask(memory_mask[TBANK + 1])
   );
 
-  for (genvar index = 0; index < LANES; index++) begin : g_hbank_data
+  for (genvar index = 0; index < 2 * LANES; index++) begin : g_hbank_data
     assign memory_read_data[HBANK + index] = hbank_read_data[index];
   end
   for (genvar index = 0; index < 4; index++) begin : g_sbank_data

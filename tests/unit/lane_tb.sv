@@ -4,7 +4,8 @@
 module lane_tb;
   import nmpc_pkg::*;
 
-  localparam int BANK_WORDS = 256;
+  // Both banks of a lane, the south one at word 256 and up
+  localparam int BANK_WORDS = 512;
   localparam int CASE_WORDS = 65536;
   localparam int UOP_BITS = $bits(lane_uop_t);
   localparam int REPORT_LIMIT = 10;
@@ -23,7 +24,7 @@ module lane_tb;
   lane_uop_t    uop;
   opnd_src_e    operand_source;
   logic [31:0]  operand_value;
-  logic [2:0]   operand_lane;
+  logic [LANE_BITS-1:0] operand_lane;
   logic         result_valid;
   lane_result_t result;
   logic         result_ready;
@@ -35,11 +36,11 @@ module lane_tb;
   logic [LANES-1:0] lane_result_valid;
   logic [31:0]      lane_result_data [LANES];
   logic [9:0]       lane_result_tag [LANES];
-  logic [LANES-1:0] bank_request;
-  logic [LANES-1:0] bank_write;
-  logic [7:0]       bank_address [LANES];
-  logic [31:0]      bank_write_data [LANES];
-  logic [31:0]      bank_read_data [LANES];
+  logic [LANES-1:0] bank_request [2];
+  logic [LANES-1:0] bank_write [2];
+  logic [7:0]       bank_address [2][LANES];
+  logic [31:0]      bank_write_data [2][LANES];
+  logic [31:0]      bank_read_data [2][LANES];
 
   bcast_hub u_hub (
     .clk(clk),
@@ -75,11 +76,16 @@ module lane_tb;
       .uop_valid(lane_uop_valid[lane]),
       .uop(lane_uop[lane]),
       .operand(lane_operand[lane]),
-      .bank_request(bank_request[lane]),
-      .bank_write(bank_write[lane]),
-      .bank_address(bank_address[lane]),
-      .bank_write_data(bank_write_data[lane]),
-      .bank_read_data(bank_read_data[lane]),
+      .north_request(bank_request[0][lane]),
+      .north_write(bank_write[0][lane]),
+      .north_address(bank_address[0][lane]),
+      .north_write_data(bank_write_data[0][lane]),
+      .north_read_data(bank_read_data[0][lane]),
+      .south_request(bank_request[1][lane]),
+      .south_write(bank_write[1][lane]),
+      .south_address(bank_address[1][lane]),
+      .south_write_data(bank_write_data[1][lane]),
+      .south_read_data(bank_read_data[1][lane]),
       .result_valid(lane_result_valid[lane]),
       .result_data(lane_result_data[lane]),
       .result_tag(lane_result_tag[lane]),
@@ -95,20 +101,22 @@ module lane_tb;
   // A request reads or writes at the edge that ends its cycle. The macro output is captured
   // one edge later and held until the next read, as in the SRAM wrapper.
   logic [31:0] bank_memory [LANES][BANK_WORDS];
-  logic [31:0] macro_output [LANES];
-  logic [LANES-1:0] read_pending;
+  logic [31:0] macro_output [2][LANES];
+  logic [LANES-1:0] read_pending [2];
 
   always @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (read_pending[lane]) begin
-        bank_read_data[lane] <= macro_output[lane];
-      end
-      read_pending[lane] <= bank_request[lane] && !bank_write[lane];
-      if (bank_request[lane] && bank_write[lane]) begin
-        bank_memory[lane][bank_address[lane]] <= bank_write_data[lane];
-      end
-      if (bank_request[lane] && !bank_write[lane]) begin
-        macro_output[lane] <= bank_memory[lane][bank_address[lane]];
+    for (int side = 0; side < 2; side++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (read_pending[side][lane]) begin
+          bank_read_data[side][lane] <= macro_output[side][lane];
+        end
+        read_pending[side][lane] <= bank_request[side][lane] && !bank_write[side][lane];
+        if (bank_request[side][lane] && bank_write[side][lane]) begin
+          bank_memory[lane][{side[0], bank_address[side][lane]}] <= bank_write_data[side][lane];
+        end
+        if (bank_request[side][lane] && !bank_write[side][lane]) begin
+          macro_output[side][lane] <= bank_memory[lane][{side[0], bank_address[side][lane]}];
+        end
       end
     end
   end
@@ -194,7 +202,7 @@ module lane_tb;
     line = case_words[program_base + cycle];
     operand_value = line[31:0];
     operand_source = opnd_src_e'(line[33:32]);
-    operand_lane = line[38:36];
+    operand_lane = line[36 +: LANE_BITS];
     result_ready = line[40];
     uop_valid = line[41];
     uop = lane_uop_t'(line[64 +: UOP_BITS]);
@@ -288,9 +296,9 @@ module lane_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
       checks++;
-      if (bank_request !== '0 || lane_result_valid !== '0 || lane_uop_valid !== '0 || result_valid !== 1'b0) begin
+      if (bank_request[0] !== '0 || bank_request[1] !== '0 || lane_result_valid !== '0 || lane_uop_valid !== '0 || result_valid !== 1'b0) begin
         mismatch($sformatf("activity %0d cycles after reset: bank %b, lane results %b, lane uops %b, result %b",
-                           cycle, bank_request, lane_result_valid, lane_uop_valid, result_valid));
+                           cycle, {bank_request[1], bank_request[0]}, lane_result_valid, lane_uop_valid, result_valid));
       end
     end
   endtask
@@ -302,7 +310,8 @@ module lane_tb;
       directory = "tests/cases";
     end
     drive_idle();
-    read_pending = '0;
+    read_pending[0] = '0;
+    read_pending[1] = '0;
 
     // Reset in the middle of a busy program
     run_case({directory, "/", CASE_NAMES[0], ".hex"}, 700);
