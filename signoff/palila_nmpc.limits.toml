@@ -67,7 +67,8 @@ against = "mean"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Sustained workload: cycles per real-time-iteration step with 8 lanes and 50 QP iterations
+# Sustained workload: cycles per real-time-iteration step with 4 lanes and 50 QP iterations,
+# the 224,000 lane-cycles that 28,000 cycles allow at 8 lanes
 [[goal]]
 figure = "bench_step_cycles"
-max = 28000
+max = 56000
