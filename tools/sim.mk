@@ -57,3 +57,24 @@ unit-port-random: $(SIM_BUILD)/port.f
 	  $(POPPY) sim -f $< --top port_tb --seed $$seed --two-state=random:$$seed --two-state-module port_unit \
 	    --threads $(SIM_THREADS) > $(SIM_BUILD)/port_random_$$seed.log 2>&1 || exit 1; \
 	  tail -1 $(SIM_BUILD)/port_random_$$seed.log | grep -q '^UNIT PASS' || exit 1; done; echo "UNIT PASS random starts"
+
+# Command trace of the sustained workload, RTL against the routed netlist,
+# compared cycle by cycle
+TRACE_BUILD = $(PROJECT_ROOT)/build/trace
+TRACE_NETLIST ?= $(FLOW_RESULTS)/6_eco.v
+BENCH_FILES = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+RTL_FILE_LIST = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+cmd-trace: $(TRACE_NETLIST)
+	mkdir -p $(TRACE_BUILD)
+	rm -f $(TRACE_BUILD)/rtl.trace $(TRACE_BUILD)/netlist.trace
+	cd $(PROJECT_ROOT) && printf '%s\n' $(XPROP_FILES) $(RTL_FILE_LIST) $(BENCH_FILES) \
+	  tests/trace/cmd_trace.sv > $(TRACE_BUILD)/rtl.f
+	cd $(PROJECT_ROOT) && printf '%s\n' $(XPROP_FILES) $(TRACE_NETLIST) $(BENCH_FILES) \
+	  tests/trace/cmd_trace.sv > $(TRACE_BUILD)/netlist.f
+	cd $(PROJECT_ROOT) && $(POPPY) sim -f $(TRACE_BUILD)/rtl.f --top palila_tb --seed 1 --threads $(SIM_THREADS) \
+	  +test=workload +trace=$(TRACE_BUILD)/rtl.trace > $(TRACE_BUILD)/rtl.log 2>&1 || (tail -5 $(TRACE_BUILD)/rtl.log; exit 1)
+	cd $(PROJECT_ROOT) && $(POPPY) sim -f $(TRACE_BUILD)/netlist.f --top palila_tb --seed 1 -D FUNCTIONAL -nospecify \
+	  --threads $(SIM_THREADS) +test=workload +trace=$(TRACE_BUILD)/netlist.trace > $(TRACE_BUILD)/netlist.log 2>&1 \
+	  || (tail -5 $(TRACE_BUILD)/netlist.log; exit 1)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/compare_trace.py $(TRACE_BUILD)/rtl.trace $(TRACE_BUILD)/netlist.trace
