@@ -4,10 +4,10 @@ QP unit
 The QP unit (``qp_unit``) runs two phases. OFFSET ends the preparation with
 g0' = g0 - H u, and FEEDBACK runs the whole feedback of a step: ds0, the
 feedback gradient g, the start iterate and ``QP_ITERS`` fast-gradient
-iterations. Both phases drive the lanes through the hub, and both reduce to
-one kind of lane program, the gradient pass. The unit's own arithmetic sits in
-one projection and momentum stage with one multiplier and one adder, shared by
-all 40 rows.
+iterations. Both phases drive the four lanes through the hub, and both reduce
+to one kind of lane program, the gradient pass. The unit's own arithmetic sits
+in one projection and momentum stage with one multiplier and one adder, shared
+by all 40 rows.
 
 Time in the unit runs in beats of three cycles, matching the three slots of a
 lane's adder. In every beat each active slot takes one term of its sum, and
@@ -44,6 +44,9 @@ Ports
      - out
      - high in every cycle after one in which the stage's multiplier or adder
        gives a non-finite result
+   * - ``unit_busy``
+     - out
+     - high from the cycle after a start pulse to ``done``
    * - ``sample_state[191:0]``
      - in
      - the sample register's state, element i in bits 32i+31 to 32i
@@ -55,7 +58,7 @@ Ports
      - (z[0], z[1]), steering in bits 31 to 0, valid with ``done`` of FEEDBACK
        and held
    * - ``uop_valid``, ``uop``, ``operand_source``, ``operand_value``,
-       ``operand_lane``
+       ``operand_lane[1:0]``
      - out
      - sequencer side of the hub
    * - ``result_valid``, ``result``, ``result_ready``
@@ -69,37 +72,72 @@ Ports
      - port of ``u_tbank_1``
 
 ``sample_state`` and ``step_cfg`` must hold from the start pulse to ``done``.
-The unit samples them when it needs them and keeps no copy.
+The unit samples them when it needs them and keeps no copy. The unit is
+written for four lanes, and elaboration stops with an error for any other
+value of ``LANES``.
 
 The gradient pass
 ~~~~~~~~~~~~~~~~~
 
-A gradient pass computes, in every lane l, up to three rows c = 8q + l at
-once, one in each slot. Pass A covers the row groups q = 0, 1 and 2 (rows 0
-to 23) in slots 0 to 2, and pass B covers q = 3 and 4 (rows 24 to 39) in
-slots 0 and 1 with slot 2 idle. Every micro-operation goes to all eight lanes
-and reads its B operand from the lane's own Hessian bank.
+Lane l owns the ten rows c = 4q + l, q = 0 to 9. Row c sits in Hessian bank
+c mod 8 at record 47 (c div 8), so for lane l the even groups q lie in its
+north bank ``u_hbank_l`` and the odd groups in its south bank
+``u_hbank_(l+4)``, both at record 47 (q div 2). The bank is chosen by bit 8
+of ``bank_raddr`` and ``bank_waddr``. For example, lane 1 finds row 13
+(q = 3) in ``u_hbank_5`` at words 47 to 93.
+
+A gradient pass computes up to three groups at once, one in each slot, and
+every micro-operation goes to all four lanes. Pass p gives slot s the group
+q = 3p + s, so the four passes of a phase cover the groups in their natural
+order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 20 40
+
+   * - pass
+     - groups in slots 0, 1, 2
+     - rows
+     - banks of lane l
+   * - 0
+     - 0, 1, 2
+     - 0 to 11
+     - north, south, north
+   * - 1
+     - 3, 4, 5
+     - 12 to 23
+     - south, north, south
+   * - 2
+     - 6, 7, 8
+     - 24 to 35
+     - north, south, north
+   * - 3
+     - 9, idle, idle
+     - 36 to 39
+     - south
+
+The terms of a row are the same in every pass:
 
 .. list-table::
    :header-rows: 1
    :widths: 18 8 50 24
 
-   * - pass
+   * - pass kind
      - beats
      - terms, in order
      - finished sum
    * - OFFSET
      - 41
-     - (-u_r, H[c][r]) for r = 0 to 39, then (1.0, g0[c] at 47q + 40)
-     - g0'[c], written to 47q + 40
+     - (-u_r, H[c][r]) for r = 0 to 39, then (1.0, g0[c] at word 40)
+     - g0'[c], written to word 40
    * - feedback gradient
      - 7
-     - (1.0, g0'[c] at 47q + 40), then (ds0[i], F[c][i] at 47q + 41 + i)
+     - (1.0, g0'[c] at word 40), then (ds0[i], F[c][i] at word 41 + i)
        for i = 0 to 5
-     - g[c], written to 47q + 40
+     - g[c], written to word 40
    * - QP
      - 41
-     - (y_r, H[c][r]) for r = 0 to 39, then (1.0, g[c] at 47q + 40)
+     - (y_r, H[c][r]) for r = 0 to 39, then (1.0, g[c] at word 40)
      - grad[c], to the hub
 
 The broadcast word of a beat (-u_r, ds0[i] or y_r) is the same for all three
@@ -110,23 +148,28 @@ requires. Slots 1 and 2 find it held in the hub's select register. The bank
 addresses of the three slots come from three counters, so no address is
 computed from the term index.
 
-A pass that writes its sums to the Hessian banks must be followed by three
-idle beats. The sum of slot s is written 11 cycles after its last
-micro-operation, in phase s + 2, and the next pass reads the bank in every
-phase it uses. For example, the last terms of OFFSET pass A are presented in
-cycles 124 to 126 and written in cycles 135 to 137, and pass B, starting at
-beat 45, issues its first bank read in cycle 139. QP passes send their sums to
-the hub and run back to back.
+Passes run back to back, including those that write their sums to the
+Hessian banks. A lane issues a bank read in the cycle before its operation
+reaches U0 and writes a finished sum 11 cycles after the operation was
+presented, so the write of an operation presented in cycle s meets only the
+read of the operation presented in cycle s + 9. That is the same slot three
+beats later, which in the next pass holds group q + 3 and so reads the other
+bank. For example, the last term of OFFSET pass 0, slot 0 (group 0, north) is
+presented in cycle 124 and written in cycle 135, and in that cycle pass 1,
+slot 0 (group 3) reads the south bank. Had the read stayed at U0, the write
+of slot 2 would meet the read of slot 1 of the next pass, two groups on and
+in the same bank, and the bank-writing passes would need three idle beats
+between them.
 
-The tag of a QP sum holds q in bits 2 to 0 and the y copy n mod 2 in bit 3.
-The stage forms the row as c = 8q + lane from the tag and the hub's lane
+The tag of a QP sum holds q in bits 3 to 0 and the y copy n mod 2 in bit 4.
+The stage forms the row as c = 4q + lane from the tag and the hub's lane
 number.
 
 Schedule of a phase
 ~~~~~~~~~~~~~~~~~~~
 
-OFFSET uses beat 0 for the first broadcast read, runs pass A in beats 1 to 41,
-stays idle in beats 42 to 44 and runs pass B in beats 45 to 85.
+OFFSET uses beat 0 for the first broadcast read and runs pass p in beats
+1 + 41p to 41 + 41p, p = 0 to 3.
 
 FEEDBACK runs in this order, with N = ``QP_ITERS``:
 
@@ -138,23 +181,17 @@ FEEDBACK runs in this order, with N = ``QP_ITERS``:
      - work
    * - 0 to 3
      - idle while the first ds0 words are formed
-   * - 4 to 10
-     - feedback gradient, pass A
-   * - 11 to 13
-     - idle
-   * - 14 to 20
-     - feedback gradient, pass B
-   * - 21 to 23
-     - idle
-   * - 24 + 41k to 64 + 41k
-     - QP pass k, pass A for even k and pass B for odd k, k = 0 to 2N - 1
+   * - 4 + 7p to 10 + 7p
+     - feedback gradient, pass p = 0 to 3
+   * - 32 + 41k to 72 + 41k
+     - QP pass k mod 4 of iteration k div 4, k = 0 to 4N - 1
 
-Iteration n consists of QP passes 2n and 2n + 1 and reads y copy n mod 2.
+Iteration n consists of QP passes 4n to 4n + 3 and reads y copy n mod 2.
 With N = 0 the QP passes are left out.
 
 The feedback gradient waits until beat 4 for ds0. The stage stores ds0[i] at
-the end of cycle 3i + 15, and term i + 1 of the pass in beat 5 + i loads its
-broadcast word at the end of cycle 3i + 17.
+the end of cycle 3i + 15, and term i + 1 of the first pass, in beat 5 + i,
+loads its broadcast word at the end of cycle 3i + 17.
 
 The stage
 ~~~~~~~~~
@@ -240,10 +277,12 @@ OFFSET uses no stage elements, so phase 2 of ``u_tbank_0`` is never wanted
 twice. The unit asserts in simulation that the issue block and the stage never
 request one bank in the same cycle.
 
-The stage has one clamp. clamp(x) gives 0x7FC00000 for a NaN x, lo if x < lo,
-and then hi if hi < that value, with the IEEE order in which the two zeros are
-equal and a NaN bound compares false. So lo > hi gives hi, and a subnormal
-bound keeps its true order and its pattern.
+The stage has one clamp. Its bounds are chosen per row just in front of it,
+steering for even rows and acceleration for odd rows. clamp(x) gives
+0x7FC00000 for a NaN x, lo if x < lo, and then hi if hi < that value, with the
+IEEE order in which the two zeros are equal and a NaN bound compares false.
+So lo > hi gives hi, and a subnormal bound keeps its true order and its
+pattern.
 
 Order of rows and the y double buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,42 +290,41 @@ Order of rows and the y double buffer
 All lanes finish slot s of a QP pass together, and the hub hands over the
 lowest lane's sum first. Since the stage takes one sum a beat, every lane's
 sums are all queued before the stage comes back for the next, and the rows
-enter lane by lane. In pass A the k-th element is row c with k = 3l + q, so
-the order is 0, 8, 16, 1, 9, 17, and so on to 23. In pass B it is k = 2l + q - 3,
-that is 24, 32, 25, 33, and so on to 39. Each lane queues at most three sums,
-and the queues are empty long before the next pass finishes.
+enter lane by lane. The k'-th element of a full pass comes from lane l and
+slot s with k' = 3l + s, so pass 0 hands over rows 0, 4, 8, 1, 5, 9, 2, 6, 10,
+3, 7 and 11, and pass 3 hands over rows 36 to 39 in order. Each lane queues
+at most three sums, and the queues are empty long before the next pass
+finishes.
 
-For QP pass k at beat P = 24 + 41k, the sums are in the lanes' result
-registers in cycle 3P + 132 + s and in the queues one cycle later, and the
-stage takes element k' in cycle 3P + 134 + 3k'.
+For a QP pass at beat P, the sums are in the lanes' result registers in cycle
+3P + 132 + s, the stage takes element k' in cycle 3P + 134 + 3k' and writes
+its y_new in cycle 3P + 155 + 3k'. The pass after it starts at beat P + 41 and
+reads y[r] in cycle 3P + 123 + 3r. Within an iteration every pass reads copy
+n mod 2 while the stage writes copy (n + 1) mod 2, which is why y is kept
+twice. Only the last pass of an iteration is followed directly by a pass that
+reads what it writes, and a read sees a word written in an earlier cycle, so
+a last-pass row r at position k' needs 3P + 123 + 3r > 3P + 155 + 3k', that
+is r >= k' + 11. In the natural order the last pass holds rows 36 to 39 at
+positions 0 to 3, and row 36, the tightest, is written in cycle 3P + 155 and
+read 76 cycles later. An order with rows 0 to 3 in the last pass would read
+y[0] 32 cycles before it is written. Rows of the earlier passes are written
+at least 145 cycles before the next iteration reads them.
 
-Iteration n reads copy n mod 2 in both of its passes, and its stage writes
-y_new into the other copy. The next iteration's pass A starts at beat P + 82
-and reads y[r] in cycle 3P + 246 + 3r, where P is the beat of pass A of
+Copy n mod 2 is written again only by the elements of iteration n + 1, and
+the first of them writes 133 cycles after the last read of that copy in
 iteration n.
 
-- A pass A row is written in cycle 3P + 155 + 3k. The largest k - r is 14
-  (row 7), so the tightest row is written 49 cycles before it is read.
-- A pass B row is written in cycle 3P + 278 + 3k'. The smallest r - k' is 17
-  (row 31, k' = 14), so row 31 is written in cycle 3P + 320 and read in cycle
-  3P + 339, 19 cycles later. Row 24, the first of pass B, is read 72 cycles
-  into the next iteration.
-
-Pass 2n + 1 still reads copy n mod 2 while the stage writes copy
-(n + 1) mod 2, which is why y is kept twice. Copy n mod 2 is written again
-only by the elements of iteration n + 1, and the first of them enters 78
-cycles after the last element of iteration n, by which time every read of
-copy n mod 2 is done.
-
 The start elements write y copy 0 for row c in cycle 3c + 32, and QP pass 0
-reads it in cycle 3c + 72.
+reads it in cycle 3c + 96.
 
 Cycle counts
 ~~~~~~~~~~~~
 
 ``done`` is high for one cycle. In OFFSET it follows the last write by one
-cycle, and in FEEDBACK it comes in the cycle after the stage is empty. The
-testbench checks these counts exactly.
+cycle. In FEEDBACK it comes once the stage is empty, 23 cycles after the last
+element entered it, which is two cycles after the last y_new. The testbench checks these counts exactly, and it checks
+every access of both trajectory banks against the schedule model cycle by
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -296,25 +334,45 @@ testbench checks these counts exactly.
      - last write (cycle)
      - cycles from the start pulse to ``done``
    * - OFFSET
-     - last sum of pass B (268)
-     - 270
+     - g0' of rows 36 to 39 (504)
+     - 506
    * - FEEDBACK, N iterations
-     - y_new of row 39 in the last pass (149 + 246N)
-     - 152 + 246N
+     - y_new of row 39 in the last pass (492N + 137)
+     - 492N + 140
    * - FEEDBACK, N = 0
      - y of start element 39 (149)
      - 161
 
-In OFFSET the first micro-operation comes 5 cycles after the start pulse and
-the last one 258 cycles after it, in slot 1 of beat 85. Its sum is written 11
-cycles later. In FEEDBACK the first QP micro-operation comes 74 cycles after
-the start pulse, and the QP passes take 246 cycles an iteration (two passes of
-41 beats). A pass B that starts at beat P hands row 39 to the stage in cycle
-3P + 179, and the row's y_new is written 21 cycles later. In the last pass
-``done`` comes 80 cycles after the last micro-operation. The drain of every
-earlier pass B is hidden under the next iteration.
+A QP pass takes 41 beats (123 cycles), and an iteration four passes (492
+cycles). The budget of each phase is the sum of these lines:
 
-At the workload's 50 iterations FEEDBACK takes 12,452 cycles and OFFSET 270.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - line
+     - cycles
+   * - OFFSET: cycle 0 and beat 0, the first broadcast read
+     - 4
+   * - OFFSET: four passes of 41 beats
+     - 492
+   * - OFFSET: sum of group 9, 11 cycles after its last term in slot 0 of
+       the last beat, and ``done``
+     - 10
+   * - FEEDBACK: cycle 0 and beats 0 to 3, waiting for ds0
+     - 13
+   * - FEEDBACK: feedback gradient, four passes of 7 beats
+     - 84
+   * - FEEDBACK: N iterations of four QP passes
+     - 492N
+   * - FEEDBACK: drain of the last pass, from its last beat to ``done``
+     - 43
+
+The drain of the last pass is its four sums, finished 11 cycles after the
+last micro-operation, four stage entries a beat apart, the 21 cycles from the
+last entry to its y_new and the two cycles to ``done``. The drain of every earlier pass is hidden under
+the next one. At the workload's 50 iterations FEEDBACK takes 24,740 cycles and
+OFFSET 506.
 
 Non-finite results
 ~~~~~~~~~~~~~~~~~~

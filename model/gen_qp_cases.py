@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the QP unit's test cases: memory images before and after OFFSET and FEEDBACK."""
+"""Write the QP unit's test cases (memory images before and after each phase) and its trajectory-bank traces."""
 
 import argparse
 import os
@@ -10,12 +10,13 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fp32  # noqa: E402
 import qp_trace  # noqa: E402
 import scenario  # noqa: E402
-from nmpc_model import NODES, NU, NV, NX, LANES, Engine  # noqa: E402
+from nmpc_model import NODES, NU, NV, NX, Engine  # noqa: E402
 
 BANK_WORDS = 256
 ROW_WORDS = 47
-HEADER_WORDS = 16
-HBANKS = LANES
+HEADER_WORDS = 18
+HBANKS = 8
+ROWS_PER_BANK = NV // HBANKS
 RECORD_WORDS = HEADER_WORDS + (HBANKS + 2) * BANK_WORDS * 2 + HBANKS * BANK_WORDS
 
 # Word addresses in the trajectory banks
@@ -59,12 +60,12 @@ def perturbed(state, rng):
 
 
 def hbank_images(prep, offset_words, rng):
-    """Hessian banks with H, g0 (or g0', g) and F of every lane's five rows."""
+    """Hessian banks with H, g0 (or g0', g) and F of the five rows c = 8q + j of bank j."""
     banks = []
-    for lane in range(HBANKS):
+    for bank in range(HBANKS):
         words = filler(rng, BANK_WORDS)
-        for q in range(NV // LANES):
-            c = LANES * q + lane
+        for q in range(ROWS_PER_BANK):
+            c = HBANKS * q + bank
             base = ROW_WORDS * q
             words[base:base + NV] = prep["H"][c]
             words[base + NV] = offset_words[c]
@@ -88,7 +89,9 @@ def make_case(name, samples, seed, iterations, adjust=None):
     uvec = [inputs[k][b] for k in range(NODES) for b in range(NU)]
 
     g0p = qp_trace.offset(prep["H"], prep["g0"], uvec)
-    result = qp_trace.feedback(prep["H"], prep["F"], g0p, states[0], uvec, x_meas, cfg)
+    trace = qp_trace.feedback_trace(cfg["QP_ITERS"] & 0xFF)
+    result = qp_trace.feedback(prep["H"], prep["F"], g0p, states[0], uvec, x_meas, cfg, trace)
+    result["feedback cycles"] = trace.done + 1
 
     # cross-check against the engine model where the inputs are its own
     if not adjust:
@@ -113,11 +116,11 @@ def make_case(name, samples, seed, iterations, adjust=None):
     # after OFFSET, only word 40 of each row changes
     hbank_offset = [list(words) for words in hbank_start]
     hbank_feedback = [list(words) for words in hbank_start]
-    for lane in range(HBANKS):
-        for q in range(NV // LANES):
-            c = LANES * q + lane
-            hbank_offset[lane][ROW_WORDS * q + NV] = g0p[c]
-            hbank_feedback[lane][ROW_WORDS * q + NV] = result["g"][c]
+    for bank in range(HBANKS):
+        for q in range(ROWS_PER_BANK):
+            c = HBANKS * q + bank
+            hbank_offset[bank][ROW_WORDS * q + NV] = g0p[c]
+            hbank_feedback[bank][ROW_WORDS * q + NV] = result["g"][c]
     tbank0_end = list(tbank0)
     tbank0_end[Z_BASE:Z_BASE + NV] = result["z"]
     tbank1_end = list(tbank1)
@@ -129,6 +132,7 @@ def make_case(name, samples, seed, iterations, adjust=None):
               cfg["QP_STEP"], cfg["QP_BETA"], cfg["QP_ITERS"] & 0xFF]
     header += list(x_meas)
     header += [len(result["pulses"]), result["z"][0], result["z"][1]]
+    header += [qp_trace.offset_trace().done + 1, result["feedback cycles"]]
     assert len(header) == HEADER_WORDS
 
     words = header
@@ -187,13 +191,38 @@ CASES = [
     ("infinite bound", 2, 16, 2, infinite_bound),
     ("inverted bounds", 1, 17, 3, inverted_bounds),
     ("edge bounds", 2, 18, 3, edge_bounds),
+    ("no iterations", 1, 19, 0, None),
 ]
+
+
+def port_lists():
+    """Trajectory-bank accesses of OFFSET and of FEEDBACK at every iteration count of the cases.
+
+    A list starts with its key (bit 8 set for FEEDBACK, the iteration count in
+    bits 7 to 0) and its length. An access is the cycle after the start pulse
+    in bits 31 to 16, the bank in bit 9, write in bit 8 and the address.
+    """
+    traces = [(0, qp_trace.offset_trace())]
+    for count in sorted({case[3] for case in CASES}):
+        traces.append((0x100 | count, qp_trace.feedback_trace(count)))
+    lines = ["%08x" % len(traces)]
+    for key, trace in traces:
+        events = trace.tbank_events()
+        lines.append("// %s, %d accesses, done %d cycles after the start pulse"
+                     % (trace.name if key < 0x100 else "FEEDBACK at %d iterations" % (key & 0xFF),
+                        len(events), trace.done + 1))
+        lines += ["%08x" % key, "%08x" % len(events)]
+        for cycle, bank, write, address in events:
+            assert cycle < 1 << 16
+            lines.append("%08x" % ((cycle << 16) | (bank << 9) | (write << 8) | address))
+    return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
     args = parser.parse_args()
+    qp_trace.check_rejects()
 
     lines = ["// Generated by model/gen_qp_cases.py, do not edit.",
              "// Word 0 is the case count, then one record of %d words a case." % RECORD_WORDS]
@@ -207,6 +236,14 @@ def main():
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("wrote %s (%d cases)" % (path, len(CASES)))
+
+    lines = ["// Generated by model/gen_qp_cases.py, do not edit.",
+             "// Word 0 is the list count, then per list its key, its length and the accesses."]
+    lines += port_lists()
+    path = os.path.join(args.out, "qp_ports.hex")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("wrote %s" % path)
 
 
 if __name__ == "__main__":

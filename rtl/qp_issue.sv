@@ -1,8 +1,8 @@
 // Micro-operation issue of the QP unit: the gradient passes of OFFSET and FEEDBACK.
-// Time runs in beats of three cycles, one term of every slot's sum a beat, and a pass
-// covers three row groups (A, q = 0..2) or two (B, q = 3 and 4). The state below describes
-// the cycle being planned, one cycle ahead of the registered outputs. The broadcast word of
-// a beat is read from a trajectory bank in the beat before and sent once, then held.
+// Time runs in beats of three cycles, one term of every slot's sum a beat. A pass gives slot s
+// the row group q = 3p + s of pass p, so passes 0 to 2 cover three groups and pass 3 only q = 9.
+// Group q sits in the lane's north bank for even q and in its south bank for odd q. The state
+// below describes the cycle being planned, one cycle ahead of the registered outputs.
 module qp_issue
   import nmpc_pkg::*;
 (
@@ -21,7 +21,7 @@ module qp_issue
   output lane_uop_t           uop,
   output opnd_src_e           operand_source,
   output logic [31:0]         operand_value,
-  output logic [2:0]          operand_lane,
+  output logic [LANE_BITS-1:0] operand_lane,
 
   output mem_request_t        tbank0_request,
   input  logic [31:0]         tbank0_read_data,
@@ -45,11 +45,20 @@ module qp_issue
   localparam logic [7:0] INPUT_BASE = 8'd126;
   localparam logic [7:0] Y_BASE_0 = 8'd160;
   localparam logic [7:0] Y_BASE_1 = 8'd200;
+  localparam logic [7:0] G_WORD = 8'd40;
   localparam logic [5:0] TERMS_GRADIENT = 6'd40;
   localparam logic [5:0] TERMS_FEEDBACK = 6'd6;
+  localparam logic [1:0] LAST_PASS = 2'd3;
 
-  function automatic logic [7:0] row_base(input logic [2:0] q);
-    return 8'(47 * q);
+  // Record of group q in its bank, two groups a record pair
+  function automatic logic [7:0] row_base(input logic [3:0] q);
+    case (q[3:1])
+      3'd1: return 8'd47;
+      3'd2: return 8'd94;
+      3'd3: return 8'd141;
+      3'd4: return 8'd188;
+      default: return 8'd0;
+    endcase
   endfunction
 
   function automatic logic [31:0] negate(input logic [31:0] value);
@@ -69,14 +78,14 @@ module qp_issue
   // Beat state
   beat_e      state;
   pass_e      kind;
-  logic       group_b;
+  logic [1:0] pass_index;
   logic [5:0] term;
   logic [1:0] wait_beats;
   logic [7:0] iteration;
 
   beat_e      next_state;
   pass_e      next_kind;
-  logic       next_group_b;
+  logic [1:0] next_pass;
   logic [5:0] next_term;
   logic [1:0] next_wait;
   logic [7:0] next_iteration;
@@ -86,12 +95,12 @@ module qp_issue
   assign active = (state != BEAT_IDLE);
 
   // Pass order
-  // A pass that writes the Hessian banks is followed by three idle beats, because its
-  // last writes would otherwise meet the next pass's bank reads on the single port.
+  // Passes run back to back. Slot s of the next pass reads group q + 3, which lies in the
+  // other bank, in the cycle in which this pass writes group q, so the ports never meet.
   always_comb begin
     next_state = state;
     next_kind = kind;
-    next_group_b = group_b;
+    next_pass = pass_index;
     next_term = term;
     next_wait = wait_beats;
     next_iteration = iteration;
@@ -108,28 +117,26 @@ module qp_issue
         next_term = term + 6'd1;
         if (term == last_term) begin
           next_term = '0;
-          case (kind)
-            PASS_OFFSET: begin
-              next_state = group_b ? BEAT_IDLE : BEAT_WAIT;
-              next_group_b = 1'b1;
-              next_wait = 2'd2;
-            end
-            PASS_FEEDBACK: begin
-              next_state = (group_b && (iterations == '0)) ? BEAT_IDLE : BEAT_WAIT;
-              next_kind = group_b ? PASS_QP : PASS_FEEDBACK;
-              next_group_b = !group_b;
-              next_wait = 2'd2;
-            end
-            default: begin
-              next_group_b = !group_b;
-              if (group_b) begin
+          next_pass = pass_index + 2'd1;
+          if (pass_index == LAST_PASS) begin
+            case (kind)
+              PASS_OFFSET: begin
+                next_state = BEAT_IDLE;
+              end
+              PASS_FEEDBACK: begin
+                next_kind = PASS_QP;
+                if (iterations == '0) begin
+                  next_state = BEAT_IDLE;
+                end
+              end
+              default: begin
                 next_iteration = iteration + 8'd1;
                 if (iteration + 8'd1 == iterations) begin
                   next_state = BEAT_IDLE;
                 end
               end
-            end
-          endcase
+            endcase
+          end
         end
       end
       default: begin
@@ -141,21 +148,21 @@ module qp_issue
     if (!rst_n) begin
       state <= BEAT_IDLE;
       kind <= PASS_OFFSET;
-      group_b <= 1'b0;
+      pass_index <= '0;
       term <= '0;
       wait_beats <= '0;
       iteration <= '0;
     end else if (offset_start || feedback_start) begin
       state <= BEAT_WAIT;
       kind <= feedback_start ? PASS_FEEDBACK : PASS_OFFSET;
-      group_b <= 1'b0;
+      pass_index <= '0;
       term <= '0;
       wait_beats <= feedback_start ? 2'd3 : 2'd0;
       iteration <= '0;
     end else if (beat_end) begin
       state <= next_state;
       kind <= next_kind;
-      group_b <= next_group_b;
+      pass_index <= next_pass;
       term <= next_term;
       wait_beats <= next_wait;
       iteration <= next_iteration;
@@ -169,16 +176,17 @@ module qp_issue
     logic       first;
     logic       last;
     logic       a_one;
+    logic       south;
     logic [7:0] bank_raddr;
     logic       wr_bank;
     logic [7:0] bank_waddr;
     logic       to_hub;
     logic       copy;
-    logic [2:0] group;
+    logic [3:0] group;
   } planned_t;
 
   logic       planned;
-  logic [2:0] group;
+  logic [3:0] group;
   logic       final_term;
   logic [7:0] first_address;
   logic [7:0] bank_address;
@@ -187,10 +195,10 @@ module qp_issue
   planned_t   plan;
   planned_t   issued;
 
-  assign planned = (state == BEAT_PASS) && !(group_b && (slot == 2'd2));
-  assign group = group_b ? 3'(slot) + 3'd3 : 3'(slot);
+  assign planned = (state == BEAT_PASS) && !((pass_index == LAST_PASS) && (slot != 2'd0));
+  assign group = 4'(pass_index) * 4'd3 + 4'(slot);
   assign final_term = (term == last_term);
-  assign first_address = (kind == PASS_FEEDBACK) ? row_base(group) + 8'd40 : row_base(group);
+  assign first_address = (kind == PASS_FEEDBACK) ? row_base(group) + G_WORD : row_base(group);
 
   always_comb begin
     case (slot)
@@ -206,9 +214,10 @@ module qp_issue
     plan.first = (term == '0);
     plan.last = final_term;
     plan.a_one = (kind == PASS_FEEDBACK) ? (term == '0) : final_term;
+    plan.south = group[0];
     plan.bank_raddr = bank_address;
     plan.wr_bank = final_term && (kind != PASS_QP);
-    plan.bank_waddr = row_base(group) + 8'd40;
+    plan.bank_waddr = row_base(group) + G_WORD;
     plan.to_hub = final_term && (kind == PASS_QP);
     plan.copy = iteration[0];
     plan.group = group;
@@ -251,11 +260,11 @@ module qp_issue
     uop.last = issued.last;
     uop.a_sel = issued.a_one ? A_ONE : A_OPND;
     uop.b_sel = B_BANK;
-    uop.bank_raddr = issued.bank_raddr;
+    uop.bank_raddr = {issued.south, issued.bank_raddr};
     uop.wr_bank = issued.wr_bank;
-    uop.bank_waddr = issued.bank_waddr;
+    uop.bank_waddr = {issued.south, issued.bank_waddr};
     uop.to_hub = issued.to_hub;
-    uop.tag = {6'd0, issued.copy, issued.group};
+    uop.tag = {5'd0, issued.copy, issued.group};
   end
 
   // Broadcast operand

@@ -111,8 +111,8 @@ module qp_stage
     end else if (accept) begin
       entry.valid = 1'b1;
       entry.kind = ELEMENT_QP;
-      entry.index = {result.tag[2:0], result.lane};
-      entry.copy = result.tag[3];
+      entry.index = {result.tag[3:0], result.lane};
+      entry.copy = result.tag[4];
     end
   end
 
@@ -167,8 +167,6 @@ module qp_stage
 
   // Step settings
   logic [31:0] step_negated;
-  logic [31:0] low;
-  logic [31:0] high;
 
   assign step_negated = negate(step_cfg.qp_step);
 
@@ -256,13 +254,29 @@ module qp_stage
     .s(sum)
   );
 
+  // Bounds of the row at the projection
+  // Row c holds input c mod 2 of node c div 2, for start and QP elements alike.
+  logic [5:0]  clamp_row;
+  logic [31:0] low;
+  logic [31:0] high;
+
+  assign clamp_row = element[3].index;
+
+  always_comb begin
+    if (clamp_row[0]) begin
+      low = step_cfg.accel_min;
+      high = step_cfg.accel_max;
+    end else begin
+      low = step_cfg.steer_min;
+      high = step_cfg.steer_max;
+    end
+  end
+
   // Projection
   logic [31:0] clamp_in;
   logic [31:0] clamp_out;
   logic        clamp_take;
 
-  assign low = element[3].index[0] ? step_cfg.accel_min : step_cfg.steer_min;
-  assign high = element[3].index[0] ? step_cfg.accel_max : step_cfg.steer_max;
   assign clamp_in = start_3 ? z_old : sum;
   assign clamp_take = phase_1 && (qp_3 || start_3);
 
@@ -389,7 +403,7 @@ module qp_stage
     logic        word_clk;
     logic [31:0] word;
 
-    assign take = clamp_take && (element[3].index == 6'(b));
+    assign take = clamp_take && (clamp_row == 6'(b));
 
     clock_gate u_gate (
       .clk(clk),

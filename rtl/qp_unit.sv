@@ -23,7 +23,7 @@ module qp_unit
   output lane_uop_t        uop,
   output opnd_src_e        operand_source,
   output logic [31:0]      operand_value,
-  output logic [2:0]       operand_lane,
+  output logic [LANE_BITS-1:0] operand_lane,
   input  logic             result_valid,
   input  lane_result_t     result,
   output logic             result_ready,
@@ -33,6 +33,11 @@ module qp_unit
   output mem_request_t     tbank1_request,
   input  logic [31:0]      tbank1_read_data
 );
+
+  // The pass schedule and the row numbers of the stage are written for four lanes
+  if (LANES != 4) begin : g_lane_count
+    $error("qp_unit: the pass schedule needs four lanes, but LANES is %0d", LANES);
+  end
 
   // Unit clock
   logic start;
