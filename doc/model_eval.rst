@@ -3,13 +3,13 @@ Model evaluator
 
 The model evaluator ``model_eval`` runs two phases. In the model phase it
 integrates every node on its own scalar units and hands the Jacobian entries
-of each Runge-Kutta stage to lanes 2 to 7, which form the sensitivities. It
-writes A_k, B_k, d_k, v'_{k+1} and rho_k into the sensitivity banks. In the
-expansion it forms ds_{k+1} node by node on the scalar units alone and writes
-the shifted trajectory. The scalar units are one multiplier, one adder and a
-bit-field unit that shares the adder's issue slot, around a scratch file of 48
-words. Both phases follow a fixed microprogram that runs one node per period,
-so the timing never depends on the data.
+of each Runge-Kutta stage to lanes 0 to 2, which form the sensitivities, two
+columns a lane. It writes A_k, B_k, d_k, v'_{k+1} and rho_k into the
+sensitivity banks. In the expansion it forms ds_{k+1} node by node on the
+scalar units alone and writes the shifted trajectory. The scalar units are one
+multiplier, one adder and a bit-field unit that shares the adder's issue slot,
+around a scratch file of 48 words. Both phases follow a fixed microprogram
+that runs one node per period, so the timing never depends on the data.
 
 Scalar units
 ~~~~~~~~~~~~
@@ -114,62 +114,110 @@ rollout and a normal preparation run the same schedule.
 Schedule
 ~~~~~~~~
 
-A model-phase period is 254 lines. The multiplier is busy in 250 of them,
-which is the bound, and the adder slot in 228. An op whose result is needed
-late is placed in the lines of the next period, where it still belongs to its
-own node (the line marks it as carried, and its addresses use the node before
-the current one). 24 multiplier and 22 adder-slot ops of a node are carried.
-Carried ops do not run in period 0, and period 20 runs only the carried ops
-and the lane totals of node 19, up to line 137.
+A model-phase period is 488 lines, which is what the lanes need for one node.
+The multiplier is busy in 250 of them and the adder slot in 228, and the
+scalar program of a node fits in lines 0 to 325 of its own period. A line can
+mark an op as carried, which makes it belong to the node before (the expansion
+uses this), but the model phase needs none. Period 20 runs no scalar op and
+only lets the lane totals of node 19 reach their bank, up to line 98.
 
 The next node's x0 loads start in its line 0, and every phi of the node
-before has been written by line 250, so the write always comes first. The
-scratch file holds 46 live words at most in the model phase and 10 in the
-expansion. The lanes read 56 Jacobian entries per node through the one
-operand port (of four) that the line leaves free. The word of each entry is
-given per stage by a table beside the microprogram.
+before has been written by line 313, so the write always comes first. The
+scratch file holds 47 live words at most in the model phase and 10 in the
+expansion. The lanes read 112 Jacobian entries per node, 56 for each column,
+through the one operand port (of four) that the line leaves free. The word of
+each entry is given per stage by a table beside the microprogram.
 
-The lane pattern of stage s starts 128, 186, 244 and 302 lines after the
-first line of its node's period. Stages 2 to 4 start in the cycle after the
-previous pattern ends, stage 1 of the next node 10 cycles after stage 4 ends,
-and every entry has been written before the lanes read it.
+The lane pattern of stage s starts 82, 198, 314 and 430 lines after the
+first line of its node's period. A stage runs its pattern once for each
+column, 116 cycles in all for stages 1 to 3 and 140 for stage 4. Each stage
+starts in the cycle after the previous one ends, and stage 1 of the next node
+in the cycle after stage 4 ends, so the lanes never wait. Stage 1 cannot
+start earlier, because its first two terms read f0 and f1 of stage 1 as soon
+as they are written. Every other entry has been written before the lanes
+read it.
 
 Lane program of the model phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lane j (2 to 7) holds column j of the sensitivity. The lanes work on one node
-at a time, one stage behind the scalar program.
+Lanes 0 to 2 hold two columns of the sensitivity each, and lane 3 is idle in
+this phase. Column c (0 or 1) of lane l is column j = 2 + 2l + c of S, so lane
+0 holds columns 2 and 3, lane 1 columns 4 and 5, and lane 2 the input columns
+6 and 7. The lanes work on one node at a time, one stage behind the scalar
+program. In each stage a lane runs column 0 over all three slots and then
+column 1 with the same pattern. The two columns therefore share the six
+registers of K, which holds the stage's Jacobian times the column in
+progress, and each keeps its own rows 2 to 5 of S.
 
-.. list-table:: Lane storage in the model phase
+.. list-table:: Lane register file in the model phase
    :header-rows: 1
    :widths: 30 70
 
-   * - place
+   * - registers
      - contents
-   * - registers 0 to 5
-     - K[0] to K[5]
-   * - registers 8 to 13
-     - S[2] to S[7]
-   * - registers 6, 7, 14, 15
-     - identity rows 2, 3, 4 and 5
-   * - bank words 0 to 5
-     - identity column, rows 0 to 5
-   * - bank words 8 to 13
-     - running total T, rows 0 to 5
+   * - 0 to 5
+     - K[0] to K[5] of the column in progress
+   * - 6
+     - 1.0 in lane 2 and 0.0 in lanes 0 and 1, during the set-up only
+   * - 7
+     - unused
+   * - 8 to 11
+     - S[2] to S[5] of column 0
+   * - 12 to 15
+     - S[2] to S[5] of column 1
 
-A set-up pattern of 26 lines at the phase start loads S and the identity rows
-into the register files (all lanes take 0.0, then lane j takes 1.0 in its own
-row) and moves the identity column into the bank.
+Rows 6 and 7 of S select the inputs and never change, so they are read from
+the identity column in the bank, like the identity rows themselves. Both
+Hessian banks of a lane are free in this phase, because condensing writes
+every word that the model phase uses before anything reads it.
+
+.. list-table:: Lane bank words in the model phase
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - bank (bit 8 of ``bank_raddr`` and ``bank_waddr``)
+     - words
+     - contents
+   * - north, ``u_hbank_l`` (0)
+     - 0 to 7
+     - identity column of column 0, rows 0 to 7 (rows 6 and 7 are S[6] and
+       S[7])
+   * - north, ``u_hbank_l`` (0)
+     - 8 to 15
+     - identity column of column 1
+   * - south, ``u_hbank_(l+4)`` (1)
+     - 0 to 5
+     - running total T of column 0, rows 0 to 5
+   * - south, ``u_hbank_(l+4)`` (1)
+     - 8 to 13
+     - running total T of column 1
+
+The stage patterns are written for column 0. For column 1 the lane sequencer
+sets bit 2 of every register number from 8 up and bit 3 of every bank word,
+so one pattern serves both columns. A set-up pattern of 30 lines runs once at
+the phase start and names the registers and words of both columns directly.
+It loads S of both columns (all lanes take 0.0, then the lane with a 1 in
+that row takes 1.0), sets register 6, and writes both identity columns into
+the north bank with one-term sums.
 
 Each stage pattern first forms K in 36 cycles. K[0], K[1] and K[2] share
 cycles 0 to 17 (term m of K[i] in cycle 3(m-2)+i), and K[3] to K[5] follow in
-cycles 18 to 35. The broadcast operand of each term is the Jacobian entry, a
-constant, or +0.0 for a structural zero, so that every sum has all six terms
-of the model. A finished K[i] can be read 7 cycles after its last term.
+cycles 18 to 35. Terms 0 to 3 take S from the register file, and terms 4 and
+5 take rows 6 and 7 from the north bank. The broadcast operand of each term
+is the Jacobian entry, a constant, or +0.0 for a structural zero, so that
+every sum has all six terms of the model. A finished K[i] can be read 7
+cycles after its last term.
 
-Stages 1 to 3 then update S and T with sums of two terms. The first term of a
-T sum reads the bank, and the total is written back 11 cycles later, so the
-first terms are placed where no write lands.
+Stages 1 to 3 then update S and T with sums of two terms. The first term of
+an S sum reads the identity row from the north bank. The first term of a T
+sum reads the total of the stage before from the south bank (in stage 1 the
+identity at the same word of the north bank), and the new total goes back to
+the south bank. A bank read leaves 3 cycles after its line is in the pattern
+register and a total is written 15 cycles after its first term's line, so two
+T sums whose first terms are exactly 12 cycles apart would meet on the south
+bank's single port. This is why T[5] and S[5] have traded places against the
+8-lane pattern, where T[5] started at cycle 54 and would now read as T[0] is
+written. The north bank is only read after the set-up, so it never conflicts.
 
 .. list-table:: First-term cycles of the update sums in stages 1 to 3
    :header-rows: 1
@@ -190,23 +238,26 @@ first terms are placed where no write lands.
      - S[3]
      - S[4]
      - T[0]
-     - S[5]
+     - T[5]
      - T[1]
      - T[2]
      - T[3]
      - T[4]
-     - T[5]
+     - S[5]
 
-The pattern is 58 cycles long. In stage 1 the T sums start from the identity
-column instead of the total. The stage 4 pattern (70 cycles) sends T to the
-hub and sets S back to the identity for the next node. Its six T sums start 6
-cycles apart, because the hub passes the lowest lane first, and a batch of six
-results has to leave before the next arrives or the queue of lane 7 would
-fill. A total's tag holds the node (bits 7 to 3) and the row (bits 2 to 0).
-The evaluator takes one total a cycle and writes it to
-50 (k div 4) + 4i + (j - 2) for j = 2 to 5 and 50 (k div 4) + 24 + 2i + (j - 6)
-for j = 6 and 7. No microprogram write to the same bank falls in those
-cycles.
+The pattern is 58 cycles long. Column 0 writes its totals in cycles 57 to 65,
+and column 1 reads the south bank only from cycle 103 (45 of its own run), so
+the two runs never meet there. The stage 4 pattern (70 cycles) sends T to the
+hub and sets S back to the identity for the next node, with one-term sums from
+the north bank. Its six T sums start 6 cycles apart, so the three results of
+one row have left through the hub before the next row arrives, and no result
+queue holds more than one total.
+
+A total's tag holds the column c (bit 8), the node k (bits 7 to 3) and the
+row i (bits 2 to 0). The evaluator takes one total a cycle and writes it to
+50 (k div 4) + 4i + 2l + c for lanes l = 0 and 1 (A_k) and to
+50 (k div 4) + 24 + 2i + c for lane 2 (B_k). No microprogram write to the
+same bank falls in those cycles.
 
 Expansion
 ~~~~~~~~~
@@ -226,7 +277,7 @@ Cycle counts
 ~~~~~~~~~~~~
 
 The first line is in the micro-instruction register two cycles after the
-start pulse, and the done pulse comes seven cycles after the last line, when
+start pulse, and the done pulse comes eight cycles after the last line, when
 the last request has reached its memory and the last result has left the
 units. A phase therefore takes its number of lines plus 9 cycles.
 
@@ -239,13 +290,13 @@ units. A phase therefore takes its number of lines plus 9 cycles.
      - cycles
      - budget
    * - model
-     - 20 x 254 + 138
-     - 5,227
-     - about 6,500
+     - 20 x 488 + 99
+     - 9,868
+     - about 10,000
    * - expansion
      - 13 + 20 x 55 + 24 + 18
      - 1,164
-     - about 1,500
+     - 1,164
 
 The model phase is the same in rollout. The expansion and the model phase
 use the same trajectory words, so they run one after the other.
@@ -301,15 +352,37 @@ its data.
 Verification
 ~~~~~~~~~~~~
 
-The unit testbench runs the evaluator with the hub, eight lanes and
-behavioural memories on cases written by ``model/gen_model_eval_cases.py``.
-There are two rollout preparations, two normal preparations and two
-expansions, from the workload's configuration with seeded random states and
-inputs. One preparation has a standstill, a subnormal, a negative and an
-infinite speed, a large angle and a NaN angle. Words that a phase must not
-write hold random data. The testbench compares all 256 words of each of the
-six memories with the model, checks each phase's cycle count against the
-figures above, and checks that ``nonfinite`` pulses when and only when the
-model has non-finite scalar results. When two units give such a result in the
-same cycle, one pulse covers both, so the test allows fewer pulses than
-results. The lane program covers 8 lanes only.
+The schedule model in ``model/microprogram`` runs the generated programs
+cycle by cycle, with the scalar units and memories, lanes 0 to 2 and the hub
+at the level of their operations, and compares every word that a phase writes
+with the reference model, for one rollout and one normal preparation and two
+expansions. It also checks that:
+
+- every lane operand read from the scratch file is the model's Jacobian
+  entry, and the scratch file needs no more than its 48 words;
+- every register and bank word that a lane reads holds what the register and
+  bank maps above name, for the right column, node and stage;
+- no bank read, one cycle ahead of U0, leaves in the cycle of a write to the
+  same bank;
+- no result queue holds more than four totals, all 720 totals reach their
+  bank, and the last request comes before the done pulse;
+- the constants of ``model_pkg`` match the programs.
+
+It counts the cycles of each phase, and ``make microprogram`` writes the
+tables only when all of it passes.
+
+The unit testbench runs the evaluator with the hub, the four lanes, their
+eight Hessian banks and behavioural memories on cases written by
+``model/gen_model_eval_cases.py``. There are two rollout preparations, two
+normal preparations and two expansions, from the workload's configuration
+with seeded random states and inputs. One preparation has a standstill, a
+subnormal, a negative and an infinite speed, a large angle and a NaN angle.
+Words that a phase must not write hold random data, and the Hessian banks
+start with random words, as the last step leaves them. The testbench compares
+all 256 words of each of the six memories with the model and checks each
+phase's cycle count against the schedule model's figure, which the case file
+carries. It also checks that lane 3 and its banks stay idle, that nothing
+moves after the done pulse, and that ``nonfinite`` pulses when and only when
+the model has non-finite scalar results. When two units give such a result in
+the same cycle, one pulse covers both, so the test allows fewer pulses than
+results. The lane sequencer stops elaboration when ``LANES`` is not 4.

@@ -7,8 +7,9 @@ and every memory word it must leave behind. Words, in order:
     kind (0x4D450000 + 2 * rollout + expand), the preparation registers in the
     order of prep_cfg_t from STEP_H to WEIGHT_R1 (25 words), the measured
     state (6), the images of u_tbank_0, u_tbank_1 and u_sbank_0..3 before the
-    phase (6 x 256), the same six images after it (6 x 256), and the number of
-    non-finite results that the phase's scalar ops produce.
+    phase (6 x 256), the same six images after it (6 x 256), the number of
+    non-finite results that the phase's scalar ops produce, and the phase's
+    cycles from start pulse to done pulse in the schedule model.
 
 A last word 0x454E4421 ends the file. Memory words that the phase does not
 write hold random data, so that a missing or stray write shows.
@@ -20,16 +21,20 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "microprogram"))
 
 import fp32  # noqa: E402
 import nmpc_model as M  # noqa: E402
 import scenario  # noqa: E402
+import plan as schedule_plan  # noqa: E402
+import run as schedule_run  # noqa: E402
 
 F = fp32.from_float
 KIND = 0x4D450000
 END = 0x454E4421
 WORDS = 256
 SEED = 2718
+CYCLES = {}
 
 CFG_ORDER = ["STEP_H", "STEP_H2", "STEP_H3", "STEP_H6", "TIRE_KF", "TIRE_KR", "TIRE_JF", "TIRE_JR",
              "AXLE_LF", "AXLE_LR", "V_MIN"] + ["WEIGHT_Q%d" % i for i in range(6)] \
@@ -114,6 +119,18 @@ def record_words(bank_images, prep):
             bank[base + 48 + b] = prep["rho"][k][b]
 
 
+def schedule_cycles():
+    """Cycles of each phase in the schedule model, which runs the microprogram against the model."""
+    model_plan = schedule_plan.model_plan(verbose=False)
+    bad, model = schedule_run.run_model(model_plan, schedule_run.scenario_engine(0, True))
+    expand_plan = schedule_plan.plan_expand(schedule_plan.EXPAND_PERIOD, verbose=False)
+    eng, x_meas = schedule_run.expand_case(4)
+    worse, expand = schedule_run.run_expand(expand_plan, eng, x_meas)
+    if bad or worse:
+        raise SystemExit("the schedule model fails, no cases written")
+    return model, expand
+
+
 def model_case(rng, eng):
     """Model phase of one preparation."""
     rollout = eng.rollout
@@ -130,7 +147,7 @@ def model_case(rng, eng):
             tb0[126 + 2 * k:128 + 2 * k] = row
     record_words(banks, prep)
     after = [tb0, tb1] + banks
-    return pack(rollout, False, eng.cfg, [0] * 6, before, after, nonfinite)
+    return pack(rollout, False, eng.cfg, [0] * 6, before, after, nonfinite, CYCLES["model"])
 
 
 def expand_case(rng, eng):
@@ -151,16 +168,17 @@ def expand_case(rng, eng):
     for k, row in enumerate(eng.inputs):
         tb0[126 + 2 * k:128 + 2 * k] = row
     after = [tb0, tb1] + banks
-    return pack(False, True, eng.cfg, x_meas, before, after, nonfinite)
+    return pack(False, True, eng.cfg, x_meas, before, after, nonfinite, CYCLES["expand"])
 
 
-def pack(rollout, expand, cfg, x_meas, before, after, nonfinite):
+def pack(rollout, expand, cfg, x_meas, before, after, nonfinite, cycles):
     words = [KIND + 2 * int(rollout) + int(expand)]
     words += [cfg[name] for name in CFG_ORDER]
     words += list(x_meas)
     for image in before + after:
         words += image
     words.append(nonfinite)
+    words.append(cycles)
     return words
 
 
@@ -178,6 +196,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     args = parser.parse_args()
+    CYCLES["model"], CYCLES["expand"] = schedule_cycles()
     rng = random.Random(SEED)
 
     cases = []

@@ -1,6 +1,7 @@
 // Model evaluator. In the model phase it integrates every node with a four-stage Runge-Kutta step
-// on its own scalar units, while the lanes run the sensitivity products with its Jacobian entries
-// as broadcast operands, and it writes A_k, B_k, d_k, v'_{k+1} and rho_k into the sensitivity banks.
+// on its own scalar units, while lanes 0 to 2 run the sensitivity products of two columns each with
+// its Jacobian entries as broadcast operands, and it writes A_k, B_k, d_k, v'_{k+1} and rho_k into
+// the sensitivity banks.
 // In the expansion it forms ds_{k+1} = A_k ds_k + B_k du_k + d_k node by node on the scalar units
 // and writes the shifted trajectory. Both phases follow a fixed microprogram, one node a period.
 module model_eval
@@ -33,7 +34,7 @@ module model_eval
   output lane_uop_t    uop,
   output opnd_src_e    operand_source,
   output logic [31:0]  operand_value,
-  output logic [2:0]   operand_lane,
+  output logic [LANE_BITS-1:0] operand_lane,
   input  logic         result_valid,
   input  lane_result_t result,
   output logic         result_ready

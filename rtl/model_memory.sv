@@ -70,11 +70,13 @@ module model_memory
   assign sb_info = node_info[word.sb.carry];
   assign scalar_sb = request(word.sb, sb_info, rollout, add_result, mul_result, tb0_data);
 
-  // Lane totals: A_k column m at 4i + (m - 2) for lanes 2 to 5, B_k column m - 6 at 24 + 2i + (m - 6)
+  // Lane totals: lane l holds columns j = 2 + 2l + c (tag bit 8 is c). A_k column j goes to
+  // 4i + (j - 2) for lanes 0 and 1, B_k column j - 6 to 24 + 2i + (j - 6) for lane 2.
   logic         total_valid;
   lane_result_t total;
   logic [4:0]   total_node;
   logic [2:0]   total_row;
+  logic         total_column;
   logic [7:0]   total_record;
   logic [7:0]   total_offset;
 
@@ -90,6 +92,7 @@ module model_memory
     end
   end
 
+  assign total_column = total.tag[8];
   assign total_node = total.tag[7:3];
   assign total_row = total.tag[2:0];
 
@@ -103,9 +106,9 @@ module model_memory
     endcase
   end
 
-  assign total_offset = total.lane[2] && total.lane[1]
-                      ? 8'd24 + {4'd0, total_row, total.lane[0]}
-                      : {3'd0, total_row, ~total.lane[1], total.lane[0]};
+  assign total_offset = total.lane[1]
+                      ? 8'd24 + {4'd0, total_row, total_column}
+                      : {3'd0, total_row, total.lane[0], total_column};
 
   // Request registers
   always_ff @(posedge clk or negedge rst_n) begin

@@ -15,8 +15,8 @@ package model_pkg;
     PROGRAM_EPILOGUE = 2'd3
   } program_e;
 
-  localparam int MODEL_PERIOD = 254;
-  localparam int MODEL_LAST_LINE = 137;
+  localparam int MODEL_PERIOD = 488;
+  localparam int MODEL_LAST_LINE = 98;
   localparam int EXPAND_PERIOD = 55;
   localparam int EXPAND_LAST_LINE = 23;
   localparam int PROLOGUE_LINES = 13;
@@ -200,8 +200,8 @@ package model_pkg;
 
   // Lane patterns
   localparam logic [7:0] LANE_INIT = 8'd0;
-  localparam logic [7:0] LANE_UPDATE = 8'd26;
-  localparam logic [7:0] LANE_FINAL = 8'd84;
+  localparam logic [7:0] LANE_UPDATE = 8'd30;
+  localparam logic [7:0] LANE_FINAL = 8'd88;
 
   // Broadcast operands: 0 to 11 are Jacobian entries, 16 and up constants
   localparam logic [4:0] ENTRY_F0 = 5'd0;
@@ -223,6 +223,8 @@ package model_pkg;
   localparam logic [4:0] LANE_STEP = 5'd20;
   localparam logic [4:0] LANE_WEIGHT = 5'd21;
 
+  // A pattern line is written for column 0. A read with previous set takes the running total from
+  // the south bank, or in stage 1 the identity at the same word of the north bank.
   typedef struct packed {
     logic             valid;
     lane_op_e         op;
@@ -233,12 +235,12 @@ package model_pkg;
     b_sel_e           b_sel;
     logic [3:0]       ra;
     logic [3:0]       rb;
-    logic [2:0]       bank_read;
-    logic             total_read;
+    logic [8:0]       bank_raddr;
+    logic             previous;
     logic             wr_rf;
     logic [3:0]       wd;
     logic             wr_bank;
-    logic [3:0]       bank_write;
+    logic [8:0]       bank_waddr;
     logic             to_hub;
     logic [2:0]       row;
     logic             operand;

@@ -93,1106 +93,1376 @@ module model_program
     case ({program_select, line})
 
       {PROGRAM_MODEL, 9'd0}: begin
-        word.mul = mul_op(1, w(0), c(SRC_TIRE_JR), 2, 1);  // s3_m55b
-        word.add = add_op(1, c(SRC_TB0), nc(SRC_TB1), 30, 1);  // res_4
-        word.tb0 = read_port(0, COND_ROLLOUT_FIRST, SCALE_SIX, 8'd3, 8'd209);  // x0_3
-      end
-      {PROGRAM_MODEL, 9'd1}: begin
-        word.mul = mul_op(1, nw(6), c(SRC_TIRE_JF), 3, 1);  // s3_m55a
-        word.add = add_op(1, w(0), nc(SRC_MUL), 9, 1);  // s3_j54
-        word.tb0 = read_port(0, COND_ROLLOUT_FIRST, SCALE_SIX, 8'd4, 8'd210);  // x0_4
-      end
-      {PROGRAM_MODEL, 9'd2}: begin
-        word.mul = mul_op(1, w(5), w(19), 1, 1);  // s4_nd1
-        word.add = add_op(1, w(3), c(SRC_MUL), 8, 1);  // s3_j44
-        word.tb0 = read_port(0, COND_ROLLOUT_FIRST, SCALE_SIX, 8'd5, 8'd211);  // x0_5
-      end
-      {PROGRAM_MODEL, 9'd3}: begin
-        word.mul = mul_op(1, w(7), w(19), 10, 1);  // s4_dafdvx
-        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 0, 0, 0, 0);  // x0_3
-        word.tb0 = write_port(0, COND_ROLLOUT_FIRST, DATA_TB0, SCALE_SIX, 8'd3);  // x0_3 to s0copy
-      end
-      {PROGRAM_MODEL, 9'd4}: begin
-        word.mul = mul_op(1, w(19), c(SRC_AXLE_LR), 20, 1);  // s4_dardr
-        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 1, 0, 0, 0);  // x0_4
-        word.tb0 = write_port(0, COND_ROLLOUT_FIRST, DATA_TB0, SCALE_SIX, 8'd4);  // x0_4 to s0copy
-      end
-      {PROGRAM_MODEL, 9'd5}: begin
-        word.mul = mul_op(1, w(19), c(SRC_AXLE_LF), 17, 1);  // s4_nd2
-        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 2, 0, 0, 0);  // x0_5
-        word.tb0 = write_port(0, COND_ROLLOUT_FIRST, DATA_TB0, SCALE_SIX, 8'd5);  // x0_5 to s0copy
-      end
-      {PROGRAM_MODEL, 9'd6}: begin
-        word.mul = mul_op(1, nc(SRC_MUL), c(SRC_TIRE_KR), 39, 1);  // s4_m43b
-        word.add = add_op(1, w(1), w(0), 4, 1);  // s3_a45
-        word.tb0 = read_port(0, COND_ROLLOUT, SCALE_TWO, 8'd127, 8'd213);  // u_1
-      end
-      {PROGRAM_MODEL, 9'd7}: begin
-        word.mul = mul_op(1, c(SRC_MUL), c(SRC_TIRE_KF), 40, 1);  // s4_m43a
-        word.add = bit_op(0, BIT_MAXABS, c(SRC_ADD), c(SRC_V_MIN), 3, 1, 0, 0);  // s1_mag
         word.tb0 = read_port(0, COND_ROLLOUT_FIRST, SCALE_SIX, 8'd2, 8'd208);  // x0_2
       end
-      {PROGRAM_MODEL, 9'd8}: begin
-        word.mul = mul_op(1, nw(1), c(SRC_TIRE_JR), 41, 1);  // s4_m53b
-        word.add = add_op(1, w(3), nw(2), 12, 1);  // s3_j55
+      {PROGRAM_MODEL, 9'd1}: begin
+        word.tb0 = read_port(0, COND_ROLLOUT_FIRST, SCALE_SIX, 8'd3, 8'd209);  // x0_3
       end
-      {PROGRAM_MODEL, 9'd9}: begin
-        word.mul = mul_op(0, w(1), c(SRC_ADD), -1, 1);  // s1_vyr
-        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 4, 0, 0, 0);  // u_1
-        word.tb0 = write_port(0, COND_ROLLOUT, DATA_TB0, SCALE_TWO, 8'd127);  // u_1 to ucopy
+      {PROGRAM_MODEL, 9'd2}: begin
+        word.tb0 = read_port(0, COND_ROLLOUT_FIRST, SCALE_SIX, 8'd4, 8'd210);  // x0_4
       end
-      {PROGRAM_MODEL, 9'd10}: begin
-        word.mul = mul_op(0, w(2), c(SRC_AXLE_LR), -1, 1);  // s1_lrr
-        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 5, 0, 0, 0);  // x0_2
+      {PROGRAM_MODEL, 9'd3}: begin
+        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 0, 0, 0, 0);  // x0_2
         word.tb0 = write_port(0, COND_ROLLOUT_FIRST, DATA_TB0, SCALE_SIX, 8'd2);  // x0_2 to s0copy
       end
+      {PROGRAM_MODEL, 9'd4}: begin
+        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 1, 0, 0, 0);  // x0_3
+        word.tb0 = write_port(0, COND_ROLLOUT_FIRST, DATA_TB0, SCALE_SIX, 8'd3);  // x0_3 to s0copy
+      end
+      {PROGRAM_MODEL, 9'd5}: begin
+        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 2, 0, 0, 0);  // x0_4
+        word.tb0 = write_port(0, COND_ROLLOUT_FIRST, DATA_TB0, SCALE_SIX, 8'd4);  // x0_4 to s0copy
+      end
+      {PROGRAM_MODEL, 9'd6}: begin
+        word.tb0 = read_port(0, COND_ROLLOUT_FIRST, SCALE_SIX, 8'd5, 8'd211);  // x0_5
+      end
+      {PROGRAM_MODEL, 9'd7}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_TWO_OVER_PI), -1, 1);  // s1_t
+        word.tb0 = read_port(0, COND_ROLLOUT, SCALE_TWO, 8'd127, 8'd213);  // u_1
+      end
+      {PROGRAM_MODEL, 9'd8}: begin
+        word.add = bit_op(0, BIT_MAXABS, c(SRC_ADD), c(SRC_V_MIN), 3, 1, 0, 0);  // s1_mag
+      end
+      {PROGRAM_MODEL, 9'd9}: begin
+        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 4, 0, 0, 0);  // x0_5
+        word.tb0 = write_port(0, COND_ROLLOUT_FIRST, DATA_TB0, SCALE_SIX, 8'd5);  // x0_5 to s0copy
+      end
+      {PROGRAM_MODEL, 9'd10}: begin
+        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 5, 0, 0, 0);  // u_1
+        word.tb0 = write_port(0, COND_ROLLOUT, DATA_TB0, SCALE_TWO, 8'd127);  // u_1 to ucopy
+      end
       {PROGRAM_MODEL, 9'd11}: begin
-        word.mul = mul_op(0, w(2), c(SRC_AXLE_LF), -1, 1);  // s1_lfr
-        word.add = bit_op(0, BIT_MANT, c(SRC_ADD), c(SRC_ZERO), 6, 0, 0, 0);  // s1_m
-      end
-      {PROGRAM_MODEL, 9'd12}: begin
-        word.mul = mul_op(0, w(0), w(2), 7, 1);  // s1_vxr
-        word.add = add_op(1, w(4), nw(13), 11, 1);  // s3_j45
-      end
-      {PROGRAM_MODEL, 9'd13}: begin
-        word.mul = mul_op(0, w(2), c(SRC_STEP_H2), -1, 1);  // s1_c2
-        word.add = add_op(0, c(SRC_ADD), c(SRC_MUL), 8, 1);  // s1_f3
+        word.add = add_quadrant(0, c(SRC_MUL), c(SRC_ROUND_MAGIC), -1, 1, 1);  // s1_big
         word.tb0 = read_port(0, COND_ROLLOUT, SCALE_TWO, 8'd126, 8'd212);  // u_0
       end
+      {PROGRAM_MODEL, 9'd12}: begin
+        word.add = bit_op(0, BIT_MANT, c(SRC_ADD), c(SRC_ZERO), 6, 0, 0, 0);  // s1_m
+      end
+      {PROGRAM_MODEL, 9'd13}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_AXLE_LF), -1, 1);  // s1_lfr
+        word.tb0 = read_port(0, COND_ROLLOUT_FIRST, SCALE_SIX, 8'd0, 8'd206);  // x0_0
+      end
       {PROGRAM_MODEL, 9'd14}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_TWO_OVER_PI), -1, 1);  // s1_t
-        word.add = add_op(0, c(SRC_MUL), nw(1), 8, 1);  // s1_qr
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
-      end
-      {PROGRAM_MODEL, 9'd15}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_RECIP_C1), -1, 1);  // s1_c1m
-        word.add = add_op(0, w(1), c(SRC_MUL), 9, 1);  // s1_qf
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
-      end
-      {PROGRAM_MODEL, 9'd16}: begin
-        word.mul = mul_op(0, w(2), c(SRC_STEP_H6), 11, 1);  // s1_w2
-        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 10, 0, 0, 0);  // u_0
+        word.mul = mul_op(0, w(4), c(SRC_AXLE_LR), -1, 1);  // s1_lrr
+        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 7, 0, 0, 0);  // u_0
         word.tb0 = write_port(0, COND_ROLLOUT, DATA_TB0, SCALE_TWO, 8'd126);  // u_0 to ucopy
         word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
+      {PROGRAM_MODEL, 9'd15}: begin
+        word.mul = mul_op(0, w(2), w(4), -1, 1);  // s1_vyr
+        word.add = add_op(0, c(SRC_ADD), c(SRC_NEG_ROUND_MAGIC), 8, 1);  // s1_n
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd16}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_RECIP_C1), -1, 1);  // s1_c1m
+        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 8, 0, 0, 0);  // x0_0
+        word.tb0 = write_port(0, COND_ROLLOUT_FIRST, DATA_TB0, SCALE_SIX, 8'd0);  // x0_0 to s0copy
+      end
       {PROGRAM_MODEL, 9'd17}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H2), -1, 1);  // s1_c3
-        word.add = add_op(0, w(5), c(SRC_MUL), 12, 1);  // x2_2
-        word.tb0 = read_port(0, COND_ROLLOUT_FIRST, SCALE_SIX, 8'd1, 8'd207);  // x0_1
+        word.mul = mul_op(0, w(4), c(SRC_STEP_H2), -1, 1);  // s1_c2
+        word.add = add_op(0, w(2), c(SRC_MUL), 9, 1);  // s1_qf
         word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd18}: begin
-        word.mul = mul_op(0, w(8), c(SRC_STEP_H6), 13, 1);  // s1_w3
-        word.add = add_quadrant(0, c(SRC_MUL), c(SRC_ROUND_MAGIC), -1, 1, 1);  // s1_big
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(1), w(4), 11, 1);  // s1_vxr
+        word.add = add_op(0, c(SRC_MUL), nw(2), 10, 1);  // s1_qr
+        word.lane_read = '{valid: 1'b1, port: 2'd2};
       end
       {PROGRAM_MODEL, 9'd19}: begin
-        word.mul = mul_op(1, w(10), c(SRC_TIRE_JF), 21, 1);  // s4_m53a
-        word.add = add_op(0, c(SRC_MUL), c(SRC_RECIP_C0), 13, 1);  // s1_y0
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_NEG_PIO2_HI), -1, 1);  // s1_nhi
+        word.add = add_op(0, w(5), c(SRC_MUL), 12, 1);  // s1_f3
+        word.tb0 = read_port(0, COND_ROLLOUT_FIRST, SCALE_SIX, 8'd1, 8'd207);  // x0_1
       end
       {PROGRAM_MODEL, 9'd20}: begin
-        word.mul = mul_op(1, nw(19), c(SRC_TIRE_KR), 42, 1);  // s4_m44b
-        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 14, 0, 0, 0);  // x0_1
-        word.tb0 = write_port(0, COND_ROLLOUT_FIRST, DATA_TB0, SCALE_SIX, 8'd1);  // x0_1 to s0copy
+        word.mul = mul_op(0, w(8), c(SRC_NEG_PIO2_LO), 13, 1);  // s1_nlo
+        word.add = add_op(0, c(SRC_MUL), c(SRC_RECIP_C0), 14, 1);  // s1_y0
         word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd21}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_TWO_OVER_PI), 16, 1);  // s2_t
-        word.add = add_op(0, w(0), c(SRC_MUL), 15, 1);  // x2_3
-        word.tb0 = read_port(0, COND_ROLLOUT_FIRST, SCALE_SIX, 8'd0, 8'd206);  // x0_0
+        word.mul = mul_op(0, w(4), c(SRC_STEP_H6), -1, 1);  // s1_w2
+        word.add = add_op(0, w(0), c(SRC_MUL), 15, 1);  // x2_2
+        word.tb1 = read_port(0, COND_ALWAYS, SCALE_TWO, 8'd120, 8'd120);  // ures_0
         word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd22}: begin
-        word.mul = mul_op(1, nw(19), c(SRC_TIRE_JR), 43, 1);  // s4_m54b
-        word.add = add_op(0, c(SRC_ADD), c(SRC_NEG_ROUND_MAGIC), 16, 1);  // s1_n
+        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 12, 0, 0, 0);  // x0_1
+        word.tb0 = write_port(0, COND_ROLLOUT_FIRST, DATA_TB0, SCALE_SIX, 8'd1);  // x0_1 to s0copy
       end
       {PROGRAM_MODEL, 9'd23}: begin
-        word.mul = mul_op(0, w(6), c(SRC_ADD), -1, 1);  // s1_nt0
-        word.add = add_op(0, w(0), w(13), 16, 1);  // s1_acc3
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H2), 13, 1);  // s1_c3
+        word.add = add_op(0, w(0), c(SRC_MUL), -1, 1);  // s1_r1
+        word.tb1 = read_port(0, COND_ALWAYS, SCALE_TWO, 8'd121, 8'd121);  // ures_1
       end
       {PROGRAM_MODEL, 9'd24}: begin
-        word.mul = mul_op(1, nw(17), c(SRC_TIRE_KF), 44, 1);  // s4_m45a
-        word.add = bit_op(0, BIT_MOVE, c(SRC_TB0), c(SRC_ZERO), 11, 0, 0, 0);  // x0_0
-        word.tb0 = write_port(0, COND_ROLLOUT_FIRST, DATA_TB0, SCALE_SIX, 8'd0);  // x0_0 to s0copy
+        word.mul = mul_op(0, w(6), c(SRC_ADD), -1, 1);  // s1_nt0
+        word.add = add_op(0, w(7), nc(SRC_TB1), -1, 1);  // ures_0
       end
       {PROGRAM_MODEL, 9'd25}: begin
-        word.mul = mul_op(1, w(20), c(SRC_TIRE_KR), 45, 1);  // s4_m45b
-        word.add = bit_op(0, BIT_MAXABS, c(SRC_ADD), c(SRC_V_MIN), 17, 1, 0, 2);  // s2_mag
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_TWO_OVER_PI), 16, 1);  // s2_t
+        word.add = add_op(0, w(0), c(SRC_MUL), 13, 1);  // s1_acc2
       end
       {PROGRAM_MODEL, 9'd26}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_NEG_PIO2_HI), -1, 1);  // s1_nhi
-        word.add = add_quadrant(0, w(16), c(SRC_ROUND_MAGIC), 18, 1, 3);  // s2_big
+        word.mul = mul_op(0, w(12), c(SRC_STEP_H6), 16, 1);  // s1_w3
+        word.add = add_op(0, w(5), nc(SRC_TB1), -1, 1);  // ures_1
       end
       {PROGRAM_MODEL, 9'd27}: begin
-        word.mul = mul_op(0, w(16), c(SRC_NEG_PIO2_LO), 18, 1);  // s1_nlo
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s1_ne0
+        word.add = add_op(0, c(SRC_ADD), w(13), 16, 1);  // s1_r
       end
       {PROGRAM_MODEL, 9'd28}: begin
-        word.mul = mul_op(1, nw(19), c(SRC_TIRE_KF), 20, 1);  // s4_m44a
-        word.add = add_op(0, w(5), w(11), 19, 1);  // s1_acc2
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_WEIGHT_R0), -1, 1);  // rho_0
+        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s1_ne0
       end
       {PROGRAM_MODEL, 9'd29}: begin
-        word.mul = mul_op(1, nw(17), c(SRC_TIRE_JF), 39, 1);  // s4_m55a
-        word.add = bit_op(0, BIT_MANT, c(SRC_ADD), c(SRC_ZERO), 20, 0, 0, 0);  // s2_m
+        word.add = add_op(0, w(1), w(13), 17, 1);  // x2_3
       end
       {PROGRAM_MODEL, 9'd30}: begin
-        word.mul = mul_op(1, nw(19), c(SRC_TIRE_JF), 18, 1);  // s4_m54a
-        word.add = add_op(0, w(5), c(SRC_MUL), -1, 1);  // s1_r1
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_WEIGHT_R1), -1, 1);  // rho_1
+        word.add = add_quadrant(0, w(16), c(SRC_ROUND_MAGIC), -1, 1, 2);  // s2_big
       end
       {PROGRAM_MODEL, 9'd31}: begin
-        word.mul = mul_op(0, w(13), c(SRC_ADD), -1, 1);  // s1_ny0
-        word.add = add_op(0, w(18), c(SRC_NEG_ROUND_MAGIC), 13, 1);  // s2_n
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_ADD), 18, 1);  // s1_r2
+        word.add = add_op(0, w(1), w(16), 19, 1);  // s1_acc3
       end
       {PROGRAM_MODEL, 9'd32}: begin
-        word.mul = mul_op(1, w(20), c(SRC_TIRE_JR), 23, 1);  // s4_m55b
-        word.add = add_op(1, w(40), w(39), -1, 1);  // s4_a43
-      end
-      {PROGRAM_MODEL, 9'd33}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_RECIP_C1), -1, 1);  // s2_c1m
-        word.add = add_op(1, w(20), w(42), 30, 1);  // s4_j44
-      end
-      {PROGRAM_MODEL, 9'd34}: begin
-        word.mul = mul_op(1, w(23), c(SRC_WNODE3), -1, 1);  // vp_3
-        word.add = add_op(0, c(SRC_ADD), w(18), 13, 1);  // s1_r
-      end
-      {PROGRAM_MODEL, 9'd35}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_NEG_PIO2_HI), -1, 1);  // s2_nhi
-        word.add = add_op(0, w(13), c(SRC_MUL), 12, 1);  // s1_y1
-      end
-      {PROGRAM_MODEL, 9'd36}: begin
-        word.mul = mul_op(0, w(13), c(SRC_NEG_PIO2_LO), 18, 1);  // s2_nlo
-        word.add = add_op(1, c(SRC_ADD), nw(31), 40, 1);  // s4_j43
-      end
-      {PROGRAM_MODEL, 9'd37}: begin
-        word.mul = mul_op(1, w(30), c(SRC_WNODE4), -1, 1);  // vp_4
-        word.add = add_op(0, c(SRC_MUL), c(SRC_RECIP_C0), 21, 1);  // s2_y0
-      end
-      {PROGRAM_MODEL, 9'd38}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_ADD), 22, 1);  // s1_r2
-        word.add = add_op(1, w(21), nw(41), 39, 1);  // s4_j53
-        word.sb = write_port(1, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd45);  // vp_3
-      end
-      {PROGRAM_MODEL, 9'd39}: begin
-        word.mul = mul_op(0, w(6), c(SRC_ADD), -1, 1);  // s1_nt1
-        word.add = add_op(0, w(12), c(SRC_MUL), 23, 1);  // s2_r1
-      end
-      {PROGRAM_MODEL, 9'd40}: begin
-        word.mul = mul_op(1, w(22), c(SRC_WNODE2), -1, 1);  // vp_2
-        word.add = add_op(1, w(18), nw(43), 41, 1);  // s4_j54
-      end
-      {PROGRAM_MODEL, 9'd41}: begin
-        word.mul = mul_op(0, w(20), c(SRC_ADD), -1, 1);  // s2_nt0
-        word.add = add_op(1, w(44), w(45), 18, 1);  // s4_a45
-        word.sb = write_port(1, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd46);  // vp_4
-      end
-      {PROGRAM_MODEL, 9'd42}: begin
-        word.mul = mul_op(0, c(SRC_MUL), c(SRC_COS_C8), -1, 1);  // s1_pc_m6
-        word.add = add_op(1, w(39), nw(23), 38, 1);  // s4_j55
-      end
-      {PROGRAM_MODEL, 9'd43}: begin
-        word.mul = mul_op(0, w(22), c(SRC_SIN_C9), -1, 1);  // s1_ps_m7
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s1_ne1
-      end
-      {PROGRAM_MODEL, 9'd44}: begin
-        word.mul = mul_op(0, w(13), w(22), 18, 1);  // s1_r3
-        word.add = add_op(0, w(23), w(18), 23, 1);  // s2_r
-        word.sb = write_port(1, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd44);  // vp_2
-      end
-      {PROGRAM_MODEL, 9'd45}: begin
-        word.mul = mul_op(1, w(38), c(SRC_WNODE0), -1, 1);  // vp_0
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s2_ne0
-      end
-      {PROGRAM_MODEL, 9'd46}: begin
-        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C6), -1, 1);  // s1_pc6
-        word.tb1 = read_port(0, COND_ALWAYS, SCALE_TWO, 8'd121, 8'd121);  // ures_1
-        word.lane = trigger(1, 3'd4);
-      end
-      {PROGRAM_MODEL, 9'd47}: begin
-        word.mul = mul_op(0, w(12), c(SRC_ADD), -1, 1);  // s1_ny1
-        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C7), -1, 1);  // s1_ps7
-        word.tb1 = read_port(0, COND_ALWAYS, SCALE_TWO, 8'd120, 8'd120);  // ures_0
-      end
-      {PROGRAM_MODEL, 9'd48}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_ADD), 12, 1);  // s2_r2
-        word.add = add_op(1, w(18), nw(35), 28, 1);  // s4_j45
-      end
-      {PROGRAM_MODEL, 9'd49}: begin
-        word.mul = mul_op(0, w(21), c(SRC_ADD), -1, 1);  // s2_ny0
-        word.add = add_op(0, w(4), nc(SRC_TB1), 21, 1);  // ures_1
-        word.tb0 = read_port(1, COND_ALWAYS, SCALE_SIX, 8'd11, 8'd11);  // res_5
-        word.tb1 = read_port(1, COND_ALWAYS, SCALE_SIX, 8'd5, 8'd5);  // res_5
-        word.sb = write_port(1, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd42);  // vp_0
-      end
-      {PROGRAM_MODEL, 9'd50}: begin
-        word.mul = mul_op(0, w(22), c(SRC_ADD), -1, 1);  // s1_pc_m4
-        word.add = add_op(0, w(10), nc(SRC_TB1), 24, 1);  // ures_0
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
-      end
-      {PROGRAM_MODEL, 9'd51}: begin
-        word.mul = mul_op(0, w(22), c(SRC_ADD), -1, 1);  // s1_ps_m5
-        word.add = add_op(0, w(12), c(SRC_MUL), 6, 1);  // s1_y2
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
-      end
-      {PROGRAM_MODEL, 9'd52}: begin
-        word.mul = mul_op(0, c(SRC_MUL), c(SRC_COS_C8), -1, 1);  // s2_pc_m6
-        word.add = add_op(1, c(SRC_TB0), nc(SRC_TB1), 27, 1);  // res_5
-      end
-      {PROGRAM_MODEL, 9'd53}: begin
-        word.mul = mul_op(0, w(12), c(SRC_SIN_C9), -1, 1);  // s2_ps_m7
-        word.add = add_op(0, w(21), c(SRC_MUL), 21, 1);  // s2_y1
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
-      end
-      {PROGRAM_MODEL, 9'd54}: begin
-        word.mul = mul_op(0, w(23), w(12), 25, 1);  // s2_r3
-        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C4), -1, 1);  // s1_pc4
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
-      end
-      {PROGRAM_MODEL, 9'd55}: begin
-        word.mul = mul_op(0, w(6), c(SRC_ADD), -1, 1);  // s1_nt2
-        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C5), -1, 1);  // s1_ps5
-        word.tb0 = read_port(1, COND_ALWAYS, SCALE_SIX, 8'd9, 8'd9);  // d_3
-      end
-      {PROGRAM_MODEL, 9'd56}: begin
-        word.mul = mul_op(0, w(21), c(SRC_WEIGHT_R1), -1, 1);  // rho_1
-        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C6), -1, 1);  // s2_pc6
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
-      end
-      {PROGRAM_MODEL, 9'd57}: begin
-        word.mul = mul_op(0, w(20), c(SRC_ADD), -1, 1);  // s2_nt1
-        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C7), -1, 1);  // s2_ps7
-        word.tb0 = read_port(1, COND_ALWAYS, SCALE_SIX, 8'd7, 8'd7);  // d_1
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
-      end
-      {PROGRAM_MODEL, 9'd58}: begin
-        word.mul = mul_op(0, w(22), c(SRC_ADD), -1, 1);  // s1_pc_m2
-        word.add = add_op(1, w(25), nc(SRC_TB0), -1, 1);  // d_3
-      end
-      {PROGRAM_MODEL, 9'd59}: begin
-        word.mul = mul_op(0, w(22), c(SRC_ADD), -1, 1);  // s1_ps_m3
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s1_ne2
-      end
-      {PROGRAM_MODEL, 9'd60}: begin
-        word.mul = mul_op(0, w(12), c(SRC_ADD), -1, 1);  // s2_pc_m4
-        word.add = add_op(1, w(33), nc(SRC_TB0), -1, 1);  // d_1
-        word.sb = write_port(0, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd49);  // rho_1
-      end
-      {PROGRAM_MODEL, 9'd61}: begin
-        word.mul = mul_op(0, w(12), c(SRC_ADD), -1, 1);  // s2_ps_m5
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s2_ne1
-      end
-      {PROGRAM_MODEL, 9'd62}: begin
-        word.mul = mul_op(1, w(27), c(SRC_WNODE5), -1, 1);  // vp_5
-        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C2), -1, 1);  // s1_pc2
-        word.sb = write_port(1, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd39);  // d_3
-      end
-      {PROGRAM_MODEL, 9'd63}: begin
-        word.mul = mul_op(0, w(6), c(SRC_ADD), -1, 1);  // s1_ny2
-        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C3), -1, 1);  // s1_ps3
-        word.tb0 = read_port(1, COND_ALWAYS, SCALE_SIX, 8'd7, 8'd7);  // res_1
-        word.tb1 = read_port(1, COND_ALWAYS, SCALE_SIX, 8'd1, 8'd1);  // res_1
-      end
-      {PROGRAM_MODEL, 9'd64}: begin
-        word.mul = mul_op(0, w(24), c(SRC_WEIGHT_R0), -1, 1);  // rho_0
-        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C4), -1, 1);  // s2_pc4
-        word.sb = write_port(1, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd37);  // d_1
-      end
-      {PROGRAM_MODEL, 9'd65}: begin
-        word.mul = mul_op(0, w(21), c(SRC_ADD), -1, 1);  // s2_ny1
-        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C5), -1, 1);  // s2_ps5
-        word.tb0 = read_port(1, COND_ALWAYS, SCALE_SIX, 8'd11, 8'd11);  // d_5
-      end
-      {PROGRAM_MODEL, 9'd66}: begin
-        word.mul = mul_op(0, w(22), c(SRC_ADD), -1, 1);  // s1_r2pc
-        word.add = add_op(1, c(SRC_TB0), nc(SRC_TB1), -1, 1);  // res_1
-        word.sb = write_port(1, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd47);  // vp_5
-      end
-      {PROGRAM_MODEL, 9'd67}: begin
-        word.mul = mul_op(0, w(18), c(SRC_ADD), 3, 1);  // s1_r3ps
-        word.add = add_op(0, w(6), c(SRC_MUL), -1, 1);  // s1_y3
-      end
-      {PROGRAM_MODEL, 9'd68}: begin
-        word.mul = mul_op(0, w(12), c(SRC_ADD), 3, 1);  // s2_pc_m2
-        word.add = add_op(1, w(36), nc(SRC_TB0), -1, 1);  // d_5
+        word.mul = mul_op(0, w(14), c(SRC_ADD), -1, 1);  // s1_ny0
         word.sb = write_port(0, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd48);  // rho_0
       end
+      {PROGRAM_MODEL, 9'd33}: begin
+        word.add = bit_op(0, BIT_MAXABS, c(SRC_ADD), c(SRC_V_MIN), 14, 1, 0, 3);  // s2_mag
+      end
+      {PROGRAM_MODEL, 9'd34}: begin
+        word.add = add_op(0, c(SRC_ADD), c(SRC_NEG_ROUND_MAGIC), 20, 1);  // s2_n
+        word.sb = write_port(0, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd49);  // rho_1
+      end
+      {PROGRAM_MODEL, 9'd35}: begin
+        word.mul = mul_op(0, c(SRC_MUL), c(SRC_SIN_C9), -1, 1);  // s1_ps_m7
+      end
+      {PROGRAM_MODEL, 9'd36}: begin
+        word.mul = mul_op(0, w(18), c(SRC_COS_C8), -1, 1);  // s1_pc_m6
+        word.add = add_op(0, w(14), c(SRC_MUL), 20, 1);  // s1_y1
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd37}: begin
+        word.mul = mul_op(0, w(16), w(18), 21, 1);  // s1_r3
+        word.add = bit_op(0, BIT_MANT, c(SRC_ADD), c(SRC_ZERO), 22, 0, 0, 0);  // s2_m
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd38}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_NEG_PIO2_HI), -1, 1);  // s2_nhi
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd39}: begin
+        word.mul = mul_op(0, w(20), c(SRC_NEG_PIO2_LO), 15, 1);  // s2_nlo
+        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C7), -1, 1);  // s1_ps7
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd40}: begin
+        word.mul = mul_op(0, w(6), c(SRC_ADD), -1, 1);  // s1_nt1
+        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C6), -1, 1);  // s1_pc6
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd41}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_RECIP_C1), -1, 1);  // s2_c1m
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd42}: begin
+        word.add = add_op(0, w(15), c(SRC_MUL), -1, 1);  // s2_r1
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd43}: begin
+        word.mul = mul_op(0, w(18), c(SRC_ADD), -1, 1);  // s1_ps_m5
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd44}: begin
+        word.mul = mul_op(0, w(18), c(SRC_ADD), -1, 1);  // s1_pc_m4
+        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s1_ne1
+      end
+      {PROGRAM_MODEL, 9'd45}: begin
+        word.add = add_op(0, c(SRC_MUL), c(SRC_RECIP_C0), 15, 1);  // s2_y0
+      end
+      {PROGRAM_MODEL, 9'd46}: begin
+        word.add = add_op(0, c(SRC_ADD), w(15), 23, 1);  // s2_r
+      end
+      {PROGRAM_MODEL, 9'd47}: begin
+        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C5), -1, 1);  // s1_ps5
+      end
+      {PROGRAM_MODEL, 9'd48}: begin
+        word.mul = mul_op(0, w(20), c(SRC_ADD), -1, 1);  // s1_ny1
+        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C4), -1, 1);  // s1_pc4
+      end
+      {PROGRAM_MODEL, 9'd49}: begin
+        word.mul = mul_op(0, w(22), c(SRC_ADD), -1, 1);  // s2_nt0
+      end
+      {PROGRAM_MODEL, 9'd50}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_ADD), 20, 1);  // s2_r2
+      end
+      {PROGRAM_MODEL, 9'd51}: begin
+        word.mul = mul_op(0, w(18), c(SRC_ADD), -1, 1);  // s1_ps_m3
+      end
+      {PROGRAM_MODEL, 9'd52}: begin
+        word.mul = mul_op(0, w(18), c(SRC_ADD), -1, 1);  // s1_pc_m2
+        word.add = add_op(0, w(20), c(SRC_MUL), 6, 1);  // s1_y2
+      end
+      {PROGRAM_MODEL, 9'd53}: begin
+        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s2_ne0
+      end
+      {PROGRAM_MODEL, 9'd54}: begin
+        word.mul = mul_op(0, c(SRC_MUL), c(SRC_SIN_C9), -1, 1);  // s2_ps_m7
+      end
+      {PROGRAM_MODEL, 9'd55}: begin
+        word.mul = mul_op(0, w(20), c(SRC_COS_C8), -1, 1);  // s2_pc_m6
+        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C3), -1, 1);  // s1_ps3
+      end
+      {PROGRAM_MODEL, 9'd56}: begin
+        word.mul = mul_op(0, w(6), c(SRC_ADD), -1, 1);  // s1_nt2
+        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C2), -1, 1);  // s1_pc2
+      end
+      {PROGRAM_MODEL, 9'd57}: begin
+        word.mul = mul_op(0, w(15), c(SRC_ADD), -1, 1);  // s2_ny0
+      end
+      {PROGRAM_MODEL, 9'd58}: begin
+        word.mul = mul_op(0, w(23), w(20), 15, 1);  // s2_r3
+        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C7), -1, 1);  // s2_ps7
+      end
+      {PROGRAM_MODEL, 9'd59}: begin
+        word.mul = mul_op(0, w(21), c(SRC_ADD), -1, 1);  // s1_r3ps
+        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C6), -1, 1);  // s2_pc6
+      end
+      {PROGRAM_MODEL, 9'd60}: begin
+        word.mul = mul_op(0, w(18), c(SRC_ADD), -1, 1);  // s1_r2pc
+        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s1_ne2
+      end
+      {PROGRAM_MODEL, 9'd61}: begin
+        word.add = add_op(0, w(15), c(SRC_MUL), 16, 1);  // s2_y1
+      end
+      {PROGRAM_MODEL, 9'd62}: begin
+        word.mul = mul_op(0, w(20), c(SRC_ADD), -1, 1);  // s2_ps_m5
+      end
+      {PROGRAM_MODEL, 9'd63}: begin
+        word.mul = mul_op(0, w(20), c(SRC_ADD), -1, 1);  // s2_pc_m4
+        word.add = add_op(0, w(16), c(SRC_MUL), 18, 1);  // s1_sr
+      end
+      {PROGRAM_MODEL, 9'd64}: begin
+        word.mul = mul_op(0, w(6), c(SRC_ADD), 24, 1);  // s1_ny2
+        word.add = add_op(0, c(SRC_MUL), c(SRC_ONE), 21, 1);  // s1_cr
+      end
+      {PROGRAM_MODEL, 9'd65}: begin
+        word.mul = mul_op(0, w(22), c(SRC_ADD), 18, 1);  // s2_nt1
+      end
+      {PROGRAM_MODEL, 9'd66}: begin
+        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C5), -1, 1);  // s2_ps5
+      end
+      {PROGRAM_MODEL, 9'd67}: begin
+        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C4), -1, 1);  // s2_pc4
+      end
+      {PROGRAM_MODEL, 9'd68}: begin
+        word.add = bit_op(0, BIT_SELSIN, w(18), c(SRC_ADD), 6, 0, 1, 1);  // s1_sin
+      end
       {PROGRAM_MODEL, 9'd69}: begin
-        word.mul = mul_op(0, w(12), c(SRC_ADD), 3, 1);  // s2_ps_m3
-        word.add = add_op(0, w(21), c(SRC_MUL), 6, 1);  // s2_y2
+        word.add = bit_op(0, BIT_SELCOS, w(18), w(21), 18, 0, 1, 1);  // s1_cos
       end
       {PROGRAM_MODEL, 9'd70}: begin
-        word.mul = mul_op(1, c(SRC_ADD), c(SRC_WNODE1), -1, 1);  // vp_1
-        word.add = add_op(0, c(SRC_MUL), c(SRC_ONE), 3, 1);  // s1_cr
+        word.mul = mul_op(0, w(20), c(SRC_ADD), 3, 1);  // s2_ps_m3
+        word.add = add_op(0, w(6), w(24), -1, 1);  // s1_y3
       end
       {PROGRAM_MODEL, 9'd71}: begin
-        word.add = bit_op(0, BIT_RESCALE, c(SRC_ADD), w(3), 9, 0, 1, 0);  // s1_ivx
+        word.mul = mul_op(0, w(20), c(SRC_ADD), 3, 1);  // s2_pc_m2
+        word.add = add_op(0, nw(18), c(SRC_ONE), 21, 1);  // s2_ne1
       end
       {PROGRAM_MODEL, 9'd72}: begin
-        word.add = add_op(0, w(13), w(3), 8, 1);  // s1_sr
-        word.tb0 = read_port(1, COND_ALWAYS, SCALE_SIX, 8'd6, 8'd6);  // d_0
-        word.sb = write_port(1, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd41);  // d_5
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.mul = mul_op(0, w(1), c(SRC_ADD), 3, 1);  // s1_vxs
       end
       {PROGRAM_MODEL, 9'd73}: begin
-        word.mul = mul_op(0, w(20), c(SRC_ADD), -1, 1);  // s2_nt2
-        word.add = add_op(0, w(3), c(SRC_COS_C2), 13, 1);  // s2_pc2
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(2), c(SRC_ADD), -1, 1);  // s1_vyc
       end
       {PROGRAM_MODEL, 9'd74}: begin
-        word.add = add_op(0, w(3), c(SRC_SIN_C3), 3, 1);  // s2_ps3
-        word.sb = write_port(1, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd43);  // vp_1
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(1), w(18), 9, 1);  // s1_vxc
+        word.add = bit_op(0, BIT_RESCALE, c(SRC_ADD), w(3), 3, 0, 1, 0);  // s1_ivx
       end
       {PROGRAM_MODEL, 9'd75}: begin
-        word.mul = mul_op(0, w(9), c(SRC_ADD), -1, 1);  // s1_tf
-        word.add = add_op(1, w(29), nc(SRC_TB0), -1, 1);  // d_0
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(2), w(6), -1, 1);  // s1_vys
+        word.add = add_op(0, w(3), c(SRC_SIN_C3), 9, 1);  // s2_ps3
       end
       {PROGRAM_MODEL, 9'd76}: begin
-        word.mul = mul_op(0, w(8), w(9), 18, 1);  // s1_tr
-        word.add = bit_op(0, BIT_SELCOS, c(SRC_ADD), w(3), 8, 0, 1, 1);  // s1_cos
-        word.lane_read = '{valid: 1'b1, port: 2'd2};
+        word.mul = mul_op(0, w(16), w(21), -1, 1);  // s2_ny1
+        word.add = add_op(0, w(3), c(SRC_COS_C2), 10, 1);  // s2_pc2
       end
       {PROGRAM_MODEL, 9'd77}: begin
-        word.mul = mul_op(0, w(9), c(SRC_AXLE_LR), 20, 1);  // s1_dardr
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), 21, 1);  // s2_ne2
-        word.tb0 = read_port(1, COND_ALWAYS, SCALE_SIX, 8'd10, 8'd10);  // d_4
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.add = add_op(0, w(3), c(SRC_MUL), 16, 1);  // s1_f1
       end
       {PROGRAM_MODEL, 9'd78}: begin
-        word.mul = mul_op(0, w(9), c(SRC_AXLE_LF), 22, 1);  // s1_nd2
-        word.add = bit_op(0, BIT_SELSIN, w(8), w(3), 21, 0, 1, 1);  // s1_sin
-        word.tb0 = read_port(1, COND_ALWAYS, SCALE_SIX, 8'd8, 8'd8);  // d_2
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.mul = mul_op(0, w(9), c(SRC_ADD), -1, 1);  // s1_tf
       end
       {PROGRAM_MODEL, 9'd79}: begin
-        word.mul = mul_op(0, c(SRC_MUL), w(9), 26, 1);  // s1_dafdvx
-        word.add = add_op(0, w(10), nc(SRC_MUL), 24, 1);  // s1_af
-        word.sb = write_port(1, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd36);  // d_0
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(10), w(3), 21, 1);  // s1_tr
+        word.add = add_op(0, w(9), nc(SRC_MUL), 24, 1);  // s1_f0
       end
       {PROGRAM_MODEL, 9'd80}: begin
-        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_JR), 24, 1);  // s1_jrar
-        word.add = add_op(1, w(37), nc(SRC_TB0), -1, 1);  // d_4
-      end
-      {PROGRAM_MODEL, 9'd81}: begin
-        word.mul = mul_op(0, w(18), c(SRC_TIRE_KR), 27, 1);  // s1_krar
-        word.add = add_op(1, w(34), nc(SRC_TB0), -1, 1);  // d_2
-      end
-      {PROGRAM_MODEL, 9'd82}: begin
-        word.mul = mul_op(0, w(6), w(21), -1, 1);  // s2_ny2
-      end
-      {PROGRAM_MODEL, 9'd83}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_TIRE_JF), -1, 1);  // s1_jfaf
-      end
-      {PROGRAM_MODEL, 9'd84}: begin
-        word.mul = mul_op(0, w(24), c(SRC_TIRE_KF), -1, 1);  // s1_kfaf
-        word.sb = write_port(1, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd40);  // d_4
-      end
-      {PROGRAM_MODEL, 9'd85}: begin
-        word.mul = mul_op(0, w(1), w(21), 6, 1);  // s1_vys
-        word.sb = write_port(1, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd38);  // d_2
-      end
-      {PROGRAM_MODEL, 9'd86}: begin
-        word.mul = mul_op(0, w(0), w(21), 17, 1);  // s1_vxs
-        word.add = add_op(0, w(6), c(SRC_MUL), -1, 1);  // s2_y3
-      end
-      {PROGRAM_MODEL, 9'd87}: begin
-        word.mul = mul_op(0, w(1), w(8), -1, 1);  // s1_vyc
-        word.add = add_op(0, c(SRC_MUL), nw(24), 17, 1);  // s1_f5
-      end
-      {PROGRAM_MODEL, 9'd88}: begin
-        word.mul = mul_op(0, w(0), w(8), 7, 1);  // s1_vxc
-        word.add = add_op(0, c(SRC_MUL), w(27), -1, 1);  // s1_f4a
-      end
-      {PROGRAM_MODEL, 9'd89}: begin
-        word.mul = mul_op(0, w(18), w(9), 6, 1);  // s1_nd1
-      end
-      {PROGRAM_MODEL, 9'd90}: begin
-        word.mul = mul_op(0, w(26), c(SRC_TIRE_KF), 6, 1);  // s1_m43a
-        word.add = bit_op(0, BIT_RESCALE, c(SRC_ADD), w(17), 7, 0, 1, 2);  // s2_ivx
-      end
-      {PROGRAM_MODEL, 9'd91}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H2), -1, 1);  // s1_c5
-        word.add = add_op(0, w(17), c(SRC_MUL), 18, 1);  // s1_f1
-      end
-      {PROGRAM_MODEL, 9'd92}: begin
-        word.mul = mul_op(0, w(26), c(SRC_TIRE_JF), 26, 1);  // s1_m53a
-        word.add = add_op(0, c(SRC_ADD), nw(7), 24, 1);  // s1_f4
-      end
-      {PROGRAM_MODEL, 9'd93}: begin
-        word.mul = mul_op(0, nc(SRC_MUL), c(SRC_TIRE_KR), -1, 1);  // s1_m43b
-        word.add = add_op(0, w(7), nw(6), 6, 1);  // s1_f0
-      end
-      {PROGRAM_MODEL, 9'd94}: begin
-        word.mul = mul_op(0, nw(6), c(SRC_TIRE_JR), -1, 1);  // s1_m53b
-      end
-      {PROGRAM_MODEL, 9'd95}: begin
-        word.mul = mul_op(0, w(20), c(SRC_TIRE_KR), 26, 1);  // s1_m45b
-        word.add = add_op(0, w(2), c(SRC_MUL), 27, 1);  // x2_5
-      end
-      {PROGRAM_MODEL, 9'd96}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H2), -1, 1);  // s1_c4
-      end
-      {PROGRAM_MODEL, 9'd97}: begin
-        word.mul = mul_op(0, nw(22), c(SRC_TIRE_KF), -1, 1);  // s1_m45a
-        word.add = add_op(0, w(6), c(SRC_MUL), 26, 1);  // s1_a43
-      end
-      {PROGRAM_MODEL, 9'd98}: begin
-        word.mul = mul_op(0, nw(9), c(SRC_TIRE_KF), 26, 1);  // s1_m44a
-        word.add = add_op(0, w(26), nc(SRC_MUL), 28, 1);  // s1_j53
-      end
-      {PROGRAM_MODEL, 9'd99}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_AXLE_LF), 29, 1);  // s2_lfr
-      end
-      {PROGRAM_MODEL, 9'd100}: begin
-        word.mul = mul_op(0, w(27), c(SRC_AXLE_LR), 30, 1);  // s2_lrr
-        word.add = add_op(0, w(1), c(SRC_MUL), 29, 1);  // x2_4
-      end
-      {PROGRAM_MODEL, 9'd101}: begin
-        word.mul = mul_op(0, w(15), w(27), 30, 1);  // s2_vxr
-        word.add = add_op(0, c(SRC_MUL), w(26), 9, 1);  // s1_a45
-      end
-      {PROGRAM_MODEL, 9'd102}: begin
-        word.mul = mul_op(0, nw(9), c(SRC_TIRE_JR), 20, 1);  // s1_m54b
-        word.add = add_op(0, w(26), nw(2), 9, 1);  // s1_j43
-      end
-      {PROGRAM_MODEL, 9'd103}: begin
-        word.mul = mul_op(0, nw(9), c(SRC_TIRE_JF), -1, 1);  // s1_m54a
-      end
-      {PROGRAM_MODEL, 9'd104}: begin
-        word.mul = mul_op(0, c(SRC_ADD), w(27), -1, 1);  // s2_vyr
-        word.add = add_op(0, c(SRC_ADD), w(29), -1, 1);  // s2_qf
-      end
-      {PROGRAM_MODEL, 9'd105}: begin
-        word.mul = mul_op(0, nw(9), c(SRC_TIRE_KR), -1, 1);  // s1_m44b
-        word.add = add_op(0, w(30), nw(29), -1, 1);  // s2_qr
-      end
-      {PROGRAM_MODEL, 9'd106}: begin
-        word.mul = mul_op(0, w(20), c(SRC_TIRE_JR), 22, 1);  // s1_m55b
-        word.add = add_op(0, w(9), nw(0), 20, 1);  // s1_j45
-      end
-      {PROGRAM_MODEL, 9'd107}: begin
-        word.mul = mul_op(0, nw(22), c(SRC_TIRE_JF), -1, 1);  // s1_m55a
-        word.add = add_op(0, c(SRC_MUL), nw(20), 3, 1);  // s1_j54
-      end
-      {PROGRAM_MODEL, 9'd108}: begin
-        word.mul = mul_op(0, c(SRC_ADD), w(7), 22, 1);  // s2_tf
-        word.add = add_op(0, w(4), c(SRC_MUL), 25, 1);  // s2_f3
-      end
-      {PROGRAM_MODEL, 9'd109}: begin
-        word.mul = mul_op(0, c(SRC_ADD), w(7), 31, 1);  // s2_tr
-        word.add = add_op(0, w(26), c(SRC_MUL), 26, 1);  // s1_j44
-      end
-      {PROGRAM_MODEL, 9'd110}: begin
-        word.mul = mul_op(0, w(27), c(SRC_STEP_H2), -1, 1);  // s2_c2
-      end
-      {PROGRAM_MODEL, 9'd111}: begin
-        word.mul = mul_op(0, w(25), w(3), -1, 1);  // s2_r3ps
-        word.add = add_op(0, c(SRC_MUL), nw(22), 12, 1);  // s1_j55
-      end
-      {PROGRAM_MODEL, 9'd112}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H2), -1, 1);  // s2_c3
-        word.add = add_op(0, w(10), nc(SRC_MUL), 13, 1);  // s2_af
-      end
-      {PROGRAM_MODEL, 9'd113}: begin
-        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_KR), 13, 1);  // s2_krar
-      end
-      {PROGRAM_MODEL, 9'd114}: begin
-        word.mul = mul_op(0, w(31), c(SRC_TIRE_JR), 23, 1);  // s2_jrar
-        word.add = add_op(0, w(5), c(SRC_MUL), 32, 1);  // x3_2
-      end
-      {PROGRAM_MODEL, 9'd115}: begin
-        word.mul = mul_op(0, w(12), w(13), -1, 1);  // s2_r2pc
-        word.add = add_op(0, w(23), c(SRC_MUL), 22, 1);  // s2_sr
-      end
-      {PROGRAM_MODEL, 9'd116}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_TIRE_KF), -1, 1);  // s2_kfaf
-        word.add = add_op(0, w(0), c(SRC_MUL), 13, 1);  // x3_3
-      end
-      {PROGRAM_MODEL, 9'd117}: begin
-        word.mul = mul_op(0, w(13), c(SRC_TIRE_JF), 31, 1);  // s2_jfaf
-      end
-      {PROGRAM_MODEL, 9'd118}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_TWO_OVER_PI), 23, 1);  // s3_t
-      end
-      {PROGRAM_MODEL, 9'd119}: begin
-        word.mul = mul_op(0, w(22), w(7), 31, 1);  // s2_dafdvx
-        word.add = add_op(0, c(SRC_MUL), c(SRC_ONE), 23, 1);  // s2_cr
-      end
-      {PROGRAM_MODEL, 9'd120}: begin
-        word.mul = mul_op(0, w(31), w(7), 30, 1);  // s2_nd1
-        word.add = add_op(0, c(SRC_MUL), w(13), -1, 1);  // s2_f4a
-      end
-      {PROGRAM_MODEL, 9'd121}: begin
-        word.mul = mul_op(0, w(7), c(SRC_AXLE_LR), 30, 1);  // s2_dardr
-        word.add = bit_op(0, BIT_MAXABS, w(13), c(SRC_V_MIN), 33, 1, 0, 0);  // s3_mag
-      end
-      {PROGRAM_MODEL, 9'd122}: begin
-        word.mul = mul_op(0, w(7), c(SRC_AXLE_LF), 35, 1);  // s2_nd2
-        word.add = add_op(0, w(31), nw(23), 34, 1);  // s2_f5
-      end
-      {PROGRAM_MODEL, 9'd123}: begin
-        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_KF), 36, 1);  // s2_m43a
-        word.add = add_quadrant(0, w(23), c(SRC_ROUND_MAGIC), -1, 1, 1);  // s3_big
-      end
-      {PROGRAM_MODEL, 9'd124}: begin
-        word.mul = mul_op(0, nc(SRC_MUL), c(SRC_TIRE_KR), 23, 1);  // s2_m43b
-        word.add = add_op(0, c(SRC_ADD), nw(30), 22, 1);  // s2_f4
-      end
-      {PROGRAM_MODEL, 9'd125}: begin
-        word.mul = mul_op(0, nw(30), c(SRC_TIRE_JR), 23, 1);  // s2_m53b
-        word.add = bit_op(0, BIT_MANT, c(SRC_ADD), c(SRC_ZERO), 36, 0, 0, 0);  // s3_m
-      end
-      {PROGRAM_MODEL, 9'd126}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H2), -1, 1);  // s2_c5
-        word.add = bit_op(0, BIT_SELCOS, w(22), w(23), 37, 0, 1, 3);  // s2_cos
+        word.mul = mul_op(0, w(3), c(SRC_AXLE_LF), 25, 1);  // s1_nd2
+        word.add = add_op(0, w(16), c(SRC_MUL), 26, 1);  // s2_y2
         word.lane = trigger(0, 3'd1);
       end
+      {PROGRAM_MODEL, 9'd81}: begin
+        word.mul = mul_op(0, w(3), c(SRC_AXLE_LR), 27, 1);  // s1_dardr
+      end
+      {PROGRAM_MODEL, 9'd82}: begin
+        word.mul = mul_op(0, c(SRC_MUL), w(3), 29, 1);  // s1_dafdvx
+        word.add = add_op(0, w(7), nc(SRC_MUL), 28, 1);  // s1_af
+      end
+      {PROGRAM_MODEL, 9'd83}: begin
+        word.mul = mul_op(0, c(SRC_MUL), w(3), 30, 1);  // s1_nd1
+      end
+      {PROGRAM_MODEL, 9'd84}: begin
+        word.mul = mul_op(0, nc(SRC_MUL), c(SRC_TIRE_KF), 29, 1);  // s1_m45a
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd85}: begin
+        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_KR), -1, 1);  // s1_m45b
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd86}: begin
+        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_KF), 29, 1);  // s1_m43a
+      end
+      {PROGRAM_MODEL, 9'd87}: begin
+        word.mul = mul_op(0, nc(SRC_MUL), c(SRC_TIRE_KR), -1, 1);  // s1_m43b
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd88}: begin
+        word.mul = mul_op(0, w(29), c(SRC_TIRE_JF), 29, 1);  // s1_m53a
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd89}: begin
+        word.mul = mul_op(0, nw(30), c(SRC_TIRE_JR), -1, 1);  // s1_m53b
+        word.add = add_op(0, w(29), c(SRC_MUL), 3, 1);  // s1_a45
+      end
+      {PROGRAM_MODEL, 9'd90}: begin
+        word.mul = mul_op(0, nw(3), c(SRC_TIRE_KF), 3, 1);  // s1_m44a
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd91}: begin
+        word.mul = mul_op(0, nw(3), c(SRC_TIRE_KR), 25, 1);  // s1_m44b
+        word.add = add_op(0, w(29), c(SRC_MUL), -1, 1);  // s1_a43
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd92}: begin
+        word.mul = mul_op(0, nw(3), c(SRC_TIRE_JF), 3, 1);  // s1_m54a
+      end
+      {PROGRAM_MODEL, 9'd93}: begin
+        word.mul = mul_op(0, nw(3), c(SRC_TIRE_JR), -1, 1);  // s1_m54b
+        word.add = add_op(0, w(29), nc(SRC_MUL), 3, 1);  // s1_j53
+      end
+      {PROGRAM_MODEL, 9'd94}: begin
+        word.mul = mul_op(0, nw(25), c(SRC_TIRE_JF), 27, 1);  // s1_m55a
+        word.add = add_op(0, w(3), nw(1), 25, 1);  // s1_j45
+      end
+      {PROGRAM_MODEL, 9'd95}: begin
+        word.mul = mul_op(0, w(27), c(SRC_TIRE_JR), -1, 1);  // s1_m55b
+        word.add = add_op(0, c(SRC_ADD), nw(4), 21, 1);  // s1_j43
+      end
+      {PROGRAM_MODEL, 9'd96}: begin
+        word.mul = mul_op(0, w(28), c(SRC_TIRE_KF), 9, 1);  // s1_kfaf
+        word.add = add_op(0, w(3), w(25), 15, 1);  // s1_j44
+      end
+      {PROGRAM_MODEL, 9'd97}: begin
+        word.mul = mul_op(0, w(21), c(SRC_TIRE_KR), -1, 1);  // s1_krar
+        word.add = add_op(0, w(3), nc(SRC_MUL), 9, 1);  // s1_j54
+      end
+      {PROGRAM_MODEL, 9'd98}: begin
+        word.mul = mul_op(0, w(28), c(SRC_TIRE_JF), 10, 1);  // s1_jfaf
+      end
+      {PROGRAM_MODEL, 9'd99}: begin
+        word.mul = mul_op(0, w(21), c(SRC_TIRE_JR), -1, 1);  // s1_jrar
+        word.add = add_op(0, w(27), nc(SRC_MUL), 10, 1);  // s1_j55
+      end
+      {PROGRAM_MODEL, 9'd100}: begin
+        word.mul = mul_op(0, w(15), w(9), -1, 1);  // s2_r3ps
+      end
+      {PROGRAM_MODEL, 9'd101}: begin
+        word.mul = mul_op(0, w(20), w(10), 11, 1);  // s2_r2pc
+        word.add = add_op(0, w(9), c(SRC_MUL), -1, 1);  // s1_f4a
+      end
+      {PROGRAM_MODEL, 9'd102}: begin
+        word.mul = mul_op(0, w(22), w(26), 11, 1);  // s2_nt2
+      end
+      {PROGRAM_MODEL, 9'd103}: begin
+        word.mul = mul_op(0, w(24), c(SRC_STEP_H6), 20, 1);  // s1_w0
+        word.add = add_op(0, w(10), nc(SRC_MUL), 11, 1);  // s1_f5
+      end
+      {PROGRAM_MODEL, 9'd104}: begin
+        word.mul = mul_op(0, w(16), c(SRC_STEP_H6), 11, 1);  // s1_w1
+        word.add = add_op(0, w(23), c(SRC_MUL), 20, 1);  // s2_sr
+      end
+      {PROGRAM_MODEL, 9'd105}: begin
+        word.mul = mul_op(0, w(24), c(SRC_STEP_H2), 22, 1);  // s1_c0
+        word.add = add_op(0, c(SRC_ADD), nw(11), 11, 1);  // s1_f4
+      end
+      {PROGRAM_MODEL, 9'd106}: begin
+        word.mul = mul_op(0, w(16), c(SRC_STEP_H2), 11, 1);  // s1_c1
+        word.add = add_op(0, w(11), c(SRC_ONE), 23, 1);  // s2_cr
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd107}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H2), 20, 1);  // s1_c5
+        word.add = add_op(0, nw(11), c(SRC_ONE), -1, 1);  // s2_ne2
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd108}: begin
+        word.mul = mul_op(0, w(11), c(SRC_STEP_H6), 23, 1);  // s1_w5
+        word.add = add_op(0, w(8), w(20), 20, 1);  // s1_acc0
+        word.lane_read = '{valid: 1'b1, port: 2'd1};
+      end
+      {PROGRAM_MODEL, 9'd109}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H2), -1, 1);  // s1_c4
+        word.add = add_op(0, w(12), w(11), 27, 1);  // s1_acc1
+        word.lane_read = '{valid: 1'b1, port: 2'd1};
+      end
+      {PROGRAM_MODEL, 9'd110}: begin
+        word.mul = mul_op(0, w(11), c(SRC_STEP_H6), -1, 1);  // s1_w4
+        word.add = bit_op(0, BIT_SELSIN, w(20), c(SRC_ADD), 28, 0, 1, 2);  // s2_sin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd111}: begin
+        word.mul = mul_op(0, w(26), c(SRC_ADD), -1, 1);  // s2_ny2
+        word.add = bit_op(0, BIT_SELCOS, w(20), w(23), 26, 0, 1, 2);  // s2_cos
+        word.lane_read = '{valid: 1'b1, port: 2'd1};
+      end
+      {PROGRAM_MODEL, 9'd112}: begin
+        word.add = add_op(0, w(4), w(20), 23, 1);  // x2_5
+        word.lane_read = '{valid: 1'b1, port: 2'd1};
+      end
+      {PROGRAM_MODEL, 9'd113}: begin
+        word.add = add_op(0, w(2), c(SRC_MUL), 22, 1);  // x2_4
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd114}: begin
+        word.mul = mul_op(0, w(17), c(SRC_ADD), 29, 1);  // s2_vxs
+        word.add = add_op(0, w(2), c(SRC_MUL), 11, 1);  // s1_acc4
+      end
+      {PROGRAM_MODEL, 9'd115}: begin
+        word.mul = mul_op(0, w(17), c(SRC_ADD), 14, 1);  // s2_vxc
+        word.add = add_op(0, w(26), c(SRC_MUL), -1, 1);  // s2_y3
+      end
+      {PROGRAM_MODEL, 9'd116}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_AXLE_LF), -1, 1);  // s2_lfr
+        word.add = add_op(0, w(4), w(23), 30, 1);  // s1_acc5
+      end
+      {PROGRAM_MODEL, 9'd117}: begin
+        word.mul = mul_op(0, c(SRC_ADD), w(26), -1, 1);  // s2_vyc
+        word.add = add_op(0, w(8), w(22), -1, 1);  // x2_0
+      end
+      {PROGRAM_MODEL, 9'd118}: begin
+        word.mul = mul_op(0, w(22), w(28), -1, 1);  // s2_vys
+        word.add = add_op(0, w(12), w(11), -1, 1);  // x2_1
+      end
+      {PROGRAM_MODEL, 9'd119}: begin
+        word.mul = mul_op(0, w(23), c(SRC_AXLE_LR), -1, 1);  // s2_lrr
+        word.add = bit_op(0, BIT_RESCALE, c(SRC_ADD), w(14), 14, 0, 1, 3);  // s2_ivx
+      end
+      {PROGRAM_MODEL, 9'd120}: begin
+        word.mul = mul_op(0, w(22), w(23), -1, 1);  // s2_vyr
+        word.add = add_op(0, w(22), c(SRC_MUL), -1, 1);  // s2_qf
+      end
+      {PROGRAM_MODEL, 9'd121}: begin
+        word.mul = mul_op(0, w(23), c(SRC_STEP_H2), -1, 1);  // s2_c2
+        word.add = add_op(0, w(29), c(SRC_MUL), 29, 1);  // s2_f1
+      end
+      {PROGRAM_MODEL, 9'd122}: begin
+        word.mul = mul_op(0, w(17), w(23), 32, 1);  // s2_vxr
+        word.add = add_op(0, w(14), nc(SRC_MUL), 31, 1);  // s2_f0
+      end
+      {PROGRAM_MODEL, 9'd123}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_AXLE_LF), 33, 1);  // s2_nd2
+        word.add = add_op(0, c(SRC_MUL), nw(22), -1, 1);  // s2_qr
+      end
+      {PROGRAM_MODEL, 9'd124}: begin
+        word.mul = mul_op(0, c(SRC_ADD), w(14), -1, 1);  // s2_tf
+        word.add = add_op(0, w(5), c(SRC_MUL), 34, 1);  // s2_f3
+      end
+      {PROGRAM_MODEL, 9'd125}: begin
+        word.mul = mul_op(0, w(14), c(SRC_AXLE_LR), 35, 1);  // s2_dardr
+        word.add = add_op(0, w(0), c(SRC_MUL), 36, 1);  // x3_2
+      end
+      {PROGRAM_MODEL, 9'd126}: begin
+        word.mul = mul_op(0, nw(14), c(SRC_TIRE_KF), 37, 1);  // s2_m44a
+      end
       {PROGRAM_MODEL, 9'd127}: begin
-        word.mul = mul_op(0, w(30), c(SRC_TIRE_KR), 38, 1);  // s2_m45b
-        word.add = add_op(0, c(SRC_ADD), c(SRC_NEG_ROUND_MAGIC), 39, 1);  // s3_n
+        word.mul = mul_op(0, c(SRC_ADD), w(14), 38, 1);  // s2_tr
       end
       {PROGRAM_MODEL, 9'd128}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H2), -1, 1);  // s2_c4
-        word.add = bit_op(0, BIT_SELSIN, w(22), w(23), 40, 0, 1, 3);  // s2_sin
+        word.mul = mul_op(0, c(SRC_MUL), w(14), 40, 1);  // s2_dafdvx
+        word.add = add_op(0, w(7), nc(SRC_MUL), 39, 1);  // s2_af
       end
       {PROGRAM_MODEL, 9'd129}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_RECIP_C1), -1, 1);  // s3_c1m
-        word.add = add_op(0, w(36), w(23), 41, 1);  // s2_a43
+        word.mul = mul_op(0, nw(33), c(SRC_TIRE_KF), 40, 1);  // s2_m45a
       end
       {PROGRAM_MODEL, 9'd130}: begin
-        word.mul = mul_op(0, w(29), c(SRC_ADD), 41, 1);  // s2_vyc
-        word.add = add_op(0, w(2), c(SRC_MUL), 42, 1);  // x3_5
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(35), c(SRC_TIRE_KR), -1, 1);  // s2_m45b
       end
       {PROGRAM_MODEL, 9'd131}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_NEG_PIO2_HI), -1, 1);  // s3_nhi
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, c(SRC_MUL), w(14), 40, 1);  // s2_nd1
       end
       {PROGRAM_MODEL, 9'd132}: begin
-        word.mul = mul_op(0, w(15), c(SRC_ADD), -1, 1);  // s2_vxs
-        word.add = add_op(0, w(1), c(SRC_MUL), 21, 1);  // x3_4
+        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_KF), 40, 1);  // s2_m43a
       end
       {PROGRAM_MODEL, 9'd133}: begin
-        word.mul = mul_op(0, w(15), w(37), 8, 1);  // s2_vxc
-        word.add = add_op(0, c(SRC_MUL), c(SRC_RECIP_C0), 32, 1);  // s3_y0
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(40), c(SRC_TIRE_JF), 41, 1);  // s2_m53a
       end
       {PROGRAM_MODEL, 9'd134}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H), -1, 1);  // s3_c2
-        word.add = add_op(0, w(41), nw(27), 5, 1);  // s2_j43
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.mul = mul_op(0, nw(14), c(SRC_TIRE_KR), -1, 1);  // s2_m44b
+        word.add = add_op(0, w(40), c(SRC_MUL), 14, 1);  // s2_a45
       end
       {PROGRAM_MODEL, 9'd135}: begin
-        word.mul = mul_op(0, w(29), w(40), -1, 1);  // s2_vys
-        word.add = add_op(0, w(32), c(SRC_MUL), 8, 1);  // s3_r1
+        word.mul = mul_op(0, nc(SRC_MUL), c(SRC_TIRE_KR), -1, 1);  // s2_m43b
       end
       {PROGRAM_MODEL, 9'd136}: begin
-        word.mul = mul_op(0, c(SRC_ADD), w(42), -1, 1);  // s3_vyr
-        word.add = add_op(0, c(SRC_MUL), w(41), 39, 1);  // s2_f1
-        word.lane_read = '{valid: 1'b1, port: 2'd2};
+        word.mul = mul_op(0, nw(40), c(SRC_TIRE_JR), -1, 1);  // s2_m53b
       end
       {PROGRAM_MODEL, 9'd137}: begin
-        word.mul = mul_op(0, w(36), c(SRC_ADD), -1, 1);  // s3_nt0
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, nw(14), c(SRC_TIRE_JF), 14, 1);  // s2_m54a
       end
       {PROGRAM_MODEL, 9'd138}: begin
-        word.mul = mul_op(0, w(42), c(SRC_AXLE_LF), -1, 1);  // s3_lfr
-        word.add = add_op(0, w(5), c(SRC_MUL), 41, 1);  // x4_2
+        word.mul = mul_op(0, nw(14), c(SRC_TIRE_JR), -1, 1);  // s2_m54b
+        word.add = add_op(0, w(37), c(SRC_MUL), 14, 1);  // s2_j44
       end
       {PROGRAM_MODEL, 9'd139}: begin
-        word.mul = mul_op(0, w(39), c(SRC_NEG_PIO2_LO), -1, 1);  // s3_nlo
-        word.add = add_op(0, w(8), nc(SRC_MUL), 8, 1);  // s2_f0
+        word.mul = mul_op(0, nw(33), c(SRC_TIRE_JF), 16, 1);  // s2_m55a
+        word.add = add_op(0, w(40), c(SRC_MUL), -1, 1);  // s2_a43
       end
       {PROGRAM_MODEL, 9'd140}: begin
-        word.mul = mul_op(0, w(42), c(SRC_AXLE_LR), -1, 1);  // s3_lrr
-        word.add = add_op(0, w(4), c(SRC_MUL), 43, 1);  // s3_f3
+        word.mul = mul_op(0, w(35), c(SRC_TIRE_JR), -1, 1);  // s2_m55b
+        word.add = add_op(0, w(41), nc(SRC_MUL), 16, 1);  // s2_j53
       end
       {PROGRAM_MODEL, 9'd141}: begin
-        word.mul = mul_op(0, nw(7), c(SRC_TIRE_KF), 44, 1);  // s2_m44a
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s3_ne0
+        word.mul = mul_op(0, w(34), c(SRC_STEP_H2), -1, 1);  // s2_c3
+        word.add = add_op(0, w(14), nw(17), 17, 1);  // s2_j45
       end
       {PROGRAM_MODEL, 9'd142}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_TWO_OVER_PI), -1, 1);  // s4_t
-        word.add = add_op(0, w(21), c(SRC_MUL), 31, 1);  // s3_qf
+        word.mul = mul_op(0, w(36), c(SRC_TWO_OVER_PI), -1, 1);  // s3_t
+        word.add = add_op(0, w(14), nc(SRC_MUL), 24, 1);  // s2_j54
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd143}: begin
-        word.mul = mul_op(0, nw(35), c(SRC_TIRE_KF), -1, 1);  // s2_m45a
-        word.add = add_op(0, w(8), c(SRC_MUL), 38, 1);  // s3_r
+        word.mul = mul_op(0, w(39), c(SRC_TIRE_KF), 33, 1);  // s2_kfaf
+        word.add = add_op(0, c(SRC_ADD), nw(23), 35, 1);  // s2_j43
+        word.lane_read = '{valid: 1'b1, port: 2'd1};
       end
       {PROGRAM_MODEL, 9'd144}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H), -1, 1);  // s3_c3
-        word.add = add_op(0, c(SRC_MUL), nw(21), 0, 1);  // s3_qr
+        word.mul = mul_op(0, w(38), c(SRC_TIRE_KR), -1, 1);  // s2_krar
+        word.add = add_op(0, w(16), nc(SRC_MUL), 6, 1);  // s2_j55
       end
       {PROGRAM_MODEL, 9'd145}: begin
-        word.mul = mul_op(0, w(32), c(SRC_ADD), -1, 1);  // s3_ny0
+        word.mul = mul_op(0, w(39), c(SRC_TIRE_JF), 18, 1);  // s2_jfaf
+        word.add = add_op(0, w(1), c(SRC_MUL), 33, 1);  // x3_3
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd146}: begin
-        word.mul = mul_op(0, w(31), c(SRC_TIRE_JF), 32, 1);  // s2_m53a
-        word.add = add_quadrant(0, c(SRC_MUL), c(SRC_ROUND_MAGIC), -1, 1, 2);  // s4_big
+        word.mul = mul_op(0, w(38), c(SRC_TIRE_JR), 34, 1);  // s2_jrar
+        word.add = add_quadrant(0, c(SRC_MUL), c(SRC_ROUND_MAGIC), -1, 1, 0);  // s3_big
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd147}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_ADD), 32, 1);  // s3_r2
-        word.add = add_op(0, c(SRC_MUL), w(38), 23, 1);  // s2_a45
+        word.mul = mul_op(0, w(31), c(SRC_STEP_H3), 18, 1);  // s2_w0
       end
       {PROGRAM_MODEL, 9'd148}: begin
-        word.mul = mul_op(0, nw(7), c(SRC_TIRE_JR), 9, 1);  // s2_m54b
-        word.add = add_op(0, w(0), c(SRC_MUL), 35, 1);  // x4_3
+        word.mul = mul_op(0, w(29), c(SRC_STEP_H3), 32, 1);  // s2_w1
+        word.add = add_op(0, w(33), c(SRC_MUL), -1, 1);  // s2_f4a
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd149}: begin
-        word.mul = mul_op(0, nw(35), c(SRC_TIRE_JF), 15, 1);  // s2_m55a
-        word.add = add_op(0, w(32), c(SRC_MUL), 23, 1);  // s3_y1
+        word.mul = mul_op(0, w(23), c(SRC_STEP_H3), 34, 1);  // s2_w2
+        word.add = bit_op(0, BIT_MAXABS, c(SRC_ADD), c(SRC_V_MIN), 37, 1, 0, 1);  // s3_mag
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd150}: begin
-        word.mul = mul_op(0, nw(7), c(SRC_TIRE_JF), -1, 1);  // s2_m54a
-        word.add = add_op(0, c(SRC_ADD), c(SRC_NEG_ROUND_MAGIC), 9, 1);  // s4_n
+        word.mul = mul_op(0, w(34), c(SRC_STEP_H3), 18, 1);  // s2_w3
+        word.add = add_op(0, c(SRC_ADD), c(SRC_NEG_ROUND_MAGIC), 20, 1);  // s3_n
       end
       {PROGRAM_MODEL, 9'd151}: begin
-        word.mul = mul_op(0, c(SRC_MUL), c(SRC_COS_C8), -1, 1);  // s3_pc_m6
-        word.add = add_op(0, w(32), nw(23), 9, 1);  // s2_j53
+        word.mul = mul_op(0, w(31), c(SRC_STEP_H2), 27, 1);  // s2_c0
+        word.add = add_op(0, w(18), nw(34), 20, 1);  // s2_f5
       end
       {PROGRAM_MODEL, 9'd152}: begin
-        word.mul = mul_op(0, w(32), c(SRC_SIN_C9), 3, 1);  // s3_ps_m7
-        word.add = bit_op(0, BIT_MAXABS, c(SRC_ADD), c(SRC_V_MIN), 26, 1, 0, 3);  // s4_mag
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(29), c(SRC_STEP_H2), 32, 1);  // s2_c1
+        word.add = add_op(0, c(SRC_ADD), nw(32), 13, 1);  // s2_f4
       end
       {PROGRAM_MODEL, 9'd153}: begin
-        word.mul = mul_op(0, w(36), c(SRC_ADD), -1, 1);  // s3_nt1
-        word.add = add_op(0, w(23), nw(15), 7, 1);  // s2_j45
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.add = bit_op(0, BIT_MANT, c(SRC_ADD), c(SRC_ZERO), 18, 0, 0, 0);  // s3_m
       end
       {PROGRAM_MODEL, 9'd154}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_NEG_PIO2_HI), -1, 1);  // s4_nhi
-        word.add = add_op(0, c(SRC_MUL), nw(9), 20, 1);  // s2_j54
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_NEG_PIO2_HI), -1, 1);  // s3_nhi
+        word.add = add_op(0, w(20), w(18), 19, 1);  // s2_acc0
       end
       {PROGRAM_MODEL, 9'd155}: begin
-        word.mul = mul_op(0, w(9), c(SRC_NEG_PIO2_LO), 3, 1);  // s4_nlo
-        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C6), -1, 1);  // s3_pc6
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(20), c(SRC_NEG_PIO2_LO), 27, 1);  // s3_nlo
+        word.add = add_op(0, w(27), w(32), 13, 1);  // s2_acc1
       end
       {PROGRAM_MODEL, 9'd156}: begin
-        word.mul = mul_op(0, w(13), w(42), 12, 1);  // s3_vxr
-        word.add = bit_op(0, BIT_MANT, c(SRC_ADD), c(SRC_ZERO), 28, 0, 0, 0);  // s4_m
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H2), -1, 1);  // s2_c4
+        word.add = add_op(0, w(13), w(34), 20, 1);  // s2_acc2
       end
       {PROGRAM_MODEL, 9'd157}: begin
-        word.mul = mul_op(0, nw(7), c(SRC_TIRE_KR), -1, 1);  // s2_m44b
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s3_ne1
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_RECIP_C1), -1, 1);  // s3_c1m
+        word.add = add_op(0, w(19), w(18), 34, 1);  // s2_acc3
       end
       {PROGRAM_MODEL, 9'd158}: begin
-        word.mul = mul_op(0, w(30), c(SRC_TIRE_JR), 3, 1);  // s2_m55b
-        word.add = add_op(0, w(41), c(SRC_MUL), -1, 1);  // s4_r1
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(20), c(SRC_STEP_H2), 27, 1);  // s2_c5
+        word.add = add_op(0, w(36), c(SRC_MUL), -1, 1);  // s3_r1
       end
       {PROGRAM_MODEL, 9'd159}: begin
-        word.mul = mul_op(0, w(32), c(SRC_ADD), -1, 1);  // s3_pc_m4
-        word.add = add_op(0, w(3), c(SRC_SIN_C7), -1, 1);  // s3_ps7
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(13), c(SRC_STEP_H3), 27, 1);  // s2_w4
+        word.add = add_op(0, w(8), w(27), -1, 1);  // x3_0
       end
       {PROGRAM_MODEL, 9'd160}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_RECIP_C1), -1, 1);  // s4_c1m
+        word.mul = mul_op(0, w(20), c(SRC_STEP_H3), 11, 1);  // s2_w5
+        word.add = add_op(0, w(2), c(SRC_MUL), 21, 1);  // x3_4
       end
       {PROGRAM_MODEL, 9'd161}: begin
-        word.mul = mul_op(0, w(23), c(SRC_ADD), -1, 1);  // s3_ny1
-        word.add = add_op(0, w(44), c(SRC_MUL), 23, 1);  // s2_j44
+        word.add = add_op(0, c(SRC_MUL), c(SRC_RECIP_C0), 3, 1);  // s3_y0
       end
       {PROGRAM_MODEL, 9'd162}: begin
-        word.mul = mul_op(0, w(38), w(32), 3, 1);  // s3_r3
-        word.add = add_op(0, c(SRC_ADD), w(3), 15, 1);  // s4_r
+        word.add = add_op(0, c(SRC_ADD), w(27), 11, 1);  // s3_r
       end
       {PROGRAM_MODEL, 9'd163}: begin
-        word.mul = mul_op(0, w(32), c(SRC_ADD), -1, 1);  // s3_ps_m5
-        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C4), -1, 1);  // s3_pc4
+        word.add = add_op(0, w(4), w(27), 15, 1);  // x3_5
       end
       {PROGRAM_MODEL, 9'd164}: begin
-        word.mul = mul_op(0, w(24), c(SRC_STEP_H6), -1, 1);  // s1_w4
-        word.add = add_op(0, c(SRC_MUL), c(SRC_RECIP_C0), 24, 1);  // s4_y0
+        word.add = add_op(0, w(11), w(27), 9, 1);  // s2_acc4
+        word.lane_read = '{valid: 1'b1, port: 2'd1};
       end
       {PROGRAM_MODEL, 9'd165}: begin
-        word.mul = mul_op(0, w(6), c(SRC_STEP_H6), -1, 1);  // s1_w0
-        word.add = add_op(0, w(23), c(SRC_MUL), 30, 1);  // s3_y2
+        word.mul = mul_op(0, w(18), c(SRC_ADD), -1, 1);  // s3_nt0
+        word.add = add_op(0, w(30), w(11), 27, 1);  // s2_acc5
+        word.lane_read = '{valid: 1'b1, port: 2'd1};
       end
       {PROGRAM_MODEL, 9'd166}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_ADD), 41, 1);  // s4_r2
-        word.add = add_op(0, w(15), nw(3), 36, 1);  // s2_j55
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_ADD), 25, 1);  // s3_r2
+        word.add = add_op(0, w(12), w(32), -1, 1);  // x3_1
+        word.lane_read = '{valid: 1'b1, port: 2'd1};
       end
       {PROGRAM_MODEL, 9'd167}: begin
-        word.mul = mul_op(0, w(32), c(SRC_ADD), -1, 1);  // s3_pc_m2
-        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C5), 44, 1);  // s3_ps5
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_AXLE_LF), -1, 1);  // s3_lfr
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd168}: begin
-        word.mul = mul_op(0, w(28), c(SRC_ADD), -1, 1);  // s4_nt0
-        word.add = add_op(0, w(1), c(SRC_MUL), 44, 1);  // s1_acc4
+        word.mul = mul_op(0, w(15), c(SRC_AXLE_LR), -1, 1);  // s3_lrr
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd169}: begin
-        word.mul = mul_op(0, w(36), c(SRC_ADD), -1, 1);  // s3_nt2
-        word.add = add_op(0, w(11), c(SRC_MUL), 45, 1);  // s1_acc0
+        word.mul = mul_op(0, w(21), w(15), -1, 1);  // s3_vyr
+        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s3_ne0
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd170}: begin
-        word.mul = mul_op(0, c(SRC_MUL), c(SRC_SIN_C9), -1, 1);  // s4_ps_m7
+        word.mul = mul_op(0, c(SRC_MUL), c(SRC_SIN_C9), -1, 1);  // s3_ps_m7
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd171}: begin
-        word.mul = mul_op(0, w(41), c(SRC_COS_C8), -1, 1);  // s4_pc_m6
-        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C2), -1, 1);  // s3_pc2
+        word.mul = mul_op(0, w(25), c(SRC_COS_C8), -1, 1);  // s3_pc_m6
+        word.add = add_op(0, w(21), c(SRC_MUL), 10, 1);  // s3_qf
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd172}: begin
-        word.mul = mul_op(0, w(32), w(44), -1, 1);  // s3_ps_m3
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s4_ne0
+        word.mul = mul_op(0, w(11), w(25), 30, 1);  // s3_r3
+        word.add = add_op(0, c(SRC_MUL), nw(21), 32, 1);  // s3_qr
       end
       {PROGRAM_MODEL, 9'd173}: begin
-        word.mul = mul_op(0, w(15), w(41), 32, 1);  // s4_r3
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s3_ne2
+        word.mul = mul_op(0, w(3), c(SRC_ADD), -1, 1);  // s3_ny0
+        word.add = add_op(0, w(5), c(SRC_MUL), 3, 1);  // s3_f3
       end
       {PROGRAM_MODEL, 9'd174}: begin
-        word.mul = mul_op(0, w(18), c(SRC_STEP_H6), -1, 1);  // s1_w1
-        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C7), -1, 1);  // s4_ps7
+        word.mul = mul_op(0, w(15), c(SRC_STEP_H), -1, 1);  // s3_c2
+        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C7), -1, 1);  // s3_ps7
       end
       {PROGRAM_MODEL, 9'd175}: begin
-        word.mul = mul_op(0, w(32), c(SRC_ADD), -1, 1);  // s3_r2pc
-        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C6), -1, 1);  // s4_pc6
+        word.mul = mul_op(0, w(33), w(15), 0, 1);  // s3_vxr
+        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C6), -1, 1);  // s3_pc6
       end
       {PROGRAM_MODEL, 9'd176}: begin
-        word.mul = mul_op(0, w(24), c(SRC_ADD), -1, 1);  // s4_ny0
-        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C3), -1, 1);  // s3_ps3
+        word.mul = mul_op(0, w(15), c(SRC_STEP_H3), -1, 1);  // s3_w2
       end
       {PROGRAM_MODEL, 9'd177}: begin
-        word.mul = mul_op(0, w(30), c(SRC_ADD), -1, 1);  // s3_ny2
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H), -1, 1);  // s3_c3
+        word.add = add_op(0, w(3), c(SRC_MUL), 1, 1);  // s3_y1
       end
       {PROGRAM_MODEL, 9'd178}: begin
-        word.mul = mul_op(0, w(41), c(SRC_ADD), -1, 1);  // s4_ps_m5
-        word.add = add_op(0, w(14), c(SRC_MUL), 3, 1);  // s1_acc1
+        word.mul = mul_op(0, w(25), c(SRC_ADD), -1, 1);  // s3_ps_m5
+        word.add = add_op(0, w(0), c(SRC_MUL), 3, 1);  // x4_2
       end
       {PROGRAM_MODEL, 9'd179}: begin
-        word.mul = mul_op(0, w(41), c(SRC_ADD), -1, 1);  // s4_pc_m4
-        word.add = add_op(0, c(SRC_MUL), c(SRC_ONE), 17, 1);  // s3_cr
+        word.mul = mul_op(0, w(25), c(SRC_ADD), -1, 1);  // s3_pc_m4
       end
       {PROGRAM_MODEL, 9'd180}: begin
-        word.mul = mul_op(0, w(3), c(SRC_ADD), -1, 1);  // s3_r3ps
-        word.add = add_op(0, w(24), c(SRC_MUL), 24, 1);  // s4_y1
+        word.mul = mul_op(0, w(3), c(SRC_STEP_H3), -1, 1);  // s3_w3
+        word.add = add_op(0, w(20), c(SRC_MUL), 20, 1);  // s3_acc2
       end
       {PROGRAM_MODEL, 9'd181}: begin
-        word.mul = mul_op(0, w(17), c(SRC_STEP_H6), 22, 1);  // s1_w5
-        word.add = add_op(0, w(30), c(SRC_MUL), -1, 1);  // s3_y3
+        word.mul = mul_op(0, w(18), c(SRC_ADD), -1, 1);  // s3_nt1
+        word.add = add_op(0, w(1), c(SRC_MUL), 34, 1);  // x4_3
       end
       {PROGRAM_MODEL, 9'd182}: begin
-        word.mul = mul_op(0, w(34), c(SRC_STEP_H3), 22, 1);  // s2_w5
-        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C5), -1, 1);  // s4_ps5
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_TWO_OVER_PI), -1, 1);  // s4_t
+        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C5), -1, 1);  // s3_ps5
       end
       {PROGRAM_MODEL, 9'd183}: begin
-        word.mul = mul_op(0, w(25), c(SRC_STEP_H3), -1, 1);  // s2_w3
-        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C4), -1, 1);  // s4_pc4
+        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C4), -1, 1);  // s3_pc4
       end
       {PROGRAM_MODEL, 9'd184}: begin
-        word.mul = mul_op(0, w(28), c(SRC_ADD), -1, 1);  // s4_nt1
-        word.add = add_op(0, w(38), c(SRC_MUL), 16, 1);  // s3_sr
-        word.lane = trigger(0, 3'd2);
+        word.add = add_op(0, w(34), c(SRC_MUL), 36, 1);  // s3_acc3
       end
       {PROGRAM_MODEL, 9'd185}: begin
-        word.mul = mul_op(0, w(22), c(SRC_STEP_H3), 25, 1);  // s2_w4
-        word.add = bit_op(0, BIT_RESCALE, c(SRC_ADD), w(33), 30, 0, 1, 0);  // s3_ivx
+        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s3_ne1
       end
       {PROGRAM_MODEL, 9'd186}: begin
-        word.mul = mul_op(0, w(41), c(SRC_ADD), -1, 1);  // s4_ps_m3
-        word.add = add_op(0, w(2), w(22), 0, 1);  // s1_acc5
+        word.mul = mul_op(0, w(25), c(SRC_ADD), -1, 1);  // s3_ps_m3
+        word.add = add_quadrant(0, c(SRC_MUL), c(SRC_ROUND_MAGIC), 38, 1, 3);  // s4_big
       end
       {PROGRAM_MODEL, 9'd187}: begin
-        word.mul = mul_op(0, w(41), c(SRC_ADD), -1, 1);  // s4_pc_m2
-        word.add = add_op(0, w(16), c(SRC_MUL), 31, 1);  // s2_acc3
-      end
-      {PROGRAM_MODEL, 9'd188}: begin
-        word.mul = mul_op(0, w(43), c(SRC_STEP_H3), 16, 1);  // s3_w3
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s4_ne1
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(25), c(SRC_ADD), -1, 1);  // s3_pc_m2
+        word.add = bit_op(0, BIT_MAXABS, w(34), c(SRC_V_MIN), 39, 1, 0, 2);  // s4_mag
       end
       {PROGRAM_MODEL, 9'd189}: begin
-        word.mul = mul_op(0, w(31), c(SRC_ADD), 33, 1);  // s3_tf
-        word.add = bit_op(0, BIT_SELSIN, w(16), w(17), 17, 0, 1, 1);  // s3_sin
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.mul = mul_op(0, w(1), c(SRC_ADD), -1, 1);  // s3_ny1
       end
       {PROGRAM_MODEL, 9'd190}: begin
-        word.mul = mul_op(0, w(0), w(30), 0, 1);  // s3_tr
-        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C3), 22, 1);  // s4_ps3
+        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C3), -1, 1);  // s3_ps3
       end
       {PROGRAM_MODEL, 9'd191}: begin
-        word.mul = mul_op(0, w(39), c(SRC_STEP_H3), -1, 1);  // s2_w1
-        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C2), 3, 1);  // s4_pc2
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C2), -1, 1);  // s3_pc2
       end
       {PROGRAM_MODEL, 9'd192}: begin
-        word.mul = mul_op(0, w(24), c(SRC_ADD), -1, 1);  // s4_ny1
-        word.add = bit_op(0, BIT_SELCOS, w(16), w(17), 22, 0, 1, 1);  // s3_cos
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.add = add_op(0, w(38), c(SRC_NEG_ROUND_MAGIC), 1, 1);  // s4_n
       end
       {PROGRAM_MODEL, 9'd193}: begin
-        word.mul = mul_op(0, w(13), c(SRC_ADD), 24, 1);  // s3_vxs
-        word.add = add_op(0, w(10), nc(SRC_MUL), 16, 1);  // s3_af
+        word.add = add_op(0, w(1), c(SRC_MUL), 18, 1);  // s3_y2
       end
       {PROGRAM_MODEL, 9'd194}: begin
-        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_JR), 25, 1);  // s3_jrar
-        word.add = add_op(0, w(0), w(22), 16, 1);  // s2_acc5
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.mul = mul_op(0, w(30), c(SRC_ADD), -1, 1);  // s3_r3ps
+        word.add = bit_op(0, BIT_MANT, w(39), c(SRC_ZERO), 11, 0, 0, 0);  // s4_m
       end
       {PROGRAM_MODEL, 9'd195}: begin
-        word.mul = mul_op(0, w(0), c(SRC_TIRE_KR), 31, 1);  // s3_krar
-        word.add = add_op(0, w(3), c(SRC_MUL), 3, 1);  // s2_acc1
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(25), c(SRC_ADD), -1, 1);  // s3_r2pc
       end
       {PROGRAM_MODEL, 9'd196}: begin
-        word.mul = mul_op(0, w(32), w(22), -1, 1);  // s4_r3ps
-        word.add = add_op(0, w(24), c(SRC_MUL), 15, 1);  // s4_y2
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_NEG_PIO2_HI), -1, 1);  // s4_nhi
+        word.lane = trigger(0, 3'd2);
       end
       {PROGRAM_MODEL, 9'd197}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_TIRE_JF), -1, 1);  // s3_jfaf
-        word.add = add_op(0, w(31), w(16), 25, 1);  // s3_acc3
+        word.mul = mul_op(0, w(18), c(SRC_ADD), -1, 1);  // s3_nt2
       end
       {PROGRAM_MODEL, 9'd198}: begin
-        word.mul = mul_op(0, w(16), c(SRC_TIRE_KF), -1, 1);  // s3_kfaf
-        word.add = add_op(0, w(44), w(25), 28, 1);  // s2_acc4
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_RECIP_C1), -1, 1);  // s4_c1m
+        word.add = add_op(0, w(11), c(SRC_MUL), 1, 1);  // s3_sr
       end
       {PROGRAM_MODEL, 9'd199}: begin
-        word.mul = mul_op(0, w(41), w(3), -1, 1);  // s4_r2pc
+        word.mul = mul_op(0, w(1), c(SRC_NEG_PIO2_LO), 25, 1);  // s4_nlo
+        word.add = add_op(0, c(SRC_MUL), c(SRC_ONE), 3, 1);  // s3_cr
       end
       {PROGRAM_MODEL, 9'd200}: begin
-        word.mul = mul_op(0, w(28), c(SRC_ADD), -1, 1);  // s4_nt2
-        word.add = add_op(0, w(15), c(SRC_MUL), 31, 1);  // s4_sr
+        word.add = add_op(0, w(3), c(SRC_MUL), 1, 1);  // s4_r1
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd201}: begin
-        word.mul = mul_op(0, w(13), w(22), 32, 1);  // s3_vxc
-        word.add = add_op(0, c(SRC_MUL), nw(25), 34, 1);  // s3_f5
+        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s3_ne2
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd202}: begin
-        word.mul = mul_op(0, w(21), w(22), 12, 1);  // s3_vyc
-        word.add = add_op(0, c(SRC_MUL), w(31), -1, 1);  // s3_f4a
+        word.add = add_op(0, c(SRC_MUL), c(SRC_RECIP_C0), 1, 1);  // s4_y0
       end
       {PROGRAM_MODEL, 9'd203}: begin
-        word.mul = mul_op(0, w(21), w(17), 34, 1);  // s3_vys
-        word.add = add_op(0, c(SRC_MUL), c(SRC_ONE), 37, 1);  // s4_cr
+        word.add = bit_op(0, BIT_SELSIN, w(1), c(SRC_ADD), 3, 0, 1, 0);  // s3_sin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd204}: begin
-        word.mul = mul_op(0, w(8), c(SRC_STEP_H3), 31, 1);  // s2_w0
-        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s4_ne2
+        word.add = bit_op(0, BIT_SELCOS, w(1), w(3), 25, 0, 1, 0);  // s3_cos
+        word.lane_read = '{valid: 1'b1, port: 2'd1};
       end
       {PROGRAM_MODEL, 9'd205}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H), -1, 1);  // s3_c5
+        word.mul = mul_op(0, w(18), c(SRC_ADD), -1, 1);  // s3_ny2
+        word.add = add_op(0, w(1), w(25), 18, 1);  // s4_r
       end
       {PROGRAM_MODEL, 9'd206}: begin
-        word.mul = mul_op(0, w(27), c(SRC_STEP_H3), 2, 1);  // s2_w2
-        word.add = add_op(0, c(SRC_ADD), nw(12), 5, 1);  // s3_f4
+        word.mul = mul_op(0, w(11), c(SRC_ADD), -1, 1);  // s4_nt0
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd207}: begin
-        word.mul = mul_op(0, w(34), c(SRC_STEP_H3), 9, 1);  // s3_w5
-        word.add = bit_op(0, BIT_SELCOS, w(31), c(SRC_ADD), 32, 0, 1, 2);  // s4_cos
+        word.mul = mul_op(0, w(33), c(SRC_ADD), 30, 1);  // s3_vxs
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd208}: begin
-        word.mul = mul_op(0, w(15), c(SRC_ADD), -1, 1);  // s4_ny2
-        word.add = bit_op(0, BIT_SELSIN, w(31), w(37), 27, 0, 1, 2);  // s4_sin
+        word.mul = mul_op(0, w(21), c(SRC_ADD), -1, 1);  // s3_vyc
       end
       {PROGRAM_MODEL, 9'd209}: begin
-        word.mul = mul_op(0, w(18), c(SRC_STEP_H2), 12, 1);  // s1_c1
-        word.add = add_op(0, w(2), c(SRC_MUL), 31, 1);  // x4_5
+        word.mul = mul_op(0, w(33), w(25), 30, 1);  // s3_vxc
+        word.add = add_op(0, w(18), c(SRC_MUL), -1, 1);  // s3_y3
       end
       {PROGRAM_MODEL, 9'd210}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H), -1, 1);  // s3_c4
-        word.add = add_op(0, w(24), w(12), 1, 1);  // s3_f1
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.mul = mul_op(0, w(21), w(3), -1, 1);  // s3_vys
+        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s4_ne0
       end
       {PROGRAM_MODEL, 9'd211}: begin
-        word.mul = mul_op(0, w(35), c(SRC_ADD), 15, 1);  // s4_vxc
-        word.add = add_op(0, w(32), nw(34), 2, 1);  // s3_f0
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.mul = mul_op(0, w(18), w(18), 30, 1);  // s4_r2
       end
       {PROGRAM_MODEL, 9'd212}: begin
-        word.mul = mul_op(0, w(35), c(SRC_ADD), 7, 1);  // s4_vxs
-        word.add = add_op(0, w(15), c(SRC_MUL), -1, 1);  // s4_y3
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.add = add_op(0, w(30), c(SRC_MUL), 37, 1);  // s3_f1
       end
       {PROGRAM_MODEL, 9'd213}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_AXLE_LF), 12, 1);  // s4_lfr
-        word.add = add_op(0, w(45), w(31), 5, 1);  // s2_acc0
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.add = bit_op(0, BIT_RESCALE, c(SRC_ADD), w(37), 10, 0, 1, 1);  // s3_ivx
       end
       {PROGRAM_MODEL, 9'd214}: begin
-        word.mul = mul_op(0, w(31), c(SRC_AXLE_LR), 12, 1);  // s4_lrr
-        word.add = add_op(0, w(1), c(SRC_MUL), 26, 1);  // x4_4
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(1), c(SRC_ADD), -1, 1);  // s4_ny0
+        word.add = add_op(0, w(30), nc(SRC_MUL), 1, 1);  // s3_f0
       end
       {PROGRAM_MODEL, 9'd215}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H3), 18, 1);  // s3_w0
-        word.add = add_op(0, w(19), w(2), 12, 1);  // s2_acc2
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.mul = mul_op(0, c(SRC_MUL), c(SRC_SIN_C9), -1, 1);  // s4_ps_m7
       end
       {PROGRAM_MODEL, 9'd216}: begin
-        word.mul = mul_op(0, w(35), w(31), 9, 1);  // s4_vxr
-        word.add = bit_op(0, BIT_RESCALE, c(SRC_ADD), w(26), 19, 0, 1, 3);  // s4_ivx
-        word.lane_read = '{valid: 1'b1, port: 2'd2};
+        word.mul = mul_op(0, w(30), c(SRC_COS_C8), -1, 1);  // s4_pc_m6
       end
       {PROGRAM_MODEL, 9'd217}: begin
-        word.mul = mul_op(0, w(5), c(SRC_STEP_H3), -1, 1);  // s3_w4
-        word.add = add_op(0, w(14), w(12), -1, 1);  // x2_1
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+        word.mul = mul_op(0, w(10), c(SRC_ADD), -1, 1);  // s3_tf
       end
       {PROGRAM_MODEL, 9'd218}: begin
-        word.mul = mul_op(0, c(SRC_ADD), w(31), -1, 1);  // s4_vyr
-        word.add = add_op(0, c(SRC_ADD), w(12), -1, 1);  // s4_qf
+        word.mul = mul_op(0, w(32), w(10), 32, 1);  // s3_tr
+        word.add = add_op(0, w(1), c(SRC_MUL), 38, 1);  // s4_y1
       end
       {PROGRAM_MODEL, 9'd219}: begin
-        word.mul = mul_op(0, w(26), w(32), -1, 1);  // s4_vyc
-        word.add = add_op(0, w(12), nw(26), -1, 1);  // s4_qr
+        word.mul = mul_op(0, w(10), c(SRC_AXLE_LF), 40, 1);  // s3_nd2
+        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C7), 41, 1);  // s4_ps7
       end
       {PROGRAM_MODEL, 9'd220}: begin
-        word.mul = mul_op(0, w(26), w(27), -1, 1);  // s4_vys
-        word.add = add_op(0, w(16), w(9), 4, 1);  // s3_acc5
+        word.mul = mul_op(0, w(10), c(SRC_AXLE_LR), 42, 1);  // s3_dardr
+        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C6), 43, 1);  // s4_pc6
       end
       {PROGRAM_MODEL, 9'd221}: begin
-        word.mul = mul_op(0, w(1), c(SRC_STEP_H3), -1, 1);  // s3_w1
-        word.add = add_op(0, w(28), c(SRC_MUL), 3, 1);  // s3_acc4
+        word.mul = mul_op(0, c(SRC_MUL), w(10), 45, 1);  // s3_dafdvx
+        word.add = add_op(0, w(7), nc(SRC_MUL), 44, 1);  // s3_af
       end
       {PROGRAM_MODEL, 9'd222}: begin
-        word.mul = mul_op(0, c(SRC_ADD), w(19), 7, 1);  // s4_tf
-        word.add = add_op(0, w(4), c(SRC_MUL), -1, 1);  // s4_f3
+        word.mul = mul_op(0, c(SRC_MUL), w(10), 46, 1);  // s3_nd1
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd223}: begin
-        word.mul = mul_op(0, c(SRC_ADD), w(19), 5, 1);  // s4_tr
-        word.add = add_op(0, w(7), c(SRC_MUL), 24, 1);  // s4_f1
+        word.mul = mul_op(0, nc(SRC_MUL), c(SRC_TIRE_KF), 45, 1);  // s3_m45a
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd224}: begin
-        word.mul = mul_op(0, w(2), c(SRC_STEP_H), -1, 1);  // s3_c0
-        word.add = add_op(0, w(15), nc(SRC_MUL), 28, 1);  // s4_f0
+        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_KR), -1, 1);  // s3_m45b
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd225}: begin
-        word.mul = mul_op(0, w(42), c(SRC_STEP_H3), -1, 1);  // s3_w2
-        word.add = add_op(0, w(3), c(SRC_MUL), 10, 1);  // s3_acc1
+        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_KF), 45, 1);  // s3_m43a
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd226}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H6), -1, 1);  // s4_w3
-        word.add = add_op(0, w(10), nc(SRC_MUL), 12, 1);  // s4_af
+        word.mul = mul_op(0, nc(SRC_MUL), c(SRC_TIRE_KR), -1, 1);  // s3_m43b
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd227}: begin
-        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_KR), 15, 1);  // s4_krar
-        word.add = add_op(0, w(5), w(18), 12, 1);  // s3_acc0
+        word.mul = mul_op(0, w(45), c(SRC_TIRE_JF), 45, 1);  // s3_m53a
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd228}: begin
-        word.mul = mul_op(0, w(5), c(SRC_TIRE_JR), 16, 1);  // s4_jrar
-        word.add = add_op(0, w(11), c(SRC_MUL), -1, 1);  // x4_0
+        word.mul = mul_op(0, nw(46), c(SRC_TIRE_JR), -1, 1);  // s3_m53b
+        word.add = add_op(0, w(45), c(SRC_MUL), 10, 1);  // s3_a45
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd229}: begin
-        word.mul = mul_op(0, w(28), c(SRC_STEP_H6), -1, 1);  // s4_w0
-        word.add = add_op(0, w(12), c(SRC_MUL), 12, 1);  // s3_acc2
+        word.mul = mul_op(0, nw(10), c(SRC_TIRE_KF), 10, 1);  // s3_m44a
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
       {PROGRAM_MODEL, 9'd230}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_TIRE_KF), -1, 1);  // s4_kfaf
-        word.add = add_op(0, w(25), c(SRC_MUL), 25, 1);  // s4_acc3
+        word.mul = mul_op(0, nw(10), c(SRC_TIRE_KR), 33, 1);  // s3_m44b
+        word.add = add_op(0, w(45), c(SRC_MUL), -1, 1);  // s3_a43
       end
       {PROGRAM_MODEL, 9'd231}: begin
-        word.mul = mul_op(0, w(12), c(SRC_TIRE_JF), -1, 1);  // s4_jfaf
+        word.mul = mul_op(0, nw(10), c(SRC_TIRE_JF), 10, 1);  // s3_m54a
       end
       {PROGRAM_MODEL, 9'd232}: begin
-        word.mul = mul_op(0, w(39), c(SRC_STEP_H2), -1, 1);  // s2_c1
+        word.mul = mul_op(0, nw(10), c(SRC_TIRE_JR), -1, 1);  // s3_m54b
+        word.add = add_op(0, w(45), nc(SRC_MUL), 10, 1);  // s3_j53
       end
       {PROGRAM_MODEL, 9'd233}: begin
-        word.mul = mul_op(0, w(24), c(SRC_STEP_H6), -1, 1);  // s4_w1
-        word.add = add_op(0, w(12), c(SRC_MUL), 29, 1);  // s4_acc0
+        word.mul = mul_op(0, nw(40), c(SRC_TIRE_JF), 40, 1);  // s3_m55a
+        word.add = add_op(0, w(10), nw(33), 33, 1);  // s3_j45
       end
       {PROGRAM_MODEL, 9'd234}: begin
-        word.mul = mul_op(0, w(31), c(SRC_STEP_H6), 6, 1);  // s4_w2
-        word.add = add_op(0, c(SRC_MUL), w(15), -1, 1);  // s4_f4a
-        word.tb0 = write_port(0, COND_ROLLOUT, DATA_ADD, SCALE_SIX, 8'd9);  // s4_acc3 to phi
+        word.mul = mul_op(0, w(42), c(SRC_TIRE_JR), -1, 1);  // s3_m55b
+        word.add = add_op(0, c(SRC_ADD), nw(15), 40, 1);  // s3_j43
       end
       {PROGRAM_MODEL, 9'd235}: begin
-        word.mul = mul_op(0, w(6), c(SRC_STEP_H2), -1, 1);  // s1_c0
-        word.add = add_op(0, c(SRC_MUL), nw(16), -1, 1);  // s4_f5
+        word.mul = mul_op(0, w(30), w(41), -1, 1);  // s4_ps_m5
+        word.add = add_op(0, w(10), w(33), 41, 1);  // s3_j44
       end
       {PROGRAM_MODEL, 9'd236}: begin
-        word.mul = mul_op(0, w(8), c(SRC_STEP_H2), -1, 1);  // s2_c0
-        word.add = add_op(0, w(14), c(SRC_MUL), -1, 1);  // x3_1
+        word.mul = mul_op(0, w(30), w(43), -1, 1);  // s4_pc_m4
+        word.add = add_op(0, w(10), nc(SRC_MUL), 42, 1);  // s3_j54
       end
       {PROGRAM_MODEL, 9'd237}: begin
-        word.mul = mul_op(0, w(1), c(SRC_STEP_H), -1, 1);  // s3_c1
-        word.add = add_op(0, w(10), c(SRC_MUL), 33, 1);  // s4_acc1
-        word.tb0 = write_port(0, COND_ROLLOUT, DATA_ADD, SCALE_SIX, 8'd6);  // s4_acc0 to phi
+        word.mul = mul_op(0, w(11), w(38), -1, 1);  // s4_nt1
       end
       {PROGRAM_MODEL, 9'd238}: begin
-        word.mul = mul_op(0, w(33), w(30), 0, 1);  // s3_dafdvx
-        word.add = add_op(0, c(SRC_ADD), nw(9), -1, 1);  // s4_f4
+        word.mul = mul_op(0, w(44), c(SRC_TIRE_KF), 32, 1);  // s3_kfaf
+        word.add = add_op(0, w(40), nc(SRC_MUL), 43, 1);  // s3_j55
       end
       {PROGRAM_MODEL, 9'd239}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H6), -1, 1);  // s4_w5
-        word.add = add_op(0, w(11), c(SRC_MUL), -1, 1);  // x2_0
+        word.mul = mul_op(0, w(32), c(SRC_TIRE_KR), -1, 1);  // s3_krar
+        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C5), -1, 1);  // s4_ps5
       end
       {PROGRAM_MODEL, 9'd240}: begin
-        word.mul = mul_op(0, w(0), w(30), 4, 1);  // s3_nd1
-        word.add = add_op(0, w(11), c(SRC_MUL), -1, 1);  // x3_0
+        word.mul = mul_op(0, w(18), w(30), 32, 1);  // s4_r3
+        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C4), -1, 1);  // s4_pc4
       end
       {PROGRAM_MODEL, 9'd241}: begin
-        word.mul = mul_op(0, w(30), c(SRC_AXLE_LF), 6, 1);  // s3_nd2
-        word.add = add_op(0, w(14), c(SRC_MUL), -1, 1);  // x4_1
-        word.tb0 = write_port(0, COND_ROLLOUT, DATA_ADD, SCALE_SIX, 8'd7);  // s4_acc1 to phi
+        word.mul = mul_op(0, w(44), c(SRC_TIRE_JF), 44, 1);  // s3_jfaf
+        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s4_ne1
       end
       {PROGRAM_MODEL, 9'd242}: begin
-        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H6), -1, 1);  // s4_w4
-        word.add = add_op(0, w(12), w(6), 34, 1);  // s4_acc2
-        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd9, 8'd9);  // res_3
-        word.tb1 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd3, 8'd3);  // res_3
-        word.lane = trigger(0, 3'd3);
+        word.mul = mul_op(0, w(32), c(SRC_TIRE_JR), -1, 1);  // s3_jrar
       end
       {PROGRAM_MODEL, 9'd243}: begin
-        word.mul = mul_op(0, w(0), c(SRC_TIRE_KF), 1, 1);  // s3_m43a
-        word.add = add_op(0, w(4), c(SRC_MUL), 36, 1);  // s4_acc5
+        word.mul = mul_op(0, w(30), c(SRC_ADD), -1, 1);  // s4_ps_m3
+        word.add = add_op(0, w(32), c(SRC_MUL), 44, 1);  // s3_f4a
       end
       {PROGRAM_MODEL, 9'd244}: begin
-        word.mul = mul_op(0, nc(SRC_MUL), c(SRC_TIRE_KR), -1, 1);  // s3_m43b
-        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd6, 8'd6);  // res_0
-        word.tb1 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd0, 8'd0);  // res_0
+        word.mul = mul_op(0, w(30), c(SRC_ADD), -1, 1);  // s4_pc_m2
       end
       {PROGRAM_MODEL, 9'd245}: begin
-        word.mul = mul_op(0, w(30), c(SRC_AXLE_LR), 0, 1);  // s3_dardr
-        word.add = add_op(0, c(SRC_TB0), nc(SRC_TB1), 23, 1);  // res_3
+        word.mul = mul_op(0, w(38), c(SRC_ADD), -1, 1);  // s4_ny1
       end
       {PROGRAM_MODEL, 9'd246}: begin
-        word.mul = mul_op(0, nw(6), c(SRC_TIRE_KF), 1, 1);  // s3_m45a
-        word.add = add_op(0, w(3), c(SRC_MUL), 37, 1);  // s4_acc4
-        word.tb0 = write_port(0, COND_ROLLOUT, DATA_ADD, SCALE_SIX, 8'd8);  // s4_acc2 to phi
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(1), c(SRC_STEP_H3), 38, 1);  // s3_w0
+        word.add = add_op(0, w(44), nc(SRC_MUL), 0, 1);  // s3_f5
       end
       {PROGRAM_MODEL, 9'd247}: begin
-        word.mul = mul_op(0, nw(4), c(SRC_TIRE_JR), 2, 1);  // s3_m53b
-        word.add = add_op(0, c(SRC_TB0), nc(SRC_TB1), 38, 1);  // res_0
-        word.tb0 = write_port(0, COND_ROLLOUT, DATA_ADD, SCALE_SIX, 8'd11);  // s4_acc5 to phi
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
+        word.mul = mul_op(0, w(37), c(SRC_STEP_H3), 19, 1);  // s3_w1
+        word.add = add_op(0, c(SRC_MUL), c(SRC_SIN_C3), -1, 1);  // s4_ps3
       end
       {PROGRAM_MODEL, 9'd248}: begin
-        word.mul = mul_op(0, nw(30), c(SRC_TIRE_KF), 3, 1);  // s3_m44a
-        word.add = add_op(0, w(1), c(SRC_MUL), -1, 1);  // s3_a43
+        word.mul = mul_op(0, w(1), c(SRC_STEP_H), 13, 1);  // s3_c0
+        word.add = add_op(0, c(SRC_MUL), c(SRC_COS_C2), -1, 1);  // s4_pc2
+      end
+      {PROGRAM_MODEL, 9'd249}: begin
+        word.mul = mul_op(0, w(37), c(SRC_STEP_H), 8, 1);  // s3_c1
+        word.add = add_op(0, w(38), c(SRC_MUL), 11, 1);  // s4_y2
+      end
+      {PROGRAM_MODEL, 9'd250}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H), -1, 1);  // s3_c5
+        word.add = add_op(0, w(44), nw(0), 4, 1);  // s3_f4
+      end
+      {PROGRAM_MODEL, 9'd251}: begin
+        word.mul = mul_op(0, w(32), c(SRC_ADD), -1, 1);  // s4_r3ps
+        word.add = add_op(0, w(19), w(38), 4, 1);  // s3_acc0
+      end
+      {PROGRAM_MODEL, 9'd252}: begin
+        word.mul = mul_op(0, w(30), c(SRC_ADD), -1, 1);  // s4_r2pc
+        word.add = add_op(0, w(13), w(19), 0, 1);  // s3_acc1
+      end
+      {PROGRAM_MODEL, 9'd253}: begin
+        word.mul = mul_op(0, w(11), c(SRC_ADD), -1, 1);  // s4_nt2
+        word.add = add_op(0, w(8), w(13), -1, 1);  // x4_0
+      end
+      {PROGRAM_MODEL, 9'd254}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H), -1, 1);  // s3_c4
+        word.add = add_op(0, w(4), c(SRC_MUL), 29, 1);  // x4_5
+      end
+      {PROGRAM_MODEL, 9'd255}: begin
+        word.mul = mul_op(0, w(4), c(SRC_STEP_H3), -1, 1);  // s3_w4
+        word.add = add_op(0, w(18), c(SRC_MUL), 2, 1);  // s4_sr
+      end
+      {PROGRAM_MODEL, 9'd256}: begin
+        word.mul = mul_op(0, w(0), c(SRC_STEP_H3), 9, 1);  // s3_w5
+        word.add = add_op(0, c(SRC_MUL), c(SRC_ONE), 13, 1);  // s4_cr
+      end
+      {PROGRAM_MODEL, 9'd257}: begin
+        word.add = add_op(0, nc(SRC_MUL), c(SRC_ONE), -1, 1);  // s4_ne2
+      end
+      {PROGRAM_MODEL, 9'd258}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_AXLE_LF), -1, 1);  // s4_lfr
+        word.add = add_op(0, w(2), c(SRC_MUL), 30, 1);  // x4_4
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd259}: begin
+        word.mul = mul_op(0, w(29), c(SRC_AXLE_LR), -1, 1);  // s4_lrr
+        word.add = add_op(0, w(9), c(SRC_MUL), 2, 1);  // s3_acc4
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd260}: begin
+        word.mul = mul_op(0, w(34), w(29), 13, 1);  // s4_vxr
+        word.add = bit_op(0, BIT_SELSIN, w(2), c(SRC_ADD), 9, 0, 1, 3);  // s4_sin
+      end
+      {PROGRAM_MODEL, 9'd261}: begin
+        word.mul = mul_op(0, w(11), c(SRC_ADD), -1, 1);  // s4_ny2
+        word.add = bit_op(0, BIT_SELCOS, w(2), w(13), 11, 0, 1, 3);  // s4_cos
+        word.lane_read = '{valid: 1'b1, port: 2'd1};
+      end
+      {PROGRAM_MODEL, 9'd262}: begin
+        word.mul = mul_op(0, c(SRC_ADD), w(29), -1, 1);  // s4_vyr
+        word.add = add_op(0, c(SRC_ADD), c(SRC_MUL), 5, 1);  // s4_qf
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd263}: begin
+        word.mul = mul_op(0, w(29), c(SRC_STEP_H6), 12, 1);  // s4_w2
+        word.add = add_op(0, c(SRC_MUL), nw(30), 8, 1);  // s4_qr
+      end
+      {PROGRAM_MODEL, 9'd264}: begin
+        word.mul = mul_op(0, w(34), c(SRC_ADD), 18, 1);  // s4_vxs
+        word.add = add_op(0, w(27), w(9), 12, 1);  // s3_acc5
+        word.lane_read = '{valid: 1'b1, port: 2'd1};
+      end
+      {PROGRAM_MODEL, 9'd265}: begin
+        word.mul = mul_op(0, w(30), c(SRC_ADD), -1, 1);  // s4_vyc
+        word.add = add_op(0, w(11), c(SRC_MUL), 18, 1);  // s4_y3
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd266}: begin
+        word.mul = mul_op(0, w(34), w(11), 18, 1);  // s4_vxc
+        word.add = add_op(0, w(5), c(SRC_MUL), -1, 1);  // s4_f3
+      end
+      {PROGRAM_MODEL, 9'd267}: begin
+        word.mul = mul_op(0, w(30), w(9), -1, 1);  // s4_vys
+        word.add = add_op(0, w(12), w(8), -1, 1);  // x4_1
+      end
+      {PROGRAM_MODEL, 9'd268}: begin
+        word.add = add_op(0, w(20), w(12), 18, 1);  // s4_acc2
+      end
+      {PROGRAM_MODEL, 9'd269}: begin
+        word.add = add_op(0, w(18), c(SRC_MUL), 19, 1);  // s4_f1
+      end
+      {PROGRAM_MODEL, 9'd270}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H6), -1, 1);  // s4_w3
+        word.add = bit_op(0, BIT_RESCALE, w(18), w(39), 5, 0, 1, 2);  // s4_ivx
+      end
+      {PROGRAM_MODEL, 9'd271}: begin
+        word.add = add_op(0, w(18), nc(SRC_MUL), 8, 1);  // s4_f0
+      end
+      {PROGRAM_MODEL, 9'd272}: begin
+        word.tb0 = write_port(0, COND_ROLLOUT, DATA_ADD, SCALE_SIX, 8'd8);  // s4_acc2 to phi
+      end
+      {PROGRAM_MODEL, 9'd273}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H6), -1, 1);  // s4_w1
         word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd8, 8'd8);  // res_2
         word.tb1 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd2, 8'd2);  // res_2
       end
-      {PROGRAM_MODEL, 9'd249}: begin
-        word.mul = mul_op(0, w(0), c(SRC_TIRE_JF), -1, 1);  // s3_m53a
+      {PROGRAM_MODEL, 9'd274}: begin
+        word.mul = mul_op(0, w(5), c(SRC_ADD), -1, 1);  // s4_tf
+        word.add = add_op(0, w(36), c(SRC_MUL), 0, 1);  // s4_acc3
+      end
+      {PROGRAM_MODEL, 9'd275}: begin
+        word.mul = mul_op(0, w(8), w(5), 7, 1);  // s4_tr
+      end
+      {PROGRAM_MODEL, 9'd276}: begin
+        word.mul = mul_op(0, w(5), c(SRC_AXLE_LF), 18, 1);  // s4_nd2
+        word.add = add_op(0, c(SRC_TB0), nc(SRC_TB1), 20, 1);  // res_2
+        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd8, 8'd8);  // d_2
+      end
+      {PROGRAM_MODEL, 9'd277}: begin
+        word.mul = mul_op(0, w(5), c(SRC_AXLE_LR), 16, 1);  // s4_dardr
+        word.add = add_op(0, w(0), c(SRC_MUL), 26, 1);  // s4_acc1
+      end
+      {PROGRAM_MODEL, 9'd278}: begin
+        word.mul = mul_op(0, c(SRC_MUL), w(5), 27, 1);  // s4_dafdvx
+        word.add = add_op(0, w(7), nc(SRC_MUL), 23, 1);  // s4_af
+        word.tb0 = write_port(0, COND_ROLLOUT, DATA_ADD, SCALE_SIX, 8'd9);  // s4_acc3 to phi
+      end
+      {PROGRAM_MODEL, 9'd279}: begin
+        word.mul = mul_op(0, c(SRC_MUL), w(5), 0, 1);  // s4_nd1
+        word.add = add_op(0, w(18), nc(SRC_TB0), -1, 1);  // d_2
+        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd9, 8'd9);  // res_3
+        word.tb1 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd3, 8'd3);  // res_3
+      end
+      {PROGRAM_MODEL, 9'd280}: begin
+        word.mul = mul_op(0, nc(SRC_MUL), c(SRC_TIRE_KF), 14, 1);  // s4_m45a
+        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd9, 8'd9);  // d_3
         word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
-      {PROGRAM_MODEL, 9'd250}: begin
-        word.mul = mul_op(0, nw(30), c(SRC_TIRE_JF), 0, 1);  // s3_m54a
+      {PROGRAM_MODEL, 9'd281}: begin
+        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_KR), -1, 1);  // s4_m45b
+        word.tb0 = write_port(0, COND_ROLLOUT, DATA_ADD, SCALE_SIX, 8'd7);  // s4_acc1 to phi
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd282}: begin
+        word.mul = mul_op(0, c(SRC_MUL), c(SRC_TIRE_KF), 0, 1);  // s4_m43a
+        word.add = add_op(0, c(SRC_TB0), nc(SRC_TB1), 14, 1);  // res_3
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd283}: begin
+        word.mul = mul_op(0, nc(SRC_MUL), c(SRC_TIRE_KR), -1, 1);  // s4_m43b
+        word.add = add_op(0, w(0), nc(SRC_TB0), -1, 1);  // d_3
+        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd7, 8'd7);  // res_1
+        word.tb1 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd1, 8'd1);  // res_1
+        word.sb = write_port(0, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd38);  // d_2
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd284}: begin
+        word.mul = mul_op(0, w(27), c(SRC_TIRE_JF), 0, 1);  // s4_m53a
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd285}: begin
+        word.mul = mul_op(0, nw(0), c(SRC_TIRE_JR), -1, 1);  // s4_m53b
+        word.add = add_op(0, w(14), c(SRC_MUL), 0, 1);  // s4_a45
+        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd7, 8'd7);  // d_1
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd286}: begin
+        word.mul = mul_op(0, nw(5), c(SRC_TIRE_KF), 0, 1);  // s4_m44a
+        word.add = add_op(0, c(SRC_TB0), nc(SRC_TB1), 5, 1);  // res_1
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd287}: begin
+        word.mul = mul_op(0, nw(5), c(SRC_TIRE_KR), 6, 1);  // s4_m44b
+        word.add = add_op(0, w(0), c(SRC_MUL), -1, 1);  // s4_a43
+        word.sb = write_port(0, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd39);  // d_3
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd288}: begin
+        word.mul = mul_op(0, nw(5), c(SRC_TIRE_JF), 0, 1);  // s4_m54a
+        word.add = add_op(0, w(26), nc(SRC_TB0), -1, 1);  // d_1
+      end
+      {PROGRAM_MODEL, 9'd289}: begin
+        word.mul = mul_op(0, nw(5), c(SRC_TIRE_JR), -1, 1);  // s4_m54b
+        word.add = add_op(0, w(0), nc(SRC_MUL), 22, 1);  // s4_j53
+      end
+      {PROGRAM_MODEL, 9'd290}: begin
+        word.mul = mul_op(0, nw(18), c(SRC_TIRE_JF), 0, 1);  // s4_m55a
+        word.add = add_op(0, w(0), nw(34), 23, 1);  // s4_j45
+      end
+      {PROGRAM_MODEL, 9'd291}: begin
+        word.mul = mul_op(0, w(16), c(SRC_TIRE_JR), -1, 1);  // s4_m55b
+        word.add = add_op(0, c(SRC_ADD), nw(29), 24, 1);  // s4_j43
+      end
+      {PROGRAM_MODEL, 9'd292}: begin
+        word.mul = mul_op(0, w(23), c(SRC_TIRE_KF), 0, 1);  // s4_kfaf
+        word.add = add_op(0, w(0), w(6), 26, 1);  // s4_j44
+        word.sb = write_port(0, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd37);  // d_1
+      end
+      {PROGRAM_MODEL, 9'd293}: begin
+        word.mul = mul_op(0, w(7), c(SRC_TIRE_KR), -1, 1);  // s4_krar
+        word.add = add_op(0, w(0), nc(SRC_MUL), 27, 1);  // s4_j54
+      end
+      {PROGRAM_MODEL, 9'd294}: begin
+        word.mul = mul_op(0, w(23), c(SRC_TIRE_JF), 0, 1);  // s4_jfaf
+      end
+      {PROGRAM_MODEL, 9'd295}: begin
+        word.mul = mul_op(0, w(7), c(SRC_TIRE_JR), -1, 1);  // s4_jrar
+        word.add = add_op(0, w(0), nc(SRC_MUL), 28, 1);  // s4_j55
+      end
+      {PROGRAM_MODEL, 9'd296}: begin
+        word.mul = mul_op(0, w(8), c(SRC_STEP_H6), -1, 1);  // s4_w0
+      end
+      {PROGRAM_MODEL, 9'd297}: begin
+        word.mul = mul_op(0, w(5), c(SRC_WNODE1), -1, 1);  // vp_1
+        word.add = add_op(0, w(0), c(SRC_MUL), -1, 1);  // s4_f4a
+      end
+      {PROGRAM_MODEL, 9'd298}: begin
+        word.mul = mul_op(0, w(20), c(SRC_WNODE2), -1, 1);  // vp_2
+      end
+      {PROGRAM_MODEL, 9'd299}: begin
+        word.mul = mul_op(0, w(14), c(SRC_WNODE3), -1, 1);  // vp_3
+        word.add = add_op(0, w(0), nc(SRC_MUL), -1, 1);  // s4_f5
+      end
+      {PROGRAM_MODEL, 9'd300}: begin
+        word.add = add_op(0, w(4), c(SRC_MUL), 0, 1);  // s4_acc0
+      end
+      {PROGRAM_MODEL, 9'd301}: begin
+        word.add = add_op(0, c(SRC_ADD), nw(13), -1, 1);  // s4_f4
+        word.sb = write_port(0, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd43);  // vp_1
+      end
+      {PROGRAM_MODEL, 9'd302}: begin
+        word.sb = write_port(0, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd44);  // vp_2
+      end
+      {PROGRAM_MODEL, 9'd303}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H6), -1, 1);  // s4_w5
+        word.sb = write_port(0, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd45);  // vp_3
+      end
+      {PROGRAM_MODEL, 9'd304}: begin
+        word.tb0 = write_port(0, COND_ROLLOUT, DATA_ADD, SCALE_SIX, 8'd6);  // s4_acc0 to phi
+      end
+      {PROGRAM_MODEL, 9'd305}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_STEP_H6), -1, 1);  // s4_w4
+        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd6, 8'd6);  // res_0
+        word.tb1 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd0, 8'd0);  // res_0
+      end
+      {PROGRAM_MODEL, 9'd307}: begin
+        word.add = add_op(0, w(12), c(SRC_MUL), 0, 1);  // s4_acc5
+        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd6, 8'd6);  // d_0
+      end
+      {PROGRAM_MODEL, 9'd308}: begin
+        word.add = add_op(0, c(SRC_TB0), nc(SRC_TB1), -1, 1);  // res_0
+      end
+      {PROGRAM_MODEL, 9'd309}: begin
+        word.add = add_op(0, w(2), c(SRC_MUL), 2, 1);  // s4_acc4
+      end
+      {PROGRAM_MODEL, 9'd310}: begin
+        word.add = add_op(0, w(0), nc(SRC_TB0), -1, 1);  // d_0
+      end
+      {PROGRAM_MODEL, 9'd311}: begin
+        word.tb0 = write_port(0, COND_ROLLOUT, DATA_ADD, SCALE_SIX, 8'd11);  // s4_acc5 to phi
+      end
+      {PROGRAM_MODEL, 9'd312}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_WNODE0), -1, 1);  // vp_0
+        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd11, 8'd11);  // res_5
+        word.tb1 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd5, 8'd5);  // res_5
+        word.lane = trigger(0, 3'd3);
+      end
+      {PROGRAM_MODEL, 9'd313}: begin
         word.tb0 = write_port(0, COND_ROLLOUT, DATA_ADD, SCALE_SIX, 8'd10);  // s4_acc4 to phi
-        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
-      {PROGRAM_MODEL, 9'd251}: begin
-        word.mul = mul_op(0, nw(30), c(SRC_TIRE_JR), -1, 1);  // s3_m54b
-        word.add = add_op(0, c(SRC_TB0), nc(SRC_TB1), 22, 1);  // res_2
+      {PROGRAM_MODEL, 9'd314}: begin
         word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd10, 8'd10);  // res_4
         word.tb1 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd4, 8'd4);  // res_4
+        word.sb = write_port(0, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd36);  // d_0
       end
-      {PROGRAM_MODEL, 9'd252}: begin
-        word.mul = mul_op(0, nw(30), c(SRC_TIRE_KR), -1, 1);  // s3_m44b
-        word.add = add_op(0, c(SRC_ADD), nw(42), 5, 1);  // s3_j43
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+      {PROGRAM_MODEL, 9'd315}: begin
+        word.add = add_op(0, c(SRC_TB0), nc(SRC_TB1), 0, 1);  // res_5
+        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd10, 8'd10);  // d_4
       end
-      {PROGRAM_MODEL, 9'd253}: begin
-        word.mul = mul_op(0, w(0), c(SRC_TIRE_KR), 0, 1);  // s3_m45b
-        word.add = add_op(0, c(SRC_MUL), nw(2), 6, 1);  // s3_j53
-        word.lane_read = '{valid: 1'b1, port: 2'd1};
+      {PROGRAM_MODEL, 9'd316}: begin
+        word.tb0 = read_port(0, COND_ALWAYS, SCALE_SIX, 8'd11, 8'd11);  // d_5
+        word.sb = write_port(0, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd42);  // vp_0
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd317}: begin
+        word.add = add_op(0, c(SRC_TB0), nc(SRC_TB1), -1, 1);  // res_4
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd318}: begin
+        word.add = add_op(0, w(2), nc(SRC_TB0), -1, 1);  // d_4
+      end
+      {PROGRAM_MODEL, 9'd319}: begin
+        word.add = add_op(0, w(0), nc(SRC_TB0), -1, 1);  // d_5
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd320}: begin
+        word.mul = mul_op(0, w(0), c(SRC_WNODE5), -1, 1);  // vp_5
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd321}: begin
+        word.mul = mul_op(0, c(SRC_ADD), c(SRC_WNODE4), -1, 1);  // vp_4
+      end
+      {PROGRAM_MODEL, 9'd322}: begin
+        word.sb = write_port(0, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd40);  // d_4
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd323}: begin
+        word.sb = write_port(0, COND_ALWAYS, DATA_ADD, SCALE_RECORD, 8'd41);  // d_5
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd324}: begin
+        word.sb = write_port(0, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd47);  // vp_5
+      end
+      {PROGRAM_MODEL, 9'd325}: begin
+        word.sb = write_port(0, COND_ALWAYS, DATA_MUL, SCALE_RECORD, 8'd46);  // vp_4
+      end
+      {PROGRAM_MODEL, 9'd338}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd339}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd340}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd341}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd342}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd343}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd344}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd345}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd374}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd375}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd377}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd378}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd380}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd381}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd396}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd397}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd398}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd399}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd400}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd401}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd402}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd403}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd428}: begin
+        word.lane = trigger(0, 3'd4);
+      end
+      {PROGRAM_MODEL, 9'd432}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd433}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd435}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd436}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd438}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd439}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd454}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd455}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd456}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd457}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd458}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd459}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd460}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
+      end
+      {PROGRAM_MODEL, 9'd461}: begin
+        word.lane_read = '{valid: 1'b1, port: 2'd3};
       end
 
       {PROGRAM_PROLOGUE, 9'd0}: begin
@@ -1551,54 +1821,54 @@ module model_program
   // Jacobian entries that the lane patterns broadcast, by stage
   always_comb begin
     case ({entry_stage, entry})
-      {3'd1, ENTRY_F0}: entry_word = 6'd6;
-      {3'd1, ENTRY_F1}: entry_word = 6'd18;
-      {3'd1, ENTRY_COS}: entry_word = 6'd8;
-      {3'd1, ENTRY_SIN}: entry_word = 6'd21;
-      {3'd1, ENTRY_R}: entry_word = 6'd2;
-      {3'd1, ENTRY_VY}: entry_word = 6'd1;
-      {3'd1, ENTRY_J43}: entry_word = 6'd9;
-      {3'd1, ENTRY_J44}: entry_word = 6'd26;
-      {3'd1, ENTRY_J45}: entry_word = 6'd20;
-      {3'd1, ENTRY_J53}: entry_word = 6'd28;
-      {3'd1, ENTRY_J54}: entry_word = 6'd3;
-      {3'd1, ENTRY_J55}: entry_word = 6'd12;
-      {3'd2, ENTRY_F0}: entry_word = 6'd8;
-      {3'd2, ENTRY_F1}: entry_word = 6'd39;
-      {3'd2, ENTRY_COS}: entry_word = 6'd37;
-      {3'd2, ENTRY_SIN}: entry_word = 6'd40;
-      {3'd2, ENTRY_R}: entry_word = 6'd27;
-      {3'd2, ENTRY_VY}: entry_word = 6'd29;
-      {3'd2, ENTRY_J43}: entry_word = 6'd5;
-      {3'd2, ENTRY_J44}: entry_word = 6'd23;
-      {3'd2, ENTRY_J45}: entry_word = 6'd7;
-      {3'd2, ENTRY_J53}: entry_word = 6'd9;
-      {3'd2, ENTRY_J54}: entry_word = 6'd20;
-      {3'd2, ENTRY_J55}: entry_word = 6'd36;
-      {3'd3, ENTRY_F0}: entry_word = 6'd2;
-      {3'd3, ENTRY_F1}: entry_word = 6'd1;
-      {3'd3, ENTRY_COS}: entry_word = 6'd22;
-      {3'd3, ENTRY_SIN}: entry_word = 6'd17;
-      {3'd3, ENTRY_R}: entry_word = 6'd42;
+      {3'd1, ENTRY_F0}: entry_word = 6'd24;
+      {3'd1, ENTRY_F1}: entry_word = 6'd16;
+      {3'd1, ENTRY_COS}: entry_word = 6'd18;
+      {3'd1, ENTRY_SIN}: entry_word = 6'd6;
+      {3'd1, ENTRY_R}: entry_word = 6'd4;
+      {3'd1, ENTRY_VY}: entry_word = 6'd2;
+      {3'd1, ENTRY_J43}: entry_word = 6'd21;
+      {3'd1, ENTRY_J44}: entry_word = 6'd15;
+      {3'd1, ENTRY_J45}: entry_word = 6'd25;
+      {3'd1, ENTRY_J53}: entry_word = 6'd3;
+      {3'd1, ENTRY_J54}: entry_word = 6'd9;
+      {3'd1, ENTRY_J55}: entry_word = 6'd10;
+      {3'd2, ENTRY_F0}: entry_word = 6'd31;
+      {3'd2, ENTRY_F1}: entry_word = 6'd29;
+      {3'd2, ENTRY_COS}: entry_word = 6'd26;
+      {3'd2, ENTRY_SIN}: entry_word = 6'd28;
+      {3'd2, ENTRY_R}: entry_word = 6'd23;
+      {3'd2, ENTRY_VY}: entry_word = 6'd22;
+      {3'd2, ENTRY_J43}: entry_word = 6'd35;
+      {3'd2, ENTRY_J44}: entry_word = 6'd14;
+      {3'd2, ENTRY_J45}: entry_word = 6'd17;
+      {3'd2, ENTRY_J53}: entry_word = 6'd16;
+      {3'd2, ENTRY_J54}: entry_word = 6'd24;
+      {3'd2, ENTRY_J55}: entry_word = 6'd6;
+      {3'd3, ENTRY_F0}: entry_word = 6'd1;
+      {3'd3, ENTRY_F1}: entry_word = 6'd37;
+      {3'd3, ENTRY_COS}: entry_word = 6'd25;
+      {3'd3, ENTRY_SIN}: entry_word = 6'd3;
+      {3'd3, ENTRY_R}: entry_word = 6'd15;
       {3'd3, ENTRY_VY}: entry_word = 6'd21;
-      {3'd3, ENTRY_J43}: entry_word = 6'd5;
-      {3'd3, ENTRY_J44}: entry_word = 6'd8;
-      {3'd3, ENTRY_J45}: entry_word = 6'd11;
-      {3'd3, ENTRY_J53}: entry_word = 6'd6;
-      {3'd3, ENTRY_J54}: entry_word = 6'd9;
-      {3'd3, ENTRY_J55}: entry_word = 6'd12;
-      {3'd4, ENTRY_F0}: entry_word = 6'd28;
-      {3'd4, ENTRY_F1}: entry_word = 6'd24;
-      {3'd4, ENTRY_COS}: entry_word = 6'd32;
-      {3'd4, ENTRY_SIN}: entry_word = 6'd27;
-      {3'd4, ENTRY_R}: entry_word = 6'd31;
-      {3'd4, ENTRY_VY}: entry_word = 6'd26;
-      {3'd4, ENTRY_J43}: entry_word = 6'd40;
-      {3'd4, ENTRY_J44}: entry_word = 6'd30;
-      {3'd4, ENTRY_J45}: entry_word = 6'd28;
-      {3'd4, ENTRY_J53}: entry_word = 6'd39;
-      {3'd4, ENTRY_J54}: entry_word = 6'd41;
-      {3'd4, ENTRY_J55}: entry_word = 6'd38;
+      {3'd3, ENTRY_J43}: entry_word = 6'd40;
+      {3'd3, ENTRY_J44}: entry_word = 6'd41;
+      {3'd3, ENTRY_J45}: entry_word = 6'd33;
+      {3'd3, ENTRY_J53}: entry_word = 6'd10;
+      {3'd3, ENTRY_J54}: entry_word = 6'd42;
+      {3'd3, ENTRY_J55}: entry_word = 6'd43;
+      {3'd4, ENTRY_F0}: entry_word = 6'd8;
+      {3'd4, ENTRY_F1}: entry_word = 6'd19;
+      {3'd4, ENTRY_COS}: entry_word = 6'd11;
+      {3'd4, ENTRY_SIN}: entry_word = 6'd9;
+      {3'd4, ENTRY_R}: entry_word = 6'd29;
+      {3'd4, ENTRY_VY}: entry_word = 6'd30;
+      {3'd4, ENTRY_J43}: entry_word = 6'd24;
+      {3'd4, ENTRY_J44}: entry_word = 6'd26;
+      {3'd4, ENTRY_J45}: entry_word = 6'd23;
+      {3'd4, ENTRY_J53}: entry_word = 6'd22;
+      {3'd4, ENTRY_J54}: entry_word = 6'd27;
+      {3'd4, ENTRY_J55}: entry_word = 6'd28;
       default: entry_word = '0;
     endcase
   end

@@ -10,19 +10,41 @@ from graph import Val
 UPDATE, UPDATE_LEN = lanes.update_pattern()
 FINAL, FINAL_LEN = lanes.final_pattern()
 INIT, INIT_LEN = lanes.init_pattern()
+# Chosen schedules: the model period is the lanes' 488 cycles a node, and stage 1 starts as soon as
+# the scalar program has its first Jacobian entries.
+MODEL_PERIOD = 488
+MODEL_STAGE_ONE = 82
+MODEL_SEED = None
+EXPAND_PERIOD = 55
 TRIGGER_LEAD = 2          # a trigger in line t puts the pattern's first line in the register at t+2
 HUB_TO_REQUEST = 10
 PHI_MARGIN = 6       # last term in the register at o: U0 at o+4, result o+12, popped o+13 at best
 
 
+def stage_starts(l1):
+    """Pattern start of each stage; a stage runs its pattern once for each column."""
+    return {1: l1, 2: l1 + 2 * UPDATE_LEN, 3: l1 + 4 * UPDATE_LEN, 4: l1 + 6 * UPDATE_LEN}
+
+
+def column_reads(s, L):
+    """(read cycle, entry) of the Jacobian entries that stage s reads, both columns."""
+    pattern, length = (FINAL, FINAL_LEN) if s == 4 else (UPDATE, UPDATE_LEN)
+    out = []
+    for column in range(lanes.COLUMNS):
+        for o, entry, _ in lanes.j_reads(pattern):
+            out.append((L[s] + column * length + o + 2, entry))
+    return out
+
+
 def hub_pops(l4):
     """Cycles at which the sbank write requests of one node's totals are registered."""
     pushes = []
-    for o, line in sorted(FINAL.items()):
-        if line['to_hub']:
-            push = l4 + o + 4 + 8          # result register of the lanes
-            pushes.append((push, line['row']))
-    queues = {lane: [] for lane in range(2, 8)}
+    for column in range(lanes.COLUMNS):
+        for o, line in sorted(FINAL.items()):
+            if line['to_hub']:
+                push = l4 + column * FINAL_LEN + o + 4 + 8          # result register of the lanes
+                pushes.append((push, line['row']))
+    queues = {lane: [] for lane in lanes.SENSITIVITY_LANES}
     t = min(p for p, _ in pushes)
     requests = []
     most = 0
@@ -30,13 +52,13 @@ def hub_pops(l4):
     k = 0
     while k < len(events) or any(queues.values()):
         # consumer port sees entries pushed in earlier cycles
-        waiting = [lane for lane in range(2, 8) if queues[lane] and queues[lane][0][0] < t]
+        waiting = [lane for lane in lanes.SENSITIVITY_LANES if queues[lane] and queues[lane][0][0] < t]
         if waiting:
             lane = waiting[0]
             queues[lane].pop(0)
             requests.append((t + 1, lane))
         while k < len(events) and events[k][0] == t:
-            for lane in range(2, 8):
+            for lane in lanes.SENSITIVITY_LANES:
                 queues[lane].append(events[k])
             k += 1
         most = max(most, max(len(q) for q in queues.values()))
@@ -46,16 +68,15 @@ def hub_pops(l4):
 
 def plan_model(P, l1, verbose=True, seed=None):
     g = graph.model_node()
-    L = {1: l1, 2: l1 + UPDATE_LEN, 3: l1 + 2 * UPDATE_LEN, 4: l1 + 3 * UPDATE_LEN}
-    assert L[1] + P >= L[4] + FINAL_LEN, 'lane patterns overlap'
+    L = stage_starts(l1)
+    assert L[1] + P >= L[4] + 2 * FINAL_LEN, 'lane patterns overlap'
 
     # deadlines of the Jacobian entries
     deadline = {}
     for s in (1, 2, 3, 4):
-        pattern = FINAL if s == 4 else UPDATE
-        for o, entry, _ in lanes.j_reads(pattern):
+        for read, entry in column_reads(s, L):
             val = g.jents[s][entry]
-            limit = L[s] + o + 1 - val.op.lat
+            limit = read - 1 - val.op.lat
             deadline[val.op] = min(deadline.get(val.op, 10 ** 6), limit)
 
     # rollout: phi goes back to memory before the next node reads it as x0
@@ -74,10 +95,8 @@ def plan_model(P, l1, verbose=True, seed=None):
     # lane reads of the Jacobian entries
     late = []
     for s in (1, 2, 3, 4):
-        pattern = FINAL if s == 4 else UPDATE
-        for o, entry, _ in lanes.j_reads(pattern):
+        for read, entry in column_reads(s, L):
             val = g.jents[s][entry]
-            read = L[s] + o + 2
             val.lane_reads.append(read)
             if val.op.t + val.op.lat + 1 > read:
                 late.append((s, entry, val.op.t + val.op.lat + 1 - read))
@@ -115,6 +134,10 @@ def plan_model(P, l1, verbose=True, seed=None):
               (P, L, len(g.ops), max(placed.values()), end, used, peak, most))
     return dict(g=g, P=P, L=L, where=where, side_where=side_where, requests=requests, end=end,
                 mrt=mrt)
+
+
+def model_plan(verbose=True):
+    return plan_model(MODEL_PERIOD, MODEL_STAGE_ONE, verbose=verbose, seed=MODEL_SEED)
 
 
 def plan_expand(P, verbose=True, seeds=200):

@@ -9,11 +9,13 @@ import fp32  # noqa: E402
 import nmpc_model as M  # noqa: E402
 import scenario  # noqa: E402
 import emit  # noqa: E402
+import lanes as LP  # noqa: E402
 import plan as PL  # noqa: E402
 import sim  # noqa: E402
 
 F = fp32.from_float
 START_TO_LINE = 2       # start pulse in cycle 0, first line in the register at cycle 2
+LAST_LINE_TO_DONE = 8   # the done pulse, once the last request has reached its memory
 
 
 def stage_jacobians(x0, u, cfg):
@@ -102,7 +104,7 @@ def run_model(plan, eng):
                 break
             timeline[START_TO_LINE + k * P + line] = (rom.lines[line], k)
     last = max(timeline)
-    lane_queue = {START_TO_LINE + o: (lane_lines[starts['INIT'][0] + o], 0, 0) for o in range(starts['INIT'][1])}
+    lane_queue = {START_TO_LINE + o: (lane_lines[starts['INIT'][0] + o], 0, 0, 0) for o in range(starts['INIT'][1])}
 
     def enabled(k):
         return lambda f: (k >= 1) if f['carry'] else (k <= 19)
@@ -118,13 +120,16 @@ def run_model(plan, eng):
                 name = 'FINAL' if f['stage'] == 4 else 'UPDATE'
                 start, length = starts[name]
                 node = k - f['carry']
-                for o in range(length):
-                    if cycle + 2 + o in lane_queue:
-                        m.err('lane patterns overlap at %d' % (cycle + 2 + o))
-                    lane_queue[cycle + 2 + o] = (lane_lines[start + o], f['stage'], node)
+                # the pattern runs once for each column, back to back
+                for column in range(LP.COLUMNS):
+                    for o in range(length):
+                        at = cycle + 2 + column * length + o
+                        if at in lane_queue:
+                            m.err('lane patterns overlap at %d' % at)
+                        lane_queue[at] = (lane_lines[start + o], f['stage'], node, column)
         if cycle in lane_queue:
-            line, stage, node = lane_queue[cycle]
-            m.lane_issue(cycle, line, stage, node, table)
+            line, stage, node, column = lane_queue[cycle]
+            m.lane_issue(cycle, line, stage, node, column, table)
         m.lane_step(cycle)
         m.hub_step(cycle)
         m.end_of_cycle(cycle)
@@ -159,15 +164,23 @@ def run_model(plan, eng):
             for b in range(2):
                 if m.mem['tb0'].words[126 + 2 * k + b] != eng.inputs[k][b]:
                     misses += 1
-    print('model phase: %d cycles to the last line, %d lane operands checked, %d misses, %d errors' %
-          (last + 1, m.lane_operand_checks, misses, len(m.errors)))
+    done = last + LAST_LINE_TO_DONE
+    last_request = max(c for _, c in m.requests)
+    if last_request + 1 >= done:
+        m.err('last memory request in cycle %d, done pulse in %d' % (last_request, done))
+    if m.hub_count != 20 * 36:
+        m.err('%d lane totals reached the sensitivity banks, 720 expected' % m.hub_count)
+    print('model phase: %d cycles from start to done, %d a node, %d lane operands and %d register map reads '
+          'checked, %d bank reads, result queue at most %d, %d misses, %d errors' %
+          (done, P, m.lane_operand_checks, m.register_map_checks, m.bank_reads, m.queue_most, misses,
+           len(m.errors)))
     for e in m.errors[:10]:
         print('  ', e)
-    return misses + len(m.errors)
+    return misses + len(m.errors), done
 
 
 if __name__ == '__main__':
-    plan = PL.plan_model(254, 128, seed=28)
+    plan = PL.model_plan()
     run_model(plan, scenario_engine(0, True))
     run_model(plan, scenario_engine(3, False))
 
@@ -239,7 +252,8 @@ def run_expand(plan, eng, x_meas):
                 misses += 1
                 if misses < 10:
                     print('u_%d[%d] %08x model %08x' % (k, b, m.mem['tb0'].words[126 + 2 * k + b], eng.inputs[k][b]))
-    print('expansion: %d cycles to the last line, %d misses, %d errors' % (last + 1, misses, len(m.errors)))
+    done = last + LAST_LINE_TO_DONE
+    print('expansion: %d cycles from start to done, %d misses, %d errors' % (done, misses, len(m.errors)))
     for e in m.errors[:10]:
         print('  ', e)
-    return misses + len(m.errors)
+    return misses + len(m.errors), done

@@ -3,7 +3,7 @@
 from graph import Val, Mem
 import lanes
 
-SCRATCH = 64
+SCRATCH = 48          # words of the scratch file
 SIDES = 4
 
 

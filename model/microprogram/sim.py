@@ -10,6 +10,7 @@ import emit  # noqa: E402
 import lanes as LP  # noqa: E402
 
 SB = 0x80000000
+RESULT_QUEUE = 4
 
 
 def canon(v):
@@ -95,10 +96,14 @@ class Machine:
         self.errors = []
         self.requests = {}   # (bank, cycle) -> who
         self.lane_sim = lane_sim
-        self.lanes = {j: dict(rf=[0] * 16, bank=[0] * 256) for j in range(8)}
+        # every register and bank word holds (value, contents) for the register map check
+        self.lanes = {k: dict(rf=[(0, None)] * 16, bank=[(0, None)] * 512) for k in LP.SENSITIVITY_LANES}
         self.lane_events = []
-        self.queues = {j: [] for j in range(8)}
-        self.hub_regs = []
+        self.queues = {k: [] for k in LP.SENSITIVITY_LANES}
+        self.queue_most = 0
+        self.hub_count = 0
+        self.bank_reads = 0
+        self.register_map_checks = 0
         self.lane_operand_checks = 0
         self.bitwork = []
 
@@ -213,8 +218,8 @@ class Machine:
         for m in self.mem.values():
             m.end_of_cycle(cycle)
 
-    # Lanes 2..7 and the hub, at micro-operation level
-    def lane_issue(self, cycle, line, stage, node, table):
+    # Lanes 0 to 2 and the hub, at micro-operation level
+    def lane_issue(self, cycle, line, stage, node, column, table):
         """A lane line in the lane micro-instruction register at `cycle`."""
         if line is None:
             return
@@ -222,8 +227,21 @@ class Machine:
         ev['u0'] = cycle + 4
         ev['stage'] = stage
         ev['node'] = node
+        ev['column'] = column if line['label_column'] is None else line['label_column']
+        ev['pattern_column'] = column
         ev['table'] = table
         ev['operand_cycle'] = cycle + 2
+        if ev['op'] == 'MAC' and ev['b'] == 'BANK':
+            ev['read_word'] = LP.bank_read_word(line, stage, column)
+        if ev['wr_bank']:
+            ev['write_word'] = LP.column_word(line['bwaddr'], column)
+        ev['ra'] = LP.column_register(line['ra'], column)
+        ev['rb'] = LP.column_register(line['rb'], column)
+        ev['wd'] = LP.column_register(line['wd'], column)
+        for reg, used in ((ev['ra'], ev['a'] == 'RF'), (ev['rb'], ev['b'] == 'RF'),
+                          (ev['wd'], ev['wr_rf'] or ev['op'] == 'LOAD')):
+            if used and not 0 <= reg < 16:
+                self.err('cycle %d: register %d outside the file' % (cycle, reg))
         self.lane_events.append(ev)
 
     def lane_operand(self, cycle):
@@ -247,33 +265,83 @@ class Machine:
                              (ev['node'], stage, kind, name, value, want))
             ev['value'] = value
 
+    def version(self, ev, when):
+        node, stage = ev['node'], ev['stage']
+        if when == 'cur':
+            return (node, stage)
+        if when == 'prev':
+            return (node, stage - 1)
+        return (node, stage + 1) if stage < 4 else (node + 1, 1)
+
+    def resolve(self, ev, label):
+        """Concrete contents that a label names for this operation."""
+        if label is None:
+            return None
+        kind = label[0]
+        column = ev['column']
+        if kind == 'T' and label[2] == 'prev' and ev['stage'] == 1:
+            return ('I', label[1], column)
+        if kind in ('S', 'K', 'T'):
+            return (kind, label[1], column) + self.version(ev, label[2])
+        if kind == 'I':
+            return ('I', label[1], column)
+        return label
+
+    def check_holds(self, cycle, lane, place, held, ev, label):
+        want = self.resolve(ev, label)
+        self.register_map_checks += 1
+        if held != want:
+            self.err('cycle %d: lane %d %s holds %s, node %d stage %d column %d wants %s' %
+                     (cycle, lane, place, held, ev['node'], ev['stage'], ev['column'], want))
+
     def lane_step(self, cycle):
-        lanes = range(2, 8)
-        writes_now = []
+        writes_now = [ev for ev in self.lane_events if ev['u0'] + 8 == cycle and ev['op'] == 'MAC' and ev['last']]
+
+        # Bank reads leave from the hub's column register, one cycle ahead of U0
         for ev in self.lane_events:
-            if ev['u0'] + 8 == cycle and ev['op'] == 'MAC' and ev['last']:
-                writes_now.append(ev)
+            if ev['u0'] - 1 != cycle or ev['op'] != 'MAC' or ev['b'] != 'BANK':
+                continue
+            bank = ev['read_word'] >> 8
+            self.bank_reads += 1
+            for w in writes_now:
+                if w['wr_bank'] and (w['write_word'] >> 8) == bank:
+                    self.err('cycle %d: bank %d read for U0 in %d and written by U0 of %d' %
+                             (cycle, bank, ev['u0'], w['u0']))
+            for lane in LP.SENSITIVITY_LANES:
+                if (ev['mask'] >> lane) & 1:
+                    ev.setdefault('bank_word', {})[lane] = self.lanes[lane]['bank'][ev['read_word']]
+
         for ev in self.lane_events:
-            if ev['u0'] == cycle and ev['op'] == 'MAC' and ev['b'] == 'BANK':
-                if any(w['wr_bank'] for w in writes_now):
-                    self.err('cycle %d: lane bank read and write' % cycle)
             if ev['u0'] + 2 != cycle:
                 continue
-            for lane in lanes:
+            if ev['mask'] & ~LP.MASK:
+                self.err('cycle %d: operation for an idle lane' % cycle)
+            for lane in LP.SENSITIVITY_LANES:
                 if not (ev['mask'] >> lane) & 1:
                     continue
                 st = self.lanes[lane]
                 if ev['op'] == 'LOAD':
-                    st.setdefault('rf_next', []).append((ev['wd'], ev['value']))
+                    st.setdefault('rf_next', []).append((ev['wd'], (ev['value'], self.resolve(ev, ev['label']))))
                     continue
                 for reg in ([ev['ra']] if ev['a'] == 'RF' else []) + ([ev['rb']] if ev['b'] == 'RF' else []):
                     if any(w['wr_rf'] and w['wd'] == reg and (w['mask'] >> lane) & 1 for w in writes_now):
                         self.err('cycle %d: lane %d reads r%d as it is written' % (cycle, lane, reg))
-                a = {'OPND': ev.get('value'), 'RF': st['rf'][ev['ra']], 'ONE': fp32.ONE}[ev['a']]
-                braddr = ev['braddr']
-                if isinstance(braddr, tuple):
-                    braddr = (LP.I_BANK if ev['stage'] == 1 else LP.T_BANK)[braddr[1]]
-                b = {'RF': st['rf'][ev['rb']], 'BANK': st['bank'][braddr], 'ONE': fp32.ONE}[ev['b']]
+                    if any(w['op'] == 'LOAD' and w['u0'] + 2 == cycle and w['wd'] == reg and (w['mask'] >> lane) & 1
+                           for w in self.lane_events):
+                        self.err('cycle %d: lane %d reads r%d as it is loaded' % (cycle, lane, reg))
+                if ev['a'] == 'RF':
+                    a, held = st['rf'][ev['ra']]
+                    self.check_holds(cycle, lane, 'r%d' % ev['ra'], held, ev, ev['expect_a'])
+                else:
+                    a = {'OPND': ev.get('value'), 'ONE': fp32.ONE}[ev['a']]
+                if ev['b'] == 'RF':
+                    b, held = st['rf'][ev['rb']]
+                    self.check_holds(cycle, lane, 'r%d' % ev['rb'], held, ev, ev['expect_b'])
+                elif ev['b'] == 'BANK':
+                    b, held = ev['bank_word'][lane]
+                    self.check_holds(cycle, lane, 'word %03x' % ev['read_word'], held, ev, ev['expect_b'])
+                else:
+                    b = fp32.ONE
                 prod = fp32.mul(a, b)
                 sums = st.setdefault('sums', {})
                 if ev['first']:
@@ -286,37 +354,46 @@ class Machine:
                     total = fp32.add(prev[0], prod)
                 sums[ev['u0']] = (total, ev['last'])
                 ev.setdefault('result', {})[lane] = total
+
         # finished sums at the end of this cycle
         for ev in writes_now:
-            for lane in lanes:
+            for lane in LP.SENSITIVITY_LANES:
                 if not (ev['mask'] >> lane) & 1:
                     continue
                 st = self.lanes[lane]
                 value = ev['result'][lane]
+                label = self.resolve(ev, ev['label'])
                 if ev['wr_rf']:
-                    st.setdefault('rf_next', []).append((ev['wd'], value))
+                    st.setdefault('rf_next', []).append((ev['wd'], (value, label)))
                 if ev['wr_bank']:
-                    st['bank'][ev['bwaddr']] = value
+                    st['bank'][ev['write_word']] = (value, label)
                 if ev['to_hub']:
-                    self.queues[lane].append((cycle, ev['node'], ev['row'], value))
-                    if len(self.queues[lane]) > 4:
+                    self.queues[lane].append((cycle, ev['node'], ev['row'], ev['pattern_column'], value))
+                    self.queue_most = max(self.queue_most, len(self.queues[lane]))
+                    if len(self.queues[lane]) > RESULT_QUEUE:
                         self.err('cycle %d: lane %d queue overflow' % (cycle, lane))
-        for lane in lanes:
+        for lane in LP.SENSITIVITY_LANES:
             st = self.lanes[lane]
-            for reg, value in st.pop('rf_next', []):
-                st['rf'][reg] = value
+            for reg, entry in st.pop('rf_next', []):
+                st['rf'][reg] = entry
+        self.lane_events = [ev for ev in self.lane_events if ev['u0'] + 8 >= cycle]
 
     def hub_step(self, cycle):
-        for lane in range(8):
+        for lane in LP.SENSITIVITY_LANES:
             q = self.queues[lane]
             if q and q[0][0] < cycle:
-                pushed, node, row, value = q.pop(0)
-                if lane < 6:
-                    offset = 4 * row + lane - 2
-                else:
-                    offset = 24 + 2 * row + lane - 6
+                pushed, node, row, column, value = q.pop(0)
+                offset = total_offset(lane, column, row)
                 bank = 'sb%d' % (node % 4)
                 self.claim(bank, cycle + 1, 'hub')
                 self.mem[bank].request(cycle + 1, True, 50 * (node // 4) + offset, value)
-                self.hub_count = getattr(self, 'hub_count', 0) + 1
+                self.hub_count += 1
                 break
+
+
+def total_offset(lane, column, row):
+    """Record offset of a lane total: A_k column j at 4i + (j - 2), B_k column j - 6 at 24 + 2i + (j - 6)."""
+    j = LP.column_of(lane, column)
+    if j < 6:
+        return 4 * row + j - 2
+    return 24 + 2 * row + j - 6

@@ -8,18 +8,13 @@ module model_eval_tb;
 
   localparam int WORDS = 256;
   localparam int MEMORIES = 6;
-  localparam int CASE_WORDS = 1 + 25 + 6 + 2 * MEMORIES * WORDS + 1;
+  localparam int CASE_WORDS = 1 + 25 + 6 + 2 * MEMORIES * WORDS + 2;
   localparam int MAX_CASES = 16;
   localparam logic [31:0] KIND = 32'h4D45_0000;
   localparam logic [31:0] END_MARK = 32'h454E_4421;
   localparam int TIMEOUT = 20000;
-
-  // Lines fetched by each phase, plus two cycles to the first line and seven to the done pulse
-  localparam int OVERHEAD = 9;
-  localparam int MODEL_CYCLES = NODES * MODEL_PERIOD + MODEL_LAST_LINE + 1 + OVERHEAD;
-  localparam int EXPAND_CYCLES = PROLOGUE_LINES + NODES * EXPAND_PERIOD + EXPAND_LAST_LINE + 1 + EPILOGUE_LINES
-                               + OVERHEAD;
   localparam int REPORT_LIMIT = 20;
+  localparam int IDLE_LANE = 3;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -45,7 +40,7 @@ module model_eval_tb;
   lane_uop_t    uop;
   opnd_src_e    operand_source;
   logic [31:0]  operand_value;
-  logic [2:0]   operand_lane;
+  logic [LANE_BITS-1:0] operand_lane;
   logic         result_valid;
   lane_result_t result;
   logic         result_ready;
@@ -108,8 +103,9 @@ module model_eval_tb;
     .result_ready(result_ready)
   );
 
-  // Memories: the unit's six ports first, then one bank per lane
-  localparam int ALL_MEMORIES = MEMORIES + LANES;
+  // Memories: the unit's six ports first, then the Hessian banks, lane k's north bank at MEMORIES + k
+  // and its south bank at MEMORIES + LANES + k
+  localparam int ALL_MEMORIES = MEMORIES + 2 * LANES;
 
   logic        port_request [ALL_MEMORIES];
   logic        port_write [ALL_MEMORIES];
@@ -146,11 +142,16 @@ module model_eval_tb;
       .uop_valid(lane_uop_valid[lane]),
       .uop(lane_uop[lane]),
       .operand(lane_operand[lane]),
-      .bank_request(port_request[MEMORIES+lane]),
-      .bank_write(port_write[MEMORIES+lane]),
-      .bank_address(port_address[MEMORIES+lane]),
-      .bank_write_data(port_data[MEMORIES+lane]),
-      .bank_read_data(port_read[MEMORIES+lane]),
+      .north_request(port_request[MEMORIES+lane]),
+      .north_write(port_write[MEMORIES+lane]),
+      .north_address(port_address[MEMORIES+lane]),
+      .north_write_data(port_data[MEMORIES+lane]),
+      .north_read_data(port_read[MEMORIES+lane]),
+      .south_request(port_request[MEMORIES+LANES+lane]),
+      .south_write(port_write[MEMORIES+LANES+lane]),
+      .south_address(port_address[MEMORIES+LANES+lane]),
+      .south_write_data(port_data[MEMORIES+LANES+lane]),
+      .south_read_data(port_read[MEMORIES+LANES+lane]),
       .result_valid(lane_result_valid[lane]),
       .result_data(lane_result_data[lane]),
       .result_tag(lane_result_tag[lane]),
@@ -210,6 +211,8 @@ module model_eval_tb;
     int          base;
     int          pulses;
     int          expected_nonfinite;
+    int          expected_cycles;
+    int          idle_lane_ops;
     int          dones;
     int          start_cycle;
     logic [31:0] cfg_words [25];
@@ -251,6 +254,13 @@ module model_eval_tb;
       end
     end
 
+    // The Hessian banks hold the last step's H, so a read before the set-up writes shows
+    for (int memory = MEMORIES; memory < ALL_MEMORIES; memory++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        store[memory][w] = $urandom;
+      end
+    end
+
     model_rollout = rollout;
     model_start = !expand;
     expand_start = expand;
@@ -263,9 +273,12 @@ module model_eval_tb;
     pulses = 0;
     dones = 0;
     cycles = 0;
+    idle_lane_ops = 0;
     for (int wait_cycles = 0; wait_cycles < TIMEOUT; wait_cycles++) begin
       @(negedge clk);
       pulses += int'(nonfinite);
+      idle_lane_ops += int'(lane_uop_valid[IDLE_LANE] || port_request[MEMORIES+IDLE_LANE]
+                            || port_request[MEMORIES+LANES+IDLE_LANE]);
       if (model_done || expand_done) begin
         dones++;
         if (model_done !== !expand || expand_done !== expand) begin
@@ -275,19 +288,27 @@ module model_eval_tb;
         break;
       end
     end
+    expected_cycles = int'(case_word(index, CASE_WORDS - 1));
     if (dones == 0) begin
       miss($sformatf("case %0d %s: no done within %0d cycles", index, name, TIMEOUT));
-    end else if (cycles != (expand ? EXPAND_CYCLES : MODEL_CYCLES)) begin
-      miss($sformatf("case %0d %s: %0d cycles, the schedule gives %0d", index, name, cycles,
-                     expand ? EXPAND_CYCLES : MODEL_CYCLES));
+    end else if (cycles != expected_cycles) begin
+      miss($sformatf("case %0d %s: %0d cycles, the schedule model gives %0d", index, name, cycles,
+                     expected_cycles));
+    end
+    if (idle_lane_ops != 0) begin
+      miss($sformatf("case %0d %s: lane %0d or its banks active in %0d cycles", index, name, IDLE_LANE,
+                     idle_lane_ops));
     end
 
     // Nothing may move after done
     repeat (8) begin
+      logic moved;
       @(negedge clk);
-      if (model_done || expand_done || nonfinite || uop_valid || tbank0_request.request
-          || tbank1_request.request || sbank_request[0].request || sbank_request[1].request
-          || sbank_request[2].request || sbank_request[3].request) begin
+      moved = model_done || expand_done || nonfinite || uop_valid || result_valid || (lane_uop_valid != '0);
+      for (int memory = 0; memory < ALL_MEMORIES; memory++) begin
+        moved = moved || port_request[memory];
+      end
+      if (moved) begin
         miss($sformatf("case %0d %s: activity after done", index, name));
       end
     end
@@ -307,7 +328,7 @@ module model_eval_tb;
     end
 
     // One pulse for each cycle with a non-finite result, so never more pulses than results
-    expected_nonfinite = int'(case_word(index, CASE_WORDS - 1));
+    expected_nonfinite = int'(case_word(index, CASE_WORDS - 2));
     if ((pulses == 0) != (expected_nonfinite == 0) || pulses > expected_nonfinite) begin
       miss($sformatf("case %0d %s: %0d non-finite pulses for %0d non-finite results", index, name, pulses,
                      expected_nonfinite));
