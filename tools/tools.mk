@@ -132,12 +132,12 @@ STDCELL_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 SRAM_VERILOG_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SCAN_OUTPUTS = scan_core_out|scan_fabric_out
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb ;
 
 # The macro's own model is read only for its pins, since it stays a black box.
-eqcheck: $(EQCHECK_NETLIST)
+equivalence: $(EQCHECK_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	cd $(PROJECT_ROOT) && $(GATESYN) ref --top $(call DESIGN_FIELD,top) --threads $(EQCHECK_THREADS) \
