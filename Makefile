@@ -9,8 +9,9 @@ UNITS = fp lane port qp model_eval condense
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/handoff.mk
 
-.PHONY: test xprop check-model vectors unit bench early check-floorplan signoff lock
+.PHONY: test xprop check-model vectors unit bench early check-floorplan signoff lock handoff
 
 # Reference model
 check-model:
@@ -53,9 +54,13 @@ test: check-model unit xprop bench layout-checks
 # targets, the clock targets, the scan shift, equivalence with the RTL, and
 # sign-off's routing, slack and crossing checks on the routed layout.
 layout-checks: eco placed-def
-	$(MAKE) early check-floorplan clock-insertion scan-shift eqcheck
+	$(MAKE) early check-floorplan clock-insertion scan-shift equivalence
 	$(SIGNOFF) run $(CONFIG) --only routing,slack,crossings --out build/signoff_layout_checks
 
 # Microprogram tables of the model evaluator
 microprogram:
 	cd model/microprogram && $(PYTHON) svgen.py ../../rtl
+
+# Hand-off views of the base revision under build/handoff/base; handoff-eco
+# writes those of revision B under build/handoff/eco
+handoff: handoff-views-base

@@ -2,27 +2,106 @@ Integration notes
 =================
 
 ``palila_nmpc`` is one hard block between the sensor-fusion block on its west
-side and the actuator timer block on its east side. These notes say what the
-chip must provide and what it gets. Ports, packets and registers are in the
-interface document (Palila-NMPC interface).
+side and the actuator timer block on its east side. We deliver it in two
+revisions, the base revision and revision B, which differ only in one
+function of the QP unit (see Revisions below). These notes say what the chip
+must provide and what it gets. Ports, packets and registers are in the
+interface document (Palila-NMPC interface), and the floorplan is derived in
+the specification (Palila-NMPC engine specification, section Physical design).
+
+Pins
+----
+
+Every signal pin sits on the die edge that faces the logic it serves, inside a
+stretch of the edge kept 10 um clear of the neighbouring macros. Pins are
+0.2 um wide and 0.72 um deep. The abstract LEF gives each pin's exact place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 8 28 20
+
+   * - edge
+     - ports
+     - pins
+     - stretch
+     - layer
+   * - north
+     - ``pkt_*``, ``clk_fabric``, ``rst_fabric_n``
+     - 72
+     - between ``u_tbank_0`` and ``u_hbank_2``
+     - Metal2
+   * - west
+     - ``state_*``
+     - 201
+     - between ``u_sbank_1`` and ``u_sbank_0``
+     - Metal3
+   * - east
+     - ``cmd_*``
+     - 65
+     - between ``u_sbank_3`` and ``u_sbank_2``
+     - Metal3
+   * - south
+     - ``bist_*``, ``scan_*``, ``test_mode``
+     - 161
+     - between ``u_tbank_1`` and ``u_hbank_6``, outward from the middle
+     - Metal2 and Metal4 in turn
+   * - south
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - 8 um window in the middle of the south stretch
+     - Metal2
+
+The south pins do not fit the channel on one layer, so they stand on every
+0.48 um track and alternate between Metal2 and Metal4, which leaves two free
+tracks between neighbouring pins of the same layer. The chip must reach them
+on both layers.
+
+Supplies and the chip grid
+--------------------------
+
+The block's supply pins are its TopMetal1 straps for ``VDD`` and ``VSS``
+(the SRAMs' ``VDDARRAY!`` is joined to ``VDD`` inside the block). The chip
+joins them from its TopMetal2 straps, which cross the block's TopMetal1 straps
+at the chip's strap pitch. The block draws nothing on TopMetal2. Its abstract
+obstructs Metal1 to TopMetal1 over the whole die, so the chip routes only
+TopMetal2 across it.
+
+Sign-off feeds the block's static IR-drop analysis only at those crossing
+points, not along the whole straps. The block's sign-off assumes one chip
+TopMetal2 strap of each net every 180 um, running east to west, with ``VDD``
+at 60 um + k 180 um and ``VSS`` at 150 um + k 180 um above the die's lower
+edge. Each crossing with a TopMetal1 strap of the same net is a feed point
+(968 for ``VDD`` and 890 for ``VSS``). A chip grid that is sparser than this
+needs the block's drop checked again. The block is one level, so its whole 3%
+per rail is its own.
 
 Clocks and resets
 -----------------
 
 ``clk_core`` (155 MHz) enters at the south centre and must come from the same
 balanced core tree as the two neighbours, because the west and east budgets
-count from the mean clock arrival at the block's port registers. The block's
-own insertion delay is at most 3.0 ns at the slow corner, and the chip tree
-should balance its other leaves to that figure. ``clk_fabric`` (100 MHz)
-enters at the north edge and is asynchronous to ``clk_core``.
+count from the mean clock arrival at the block's port registers. The chip tree
+should balance its other leaves against the block's own insertion delay. On
+the last measured layout (run r06, 8 lanes) ``clk_core`` reached every flop and
+SRAM clock pin in 1.71 to 2.03 ns at the slow corner, with 0.32 ns of skew.
+The block's limit is 3.0 ns. The timing models carry the tree's delay as
+clock-tree arcs on both clock pins, so chip timing with the models sees it.
+``clk_fabric`` (100 MHz) enters at the north edge, is asynchronous to
+``clk_core`` and has its own small tree.
 
 Both resets are asserted asynchronously and must be held low for at least 16
 cycles of ``clk_fabric`` (160 ns) with both clocks running. The block
 synchronizes their release itself. In scan test, ``test_mode`` must be high
-so that the reset pins reach the flops directly.
+so that the reset pins reach the flops directly. A fabric reset alone leaves
+the engine and its step running, and the host sees the packet link come back
+with a reset status packet (interface document, section Resets).
 
-Port timing
------------
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's port registers,
+and every minimum delay is 0 ns. The block is timed with an ``sg13g2_buf_4``
+driving each input and 10 fF on each output.
 
 .. list-table::
    :header-rows: 1
@@ -30,57 +109,169 @@ Port timing
    * - ports
      - edge
      - clock
-     - budget given to the block
+     - input delay
+     - output delay
    * - ``pkt_*``
      - north
      - ``clk_fabric``
-     - input 4.5 ns, output 4.5 ns
+     - 4.5 ns
+     - 4.5 ns
    * - ``state_*``
      - west
      - ``clk_core``
-     - input 2.9 ns
+     - 2.9 ns
+     -
    * - ``cmd_*``
      - east
      - ``clk_core``
-     - output 2.6 ns
+     -
+     - 2.6 ns
    * - ``bist_*``
      - south
      - ``clk_core``
-     - as the constraints state in the functional mode
+     - 3.2 ns
+     - 3.2 ns
+   * - ``scan_core_*``
+     - south
+     - ``clk_core``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_fabric_*``
+     - south
+     - ``clk_fabric``
+     - 2.0 ns
+     - 2.0 ns
 
-Every port is driven or sampled by a register next to its pin, and the block
-is timed with an ``sg13g2_buf_4`` driving each input and 10 fF on each output.
-
-Power
------
-
-The block's supply pins are its TopMetal1 straps for ``VDD`` and ``VSS``
-(the SRAMs' ``VDDARRAY!`` is joined to ``VDD`` inside the block). The chip
-joins them from its TopMetal2 straps, which cross the block's TopMetal1 straps
-at the chip's strap pitch. Sign-off feeds the block's static IR-drop analysis
-only at those crossing points, not along the whole straps. The block's sign-off
-assumes one chip TopMetal2 strap of each net every 180 um, running east to
-west, with ``VDD`` at 60 um + k 180 um and ``VSS`` at 150 um + k 180 um above
-the die's lower edge. Each crossing with a TopMetal1 strap of the same net is a
-feed point (968 for ``VDD`` and 890 for ``VSS``). A chip grid that is sparser
-than this needs the block's drop checked again. The block is one level, so
-its whole 3% per rail is its own.
+The resets need no timing from the chip beyond their minimum length, because
+the block synchronizes their release. ``scan_en`` and ``test_mode`` are held
+at 0 in functional operation and at 1 in scan shift, where both clocks run at
+25 MHz and the same budgets apply against them.
 
 Memory test and scan
 --------------------
 
-The chip's memory test controller drives ``bist_*`` on the south edge. While
-``bist_en`` is high the engine is stopped and the 14 macros are reached
-through their functional pins. After memory test the engine reports
-``MEMORY_LOST`` and needs references and a warm start again.
+The chip's memory test controller drives ``bist_*`` on the south edge, on
+``clk_core``. Raising ``bist_en`` stops the engine in the next cycle. A step
+in progress then sends no command, states offered on the west port are
+ignored, and the 14 macros are reached through their functional pins. Read
+data appears on ``bist_dout`` at the fourth clock edge after the edge that
+samples the request. After ``bist_en`` falls the engine reports
+``MEMORY_LOST`` and stays idle until the host sends references and a warm
+start again, so the chip must not run memory test while the engine is
+expected to steer.
 
 There are 16 core scan chains (``scan_core_in[15:0]`` to
 ``scan_core_out[15:0]``) and one fabric chain, all shifted at 25 MHz with
-``scan_en`` and ``test_mode`` high. No chain crosses a clock domain.
+``scan_en`` and ``test_mode`` high. No chain crosses a clock domain, and both
+ends of every chain lie near the south edge.
+
+Revisions
+---------
+
+Revision B adds one function that the base revision lacks. When flag bit 0 of
+the measured state (``state_flags[0]``) is set for a sample, the projection
+stage of the QP halves both of node 0's steering bounds (``STEER_MIN`` and
+``STEER_MAX``) for that sample, so the steering command of that sample lies
+within half the configured bounds. The flags are copied into the sample
+register at the step start, so a flag that changes during the step has no
+effect until the next one. The base revision only reports the flags in the
+step status.
+
+Everything that the chip sees apart from that function is the same in both
+revisions: ports, pins, supply straps, outline, clocks and budgets. Revision
+B is an ECO on the base layout that adds or moves at most 250 cells and keeps
+the clock tree, so its views replace those of the base revision without a
+change to the chip's floorplan. Its timing and parasitics must still be taken
+from its own views.
 
 Hand-off views
 --------------
 
-The Makefile builds the GDS, the abstract LEF, Liberty views of the slow and
-fast corners, the final netlist, the SPEF and the constraints of both modes.
-The README says which of them exist at the current state of the block.
+``make handoff`` writes the views of the base revision under
+``build/handoff/base`` from the block's last layout (after the timing ECO).
+``make handoff-eco`` writes the same views of revision B under
+``build/handoff/eco`` from the layout of the functional ECO. Its database,
+netlist and GDS are given by ``HANDOFF_ECO_DB``, ``HANDOFF_ECO_NETLIST`` and
+``HANDOFF_ECO_GDS``, and its constraints folder by ``HANDOFF_ECO_CONSTRAINTS``
+(by default ``constraints/``). ``HANDOFF_BUILD`` moves the output folder.
+The views are built, not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - view
+     - file
+     - made from
+   * - layout
+     - ``palila_nmpc.gds``
+     - the merged GDS of the final layout
+   * - abstract
+     - ``palila_nmpc.lef``
+     - the final database, with pins, supply straps and obstructions
+   * - netlist
+     - ``palila_nmpc.v``
+     - the final netlist, without fill cells
+   * - timing model, slow corner (1.08 V, 125 C)
+     - ``palila_nmpc_slow.lib``
+     - functional constraints and the slow parasitics
+   * - timing model, fast corner (1.32 V, -40 C)
+     - ``palila_nmpc_fast.lib``
+     - functional constraints and the fast parasitics
+   * - parasitics
+     - ``palila_nmpc_slow.spef``, ``palila_nmpc_fast.spef``
+     - extraction of the final database
+   * - constraints
+     - ``palila_nmpc_func.sdc``, ``palila_nmpc_shift.sdc``
+     - the block's constraints of each mode
+
+Each timing model is written by a router run that loads only its own corner's
+libraries. With both corners loaded the fast model was given the slow
+corner's minimum clock period (6.32 ns instead of 2.46 ns on ``clk_core``),
+which would hide the fast corner from the chip. The models are written from
+the functional constraints without the input driving cell, because a model
+counts that cell into every input arc and the chip times its own drivers.
+Exceptions with a ``-through`` or ``-to`` point are left out of the models.
+In our constraints those are the bounds on the crossings between the two
+clocks, which no port arc passes, because every port is registered in its own
+clock domain.
+
+The parasitics are extracted with the kit's OpenRCX rules, as sign-off
+extracts them, and scaled by 1.12 at the slow corner and 0.88 at the fast one,
+as sign-off times them. We scale the values themselves and keep a
+capacitance unit of 1 pF, so that a reader which ignores a factor in the unit
+still gets the corner's values.
+
+Our own constraints source a script of the sign-off command to find the mean
+clock arrival. The hand-off constraints are therefore written back by the
+router after it has read them on the routed layout at the slow corner, so each
+port budget names its reference register pin and the file sources nothing.
+
+The views were last built from the 8-lane layout of run r06 and checked by
+reading them back. The abstract has all 501 signal pins, each on its edge, and
+``VDD`` and ``VSS`` on TopMetal1. Each timing model has all 501 ports, and the
+fast one is faster on every arc that we compared. The constraints written for
+the functional mode give the same worst slacks as the project's own file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run r06
+     - slow
+     - fast
+   * - ``cmd_valid`` after ``clk_core``, early and late
+     - 3.29, 4.15 ns
+     - 1.27, 1.64 ns
+   * - ``pkt_out_valid`` after ``clk_fabric``, early and late
+     - 3.07, 3.33 ns
+     - 1.23, 1.24 ns
+   * - ``state_valid`` setup and hold at ``clk_core``
+     - -1.01, 1.30 ns
+     - -0.41, 0.53 ns
+   * - minimum period of ``clk_core``
+     - 6.32 ns
+     - 2.46 ns
+
+The figures are at the smallest input slew and load of each table. The two
+SPEF files differ only in their capacitance, by the ratio 0.88 / 1.12. Views
+of the four-lane layout and of revision B have not been built yet.
