@@ -1,0 +1,124 @@
+# Functional ECO of revision B: the patches of eco/ on a copy of the tree, the
+# patched bench in Poppy, synthesis of the patched RTL and of the patch cone with
+# gatesyn, the layout stage on laypnr, its GDS, its cell count and eqcheck
+
+ECO_TREE ?= $(PROJECT_ROOT)/build/eco_tree
+ECO_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
+ECO_COPIED = rtl model tb tests constraints tools design.json
+ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
+ECO_BASE_DEF ?= $(FLOW_BUILD)/palila_nmpc.eco.def
+ECO_CELL_LIMIT = 250
+FUNCTIONAL_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/palila_nmpc/functional
+FUNCTIONAL_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/palila_nmpc/functional
+FUNCTIONAL_DEF = $(FLOW_BUILD)/palila_nmpc.functional.def
+ECO_RTL_FILES = $(ECO_TREE)/rtl/nmpc_pkg.sv $(filter-out %/nmpc_pkg.sv,$(wildcard $(ECO_TREE)/rtl/*_pkg.sv)) \
+  $(filter-out %_pkg.sv,$(wildcard $(ECO_TREE)/rtl/*.sv))
+ECO_TREE_FIELD = $(shell python3 -c 'import json; value = json.load(open("$(ECO_TREE)/design.json"))$(1); \
+  print(value if isinstance(value, str) else " ".join(value))')
+SYNTH_DONT_USE = $(foreach cell,sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2,--dont-use '$(cell)')
+
+.PHONY: functional-eco functional-eco-tree functional-eco-bench functional-eco-base-fails \
+  functional-eco-synth functional-eco-layout functional-eco-count functional-eco-eqcheck
+
+# Patched copy
+# The bench vectors are written again by the patched model, and the copy's design
+# description is also written with paths from the project's root, for sign-off.
+$(ECO_TREE)/.patched: $(ECO_PATCHES) $(PROJECT_ROOT)/design.json $(wildcard $(PROJECT_ROOT)/rtl/*.sv) \
+    $(wildcard $(PROJECT_ROOT)/model/*.py) $(wildcard $(PROJECT_ROOT)/tb/*.sv)
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cd $(PROJECT_ROOT) && cp -r $(ECO_COPIED) $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_TREE) < $$patch || exit 1; done
+	cd $(ECO_TREE) && $(PYTHON) model/gen_bench_vectors.py > vectors.log
+	cd $(PROJECT_ROOT) && $(PYTHON) -c 'import json, os; \
+	  tree = os.path.relpath("$(ECO_TREE)"); design = json.load(open(os.path.join(tree, "design.json"))); \
+	  design["files"] = [os.path.join(tree, name) for name in design["files"]]; \
+	  bench = design["bench"]; bench["files"] = [os.path.join(tree, name) for name in bench["files"]]; \
+	  bench["data"] = [os.path.join(tree, name) for name in bench["data"]]; \
+	  bench["plusargs"] = [args + " +vectors=" + os.path.join(tree, "tests/cases") for args in bench["plusargs"]]; \
+	  design["model"] = os.path.join(tree, design["model"]); \
+	  json.dump(design, open(os.path.join(tree, "design.eco.json"), "w"), indent=2)'
+	touch $@
+
+functional-eco-tree: $(ECO_TREE)/.patched
+
+# Every run of the patched bench on the patched RTL
+ECO_BENCH_FILES = $(XPROP_FILES) $(addprefix $(ECO_TREE)/,$(call ECO_TREE_FIELD,["files"]) \
+  $(call ECO_TREE_FIELD,["bench"]["files"]))
+
+functional-eco-bench: $(ECO_TREE)/.patched
+	printf '%s\n' $(ECO_BENCH_FILES) > $(ECO_TREE)/bench.f
+	cd $(ECO_TREE) && $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	  while read args; do \
+	    $(POPPY) sim -f bench.f --top palila_tb -D FUNCTIONAL --seed 1 --threads $(SIM_THREADS) $$args \
+	      > bench_$$(echo $$args | tr -c 'a-z0-9_\n' '_').log 2>&1; status=$$?; \
+	    echo "$$args: $$(tail -1 bench_$$(echo $$args | tr -c 'a-z0-9_\n' '_').log)"; \
+	    test $$status -eq 0 && tail -1 bench_$$(echo $$args | tr -c 'a-z0-9_\n' '_').log | grep -q '^BENCH PASS' || exit 1; \
+	  done
+
+# The new run on the base RTL, which must fail
+functional-eco-base-fails: $(ECO_TREE)/.patched
+	printf '%s\n' $(XPROP_FILES) $(addprefix $(PROJECT_ROOT)/,$(call DESIGN_FIELD,files)) \
+	  $(addprefix $(ECO_TREE)/,$(call ECO_TREE_FIELD,["bench"]["files"])) > $(ECO_TREE)/base_bench.f
+	cd $(PROJECT_ROOT) && $(POPPY) sim -f $(ECO_TREE)/base_bench.f --top palila_tb -D FUNCTIONAL --seed 1 \
+	  --threads $(SIM_THREADS) +test=halved_steering +vectors=$(ECO_TREE)/tests/cases > $(ECO_TREE)/base_halved_steering.log 2>&1; \
+	  tail -1 $(ECO_TREE)/base_halved_steering.log; grep -q '^BENCH FAIL' $(ECO_TREE)/base_halved_steering.log \
+	  && ! grep -q '^BENCH PASS' $(ECO_TREE)/base_halved_steering.log
+
+# Synthesis of the patched RTL, for the proof and for sign-off
+$(FUNCTIONAL_RESULTS)/1_2_yosys.v: $(ECO_TREE)/.patched $(PROJECT_ROOT)/tools/synth.tcl
+	mkdir -p $(FUNCTIONAL_RESULTS) $(FUNCTIONAL_LOGS)
+	cd $(ECO_TREE) && \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	SYNTH_DIR=$(FUNCTIONAL_RESULTS) SYNTH_THREADS=$(FLOW_THREADS) DESIGN_NAME=palila_nmpc \
+	SYNTH_SDC=constraints/implement.sdc RTL_FILES="$(ECO_RTL_FILES)" \
+	$(GATESYN) $(PROJECT_ROOT)/tools/synth.tcl > $(FUNCTIONAL_LOGS)/1_2_synth.log 2>&1 || (tail -20 $(FUNCTIONAL_LOGS)/1_2_synth.log; exit 1)
+
+functional-eco-synth: $(FUNCTIONAL_RESULTS)/1_2_yosys.v
+
+# Patch cone: its timing budget from the base layout, then the cone alone
+ECO_LAYOUT_ENV = ECO_SOURCE=$(ECO_BASE_RESULTS)/6_eco.odb ECO_SDC=$(ECO_BASE_RESULTS)/6_final.sdc \
+  ECO_DB=$(FUNCTIONAL_RESULTS)/6_eco.odb
+ECO_LAYOUT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_functional.tcl wire_rc.tcl routing_layers.tcl)
+
+$(FUNCTIONAL_RESULTS)/cone_budget.sdc: $(ECO_BASE_RESULTS)/6_eco.odb $(ECO_LAYOUT_SCRIPTS)
+	mkdir -p $(FUNCTIONAL_RESULTS) $(FUNCTIONAL_LOGS)
+	$(ECO_LAYOUT_ENV) ECO_BUDGET=$@ $(LAYPNR) -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/eco_functional.tcl \
+	  > $(FUNCTIONAL_LOGS)/6_cone_budget.log 2>&1 || (tail -20 $(FUNCTIONAL_LOGS)/6_cone_budget.log; exit 1)
+
+$(FUNCTIONAL_RESULTS)/cone.v: $(FUNCTIONAL_RESULTS)/cone_budget.sdc $(ECO_TREE)/.patched
+	$(GATESYN) --top qp_steer_bounds --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --sdc $< $(SYNTH_DONT_USE) --same-polarity --threads $(FLOW_THREADS) -o $@ \
+	  $(ECO_TREE)/rtl/nmpc_pkg.sv $(ECO_TREE)/rtl/qp_steer_bounds.sv > $(FUNCTIONAL_LOGS)/6_cone_synth.log 2>&1 \
+	  || (tail -20 $(FUNCTIONAL_LOGS)/6_cone_synth.log; exit 1)
+	grep 'FLOW-040' $(FUNCTIONAL_LOGS)/6_cone_synth.log
+
+# Layout stage on the base revision's routed layout
+$(FUNCTIONAL_RESULTS)/6_eco.odb $(FUNCTIONAL_RESULTS)/6_eco.v $(FUNCTIONAL_DEF) &: $(FUNCTIONAL_RESULTS)/cone.v \
+    $(ECO_BASE_RESULTS)/6_eco.odb $(ECO_LAYOUT_SCRIPTS)
+	$(ECO_LAYOUT_ENV) ECO_CONE=$< ECO_NETLIST=$(FUNCTIONAL_RESULTS)/6_eco.v ECO_DEF=$(FUNCTIONAL_DEF) \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/eco_functional.tcl \
+	  > $(FUNCTIONAL_LOGS)/6_eco.log 2>&1 || (tail -20 $(FUNCTIONAL_LOGS)/6_eco.log; exit 1)
+	grep '^ECO cells' $(FUNCTIONAL_LOGS)/6_eco.log
+
+# GDS in the flow variant functional, as for the timing ECO
+$(FUNCTIONAL_RESULTS)/6_final.gds: $(FUNCTIONAL_DEF)
+	cp $< $(FUNCTIONAL_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=functional do-gds
+
+functional-eco-layout: $(FUNCTIONAL_RESULTS)/6_final.gds
+
+functional-eco-count: $(FUNCTIONAL_DEF)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_cell_count.py --base $(ECO_BASE_DEF) --eco $(FUNCTIONAL_DEF) \
+	  --limit $(ECO_CELL_LIMIT)
+
+# Routed ECO netlist against the patched RTL, with the base proof's job and rules
+functional-eco-eqcheck: $(FUNCTIONAL_RESULTS)/6_eco.v $(ECO_TREE)/.patched
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk PROJECT_ROOT=$(ECO_TREE) \
+	  FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) EQCHECK_NETLIST=$(FUNCTIONAL_RESULTS)/6_eco.v \
+	  EQCHECK_WORK=$(FLOW_BUILD)/eqcheck_functional equivalence
+
+functional-eco: functional-eco-bench functional-eco-base-fails functional-eco-synth functional-eco-layout \
+  functional-eco-count functional-eco-eqcheck
