@@ -30,7 +30,7 @@ the model is
     vx' = a + vy r,   vy' = k_f alpha_f + k_r alpha_r - vx r,   r' = j_f alpha_f - j_r alpha_r
 
 with k_f = C_f/m, k_r = C_r/m, j_f = l_f C_f/I_z and j_r = l_r C_r/I_z given as
-registers. The division by vx uses sign(vx) max(|vx|, v_min), so a vehicle at
+registers. The division by vx uses sign(vx) max(abs(vx), v_min), so a vehicle at
 standstill gives finite slip angles (DR-02).
 
 The horizon has nodes 0 to 20. Shooting states s_0 to s_20 and inputs u_0 to
@@ -87,7 +87,7 @@ that the model reproduces them exactly.
 
 Reciprocal of the speed, ``recip_clamped(vx, v_min)``:
 
-1. mag = max(|vx|, V_MIN), compared as unsigned patterns (both are
+1. mag = max(abs(vx), V_MIN), compared as unsigned patterns (both are
    non-negative), NaN if vx is NaN.
 2. m = mag with its exponent field set to 126, so m lies in [0.5, 1).
 3. y = 48/17 + (-32/17) m, then three Newton steps t = m y, e = 1 + (-t),
@@ -141,7 +141,7 @@ evaluator. It returns f (6) and the 6x8 Jacobian J = [df/dx | df/du]. Columns
 they are never stored or multiplied. The nonzero entries are -f1, cos, -sin,
 f0, sin, cos, 1, r, vy, 1, k_f, j_f and six computed entries of rows 4 and 5
 (j43 to j55 in the model). The Jacobian uses the formula of the unclamped
-reciprocal also where |vx| < v_min.
+reciprocal also where abs(vx) < v_min.
 
 Integration with sensitivities
 ------------------------------
@@ -154,17 +154,20 @@ states on its own scalar units:
 
 where each line is a multiply then an add, element by element, in that order.
 
-The sensitivities run on lanes 2 to 7, lane j holding column j of the 8x8
-augmented sensitivity S (rows 0 to 5 the state, rows 6 and 7 the input
-selector, 1 in row j for j = 6, 7). S starts as the identity column. Lanes 0
-and 1 would hold the position columns, which stay the unit vectors, so they
-are idle in this phase, and columns 0 and 1 of A_k are the unit vectors by
-definition. For each stage s = 1..4 with Jacobian J_s:
+The sensitivities are columns 2 to 7 of the 8x8 augmented sensitivity S
+(rows 0 to 5 the state, rows 6 and 7 the input selector, 1 in row j for
+j = 6, 7), and each column starts as the identity column. They run on lanes 0
+to 2, two columns a lane: lane l holds columns 2 + 2l and 3 + 2l, and lane 3
+is idle in this phase. The position columns 0 and 1 stay the unit vectors, so
+they are not computed, and columns 0 and 1 of A_k are the unit vectors by
+definition. A lane runs its two columns one after the other in each stage,
+each as its own set of dot products, so every sum below keeps its terms and
+their order. For each stage s = 1..4 with Jacobian J_s, and for each column:
 
 - K[i] = dot over m = 2..7 of (J_s[i][m], S[m]) for i = 0..5.
 - The running total T starts as T[i] = dot(1.0 I[i], (h/6) K[i]) and is
   updated as T[i] = dot(1.0 T[i], w_s K[i]) with w_s = h/3, h/3, h/6 for
-  stages 2, 3 and 4. I is the identity column of the lane.
+  stages 2, 3 and 4. I is the identity column.
 - For stages 1 to 3, rows 2 to 5 of S become dot(1.0 I[i], c_s K[i]) with
   c_s = h/2, h/2, h. Rows 0 and 1 of S are never read by K, so they are not
   updated.
@@ -189,19 +192,22 @@ Condensing
 ----------
 
 Condensing builds, for each input index c = 2j + a (node j, input a), row c
-of H, F and g0. Lane l computes the rows c = 8q + l in group q = 0..4, so
-each lane builds the five rows of its own Hessian bank, and the QP later
-reads them from there. The eight columns of a group start at different nodes
-(j = 4q to 4q+3), so every lane of a group runs the same node range with an
-input selector E(k) = e_a if k = j and 0 otherwise. Every lane then executes
-the same dot products, and the unstarted lanes carry zeros.
+of H, F and g0. Lane l computes the rows c = 4q + l in group q = 0..9, which
+are the ten rows that it later owns in the QP. Row c goes to Hessian bank
+c mod 8, so lane l writes the north bank u_hbank_l in the even groups and the
+south bank u_hbank_(l+4) in the odd ones. The four columns of a group start
+at two different nodes (j = 2q for lanes 0 and 1, j = 2q + 1 for lanes 2 and
+3), so every lane of a group runs the same node range, from the group's first
+node 2q on, with an input selector E(k) = e_a if k = j and 0 otherwise. Every
+lane then executes the same dot products, and the unstarted lanes carry
+zeros.
 
 A row of A_k times a vector z skips the structural zeros of columns 0 and 1:
 for i < 2 the terms are (1.0, z[i]) followed by (A_k[i][m], z[m]) for
 m = 2..5; for i >= 2 only the terms m = 2..5. ``structural_terms`` in the
 model gives this list.
 
-Forward pass, k = 4q..19, starting from z = 0 and gacc = +0:
+Forward pass, k = 2q..19, starting from z = +0 and gacc = +0:
 
 - z_{k+1}[i] = dot(structural terms of A_k row i with z_k, then
   (B_k[i][0], E(k)[0]), (B_k[i][1], E(k)[1])).
@@ -215,11 +221,19 @@ with lambda = lambda_{k+1}:
   for b = 0, 1.
 - gacc = dot((1.0, gacc), (d_k[i], lambda[i]) for i = 0..5, then
   (rho_k[b], E(k)[b]) for b = 0, 1).
-- lambda_k[i] = dot((W_k[i], z_k[i]) if k > 4q, then for i < 2 (1.0,
+- lambda_k[i] = dot((W_k[i], z_k[i]) if k > 2q, then for i < 2 (1.0,
   lambda[i]), for i >= 2 (A_k[m][i], lambda[m]) for m = 0..5). For k = 0
   there is no weight term.
 
 After k = 0, F[c] = lambda_0 and g0[c] = gacc.
+
+The group's first node is part of the specification, because it can decide
+the sign of a zero entry. A weight term of +0 turns a lambda sum whose other
+products are all -0 into +0. For example, on a straight run at a heading of
+pi with WEIGHT_Q0 = WEIGHT_P0 = +0 and zero references, F[c][0] is -0 for
+c = 5, 13, 21, 29 and 37, but would be +0 if these rows were started two
+nodes earlier, as the eight-lane grouping did. In every case that we ran with
+positive weights, the two groupings gave the same H, F and g0.
 
 The gradient offset uses the QP's gradient pass with y = -u:
 g0'[c] = dot((H[c][r], -u_r) for r = 0..39, then (g0[c], 1.0)).
@@ -243,11 +257,13 @@ Each of ``QP_ITERS`` iterations runs:
 - z_new[c] = clamp(y[c] + (-QP_STEP) grad[c]).
 - y_new[c] = z_new[c] + QP_BETA (z_new[c] + (-z[c])).
 
-The command is (z[0], z[1]) after the last iteration. The gradients leave
-the lanes through the hub into one shared projection and momentum stage,
-which takes one element per beat of three cycles, because u_tbank_1 also
-serves the broadcast reads of y. The QP unit's section below gives the
-schedule.
+The command is (z[0], z[1]) after the last iteration. Lane l computes the
+ten rows c = 4q + l, three at a time in the three slots of its adder, so each
+gradient, offset and iteration takes four passes, the last with one row a
+lane. The gradients leave the lanes through the hub into one shared
+projection and momentum stage, which takes one element per beat of three
+cycles, because u_tbank_1 also serves the broadcast reads of y. The QP unit's
+section below gives the schedule.
 
 A step fails when any finished lane sum, model evaluator result or QP stage
 result of its preparation or feedback is not finite. A failed step sends no
@@ -282,37 +298,137 @@ derived in its unit's section below, so the count depends only on
    * - phase
      - unit
      - cycles
-   * - feedback: ds0, gradient, start iterate, 50 iterations of 246 cycles
+   * - feedback: ds0, gradient, start iterate, 50 iterations of 492 cycles
      - QP unit
-     - 12,452
+     - 24,740
    * - expansion and shift (the shift costs nothing)
      - model evaluator
      - 1,164
-   * - model phase, 20 nodes of 254 cycles
+   * - model phase, 20 nodes of 488 cycles
      - model evaluator
-     - 5,227
-   * - condensing, five groups of 2,048 - 208q cycles
+     - 9,868
+   * - condensing, ten groups of 2,019 - 102q cycles
      - condensing sequencer
-     - 8,184
+     - 15,626
    * - gradient offset g0 - H u
      - QP unit
-     - 270
+     - 506
    * - sum
      -
-     - 27,297
+     - 51,904
 
-The workload run of the testbench measures 27,314 cycles, the sum plus the
-hand-over cycles between phases and the packet's way out to the north pins,
-against the 28,000 of the requirement. The architecture's estimate had the
-condensing at about 7,500 cycles; every lane runs every term of its group, so
-the terms alone take 7,960. At four lanes the lane-bound phases would take
-about twice as long, which is why the block keeps eight.
+Each line is counted by the unit's schedule model and by its unit test. The
+workload run of the testbench adds the hand-over cycles between phases and the
+packet's way out to the north pins (17 cycles at eight lanes), against the
+56,000 cycles that the 224,000 lane-cycles of the requirement allow at four
+lanes. A 1 kHz control rate (155,000 cycles) holds with a wide margin.
 
 .. include:: model_eval.rst
 
 .. include:: lanes.rst
 
 .. include:: qp.rst
+
+Functional change (revision B)
+------------------------------
+
+Revision B adds one rule to the projection. When flag bit 0 of a sample is
+set, both steering bounds of QP element c = 0, the steering input of node 0,
+are halved for that sample:
+
+    lo_0 = STEER_MIN x 0.5,    hi_0 = STEER_MAX x 0.5
+
+Each halving is a binary32 multiply by 0.5 under the arithmetic rules above.
+The halved box is used wherever element 0 is clamped, so in the start iterate
+z = y = clamp(u) and in every iteration. Every other element keeps the full
+box, node 0's acceleration (c = 1) and the steering of nodes 1 to 19 included.
+The base revision is built and delivered without the rule, and revision B is
+the same design with it, built from the base revision's routed layout.
+
+The flag is the one in the sample register, which takes the state and all
+eight flags at the step start and holds them until the next step start. A
+state that arrives during the step waits in the capture register, and its
+flags have no effect on the step in progress. The bounds are the step's
+working copy, which is also latched at the step start. A write to
+``STEER_MIN`` or ``STEER_MAX`` during a sample therefore changes nothing in
+that sample, with or without the flag. The next step uses the new value, and
+halves it if its own flag 0 is set.
+
+Halving follows from the arithmetic rules, with these results for the special
+values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - halved bound
+   * - normal, exponent field 2 to 254
+     - exponent one lower, same sign and fraction (exact)
+   * - exponent field 1 (magnitude below 2^-125)
+     - zero with the bound's sign, because the product is below 2^-126
+   * - zero or subnormal
+     - zero with the bound's sign
+   * - infinity
+     - unchanged
+   * - NaN, any payload
+     - 0x7FC00000
+
+A NaN bound never clips, since every comparison with NaN is false, so the
+halved bound is then no limit on that side. For example, with ``STEER_MIN``
+at -0.14 and ``STEER_MAX`` at 0.5, a flagged sample clamps node 0's steering
+to [-0.07, 0.25], while node 1's steering may still go down to -0.14.
+
+In the RTL the halving sits in ``qp_steer_bounds`` between the step's bound
+registers and the clamp. The bounds reach the clamp's comparators with about
+1 ns to spare at the slow corner, and the flag comes from the port unit on the
+far side of the die, so the unit does not halve in the clamp's cycle. It keeps
+22 registers that say which bits of each bound the halving clears or flips,
+loaded in every cycle from the element at stage 3 and the sample's flag, and
+each bound bit then passes a single gate. An element stays at stage 3 for a
+whole beat and is clamped in its last cycle, so the registers always describe
+the element being clamped. Flag and bounds change only at a step start, while
+the stage is idle.
+
+The testbench run ``halved_steering`` (QP_ITERS = 8) checks the rule at the
+ports, every command bit for bit against the model. Its vectors are written
+so that each step tells the named fault apart from the model's command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - flag 0
+     - bounds in force
+     - fault that the step shows
+   * - 1
+     - set
+     - [-0.14, 0.5]
+     - no halving, the acceleration halved too, the lower bound not halved
+   * - 2
+     - clear
+     - [-0.14, 0.5]
+     - the flag of step 1 still in force, every node's steering halved
+   * - 3
+     - set
+     - [-0.14, 0.5], and [-0.5, -0.16] written during its QP
+     - the new bounds taken at once
+   * - 4
+     - set
+     - [-0.5, -0.16]
+     - the upper bound not halved
+   * - 5
+     - set
+     - [0.02, 0.3], written while waiting
+     - a positive bound not halved
+
+Revision B is kept as patches in ``eco/`` that ``make functional-eco`` applies
+to a copy of the tree under ``build/eco_tree``, and as a layout stage on the
+base revision's routed database. The stage moves no cell of the base layout
+and adds at most 250 cells, and the new registers join the projection stage's
+own clock leaves and scan chains. Revision B has its own sign-off
+configuration with the base revision's limits, a frozen table that starts
+from the base layout, and an equivalence proof of its routed netlist against
+the patched RTL.
 
 Memories
 --------
@@ -378,11 +494,16 @@ address is given as bank and offset.
    * - 41 to 46
      - F[c][i]
 
-During condensing group q, the z history z_k, k = 4q+1..19, of lane l lies at
-47(q+1) + 6(k - 4q - 1) + i in its bank, above the rows already built. Group 4
-needs 18 words from offset 235, so the history always fits. During the model
-phase the banks are free, and a lane keeps its identity column and its
-running total there.
+During condensing group q, lane l keeps its z history z_k, k = 2q+1..19, in
+the bank that the group's rows do not use: u_hbank_(l+4) for even q and
+u_hbank_l for odd q. There z_k[i] lies at 47 ceil(q/2) + 6(k - 2q - 1) + i,
+directly above the records that the earlier groups built in that bank, which
+is also one record above the row that group q - 1 has just finished. The
+history is largest in group 0 (114 words from offset 0) and reaches highest in
+group 9 (6 words from offset 235), so it always fits below word 256. Because
+the rows and the history are in different banks, a history read never meets a
+row write on one port. During the model phase the banks are free, and a lane
+keeps its identity column and its running total there.
 
 The QP keeps y twice in u_tbank_1 and uses copy n mod 2 as the y that
 iteration n reads, so the stage writes y_{n+1} into the other copy while the

@@ -3,17 +3,29 @@
 The program is the list of items (sums, selector loads and idle beats) that
 condense_seq hands out, in order. dispatch() gives each item to the slot that
 frees first, as the sequencer does, and check() tests the resulting cycle
-trace against the lane rules. run() executes the trace on eight lanes with
-the lane pipeline's timing, so that the program can be compared with
-condense_column before any RTL runs.
+trace against the lane rules. run() executes the trace on the four lanes and
+their eight Hessian banks with the lane pipeline's timing, so that the
+program can be compared with condense_column before any RTL runs. Run as a
+script, it prints the cycles of each group and of the phase.
 """
+
+import sys
 
 import fp32
 from fp32 import ONE, NEG_ZERO, POS_ZERO
-from nmpc_model import NODES, NX, LANES, dot
+from nmpc_model import NODES, NX, NU, NV, LANES, dot
 
-GROUPS = 5
+if LANES != 4:
+    raise SystemExit("condense_schedule: the lane program is written for four lanes, LANES is %d" % LANES)
+
+GROUPS = NV // LANES
+WINDOW = LANES // NU
 ROW_WORDS = 47
+BANK_WORDS = 256
+RESULT_QUEUE = 4
+
+# Bit 8 of a bank address selects the lane's south bank, u_hbank_(lane + 4)
+SOUTH = 0x100
 
 # Register file words
 REG_G = 12
@@ -23,10 +35,12 @@ PAIR_ODD = (10, 11)
 Z_BUFFERS = ((0, 1, 2, 3, 4, 5), (0, 1, 6, 7, 8, 9))
 LAMBDA_BUFFERS = ((0, 1, 2, 3, 4, 5), (6, 7, 8, 9, 10, 11))
 
-# Round tables. A forward round n holds the sums of node 4q + n and the
-# gradient sum of the node before it, a backward round those of node 19 - n.
-FORWARD_ROUND = ["FG", "SEL0_ONE", "SEL0_ZERO", "Z0", "IDLE", "SEL1_ONE", "SEL1_ZERO",
-                 "Z1", "Z2", "Z3", "Z4", "Z5"]
+# Round tables. A forward round n holds the sums of node 2q + n and the
+# gradient sum of the node before it, the turn the gradient sum of node 19
+# and the weights of node 20, and a backward round the sums of node 19 - n.
+FORWARD_ROUND = ["SEL0_ONE", "SEL0_ZERO", "Z2", "SEL1_ONE", "SEL1_ZERO", "Z3", "FG", "Z4", "Z5",
+                 "Z0", "Z1"]
+TURN = ["P2", "P3", "P4", "P5", "IDLE", "IDLE", "IDLE", "IDLE", "IDLE", "IDLE", "FG", "P0", "P1", "IDLE"]
 BACKWARD_ROUND = ["L0", "L1", "L2", "L3", "SEL0_ONE", "SEL0_ZERO", "SEL1_ONE", "SEL1_ZERO",
                   "L4", "L5", "H0", "BG", "H1"]
 
@@ -35,6 +49,14 @@ BACKWARD_ROUND = ["L0", "L1", "L2", "L3", "SEL0_ONE", "SEL0_ZERO", "SEL1_ONE", "
 START_DELAY = 1
 U0_DELAY = 6
 DONE_DELAY = 15
+
+# Lane timing relative to U0: register file read at U2, LOAD write at U2,
+# finished sum in the result register and the bank at U0 + 8, bank read
+# issued from the hub's column register one cycle before U0
+RF_READ = 2
+LOAD_WRITE = 2
+SUM_WRITE = 8
+BANK_READ = -1
 
 # Operand sources
 SRC_NONE, SRC_SBANK, SRC_WEIGHT, SRC_CONST = range(4)
@@ -53,13 +75,15 @@ class Term:
 
 
 class Item:
-    def __init__(self, name, terms, load=False, mask=0xFF, wd=None, bank_waddr=None):
+    def __init__(self, name, terms, load=False, mask=0xF, wd=None, bank_waddr=None, to_hub=False):
         self.name = name
         self.terms = terms
         self.load = load
         self.mask = mask
         self.wd = wd
         self.bank_waddr = bank_waddr
+        self.to_hub = to_hub
+        self.group = None
 
 
 def sbank(k, offset):
@@ -87,24 +111,40 @@ def forward_pair(p):
 def selector_load(name, pair, p):
     which = int(name[3])
     lane = 2 * p + which
+    everyone = (1 << LANES) - 1
     if name.endswith("ONE"):
         return Item(name, [Term("opnd", "one", source=SRC_CONST, operand=ONE)],
                     load=True, mask=1 << lane, wd=pair[which])
     return Item(name, [Term("opnd", "one", source=SRC_CONST, operand=POS_ZERO)],
-                load=True, mask=0xFF & ~(1 << lane), wd=pair[which])
+                load=True, mask=everyone & ~(1 << lane), wd=pair[which])
+
+
+def first_node(q):
+    return WINDOW * q
+
+
+def row_address(q):
+    """Bank address of row 4q + lane: record q div 2 of the north bank for even q, of the south bank for odd q."""
+    return (q % 2) * SOUTH + ROW_WORDS * (q // 2)
+
+
+def history_word(q, k, i):
+    """Word of z_k[i] during group q (k = 2q+1..19), just above the records
+    that the earlier groups built in the lane's other bank."""
+    return ROW_WORDS * ((q + 1) // 2) + 6 * (k - first_node(q) - 1) + i
 
 
 def history_address(q, k, i):
-    """Word of z_k[i] in the lane's bank during group q (k = 4q+1..19)."""
-    return ROW_WORDS * (q + 1) + 6 * (k - 4 * q - 1) + i
+    """Bank address of z_k[i] during group q, in the bank that the group's rows do not use."""
+    return (1 - q % 2) * SOUTH + history_word(q, k, i)
 
 
 def forward_item(name, q, k):
-    first = 4 * q
+    first = first_node(q)
     p = k - first
     x = (REG_ZERO,) * NX if p == 0 else Z_BUFFERS[p % 2]
     y = Z_BUFFERS[(p + 1) % 2]
-    if p <= 3:
+    if p < WINDOW:
         sel = forward_pair(p)
     else:
         sel = (REG_ZERO, REG_ZERO)
@@ -121,12 +161,12 @@ def forward_item(name, q, k):
 
 
 def backward_item(name, q, k):
-    first = 4 * q
+    first = first_node(q)
     p = k - first
     x = LAMBDA_BUFFERS[(20 - k) % 2]
     y = LAMBDA_BUFFERS[(21 - k) % 2]
-    sel = PAIR_EVEN if 0 <= p <= 3 else (REG_ZERO, REG_ZERO)
-    row = ROW_WORDS * q
+    sel = PAIR_EVEN if 0 <= p < WINDOW else (REG_ZERO, REG_ZERO)
+    row = row_address(q)
     if name[0] == "H":
         b = int(name[1])
         terms = [mac(x[i], k, 24 + 2 * i + b) for i in range(NX)]
@@ -155,6 +195,49 @@ def idle():
     return Item("IDLE", [None])
 
 
+def group_items(q):
+    """Forward rounds, turn and backward rounds of group q."""
+    items = []
+    first = first_node(q)
+    count = NODES - first
+
+    # forward pass, rounds 0..count-1
+    for n in range(count):
+        for name in FORWARD_ROUND:
+            if name == "FG":
+                if n >= 1:
+                    items.append(forward_item("FG", q, first + n - 1))
+            elif name.startswith("SEL"):
+                if n + 1 < WINDOW:
+                    items.append(selector_load(name, forward_pair(n + 1), n + 1))
+            else:
+                items.append(idle() if name == "IDLE" else forward_item(name, q, first + n))
+
+    # turn: the gradient sum of node 19 and lambda_20 = P z_20
+    z_last = Z_BUFFERS[count % 2]
+    for name in TURN:
+        if name == "FG":
+            items.append(forward_item("FG", q, NODES - 1))
+        elif name == "IDLE":
+            items.append(idle())
+        else:
+            i = int(name[1])
+            items.append(Item("P%d" % i, [mac(z_last[i], weight="P%d" % i)], wd=LAMBDA_BUFFERS[1][i]))
+
+    # backward pass, rounds 0..19
+    for n in range(NODES):
+        k = NODES - 1 - n
+        for name in BACKWARD_ROUND:
+            if name.startswith("SEL"):
+                if 0 <= k - first < WINDOW:
+                    items.append(selector_load(name, PAIR_EVEN, k - first))
+            else:
+                items.append(backward_item(name, q, k))
+    for item in items:
+        item.group = q
+    return items
+
+
 def program():
     """Every item of the phase, in the order in which the sequencer hands them out."""
     items = [Item("ZERO", [Term("opnd", "one", source=SRC_CONST, operand=POS_ZERO)],
@@ -162,35 +245,7 @@ def program():
     items += [selector_load(name, PAIR_EVEN, 0)
               for name in ("SEL0_ONE", "SEL0_ZERO", "SEL1_ONE", "SEL1_ZERO")]
     for q in range(GROUPS):
-        first = 4 * q
-        count = NODES - first
-
-        # forward pass, rounds 0..count
-        for n in range(count + 1):
-            for name in FORWARD_ROUND:
-                if name == "FG":
-                    if n >= 1:
-                        items.append(forward_item("FG", q, first + n - 1))
-                elif name.startswith("SEL"):
-                    if n <= 2:
-                        items.append(selector_load(name, forward_pair(n + 1), n + 1))
-                elif n < count:
-                    items.append(idle() if name == "IDLE" else forward_item(name, q, first + n))
-
-        # turn: lambda_20 = P z_20
-        z_last = Z_BUFFERS[count % 2]
-        for i in range(NX):
-            items.append(Item("P%d" % i, [mac(z_last[i], weight="P%d" % i)], wd=LAMBDA_BUFFERS[1][i]))
-
-        # backward pass, rounds 0..19
-        for n in range(NODES):
-            k = NODES - 1 - n
-            for name in BACKWARD_ROUND:
-                if name.startswith("SEL"):
-                    if 0 <= k - first <= 3:
-                        items.append(selector_load(name, PAIR_EVEN, k - first))
-                else:
-                    items.append(backward_item(name, q, k))
+        items += group_items(q)
     return items
 
 
@@ -223,6 +278,19 @@ def phase_cycles(trace):
     return START_DELAY + last + DONE_DELAY
 
 
+def group_cycles(items, trace):
+    """Decision cycles of each group, from its first decision to the next group's first."""
+    starts = {}
+    for e, entry in enumerate(trace):
+        if entry is not None and entry[1] == 0:
+            group = items[entry[0]].group
+            if group is not None:
+                starts.setdefault(group, e)
+    last = max(e for e, entry in enumerate(trace) if entry is not None)
+    ends = [starts[q + 1] for q in range(GROUPS - 1)] + [last + 1]
+    return [ends[q] - starts[q] for q in range(GROUPS)]
+
+
 def lane_ops(items, trace):
     """Operations at U0, in decision cycles: (cycle, item, term, is_first, is_last)."""
     ops = []
@@ -238,36 +306,87 @@ def lane_ops(items, trace):
 
 
 def check(items, trace):
-    """Lane rules on the trace: no register read at U2 in the cycle it is
-    written, no two writes to one register in a cycle, and no bank read in a
-    bank write cycle. Returns the violations (empty when clean). Whether each
-    read gets the value it needs is shown by run() against the model."""
+    """Lane rules on the trace. Returns the violations (empty when clean).
+
+    Register file: no register read at U2 in the cycle in which it is written,
+    and no two writes to one register in a cycle. Banks: a bank read leaves in
+    the cycle before U0, so it conflicts with a write of a sum finished in that
+    cycle on the same bank, that is a sum whose last term was at U0 nine
+    cycles earlier. Hub: the phase has no consumer of finished sums, so no
+    item may send one to the hub's four-deep queues. Whether each read gets
+    the value it needs is shown by run() against the model.
+    """
     faults = []
     ops = lane_ops(items, trace)
     rf_writes = {}
-    bank_writes = set()
+    bank_writes = {}
+    in_queue = 0
     for e, item, term, first, last in ops:
         if item.load:
-            rf_writes.setdefault(e + 2, []).append(item.wd)
+            rf_writes.setdefault(e + LOAD_WRITE, []).append(item.wd)
         elif last:
             if item.wd is not None:
-                rf_writes.setdefault(e + 8, []).append(item.wd)
+                rf_writes.setdefault(e + SUM_WRITE, []).append(item.wd)
             if item.bank_waddr is not None:
-                bank_writes.add(e + 8)
+                bank_writes.setdefault(e + SUM_WRITE, []).append(item.bank_waddr >> 8)
+            if item.to_hub:
+                in_queue += 1
     for cycle, words in rf_writes.items():
         if len(set(words)) != len(words):
             faults.append("cycle %d: two writes to one register" % cycle)
     for e, item, term, first, last in ops:
-        if term.b_sel == "bank" and e in bank_writes:
-            faults.append("cycle %d: %s reads the bank in a write cycle" % (e, item.name))
-        if term.b_sel == "rf" and term.rb in rf_writes.get(e + 2, []):
+        if term.b_sel == "bank" and term.bank_raddr >> 8 in bank_writes.get(e + BANK_READ, []):
+            faults.append("cycle %d: %s reads bank %s in a write cycle of that bank"
+                          % (e, item.name, "south" if term.bank_raddr >> 8 else "north"))
+        if term.b_sel == "rf" and term.rb in rf_writes.get(e + RF_READ, []):
             faults.append("cycle %d: %s reads r%d in its write cycle" % (e, item.name, term.rb))
+    if in_queue > 0:
+        faults.append("%d sums sent to the hub, which has no consumer in this phase (queues of %d)"
+                      % (in_queue, RESULT_QUEUE))
+    return faults + check_order(items, trace)
+
+
+def check_order(items, trace):
+    """Every read, in every lane, must see the write of the item that comes
+    last before the reader in program order, and no later item's write."""
+    faults = []
+    position = {id(item): n for n, item in enumerate(items)}
+    for lane in range(LANES):
+        writes = {}
+        reads = []
+        for e, item, term, first, last in lane_ops(items, trace):
+            if not item.mask >> lane & 1:
+                continue
+            n = position[id(item)]
+            if item.load:
+                writes.setdefault(("r", item.wd), []).append((e + LOAD_WRITE, n))
+            elif last:
+                if item.wd is not None:
+                    writes.setdefault(("r", item.wd), []).append((e + SUM_WRITE, n))
+                if item.bank_waddr is not None:
+                    writes.setdefault(("b", item.bank_waddr), []).append((e + SUM_WRITE, n))
+            if term.b_sel == "rf":
+                reads.append((e + RF_READ - 1, ("r", term.rb), n, item.name))
+            elif term.b_sel == "bank":
+                reads.append((e + BANK_READ - 1, ("b", term.bank_raddr), n, item.name))
+        for seen_by, key, n, name in reads:
+            earlier = [w for w in writes.get(key, []) if w[1] < n]
+            if not earlier:
+                faults.append("lane %d: %s reads %s%d before any write" % (lane, name, key[0], key[1]))
+                continue
+            wanted = max(earlier, key=lambda w: w[1])
+            landed = [w for w in writes[key] if w[0] <= seen_by]
+            got = max(landed, key=lambda w: w[0]) if landed else None
+            if got != wanted:
+                faults.append("lane %d cycle %d: %s reads %s%d %s" % (
+                    lane, seen_by, name, key[0], key[1],
+                    "too early" if got is None or got[1] < wanted[1] else "after a later write"))
     return faults
 
 
 def sensitivity_images(prep):
     """Contents of u_sbank_0..3 for the prepared A, B, d, v' and rho."""
-    images = [[None] * 256 for _ in range(4)]
+    images = [[None] * BANK_WORDS for _ in range(4)]
     for k in range(NODES):
         image = images[k % 4]
         base = 50 * (k // 4)
@@ -288,13 +407,19 @@ def weight_value(cfg, name):
     return cfg[prefix + name[1:]]
 
 
+def hessian_bank(lane, address):
+    """Index of the Hessian bank (u_hbank_n) that lane reaches with a 9-bit address."""
+    return lane + LANES * (address >> 8)
+
+
 def run(items, trace, cfg, sbanks, hbanks):
-    """Execute the trace on LANES lanes with the pipeline timing of the lanes.
+    """Execute the trace on the lanes with their pipeline timing.
 
     Cycle numbers are those of U0. A register written at the end of cycle w
-    is read at U2 from cycle w + 1 on, and a bank word written in cycle w is
-    read at U0 from cycle w + 1 on. hbanks is changed in place. Returns the
-    bank writes in order as (cycle, lane, address, value).
+    is read at U2 from cycle w + 1 on. A bank word written in cycle w is seen
+    by a read issued from w + 1 on, that is by an operation at U0 from w + 2
+    on. hbanks (u_hbank_0..7) is changed in place. Returns the bank writes in
+    order as (cycle, lane, address, value), with the 9-bit lane address.
     """
     regs = [[None] * 16 for _ in range(LANES)]
     pending_rf = {}
@@ -303,13 +428,13 @@ def run(items, trace, cfg, sbanks, hbanks):
     writes = []
     ops = lane_ops(items, trace)
     by_cycle = {e: (item, term, first, last) for e, item, term, first, last in ops}
-    for cycle in range(max(by_cycle) + 10):
-        for w in [w for w in pending_rf if w <= cycle + 1]:
+    for cycle in range(max(by_cycle) + SUM_WRITE - BANK_READ + 2):
+        for w in [w for w in pending_rf if w <= cycle + RF_READ - 1]:
             for lane, word, value in pending_rf.pop(w):
                 regs[lane][word] = value
-        for w in [w for w in pending_bank if w <= cycle - 1]:
+        for w in [w for w in pending_bank if w <= cycle + BANK_READ - 1]:
             for lane, address, value in pending_bank.pop(w):
-                hbanks[lane][address] = value
+                hbanks[hessian_bank(lane, address)][address & 0xFF] = value
                 writes.append((w, lane, address, value))
         if cycle not in by_cycle:
             continue
@@ -325,13 +450,13 @@ def run(items, trace, cfg, sbanks, hbanks):
             if not item.mask >> lane & 1:
                 continue
             if item.load:
-                pending_rf.setdefault(cycle + 2, []).append((lane, item.wd, operand))
+                pending_rf.setdefault(cycle + LOAD_WRITE, []).append((lane, item.wd, operand))
                 continue
             a = ONE if term.a_sel == "one" else operand
             if term.b_sel == "rf":
                 b = regs[lane][term.rb]
             elif term.b_sel == "bank":
-                b = hbanks[lane][term.bank_raddr]
+                b = hbanks[hessian_bank(lane, term.bank_raddr)][term.bank_raddr & 0xFF]
             else:
                 b = ONE
             key = (lane, cycle % 3)
@@ -340,19 +465,19 @@ def run(items, trace, cfg, sbanks, hbanks):
             sums[key] = total
             if last:
                 if item.wd is not None:
-                    pending_rf.setdefault(cycle + 8, []).append((lane, item.wd, total))
+                    pending_rf.setdefault(cycle + SUM_WRITE, []).append((lane, item.wd, total))
                 if item.bank_waddr is not None:
-                    pending_bank.setdefault(cycle + 8, []).append((lane, item.bank_waddr, total))
+                    pending_bank.setdefault(cycle + SUM_WRITE, []).append((lane, item.bank_waddr, total))
     return writes
 
 
 def forward_history(c, prep):
-    """z_k of row c for k = 4q+1..20, with the forward pass of condense_column."""
+    """z_k of row c for k = 2q+1..20, with the forward pass of condense_column."""
     q = c // LANES
     j, a = c // 2, c % 2
     z = [POS_ZERO] * NX
     history = {}
-    for k in range(4 * q, NODES):
+    for k in range(first_node(q), NODES):
         e = [ONE if (k == j and b == a) else POS_ZERO for b in range(2)]
         terms = [[(ONE, z[i])] if i < 2 else [] for i in range(NX)]
         z = [dot(terms[i] + [(prep["A"][k][i][m], z[m]) for m in range(2, NX)]
@@ -362,19 +487,60 @@ def forward_history(c, prep):
 
 
 def expected_writes(prep):
-    """Per lane and bank word, the values that the phase writes there, in order."""
+    """Per Hessian bank and word, the values that the phase writes there, in order."""
     expected = {}
+
+    def put(lane, address, value):
+        expected.setdefault((hessian_bank(lane, address), address & 0xFF), []).append(value)
+
     for q in range(GROUPS):
         for lane in range(LANES):
             c = LANES * q + lane
             history = forward_history(c, prep)
-            for k in range(4 * q + 1, NODES):
+            for k in range(first_node(q) + 1, NODES):
                 for i in range(NX):
-                    expected.setdefault((lane, history_address(q, k, i)), []).append(history[k][i])
-            row = ROW_WORDS * q
+                    put(lane, history_address(q, k, i), history[k][i])
+            row = row_address(q)
             for r in range(2 * NODES):
-                expected.setdefault((lane, row + r), []).append(prep["H"][c][r])
-            expected.setdefault((lane, row + 40), []).append(prep["g0"][c])
+                put(lane, row + r, prep["H"][c][r])
+            put(lane, row + 40, prep["g0"][c])
             for i in range(NX):
-                expected.setdefault((lane, row + 41 + i), []).append(prep["F"][c][i])
+                put(lane, row + 41 + i, prep["F"][c][i])
     return expected
+
+
+def history_fits():
+    """Faults where a group's z history would leave its bank or cover a record
+    of that bank built earlier and still needed."""
+    faults = []
+    for q in range(GROUPS):
+        low = history_word(q, first_node(q) + 1, 0)
+        high = history_word(q, NODES - 1, NX - 1)
+        if high >= BANK_WORDS:
+            faults.append("group %d: history ends at word %d" % (q, high))
+        bank = history_address(q, first_node(q) + 1, 0) >> 8
+        for p in range(q):
+            if row_address(p) >> 8 == bank and low < (row_address(p) & 0xFF) + ROW_WORDS:
+                faults.append("group %d: history at %d covers the record of group %d" % (q, low, p))
+    return faults
+
+
+def main():
+    items = program()
+    trace = dispatch(items)
+    faults = check(items, trace) + history_fits()
+    for q, cycles in enumerate(group_cycles(items, trace)):
+        side = ("north", "south")
+        print("group %d: %5d cycles, rows in the %s bank at %3d, history in the %s bank at %3d to %3d"
+              % (q, cycles, side[row_address(q) >> 8], row_address(q) & 0xFF,
+                 side[history_address(q, NODES - 1, 0) >> 8], history_word(q, first_node(q) + 1, 0),
+                 history_word(q, NODES - 1, NX - 1)))
+    print("phase: %d cycles from start to done" % phase_cycles(trace))
+    for fault in faults[:10]:
+        print("FAULT", fault)
+    print("%d lane rule faults" % len(faults))
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -14,7 +14,7 @@ NODES = 20
 NX = 6
 NU = 2
 NV = NODES * NU
-LANES = 8
+LANES = 4
 
 # Register addresses
 REG = {
@@ -392,15 +392,16 @@ def less(a, b):
 
 
 def condense_column(c, a_list, b_list, d_list, vres, rho, weights, r_weight):
-    """Row c of H, F and g0, as lane (c mod 8) computes it in group c div 8.
+    """Row c of H, F and g0, as lane (c mod 4) computes it in group c div 4.
 
-    The lane runs the whole group's range of nodes with input selectors, so
-    that every lane of a group executes the same dot products.
+    The lane runs the whole group's range of nodes, from the group's first
+    node 2q on, with input selectors, so that every lane of a group executes
+    the same dot products.
     """
     group = c // LANES
     j = c // NU
     a = c % NU
-    first = 4 * group
+    first = group * (LANES // NU)
 
     def selector(k):
         return [ONE if (k == j and b == a) else POS_ZERO for b in range(NU)]

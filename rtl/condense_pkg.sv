@@ -35,9 +35,9 @@ package condense_pkg;
     SEL_ODD = 2'd2
   } sel_e;
 
-  // One sum, selector load or idle beat, as the program hands it out. For a load, index[2:0]
+  // One sum, selector load or idle beat, as the program hands it out. For a load, index[1:0]
   // is the lane and one tells whether that lane gets 1.0 (the others keep theirs) or every
-  // other lane gets +0.
+  // other lane gets +0. Bit 8 of a bank address selects the lane's south bank.
   typedef struct packed {
     item_kind_e kind;
     logic [2:0] index;
@@ -52,8 +52,8 @@ package condense_pkg;
     logic       wr_rf;
     logic [3:0] wd;
     logic       wr_bank;
-    logic [7:0] bank_waddr;
-    logic [7:0] bank_raddr;
+    logic [8:0] bank_waddr;
+    logic [8:0] bank_raddr;
   } item_t;
 
   // Where the broadcast operand of a term comes from

@@ -1,5 +1,5 @@
-// Condensing sequencer. It runs the lane program that builds H, F and g0 for the five groups of
-// eight rows, taking one item at a time (a lane sum, a selector load or an idle beat) from
+// Condensing sequencer. It runs the lane program that builds H, F and g0 for the ten groups of
+// four rows, taking one item at a time (a lane sum, a selector load or an idle beat) from
 // condense_program. Three contexts take turns in successive cycles, one for each accumulate slot
 // of the lanes. A context issues one term of its item per turn and takes the next item on the
 // turn after its item has ended, which keeps the terms of a sum exactly three cycles apart.
@@ -25,8 +25,13 @@ module condense_seq
   output lane_uop_t    uop,
   output opnd_src_e    operand_source,
   output logic [31:0]  operand_value,
-  output logic [2:0]   operand_lane
+  output logic [LANE_BITS-1:0] operand_lane
 );
+
+  // The program's groups, selector pairs and bank addresses assume four lanes
+  if (LANES != 4) begin : g_lane_count
+    $error("condense_seq: the lane program is written for four lanes, LANES is %0d", LANES);
+  end
 
   typedef struct packed {
     logic       valid;

@@ -1,4 +1,4 @@
-// Unit testbench for the condensing sequencer with the hub, eight lanes and behavioural memories
+// Unit testbench for the condensing sequencer with the hub, four lanes and behavioural memories
 `timescale 1ns / 1ps
 
 module condense_tb;
@@ -6,10 +6,10 @@ module condense_tb;
   import nmpc_pkg::*;
 
   localparam int WORDS = 256;
-  localparam int MAX_WORDS = 40000;
+  localparam int MAX_WORDS = 48000;
   localparam logic [31:0] KIND = 32'h434E_0000;
   localparam logic [31:0] END_MARK = 32'h454E_4421;
-  localparam int TIMEOUT = 12000;
+  localparam int TIMEOUT = 20000;
   localparam int REPORT_LIMIT = 20;
   localparam int HISTORY = 16;
 
@@ -29,7 +29,7 @@ module condense_tb;
   lane_uop_t    uop;
   opnd_src_e    operand_source;
   logic [31:0]  operand_value;
-  logic [2:0]   operand_lane;
+  logic [LANE_BITS-1:0] operand_lane;
 
   condense_seq u_dut (
     .clk(clk),
@@ -80,8 +80,10 @@ module condense_tb;
     .result_ready(1'b1)
   );
 
-  // Four sensitivity banks, then one Hessian bank per lane
-  localparam int MEMORIES = 4 + LANES;
+  // Four sensitivity banks, then the Hessian banks: u_hbank_k north of lane k, u_hbank_(k+4) south
+  localparam int HBANKS = 2 * LANES;
+  localparam int MEMORIES = 4 + HBANKS;
+  localparam int RECORD = 1 + LANES;
 
   logic        port_request [MEMORIES];
   logic        port_write [MEMORIES];
@@ -106,11 +108,16 @@ module condense_tb;
       .uop_valid(lane_uop_valid[lane]),
       .uop(lane_uop[lane]),
       .operand(lane_operand[lane]),
-      .bank_request(port_request[4+lane]),
-      .bank_write(port_write[4+lane]),
-      .bank_address(port_address[4+lane]),
-      .bank_write_data(port_data[4+lane]),
-      .bank_read_data(port_read[4+lane]),
+      .north_request(port_request[4+lane]),
+      .north_write(port_write[4+lane]),
+      .north_address(port_address[4+lane]),
+      .north_write_data(port_data[4+lane]),
+      .north_read_data(port_read[4+lane]),
+      .south_request(port_request[4+LANES+lane]),
+      .south_write(port_write[4+LANES+lane]),
+      .south_address(port_address[4+LANES+lane]),
+      .south_write_data(port_data[4+LANES+lane]),
+      .south_read_data(port_read[4+LANES+lane]),
       .result_valid(lane_result_valid[lane]),
       .result_data(lane_result_data[lane]),
       .result_tag(lane_result_tag[lane]),
@@ -160,6 +167,8 @@ module condense_tb;
   endtask
 
   // Expected bank writes of the running case, one record per write cycle
+  // A record holds the cycle after start in bits 31:9 and the lane's bank address in bits 8:0,
+  // then the word that each lane writes there.
   int write_base;
   int write_count;
   int write_next;
@@ -167,30 +176,40 @@ module condense_tb;
 
   always @(negedge clk) begin
     if (in_phase && rst_n) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (port_request[4+lane] && port_write[4+lane]) begin
-          int          record;
-          logic [31:0] head;
-          logic [31:0] want;
+      logic lane_0_writes;
 
-          record = write_base + 9 * write_next;
-          head = words[record];
-          want = words[record + 1 + lane];
-          checked++;
-          if (write_next >= write_count) begin
-            miss($sformatf("case %0d: lane %0d writes word %0d after the last expected write", case_number,
-                           lane, port_address[4+lane]));
-          end else if (cycle - start_cycle != int'(head[31:8]) || port_address[4+lane] != head[7:0]) begin
-            miss($sformatf("case %0d: lane %0d writes word %0d in cycle %0d, model word %0d in cycle %0d",
-                           case_number, lane, port_address[4+lane], cycle - start_cycle, head[7:0],
-                           head[31:8]));
-          end else if (port_data[4+lane] !== want) begin
-            miss($sformatf("case %0d: lane %0d word %0d is %08h, model %08h", case_number, lane,
-                           port_address[4+lane], port_data[4+lane], want));
+      lane_0_writes = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int side = 0; side < 2; side++) begin
+          int memory;
+
+          memory = 4 + side * LANES + lane;
+          if (port_request[memory] && port_write[memory]) begin
+            int          record;
+            logic [31:0] head;
+            logic [31:0] want;
+            logic [8:0]  address;
+
+            record = write_base + RECORD * write_next;
+            head = words[record];
+            want = words[record + 1 + lane];
+            address = {1'(side), port_address[memory]};
+            lane_0_writes |= (lane == 0);
+            checked++;
+            if (write_next >= write_count) begin
+              miss($sformatf("case %0d: lane %0d writes address %03h after the last expected write",
+                             case_number, lane, address));
+            end else if (cycle - start_cycle != int'(head[31:9]) || address != head[8:0]) begin
+              miss($sformatf("case %0d: lane %0d writes address %03h in cycle %0d, model address %03h in cycle %0d",
+                             case_number, lane, address, cycle - start_cycle, head[8:0], head[31:9]));
+            end else if (port_data[memory] !== want) begin
+              miss($sformatf("case %0d: lane %0d address %03h is %08h, model %08h", case_number, lane,
+                             address, port_data[memory], want));
+            end
           end
         end
       end
-      if (port_request[4] && port_write[4]) begin
+      if (lane_0_writes) begin
         write_next++;
       end
     end
@@ -259,7 +278,7 @@ module condense_tb;
     write_count = int'(words[offset]);
     write_base = offset + 1;
     write_next = 0;
-    offset = write_base + 9 * write_count;
+    offset = write_base + RECORD * write_count;
 
     @(negedge clk);
     start = 1'b1;
@@ -305,16 +324,16 @@ module condense_tb;
     in_phase = 1'b0;
 
     // Every word of the Hessian banks
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int bank = 0; bank < HBANKS; bank++) begin
       for (int w = 0; w < WORDS; w++) begin
         checked++;
-        if (store[4+lane][w] !== words[offset + lane * WORDS + w]) begin
-          miss($sformatf("case %0d: bank %0d word %0d is %08h, model %08h", case_number, lane, w,
-                         store[4+lane][w], words[offset + lane * WORDS + w]));
+        if (store[4+bank][w] !== words[offset + bank * WORDS + w]) begin
+          miss($sformatf("case %0d: bank %0d word %0d is %08h, model %08h", case_number, bank, w,
+                         store[4+bank][w], words[offset + bank * WORDS + w]));
         end
       end
     end
-    next_base = offset + LANES * WORDS;
+    next_base = offset + HBANKS * WORDS;
     $display("case %0d: %0d cycles from start to done, %0d write cycles", case_number, cycles, write_next);
   endtask
 
