@@ -50,7 +50,9 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) $(FLOOR_SCRIPTS)
 	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/flow/scan_stitch.tcl
+PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,placement_guides.tcl scan_stitch.tcl after_global_place.tcl spare_cells.tcl)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(ORFS) do-place
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/clock_tree.tcl
