@@ -1,41 +1,48 @@
 Physical design
 ---------------
 
-The block is one flat level on a core of 2,671.68 x 1,908.90 um (1.4:1). The
-14 memory macros line the core edges, so that each lane column reads its own
-Hessian bank without crossing another column, and the operand broadcast runs
-east to west along the middle of the die. The layout scripts find every macro,
-port and flop by its instance or port name, so the floorplan follows the RTL's
-names and not the order of a netlist.
+The block is one flat level on a core of 2,370.24 x 1,689.66 um (1.4:1). The
+14 memory macros line the core edges. Each lane sits on the spine at mid-height
+in its own column, between its north Hessian bank and its south one, and the
+shared units fill the centre column around the operand broadcast hub. The
+layout scripts find every macro, port, unit and flop by its instance or port
+name, so the floorplan follows the RTL's names and not the order of a netlist.
 
 Core size and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Utilization is the area of the standard cells and macros over the core area,
 measured after the floorplan stage, once every flop has been swapped for its
-scan twin. We aim at 62 % there, because clock tree, hold buffers and timing
-repair add about seven points before routing.
+scan twin. We aim at 62 % there, because the clock tree, hold buffers and
+timing repair add three to four points before routing.
 
-The size follows from three figures:
+The core was derived from the first synthesis at four lanes (91,658 cells,
+15,811 of them registers):
 
-- The macros take 14 x 49,488.5 = 692,839 um\ :sup:`2`.
-- The architecture estimates 2.9 mm\ :sup:`2` of cells and macros, so the core
-  needs 2.9 / 0.62 = 4.68 mm\ :sup:`2`, which at 1.4:1 is about 2,560 x 1,830 um.
-- The north and south macro rows each hold five banks and four channels. With
-  the 200 um pin channel and 40 um for each of the other three, the core must be
-  at least 5 x 416.64 + 200 + 3 x 40 = 2,403.2 um wide.
+.. list-table::
+   :header-rows: 1
 
-The first estimate gave a core of 2,559.84 x 1,829.52 um. The full netlist
-(8 lanes, every unit, 130,201 cells at synthesis) has 3.16 mm\ :sup:`2` of
-cells and macros after the scan swap and filled that core to 67.5 %. At
-62 % it needs 3.16 / 0.62 = 5.10 mm\ :sup:`2`, which at 1.4:1 is
-2,671.8 x 1,908.4 um. The core is set to 5,566 sites by 505 rows
-(2,671.68 x 1,908.90 um, 5.100 mm\ :sup:`2`), and the floorplan stage then
-reports 62.0 %. The floorplan check holds the result to 62 +- 2 %.
+   * - item
+     - area (um\ :sup:`2`)
+   * - 14 macros, 49,488.5 each
+     - 692,839
+   * - standard cells at synthesis
+     - 1,496,189
+   * - scan swap of 15,811 flops
+     - 294,795
+   * - cells and macros at the floorplan
+     - 2,483,822
+
+At 62 % the core needs 2,483,822 / 0.62 = 4.006 mm\ :sup:`2`, which at 1.4:1
+is 2,368 x 1,692 um. On the site and row grid that is 4,938 sites by 447 rows,
+2,370.24 x 1,689.66 um (4.005 mm\ :sup:`2`, aspect 1.403), and the floorplan
+stage reports 62.0 %. The netlist of the layout below, with every unit at
+four lanes (92,212 cells, 15,906 registers), fills the same core to 62.2 %.
+The floorplan check holds the result to 62 +- 2 %.
 
 The die adds 20.16 um on the left and right and 22.68 um at the top and bottom
 for the supply ring, which needs 16.5 um outside the core, so the die is
-2,712.00 x 1,954.26 um.
+2,410.56 x 1,735.02 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -67,47 +74,160 @@ one long edge). Each one faces its pins into the core.
      - R270
      - 120 um above and below the spine
 
-In each edge row the outer banks sit flush with the core corners, and the four
-channels share the rest of the width. The channel east of the trajectory bank
-is 200 um wide because it carries the packet pins (north) or the test and clock
-pins (south). The other three are 92.2 um wide at the present core size. Rows
-are cut 40 um round every macro, so no standard cell comes closer than that,
-and two macros never stand closer than 40 um. Narrower channels between
-stacked macros have failed global routing on this kit.
-
-The capture registers, the hold delay cells and the wrapper's multiplexer are
-left to the placer, which normally puts them just beyond the keep-out under
-each bank's pins. The capture register of a turned bank can drift towards its
-readers, which costs read-path slack (see the first layout below).
+Lane k reads ``u_hbank_k`` above it and ``u_hbank_k+4`` below it, so the two
+banks of a lane stand in one column. In each edge row the outer banks sit flush
+with the core corners. The three channels between lane banks are 84 sites
+(40.32 um) wide, the least that stays at 40 um on the site grid, and the
+channel east of the trajectory bank takes the rest of the width:
+2,370.24 - 5 x 416.64 - 3 x 40.32 = 166.08 um. It carries the packet pins on the
+north edge and the test and clock pins on the south edge. Rows are cut 40 um
+round every macro, so no standard cell comes closer than that, and two macros
+never stand closer than 40 um. Narrower channels between stacked macros have
+failed global routing on this kit.
 
 Pins
 ~~~~
 
-Pins are placed by the router's pin placer inside fixed stretches of the die
-edge, 10 um clear of the neighbouring macros. Vertical pins use Metal2 and
-horizontal pins Metal3, on every second track.
+Pins sit inside fixed stretches of the die edge, 10 um clear of the
+neighbouring macros. On the north, west and east edges the router's pin placer
+puts them on every second track, vertical pins on Metal2 and horizontal pins
+on Metal3. The south pins are placed by the floorplan script itself, because
+they do not fit on Metal2 alone (see below).
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - count
      - stretch
    * - north
      - ``pkt_*``, ``clk_fabric``, ``rst_fabric_n``
+     - 70
      - between ``u_tbank_0`` and ``u_hbank_2``
    * - west
      - ``state_*``
+     - 201
      - between ``u_sbank_1`` and ``u_sbank_0``
    * - east
      - ``cmd_*``
+     - 65
      - between ``u_sbank_3`` and ``u_sbank_2``
    * - south
-     - ``bist_*``, ``scan_*``, ``test_mode``
-     - between ``u_tbank_1`` and ``u_hbank_6``
+     - ``bist_*`` (125), ``scan_*`` and ``test_mode`` (36)
+     - 161
+     - between ``u_tbank_1`` and ``u_hbank_6``, on Metal2 and Metal4
    * - south
      - ``clk_core``, ``rst_core_n``
-     - 8 um window in the middle of that channel
+     - 2
+     - 8 um window in the middle of that channel, on Metal2
+
+The south channel is 166.08 um wide. On Metal2 alone, at one pin every two
+tracks (0.96 um), the 161 test pins need 154.6 um, and with the 8 um clock
+window and the 10 um clearance on each side 182.6 um, which is 16.5 um too
+many. The south pins therefore take Metal2 on the even tracks and Metal4 on
+the odd ones, so each layer keeps its two-track spacing while the pins stand
+one track (0.48 um) apart. They are sorted by name and fill the channel from
+its middle outward: 81 to the west of the clock window and 80 to the east,
+85.0 um in all with the window, which leaves 40.3 to 40.8 um on each side to
+the macros. Global routing shows no congestion in that channel.
+
+The packet pins need 67 um of the 146 um free on the north edge, and the state
+pins need 169 um of Metal3 (0.84 um a pin) of the 220 um between the two west
+sensitivity banks.
+
+Placement guides
+~~~~~~~~~~~~~~~~
+
+Without guides, the placer let the operand broadcast win over the Hessian
+banks. All four lanes gathered east of the centre near the hub (lane 0 at a
+median x of 1,440 um, over 1 mm from both of its banks). With regions for the
+lanes alone, the lanes then pulled the memories' capture registers up to
+600 um away from their macros, into a read path that has about 0.4 ns to
+spare.
+
+Global placement therefore runs with a region for each lane, one for the hub
+and one for each memory wrapper. The router closes a region to every cell
+outside its group, so each group holds the unit's named registers and also the
+unnamed logic whose every load belongs to that unit (traced from the outputs
+of each cell to the registers, macros and ports that it drives). The hub's
+column register of lane k joins lane k's group, since it sits on the spine
+beside its lane. The regions are removed again right after global placement,
+so the detailed placer, the clock tree and the repair steps can put cells
+anywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - guide
+     - place
+     - size
+   * - lane k
+     - the column of ``u_hbank_k`` and ``u_hbank_k+4``, centred on the spine;
+       lanes 0 and 3 start beyond the strip of their sensitivity bank
+     - the group's cell area at 60 % (about 0.28 mm\ :sup:`2`)
+   * - hub
+     - a square at the die centre
+     - the group's cell area at 60 % (about 340 um a side)
+   * - memory wrapper
+     - a strip along the macro's pin edge, just beyond the 40 um keep-out
+     - the group's cell area at 40 %, at least six rows deep
+
+With the guides, each lane's registers have their median inside their own
+column, and every capture register sits within a few rows of its macro. A
+guide density of 66 % for the lanes and the hub left more room for the shared
+units and cut the global-route overflow by a sixth, but the model evaluator's
+paths then came out 0.036 ns short at sign-off, so the guides stay at 60 %.
+
+Spare cells
+~~~~~~~~~~~
+
+The later functional change halves node 0's steering bounds when flag bit 0 of
+the per-sample state copy is set, so its logic lands between the per-sample
+flag register (``u_port.u_state.sample_flags``) and the projection stage of
+the QP unit (``u_qp.u_stage``, with its clamp). Spare cells are placed beside
+both after global placement, at the centre of the cells of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - beside
+     - inverters
+     - NAND2
+     - NOR2
+     - MUX2
+     - scan flops
+   * - ``spare_qp_*``
+     - ``u_qp.u_stage``
+     - 16
+     - 16
+     - 16
+     - 12
+     - 6
+   * - ``spare_flag_*``
+     - ``u_port.u_state.sample_flags``
+     - 6
+     - 6
+     - 6
+     - 4
+     - 2
+
+Every spare is named ``spare_GROUP_KIND_N`` (``spare_qp_nand2_3``, for
+example), so a script finds them by the prefix. Their inputs are tied low by
+tie cells named ``tie_spare_GROUP_*``, eight inputs to a tie cell, and the
+gate outputs are left open. The gates are marked dont_touch so that repair
+leaves them alone. The spare flops take the clock leaf of a flop of the unit
+beside them and follow that flop on its scan chain, with ``D`` tied low and
+``RESET_B`` tied high. They are not marked dont_touch, because the tree builder
+stops on such a flop. Nothing that the spares drive is seen in functional
+mode, so the equivalence proof needs no entry for them.
+
+The ECO may add or move up to 250 cells. The floorplan check measures the free
+row area within a 150 um square about each group's centre and asks for 250
+times the mean area of the group's spares. On the final layout that is
+3,956 um\ :sup:`2` free against 3,478 needed beside the projection stage, and
+10,806 um\ :sup:`2` against 3,326 beside the flag register.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -215,8 +335,9 @@ over all flops and the 14 macro clock pins, behind the clock gates of the
 units. A leaf drives at most six sinks within 60 um, which keeps the slew at a
 gated leaf under the 150 ps limit with the kit's fanout limit of 8 to spare,
 and the tree's own skew is bounded to 0.3 ns. Each macro's ``A_CLK`` hangs on
-the same gate as its capture register. ``clk_fabric`` gets its own small tree at
-the north port.
+the same gate as its capture register, and the spare flops hang on the gated
+leaves of their neighbours. ``clk_fabric`` gets its own small tree at the north
+port.
 
 After the tree is built, the constraints are read again so that the port
 budgets count from the real mean arrival, and setup and hold are repaired at
@@ -247,7 +368,61 @@ Routing
 Signals and clocks are routed on Metal2 to Metal5. Tracks on Metal1 to Metal5
 use the site width (0.48 um) across and 0.42 um along, on the cells' own grid.
 Global routing keeps back 65 % of Metal2, which carries most pin access, 50 %
-of Metal3 and 15 % of Metal4 and Metal5.
+of Metal3 and 15 % of Metal4 and Metal5. The overflow that the global router
+reports is counted against that reduced capacity. What counts is whether any
+gcell edge is short of real tracks, and whether detailed routing ends clean.
+
+After routing, the timing ECO stage extracts the routed wires at the sign-off
+corners, repairs with a setup margin of 0.25 ns and a hold margin of 0.05 ns,
+and reroutes only the nets it touched.
+
+Bank and broadcast wires
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/wire_report.py`` reads the routed DEF and reports, for each Hessian
+bank, the longest routed way from a read-data capture register to the lane's
+bank-word register, and for each lane the longest way from the hub's column
+register to a register of the lane. A way counts the wire from each driver to
+the next cell on it, through repair buffers and the select logic. Both are
+full-cycle paths, since the lane issues its bank read one cycle early and
+registers the bank word.
+
+.. list-table:: Longest routed ways on the final layout
+   :header-rows: 1
+
+   * - from and to
+     - routed length (um)
+   * - ``u_hbank_0`` to ``u_lane_0``
+     - 731
+   * - ``u_hbank_1`` to ``u_lane_1``
+     - 711
+   * - ``u_hbank_2`` to ``u_lane_2``
+     - 818
+   * - ``u_hbank_3`` to ``u_lane_3``
+     - 752
+   * - ``u_hbank_4`` to ``u_lane_0``
+     - 1,131
+   * - ``u_hbank_5`` to ``u_lane_1``
+     - 1,514
+   * - ``u_hbank_6`` to ``u_lane_2``
+     - 1,534
+   * - ``u_hbank_7`` to ``u_lane_3``
+     - 2,318
+   * - ``u_hub`` column 0 to ``u_lane_0``
+     - 619
+   * - ``u_hub`` column 1 to ``u_lane_1``
+     - 431
+   * - ``u_hub`` column 2 to ``u_lane_2``
+     - 382
+   * - ``u_hub`` column 3 to ``u_lane_3``
+     - 544
+
+The south banks read farther than the north ones. The bank-word registers of
+each lane were placed 150 to 200 um above the spine, and each capture
+register's word can also have loads in the centre column, whose branch the
+way to the lane may share. The longest, from ``u_hbank_7``, is also
+the last flop of a scan chain, so its net runs west to the scan output pin at
+the south centre first.
 
 Floorplan check
 ~~~~~~~~~~~~~~~
@@ -260,8 +435,59 @@ section. It fails on any of these:
   closer than 40 um to another macro
 - a standard cell inside a macro's 40 um keep-out
 - a port off its edge or outside its stretch
+- a south port on a layer other than Metal2 or Metal4, off the track grid, or
+  less than two tracks from its neighbour on the same layer, or ``clk_core``
+  and ``rst_core_n`` outside the 8 um window
+- a lane whose registers have their median outside its banks' column
+- a spare group with another count of any kind, a spare more than 100 um from
+  its unit's centre, an untied spare input, a spare gate output that drives
+  anything, a spare flop off its unit's clock leaves, or less free room than
+  250 cells need
 - a chain count other than 16 and 1, a chain that crosses a clock or breaks, a
   synchronizer stage followed by anything but its next stage, or a scan flop on
   no chain
 - signal routing layers other than Metal2 to Metal5
 
+Layout figures
+~~~~~~~~~~~~~~
+
+The figures below come from the layout of the four-lane RTL with every unit
+in (92,212 cells at synthesis), built through routing, the timing ECO stage and
+the GDS. Timing, clock and placement figures are sign-off's, on the extracted
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die, core
+     - 2,410.56 x 1,735.02 um, 2,370.24 x 1,689.66 um
+   * - utilization, cells and macros over the core
+     - 62.2 % at the floorplan, 65.9 % after routing
+   * - cells placed, standard-cell area
+     - 115,829, 1.948 mm\ :sup:`2`
+   * - setup slack at the slow corner, func and shift
+     - +0.208 ns and +0.279 ns, no failing endpoint
+   * - hold slack at the fast corner, func and shift
+     - +0.040 ns and +0.040 ns
+   * - ``clk_core`` latency and skew at the registers
+     - 1.93 ns, 0.341 ns
+   * - ``clk_core`` insertion at every flop and SRAM clock pin, slow corner
+     - 1.70 to 2.01 ns, skew 0.30 ns (limits 3.0 and 0.6 ns)
+   * - clock slew at the typical corner
+     - 63.0 ps
+   * - port skew
+     - 0.135 ns
+   * - global route
+     - no gcell edge short of tracks; 16,130 tracks over the reduced capacity,
+       0.9 % of the die above it
+   * - router violations after the timing ECO
+     - 0
+   * - wire length
+     - 9.25 m
+
+The timing ECO stage resized 1,114 cells, added 1,103, moved 55 and rerouted
+3,988 nets. Sign-off's placement, grid, macros, electrical, slack, routing and
+clocks checks pass on this layout. Its DRC, LVS, antenna, power and IR-drop
+checks have not been run on it yet.

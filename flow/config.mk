@@ -25,10 +25,10 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # Floorplan
-# Core 2671.68 x 1908.90 um (5566 sites, 505 rows), 1.4:1; the margin holds
+# Core 2370.24 x 1689.66 um (4938 sites, 447 rows), 1.4:1; the margin holds
 # the supply ring. The size is derived in the physical design section.
-export DIE_AREA = 0 0 2712.00 1954.26
-export CORE_AREA = 20.16 22.68 2691.84 1931.58
+export DIE_AREA = 0 0 2410.56 1735.02
+export CORE_AREA = 20.16 22.68 2390.40 1712.34
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
@@ -37,7 +37,9 @@ export MACRO_PLACE_HALO = 40 40
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/placement_guides.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/after_global_place.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks

@@ -32,12 +32,13 @@ set bank_long [expr {[$master getWidth] / $micron}]
 set bank_short [expr {[$master getHeight] / $micron}]
 
 # Edge rows
-# Five banks and four channels share the core width. The channel east of the
-# trajectory bank carries the packet pins (north) and the test and clock pins
-# (south), so it is kept wider than the other three.
-set pin_channel 200.0
-set channel [expr {($core_right - $core_left - 5 * $bank_long - $pin_channel) / 3.0}]
-if {$channel < 40.0} { error "macro channel of $channel um is below 40 um, so the core is too narrow" }
+# Five banks and four channels share the core width. The three channels between
+# lane banks are kept at 84 sites, the least that stays 40 um after snapping,
+# and the channel east of the trajectory bank takes the rest, since it carries
+# the packet pins (north) and the test and clock pins (south).
+set channel [expr {84 * $site_width}]
+set pin_channel [expr {$core_right - $core_left - 5 * $bank_long - 3 * $channel}]
+if {$pin_channel < 100.0} { error "pin channel of $pin_channel um is below 100 um, so the core is too narrow" }
 set column_x [list \
   $core_left \
   [expr {$core_left + $bank_long + $channel}] \

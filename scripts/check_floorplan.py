@@ -40,6 +40,17 @@ PIN_CHANNEL = {
 }
 CHAINS = {"clk_core": ("scan_core_in", "scan_core_out", 16), "clk_fabric": ("scan_fabric_in", "scan_fabric_out", 1)}
 SIGNAL_LAYERS = ("Metal2", "Metal5")
+SOUTH_PIN_LAYERS = ("Metal2", "Metal4")
+TRACK_UM = 0.48
+CLOCK_WINDOW_UM = 8.0
+LANES = 4
+SPARE_GROUPS = {
+    "spare_qp": (r"u_qp\.u_stage\.", {"inv": 16, "nand2": 16, "nor2": 16, "mux2": 12, "sdfrbpq": 6}),
+    "spare_flag": (r"u_port\.u_state\.sample_flags", {"inv": 6, "nand2": 6, "nor2": 6, "mux2": 4, "sdfrbpq": 2}),
+}
+SPARE_REACH_UM = 100.0
+ECO_CELLS = 250
+ECO_WINDOW_UM = 150.0
 
 
 def pin_side(name):
@@ -72,9 +83,10 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Cell sizes in microns and output pin names."""
+    """Cell sizes in microns, and output and input pin names."""
     sizes = {}
     outputs = {}
+    inputs = {}
     for path in paths:
         macro = pin = None
         for line in Path(path).read_text(errors="replace").splitlines():
@@ -90,9 +102,11 @@ def read_lef(paths):
                 pin = words[1]
             elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
                 outputs[macro].add(pin)
+            elif words[0] == "DIRECTION" and macro and pin and words[1] == "INPUT":
+                inputs.setdefault(macro, set()).add(pin)
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-    return sizes, outputs
+    return sizes, outputs, inputs
 
 
 def read_def(path):
@@ -123,6 +137,8 @@ def read_def(path):
         design["directions"][name.group(1)] = direction.group(1) if direction else "INPUT"
         match = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         design["pins"][name.group(1)] = (float(match.group(2)) / design["units"], float(match.group(3)) / design["units"]) if match else None
+        layer = re.search(r"\+\s+LAYER\s+(\w+)", entry)
+        design.setdefault("pin_layers", {})[name.group(1)] = layer.group(1) if layer else None
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     for entry in section.group(1).split(";"):
@@ -238,6 +254,112 @@ def check_pins(design, boxes, failures):
             high = boxes[high_bank][0] if side in ("north", "south") else boxes[high_bank][1]
             if not low <= position <= high:
                 failures.add(f"port {name} lies outside the channel between {low_bank} and {high_bank}")
+
+
+def check_south_pins(design, boxes, failures):
+    """South pins on Metal2 and Metal4, on the track grid and two tracks apart on each layer."""
+    south = [(place[0], name, design["pin_layers"].get(name)) for name, place in design["pins"].items()
+             if place is not None and pin_side(name) == "south"]
+    south.sort()
+    by_layer = {}
+    for x, name, layer in south:
+        if layer not in SOUTH_PIN_LAYERS:
+            failures.add(f"south port {name} is on {layer}, the plan has {' or '.join(SOUTH_PIN_LAYERS)}")
+        if abs(x / TRACK_UM - round(x / TRACK_UM)) > 1e-3:
+            failures.add(f"south port {name} at {x:.3f} um is off the {TRACK_UM} um track grid")
+        by_layer.setdefault(layer, []).append((x, name))
+    for layer, places in by_layer.items():
+        for (first, first_name), (second, second_name) in zip(places, places[1:]):
+            if second - first < 2 * TRACK_UM - 1e-3:
+                failures.add(f"south ports {first_name} and {second_name} on {layer} are {second - first:.2f} um apart, under two tracks")
+    low_bank, high_bank = PIN_CHANNEL["south"]
+    if low_bank in boxes and high_bank in boxes:
+        centre = (boxes[low_bank][2] + boxes[high_bank][0]) / 2.0
+        for name in ("clk_core", "rst_core_n"):
+            place = design["pins"].get(name)
+            if place is not None and abs(place[0] - centre) > CLOCK_WINDOW_UM / 2.0 + TRACK_UM:
+                failures.add(f"{name} lies {place[0] - centre:+.1f} um from the middle of the south channel, outside the {CLOCK_WINDOW_UM} um window")
+    return {layer: len(places) for layer, places in by_layer.items()}
+
+
+def check_lane_columns(design, boxes, failures):
+    """Each lane's registers lie, by their median, in the column between its two Hessian banks."""
+    for lane in range(LANES):
+        xs = sorted(x for name, (master, x, y, orient) in design["components"].items()
+                    if name.startswith(f"u_lane_{lane}.") and x is not None)
+        north, south = f"u_hbank_{lane}", f"u_hbank_{lane + LANES}"
+        if not xs or north not in boxes or south not in boxes:
+            failures.add(f"lane {lane} or its banks are missing")
+            continue
+        median = xs[len(xs) // 2]
+        left = min(boxes[north][0], boxes[south][0]) - KEEP_OUT_UM
+        right = max(boxes[north][2], boxes[south][2]) + KEEP_OUT_UM
+        if not left <= median <= right:
+            failures.add(f"lane {lane} has its median at x {median:.0f} um, outside its column {left:.0f} to {right:.0f} um")
+
+
+def check_spares(design, sizes, outputs, inputs, core, failures):
+    """Spare cells by prefix: their count and kinds, place, tied inputs, open gate outputs, and room for the ECO."""
+    net_of = {}
+    pins_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+            pins_of.setdefault(inst, []).append(pin)
+    tie_nets = {net for net, connections in design["nets"].items()
+                if any(inst != "PIN" and design["components"].get(inst, ("",))[0].startswith("sg13g2_tie") for inst, pin in connections)}
+    found = 0
+    for prefix, (target, mix) in SPARE_GROUPS.items():
+        pattern = re.compile(target)
+        targets = [(x, y) for name, (master, x, y, orient) in design["components"].items() if pattern.match(name) and x is not None]
+        if not targets:
+            failures.add(f"no cells match {target} for the {prefix} spares")
+            continue
+        centre = (sum(x for x, y in targets) / len(targets), sum(y for x, y in targets) / len(targets))
+        spares = {name: entry for name, entry in design["components"].items() if re.match(rf"{prefix}_(inv|nand2|nor2|mux2|sdfrbpq)_\d+$", name)}
+        for kind, count in mix.items():
+            have = sum(1 for name in spares if name.startswith(f"{prefix}_{kind}_"))
+            if have != count:
+                failures.add(f"{prefix}: {have} {kind} spares, the plan has {count}")
+        clock_nets = {net_of.get((name, "CLK")) for name in design["components"] if pattern.match(name)}
+        for name, (master, x, y, orient) in spares.items():
+            found += 1
+            if x is None or abs(x - centre[0]) + abs(y - centre[1]) > SPARE_REACH_UM:
+                failures.add(f"spare {name} lies more than {SPARE_REACH_UM} um from the centre of {target}")
+            pins = pins_of.get(name, [])
+            if master.startswith("sg13g2_sdf"):
+                if net_of.get((name, "CLK")) not in clock_nets:
+                    failures.add(f"spare flop {name} is not on a clock leaf of {target}")
+                for pin in ("D", "RESET_B"):
+                    if net_of.get((name, pin)) not in tie_nets:
+                        failures.add(f"spare flop {name} has {pin} not tied")
+                continue
+            for pin in pins:
+                if pin in outputs.get(master, ()) and len(design["nets"][net_of[(name, pin)]]) > 1:
+                    failures.add(f"spare {name} drives {net_of[(name, pin)]}")
+            for pin in sorted(inputs.get(master, ())):
+                if net_of.get((name, pin)) not in tie_nets:
+                    failures.add(f"spare {name} has input {pin} not tied")
+
+        # Free room for the ECO in a window about the target
+        half = ECO_WINDOW_UM / 2.0
+        window = (max(centre[0] - half, core[0]), max(centre[1] - half, core[1]), min(centre[0] + half, core[2]), min(centre[1] + half, core[3]))
+        used = 0.0
+        for name, (master, x, y, orient) in design["components"].items():
+            if x is None or master not in sizes or master.startswith(("sg13g2_fill", "sg13g2_decap")):
+                continue
+            width, height = sizes[master]
+            overlap_x = min(x + width, window[2]) - max(x, window[0])
+            overlap_y = min(y + height, window[3]) - max(y, window[1])
+            if overlap_x > 0 and overlap_y > 0:
+                used += overlap_x * overlap_y
+        free = (window[2] - window[0]) * (window[3] - window[1]) - used
+        mean = sum(sizes[f"sg13g2_{kind}_1"][0] * sizes[f"sg13g2_{kind}_1"][1] * count for kind, count in mix.items()) / sum(mix.values())
+        label = target.replace("\\", "")
+        print(f"{prefix}: {len(spares)} spares, {free:.0f} um2 free within {ECO_WINDOW_UM:.0f} um about {label} ({ECO_CELLS} cells need {ECO_CELLS * mean:.0f})")
+        if free < ECO_CELLS * mean:
+            failures.add(f"{prefix}: {free:.0f} um2 free about {label}, under the {ECO_CELLS * mean:.0f} um2 of {ECO_CELLS} cells")
+    return found
 
 
 def check_chains(design, outputs, failures):
@@ -379,7 +501,7 @@ def main():
     ]
     failures = Failures()
     settings = read_settings(arguments.settings)
-    sizes, outputs = read_lef(lefs)
+    sizes, outputs, inputs = read_lef(lefs)
     core_values = [float(value) for value in settings["CORE_AREA"].split()]
     core = tuple(core_values)
 
@@ -391,12 +513,16 @@ def main():
     placed_boxes = check_macros(placed, sizes, core, Failures())
     check_keep_out(placed, sizes, placed_boxes, failures)
     check_pins(placed, placed_boxes, failures)
+    layers = check_south_pins(placed, placed_boxes, failures)
+    check_lane_columns(placed, placed_boxes, failures)
+    spares = check_spares(placed, sizes, outputs, inputs, core, failures)
     stitched = check_chains(placed, outputs, failures)
     check_layers(settings, placed, failures)
 
     if utilization is not None:
         print(f"utilization at the floorplan {utilization:.1f} %")
-    print(f"macros {len(boxes)}, ports {len(placed['pins'])}, flops on chains {stitched}")
+    print(f"macros {len(boxes)}, ports {len(placed['pins'])}, flops on chains {stitched}, spare cells {spares}")
+    print("south ports by layer: " + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items(), key=str)))
     for item in failures.items:
         print(f"FAIL {item}")
     print("floorplan check:", "failed" if failures.items else "passed")
