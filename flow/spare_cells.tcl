@@ -23,7 +23,8 @@ proc spare_tie {prefix kind} {
     set count [llength [array names state $prefix,$kind,*]]
     set master [[ord::get_db] findMaster [expr {$kind eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]]
     set tie [odb::dbInst_create [ord::get_db_block] $master tie_${prefix}_${kind}_$count]
-    set net [odb::dbNet_create [ord::get_db_block] tie_${prefix}_${kind}_$count]
+    # A net of the instance's own name stops netlist readers, so the net is named apart.
+    set net [odb::dbNet_create [ord::get_db_block] tie_${prefix}_${kind}_${count}_net]
     [$tie findITerm [expr {$kind eq "low" ? "L_LO" : "L_HI"}]] connect $net
     set state($prefix,$kind,$count) $tie
     set state($prefix,$kind) [list $net 0]
@@ -118,4 +119,49 @@ foreach {label pattern mix} $spare_groups {
   }
   puts [format "spare cells %s: %d beside %d cells of %s at %.1f %.1f um" \
     $label $total [llength $targets] $pattern [expr {$centre_x / $micron}] [expr {$centre_y / $micron}]]
+}
+
+# Chain lengths with the spare flops in, for the scan shift test
+# A chain runs from its input port through SCD and Q of each flop to its output
+# port. Placement may already have buffered a link, so buffers and inverters
+# are followed.
+proc spare_chain_next {net output} {
+  set flops {}
+  set ends 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[$output getNet] eq $current} { incr ends }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend flops $inst
+      } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $flops $ends]
+}
+
+foreach {root in_port out_port count} {clk_core scan_core_in scan_core_out 16 clk_fabric scan_fabric_in scan_fabric_out 1} {
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set suffix [expr {$count > 1 ? "\[$chain\]" : ""}]
+    set net [[$block findBTerm $in_port$suffix] getNet]
+    set output [$block findBTerm $out_port$suffix]
+    set length 0
+    while 1 {
+      lassign [spare_chain_next $net $output] flops ends
+      if {$ends == 1 && ![llength $flops]} break
+      if {$ends || [llength $flops] != 1} {
+        error "chain $root $chain: [llength $flops] scan inputs and $ends outputs after [$net getName]"
+      }
+      set net [[[lindex $flops 0] findITerm Q] getNet]
+      incr length
+    }
+    puts "scan chain with spares $root $chain: $length flops"
+  }
 }
