@@ -39,14 +39,14 @@ xprop:
 # Scan shift through every chain of the routed netlist, with the chain
 # lengths that the stitching step reported
 SCAN_NETLIST = $(FLOW_RESULTS)/6_eco.v
-SCAN_LOG = $(FLOW_LOGS)/3_1_place_gp_skip_io.log
+SCAN_LOG = $(FLOW_LOGS)/3_3_place_gp.log
 
 scan-shift: $(FLOW_RESULTS)/6_eco.v
 	mkdir -p $(SIM_BUILD)
 	printf '%s\n' $(XPROP_FILES) $(SCAN_NETLIST) $(PROJECT_ROOT)/tests/scan/scan_shift_tb.sv > $(SIM_BUILD)/scan.f
 	cd $(PROJECT_ROOT) && $(POPPY) sim -f $(SIM_BUILD)/scan.f --top scan_shift_tb -D FUNCTIONAL -nospecify \
-	  --threads $(SIM_THREADS) $$(awk '/^scan chain/ {sub(":", "", $$4); n = ($$3 == "clk_fabric") ? 16 : $$4; \
-	  printf "+length%d=%d ", n, $$5}' $(SCAN_LOG)) > $(SIM_BUILD)/scan.log 2>&1; status=$$?; \
+	  --threads $(SIM_THREADS) $$(awk '/^scan chain with spares/ {sub(":", "", $$6); n = ($$5 == "clk_fabric") ? 16 : $$6; \
+	  printf "+length%d=%d ", n, $$7}' $(SCAN_LOG)) > $(SIM_BUILD)/scan.log 2>&1; status=$$?; \
 	  tail -1 $(SIM_BUILD)/scan.log; test $$status -eq 0 && grep -q '^SCAN PASS' $(SIM_BUILD)/scan.log
 
 # The packet path from random two-state start values, several seeds
