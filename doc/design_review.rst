@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was checked twice by reviewers who had only the requirements and the
-plan, working concrete cases through it. The second review's cases are R2-1
-to R2-6. The table keeps every finding that
+The plan was checked three times by reviewers who had only the requirements
+and the plan, working concrete cases through it. The second review's cases are
+R2-1 to R2-6, and the third, on the move from eight lanes to four, gave R3-1
+to R3-6. The table keeps every finding that
 held, with the fix that went into the specification and the test or run that
 covers it. Runs are named as in ``runs/``.
 
@@ -138,3 +139,47 @@ covers it. Runs are named as in ``runs/``.
      - minor
      - the step start is the cycle in which the state is accepted
      - bench run ``overrun`` (bound write during the QP)
+   * - R3-1
+     - two model-phase columns in separate slots issue one term every three
+       cycles, so a node takes 658 cycles and the step misses 56,000
+     - serious
+     - a lane runs its two columns one after the other, each over all three
+       slots; 488 cycles a node, 9,868 for the phase
+     - schedule model of the model evaluator; unit test ``model_eval``
+       (cycle count); bench run ``workload`` (``FIGURE step_cycles``)
+   * - R3-2
+     - two sensitivity columns need at least 20 registers, and spilling the
+       running totals frees none
+     - serious
+     - the columns share K (r0 to r5) and keep S rows 2 to 5 in r8 to r15;
+       identity columns and running totals sit in the lane's two banks
+     - schedule model (register and bank map); unit test ``model_eval``
+   * - R3-3
+     - the 163 south pins need about 183 um and a 2,370 um core leaves 166 um
+     - serious
+     - south pins alternate between Metal2 and Metal4 tracks
+     - floorplan check (pin layers and spacing); global route with no gcell
+       edge short of tracks (r08)
+   * - R3-4
+     - the far Hessian bank's word crosses up to 1 mm and a new select before
+       the multiplier in one cycle
+     - serious
+     - the bank read leaves one cycle before U0 and the word is registered
+       at the lane; the port rule moves to t' = t+9
+     - unit test ``lane``; sign-off slack on the bank-to-lane paths (r08,
+       r09) with the routed lengths of the wire report
+   * - R3-5
+     - a free QP row order can read y before the stage writes it
+     - minor
+     - natural row order; a last-pass row r at stage position k' needs
+       r >= k' + 11
+     - assertion in the QP trace model, which refuses a bad order; unit
+       test ``qp``
+   * - R3-6
+     - a three-bit q writes row 36 as row 4, and the model-phase tag has no
+       column bit
+     - minor
+     - q in four tag bits (row 4q + lane); a column bit in the model-phase
+       tag
+     - unit test ``qp`` (rows 36 to 39, failed with the old tag); unit test
+       ``model_eval`` (failed with the column bit forced to 0)

@@ -41,10 +41,13 @@ u_19 are kept between samples. The cost is
 with W_k = diag(Q) for k < 20 and diag(P) for k = 20. Inputs are bounded by
 the box [STEER_MIN, STEER_MAX] x [ACCEL_MIN, ACCEL_MAX] at every node.
 
-The RTL is frozen, and so is the outline: a die of 2,712.00 x 1,954.26 um
-with a core of 2,671.68 x 1,908.90 um (the physical design section derives
-it). A later change to the RTL needs a reason from a sign-off report, a review
-finding or a failing test, and is recorded with it in ``runs/``.
+The engine was first built and closed at eight lanes (runs r01 to r06) and
+then revised to four lanes by the sizing rule (r07). The four-lane RTL is
+frozen, and so is the outline derived from it: a die of 2,410.56 x
+1,735.02 um with a core of 2,370.24 x 1,689.66 um (r08, derived in the
+physical design section). A later change to the RTL needs a reason from a
+sign-off report, a review finding or a failing test, and is recorded with it
+in ``runs/``.
 
 A step has three phases.
 
