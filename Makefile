@@ -10,8 +10,14 @@ UNITS = fp lane port qp model_eval condense
 include tools/tools.mk
 include tools/sim.mk
 include tools/handoff.mk
+include tools/eco.mk
 
-.PHONY: test xprop check-model vectors unit bench early check-floorplan signoff lock handoff
+# Revision B's views come from the functional ECO's layout
+HANDOFF_ECO_DB = $(FUNCTIONAL_RESULTS)/6_eco.odb
+HANDOFF_ECO_NETLIST = $(FUNCTIONAL_RESULTS)/6_eco.v
+HANDOFF_ECO_GDS = $(FUNCTIONAL_RESULTS)/6_final.gds
+
+.PHONY: test xprop check-model vectors unit bench early check-floorplan signoff lock handoff cmd-trace
 
 # Reference model
 check-model:
@@ -41,10 +47,19 @@ check-floorplan: floorplan-def placed-def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/palila_nmpc.floorplan.def \
 	  --placed $(FLOW_BUILD)/palila_nmpc.placed.def --settings flow/config.mk
 
-# Full sign-off from a clean build, with the project's own checks
-signoff: eco
-	$(MAKE) xprop scan-shift clock-insertion
-	$(SIGNOFF) run $(CONFIG)
+# Full sign-off of both revisions from a clean build, with the project's own
+# checks and the hand-off views. Every step runs, and the target fails if any
+# of them failed.
+ECO_CONFIG = signoff/palila_nmpc_eco.toml
+
+signoff: eco functional-eco
+	status=0; \
+	for check in xprop scan-shift clock-insertion check-floorplan equivalence cmd-trace; do \
+	  $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	$(SIGNOFF) run $(CONFIG) || { echo "FAILED: sign-off of palila_nmpc"; status=1; }; \
+	$(SIGNOFF) run $(ECO_CONFIG) || { echo "FAILED: sign-off of revision B"; status=1; }; \
+	$(MAKE) handoff handoff-eco || { echo "FAILED: hand-off views"; status=1; }; \
+	exit $$status
 
 # What CI runs (.ci/run installs the tools' packages and calls this)
 test: check-model unit xprop bench layout-checks
