@@ -1,4 +1,4 @@
-"""Counts of flushed and rounded-up products while the reference model runs."""
+"""Counts of flushed, rounded-up and tied products while the reference model runs."""
 
 import fp32
 import nmpc_model
@@ -71,3 +71,43 @@ def operand_for(factor, want_round_up):
             if not want_round_up and product == 0 and below:
                 return candidate
     return None
+
+
+def _exact_tie(a, b):
+    """True when the exact product of two normal patterns lies halfway between two binary32 values."""
+    sig = ((1 << 23) | (a & 0x7FFFFF)) * ((1 << 23) | (b & 0x7FFFFF))
+    shift = sig.bit_length() - 24
+    return (sig & ((1 << shift) - 1)) == 1 << (shift - 1)
+
+
+class TieProbe:
+    """Counts products with `factor` as an operand whose exact value is a tie. With
+    other_way set, such a product takes the neighbour that round to even did not choose."""
+
+    def __init__(self, factor, other_way=False):
+        self.factor = factor
+        self.other_way = other_way
+        self.ties = 0
+        self._saved = None
+
+    def _mul(self, a, b):
+        result = self._saved(a, b)
+        if self.factor in (a, b) and _normal(a) and _normal(b) and _normal(result):
+            if _exact_tie(a, b):
+                self.ties += 1
+                if self.other_way:
+                    sig = ((1 << 23) | (a & 0x7FFFFF)) * ((1 << 23) | (b & 0x7FFFFF))
+                    truncated = sig >> (sig.bit_length() - 24)
+                    result = result - 1 if truncated & 1 else result + 1
+        return result
+
+    def __enter__(self):
+        self._saved = fp32.mul
+        fp32.mul = self._mul
+        nmpc_model.mul = self._mul
+        return self
+
+    def __exit__(self, *exc):
+        fp32.mul = self._saved
+        nmpc_model.mul = self._saved
+        return False

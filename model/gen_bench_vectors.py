@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import math
 import os
 import random
 import sys
@@ -11,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fp32  # noqa: E402
 import scenario  # noqa: E402
-from bench_probe import ProductProbe, operand_for  # noqa: E402
+from bench_probe import ProductProbe, TieProbe, operand_for  # noqa: E402
 from nmpc_model import NODES, REG, Engine  # noqa: E402
 
 F = fp32.from_float
@@ -100,16 +101,24 @@ def flags_for(rng, bit0=0):
     return (rng.getrandbits(8) & 0xFE) | bit0
 
 
-def setup(vectors, iters, ref_offset=0):
+def setup(vectors, iters, ref_offset=0, beta_bits=None):
     """Configuration with the QP step and momentum taken from the first preparation."""
     xref, uref = scenario.reference(ref_offset)
     state, inputs = scenario.warm_start()
     probe = Engine(scenario.config(1.0, 0.0, iters), xref, uref, state, inputs)
     probe.prepare()
     qp_step, qp_beta = scenario.qp_settings(probe)
+    if beta_bits is not None:
+        qp_beta = truncate_significand(qp_beta, beta_bits)
     cfg = scenario.config(qp_step, qp_beta, iters)
     emit_setup(vectors, cfg, xref, uref, state, inputs)
     return Engine(cfg, xref, uref, state, inputs)
+
+
+def truncate_significand(value, bits):
+    """A positive value cut to `bits` significant bits."""
+    scale = 2.0 ** (math.floor(math.log2(value)) - bits + 1)
+    return math.floor(value / scale) * scale
 
 
 def emit_setup(vectors, cfg, xref, uref, state, inputs):
@@ -222,7 +231,8 @@ def bist(vectors, rng):
 
 
 def fp_edges(vectors, rng):
-    engine = setup(vectors, 4)
+    # A momentum factor of five significant bits (0.96875) puts some momentum products on exact ties
+    engine = setup(vectors, 4, beta_bits=5)
     plant = Plant(rng, start_state())
 
     # DR-02: infinite and NaN speeds after good preparations
@@ -240,12 +250,19 @@ def fp_edges(vectors, rng):
     lateral = tiny_operand(prep["F"], 4, False)
     state = [position, F(0.2), F(0.0), 0x80000001, lateral, F(0.0)]
     baseline = copy.deepcopy(engine)
+    other_way = copy.deepcopy(engine)
     with ProductProbe() as plain:
         baseline.feedback([0, state[1], state[2], state[3], 0, state[5]])
-    with ProductProbe() as probe:
+    beta = engine.cfg["QP_BETA"]
+    with ProductProbe() as probe, TieProbe(beta) as ties:
         command, failed = run_step(vectors, engine, state, flags_for(rng), "step 3, subnormal vx, tiny px and vy")
     assert not failed
     assert probe.rounded_up > plain.rounded_up and probe.flushed > plain.flushed
+
+    # the command depends on how the momentum ties round
+    with TieProbe(beta, other_way=True):
+        assert other_way.feedback(state)[0] != command, "momentum ties do not reach the command of step 3"
+    assert ties.ties > 0
     plant.advance(command)
 
     # Near standstill the next preparation overflows, so step 4 fails whatever its state
@@ -254,6 +271,17 @@ def fp_edges(vectors, rng):
     state[3] = F(0.0)
     _, failed = run_step(vectors, engine, state, flags_for(rng), "step 4, vx 0 after a standstill")
     assert failed
+
+    # vx one ulp above that of s_0, so that ds0[3] cancels to a single bit
+    engine.prepare()
+    state = plant.measure()
+    state[3] = engine.states[0][3] + 1
+    level = copy.deepcopy(engine)
+    command, failed = run_step(vectors, engine, state, flags_for(rng), "step 5, vx one ulp above s_0")
+    assert not failed
+    level_state = list(state)
+    level_state[3] = level.states[0][3]
+    assert level.feedback(level_state)[0] != command, "a ds0 of one ulp does not reach the command of step 5"
 
 
 def tiny_operand(fmap, column, round_up):

@@ -1035,7 +1035,8 @@ module palila_tb;
 
     // References sent during the feedback of step 1 are held until the engine waits. The header, a
     // full inbound buffer and at most one word in the decoder's stage are taken, then pkt_in_ready
-    // stays low.
+    // stays low. They are sent without gaps, because pkt_in_ready falls while the buffer still has
+    // room for three words, so a host that pauses can leave the last two places empty.
     step = take_step();
     expect_prep_done(prep_cycle);
     offer_now(step, offered);
@@ -1044,11 +1045,13 @@ module palila_tb;
     reference = take_record(KIND_REFERENCE);
     held_words = inbound_taken;
     target = inbound_taken + 1;
+    inbound_gap_percent = 0;
     send_block(reference, 41);
     while (inbound_taken < target) @(fabric_tick);
     header_cycle = inbound_taken_cycle;
     while (inbound_stall_run < 64) @(fabric_tick);
     held_words = inbound_taken - held_words;
+    inbound_gap_percent = 30;
     if (held_words < 1 + INBOUND_BUFFER_WORDS || held_words > 2 + INBOUND_BUFFER_WORDS)
       fail($sformatf("%0d words of a held REFERENCE taken before pkt_in_ready stayed low, expected %0d or %0d",
                      held_words, 1 + INBOUND_BUFFER_WORDS, 2 + INBOUND_BUFFER_WORDS));
@@ -1294,12 +1297,12 @@ module palila_tb;
     power_up();
     take_setup();
     send_setup();
-    for (int n = 1; n <= 4; n++) begin
+    for (int n = 1; n <= 5; n++) begin
       step = take_step();
       step_after_prep(step, $sformatf("step %0d", n), offered, done);
     end
     expect_reg(REG_FAIL_COUNT, 32'd3);
-    expect_reg(REG_STEP_COUNT, 32'd4);
+    expect_reg(REG_STEP_COUNT, 32'd5);
   endtask
 
   // Sends a REFERENCE or WARM_START record while the engine prepares, and checks that its header is taken then
@@ -1478,7 +1481,7 @@ module palila_tb;
     if (mask == 3) begin
       expect_prep_done(prep_cycle);
       offer_now(stopped, offered);
-      wait_core(600);
+      wait_core(feedback_cycles(configured[REG_QP_ITERS]) / 2);
     end else begin
       wait_core(3000);
     end
@@ -1515,18 +1518,19 @@ module palila_tb;
     $display("%0d words taken in the cycles after rst_core_n fell, all without effect", window_words);
   endtask
 
-  // Resets of random kind and overlap at random points of a running engine
+  // Resets of every kind, in seeded order and overlap, at random points of a running engine
   task automatic random_resets();
     int mask;
+    int first_kind = random_below(3);
     real skew;
     packet_t packet;
     step_t step = stray_state();
     for (int round = 0; round < 3; round++) begin
       send_setup();
-      wait_core(random_below(3000));
+      wait_core(random_below(30_000));
       if (random_below(2) == 1) offer_at(step, core_cycle + 2);
       for (int i = 0; i < int'(random_below(4)); i++) issue_read(REG_STEP_COUNT);
-      mask = 1 + random_below(3);
+      mask = 1 + (first_kind + round) % 3;
       skew = (mask == 3) ? 0.05 * (real'(random_below(4000)) - 2000.0) : 0.0;
       $display("random reset %0d: mask %0d, skew %0.2f ns", round, mask, skew);
       pulse_reset(mask, skew);
@@ -1575,6 +1579,7 @@ module palila_tb;
     wait_fabric(200);
     expect_quiet("at the end of the run");
     if (vectors[vector_pos][31:24] != KIND_END) fail($sformatf("run ended before its vectors, at word %0d", vector_pos));
+    $display("simulated %0.0f us", $realtime / 1000.0);
     if (!failed) $display("BENCH PASS");
     $finish;
   end

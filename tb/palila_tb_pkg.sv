@@ -67,6 +67,10 @@ package palila_tb_pkg;
   localparam int BIST_LATENCY = 4;
   localparam int MEMORIES = 14;
 
+  // Feedback from the step start to its end, 492 cycles an iteration
+  localparam int QP_ITERATION_CYCLES = 492;
+  localparam int FEEDBACK_FIXED_CYCLES = 140;
+
   typedef struct packed {
     logic [191:0] state;
     logic [7:0] flags;
@@ -119,6 +123,10 @@ package palila_tb_pkg;
     if (address == REG_CONTROL) return 32'h0000_0001;
     if (address == REG_QP_ITERS) return 32'h0000_00FF;
     return (address <= LAST_WRITABLE) ? 32'hFFFF_FFFF : 32'h0000_0000;
+  endfunction
+
+  function automatic int feedback_cycles(logic [31:0] iterations);
+    return FEEDBACK_FIXED_CYCLES + QP_ITERATION_CYCLES * int'(iterations[7:0]);
   endfunction
 
   function automatic logic [31:0] state_word(logic [191:0] state, int index);
