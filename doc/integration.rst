@@ -71,7 +71,7 @@ points, not along the whole straps. The block's sign-off assumes one chip
 TopMetal2 strap of each net every 180 um, running east to west, with ``VDD``
 at 60 um + k 180 um and ``VSS`` at 150 um + k 180 um above the die's lower
 edge. Each crossing with a TopMetal1 strap of the same net is a feed point
-(968 for ``VDD`` and 890 for ``VSS``). A chip grid that is sparser than this
+(780 for ``VDD`` and 711 for ``VSS``). A chip grid that is sparser than this
 needs the block's drop checked again. The block is one level, so its whole 3%
 per rail is its own.
 
@@ -82,8 +82,8 @@ Clocks and resets
 balanced core tree as the two neighbours, because the west and east budgets
 count from the mean clock arrival at the block's port registers. The chip tree
 should balance its other leaves against the block's own insertion delay. On
-the last measured layout (run r06, 8 lanes) ``clk_core`` reached every flop and
-SRAM clock pin in 1.71 to 2.03 ns at the slow corner, with 0.32 ns of skew.
+the four-lane layout (run r09) ``clk_core`` reaches every flop and SRAM clock
+pin in 1.702 to 2.006 ns at the slow corner, with 0.304 ns of skew.
 The block's limit is 3.0 ns. The timing models carry the tree's delay as
 clock-tree arcs on both clock pins, so chip timing with the models sees it.
 ``clk_fabric`` (100 MHz) enters at the north edge, is asynchronous to
@@ -247,31 +247,29 @@ clock arrival. The hand-off constraints are therefore written back by the
 router after it has read them on the routed layout at the slow corner, so each
 port budget names its reference register pin and the file sources nothing.
 
-The views were last built from the 8-lane layout of run r06 and checked by
+The views were built from the four-lane layout of run r09 and checked by
 reading them back. The abstract has all 501 signal pins, each on its edge, and
 ``VDD`` and ``VSS`` on TopMetal1. Each timing model has all 501 ports, and the
-fast one is faster on every arc that we compared. The constraints written for
-the functional mode give the same worst slacks as the project's own file.
+fast one is faster on every arc that we compared.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, run r06
+   * - figure, run r09
      - slow
      - fast
    * - ``cmd_valid`` after ``clk_core``, early and late
-     - 3.29, 4.15 ns
-     - 1.27, 1.64 ns
+     - 4.18, 4.62 ns
+     - 1.53, 1.77 ns
    * - ``pkt_out_valid`` after ``clk_fabric``, early and late
-     - 3.07, 3.33 ns
-     - 1.23, 1.24 ns
-   * - ``state_valid`` setup and hold at ``clk_core``
-     - -1.01, 1.30 ns
-     - -0.41, 0.53 ns
-   * - minimum period of ``clk_core``
-     - 6.32 ns
+     - 2.15, 2.44 ns
+     - 0.90, 0.97 ns
+   * - ``bist_dout[0]`` after ``clk_core``
      - 2.46 ns
+     - 0.98 ns
+   * - minimum period of ``clk_core``
+     - 6.23 ns
+     - 2.56 ns
 
 The figures are at the smallest input slew and load of each table. The two
-SPEF files differ only in their capacitance, by the ratio 0.88 / 1.12. Views
-of the four-lane layout and of revision B have not been built yet.
+SPEF files differ only in their capacitance, by the ratio 0.88 / 1.12.
