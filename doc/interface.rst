@@ -198,7 +198,7 @@ the engine uses (see ``REFERENCE`` and ``WARM_START`` below).
 
 ``REFERENCE`` and ``WARM_START`` write the memories while the engine is not
 using them. Their header is held in the decoder, and ``pkt_in_ready`` falls
-once the inbound buffer is full, until the engine is idle or waiting for a
+once the inbound buffer has room for fewer than three more words, until the engine is idle or waiting for a
 state. The engine then stays in that state until the packet is complete. The
 first payload word marks the stored copy invalid and the last word marks it
 valid again. If the engine was waiting for a state, it prepares again with the

@@ -304,7 +304,9 @@ Memory port
 
 A checked ``REFERENCE`` or ``WARM_START`` header raises ``mem_request`` and
 holds its packet in the decoder. Its payload waits in the inbound buffer, so
-``pkt_in_ready`` falls once the buffer is full. The engine raises
+``pkt_in_ready`` falls once the buffer has room for fewer than three more
+words, so how many words of the packet wait there depends on the host's
+pauses. The engine raises
 ``mem_grant`` while it is idle or waiting and ``mem_request`` is high, and
 must stay in that state from then on while ``mem_grant`` or ``mem_busy`` is
 high. ``mem_busy`` rises in the cycle after the grant is seen and falls after
