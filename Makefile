@@ -52,9 +52,9 @@ check-floorplan: floorplan-def placed-def
 # of them failed.
 ECO_CONFIG = signoff/palila_nmpc_eco.toml
 
-signoff: eco functional-eco
+signoff: eco
 	status=0; \
-	for check in xprop scan-shift clock-insertion check-floorplan equivalence cmd-trace; do \
+	for check in xprop scan-shift clock-insertion check-floorplan equivalence cmd-trace functional-eco; do \
 	  $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	$(SIGNOFF) run $(CONFIG) || { echo "FAILED: sign-off of palila_nmpc"; status=1; }; \
 	$(SIGNOFF) run $(ECO_CONFIG) || { echo "FAILED: sign-off of revision B"; status=1; }; \
