@@ -74,3 +74,39 @@ Each run has its own record in this folder.
      - 0
      - 62.0% at floorplan, 2.64 mm2 of cells
      - 161,789 placed
+   * - r07
+     - synthesis at four lanes
+     -
+     -
+     -
+     -
+     -
+     -
+     - 92,212
+   * - r08
+     - routing and timing ECO, four trials of the guides
+     - +0.125 to +0.208 sign-off (-0.036 in trial 3)
+     - 0 (trial 4)
+     - +0.029 to +0.040 sign-off
+     - 0.9 % of the die over reduced capacity, no edge short
+     - 0
+     - 62.2 % at floorplan
+     - 115,829 placed
+   * - r09
+     - whole sign-off, SIGNOFF PASS
+     - +0.208 sign-off
+     - 0
+     - +0.040 sign-off
+     - as r08
+     - 0
+     - 62.2 % at floorplan, 1.95 mm2 of cells
+     - 115,829 placed
+   * - r10
+     - functional ECO on the r09 layout, two trials
+     - -0.644 and -3.024 (the cone)
+     -
+     - met (the stage's own timing)
+     -
+     - not judged
+     - 327 and 164 cells changed (limit 250)
+     -
