@@ -449,3 +449,18 @@ assertion message. Every run other than the workload also passed with seeds
 
 The workload's steps take 24,745 cycles from the state to the command and
 51,921 or 51,922 to the next ``PREP_DONE``.
+
+Command trace of the routed netlist
+-----------------------------------
+
+Restructuring for timing must leave the block cycle-exact, so ``make
+cmd-trace`` runs the workload twice in the four-state simulator, once on the
+RTL and once on the routed netlist with the kit's cell and SRAM models, and
+writes one line a core cycle (cycle, ``cmd_valid``, ``cmd_data``) from a
+module bound to the top level (``tests/trace/cmd_trace.sv``).
+``scripts/compare_trace.py`` compares the two files line by line. It fails on
+any difference, on a trace that is cut short or has no closing line, on a line
+it cannot read, on fewer than 100,000 cycles and on a trace without a command.
+It was seen to fail on a copy of a trace with one data bit flipped, one with a
+stray ``cmd_valid``, one cut at 50,000 cycles and a missing file. On the r09
+layout the two traces agree over 207,414 cycles with 4 commands.
