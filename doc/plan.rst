@@ -385,9 +385,11 @@ In the RTL the halving sits in ``qp_steer_bounds`` between the step's bound
 registers and the clamp. The bounds reach the clamp's comparators with about
 1 ns to spare at the slow corner, and the flag comes from the port unit on the
 far side of the die, so the unit does not halve in the clamp's cycle. It keeps
-22 registers that say which bits of each bound the halving clears or flips,
+24 registers that say which bits of each bound the halving clears or flips,
 loaded in every cycle from the element at stage 3 and the sample's flag, and
-each bound bit then passes a single gate. An element stays at stage 3 for a
+each bound bit then passes a single gate. The fraction is cleared in two
+halves of 11 bits, each with its own register, so that no register drives more
+than 11 bound bits. An element stays at stage 3 for a
 whole beat and is clamped in its last cycle, so the registers always describe
 the element being clamped. Flag and bounds change only at a step start, while
 the stage is idle.

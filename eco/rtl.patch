@@ -88,7 +88,7 @@
      .nonfinite(nonfinite),
 --- a/rtl/qp_steer_bounds.sv
 +++ b/rtl/qp_steer_bounds.sv
-@@ -0,0 +1,76 @@
+@@ -0,0 +1,80 @@
 +// Steering bounds of the projection. In a sample whose flag 0 is set, both are halved for
 +// element 0 (node 0), each as a binary32 multiply by 0.5. The bounds feed the clamp's
 +// comparators with little time to spare, so the halving is prepared in registers as the
@@ -126,10 +126,13 @@
 +  endfunction
 +
 +  // Bits that the halving clears or flips
++  // The fraction is cleared in two halves, each marked only where it has bits to clear.
++  // Synthesis then keeps two registers, and each drives 11 bound bits, not 22.
 +  typedef struct packed {
 +    logic       sign_clear;
 +    logic [8:0] flip;
-+    logic       fraction_clear;
++    logic       upper_clear;
++    logic       lower_clear;
 +  } change_t;
 +
 +  function automatic change_t change(input logic [31:0] value);
@@ -137,7 +140,8 @@
 +    halved = half(value);
 +    change.sign_clear = !halved[31];
 +    change.flip = halved[30:22] ^ value[30:22];
-+    change.fraction_clear = (halved[21:0] == '0);
++    change.upper_clear = (halved[21:0] == '0) && (value[21:11] != '0);
++    change.lower_clear = (halved[21:0] == '0) && (value[10:0] != '0);
 +  endfunction
 +
 +  logic    node_0;
@@ -158,7 +162,7 @@
 +
 +  function automatic logic [31:0] apply(input logic [31:0] value, input change_t bits);
 +    return {value[31] && !bits.sign_clear, value[30:22] ^ bits.flip,
-+            value[21:0] & {22{!bits.fraction_clear}}};
++            value[21:11] & {11{!bits.upper_clear}}, value[10:0] & {11{!bits.lower_clear}}};
 +  endfunction
 +
 +  assign low = apply(steer_min, low_change);

@@ -54,8 +54,8 @@ proc report_slack {} {
 # The cone is qp_steer_bounds as synthesized alone. Its inputs are the registers of the
 # step's steering bounds, the element index at stage 3 of the projection and the sample's
 # flag 0. Each output takes over the loads that its bound register drives in the projection.
-# Its registers run on the stage's clock, each beside one of the element registers, whose
-# clock leaf, reset and scan chain it joins.
+# Its registers run on the stage's clock and join the leaf, reset and scan chain of a
+# register nearby.
 set cut {}
 for {set bit 0} {$bit < 32} {incr bit} {
   dict set cut "steer_min\[$bit\]" "u_port.u_regs.step_cfg\[$bit\]"
@@ -217,66 +217,71 @@ dict for {port name} $cut {
 }
 puts "ECO loads moved to the patched bounds: $moved_loads"
 
-# Element registers and the sinks on their clock leaves
-set partners {}
-set leaf_sinks {}
-for {set stage 1} {$stage <= 7} {incr stage} {
-  for {set bit 0} {$bit < 10} {incr bit} {
-    set net [$block findNet "u_qp.u_stage.element\[$stage\]\[$bit\]"]
-    if {$net eq "NULL"} continue
-    set register [[output_driver $net] getInst]
-    set leaf [[$register findITerm CLK] getNet]
-    lappend partners $register
-    dict set leaf_sinks [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}]
+# Source of a clock or reset net, through the buffers of its tree
+proc tree_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|clkbuf)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
   }
-}
-if {[llength $partners] == 0} {
-  error "no element registers of the projection stage"
+  error "no source found for [$net getName]"
 }
 
-# The register on the leaf with the fewest sinks
-proc next_partner {} {
-  set best ""
-  foreach register $::partners {
-    set leaf [[[$register findITerm CLK] getNet] getName]
-    if {$best eq "" || [dict get $::leaf_sinks $leaf] < [dict get $::leaf_sinks $best_leaf]} {
-      set best $register
-      set best_leaf $leaf
+# Registers of the stage's clock and reset
+# A new register may join the leaf of any scan register on the element registers'
+# gated clock, so it can sit beside its own loads. Its reset comes from the nearest
+# register on the element registers' reset, since many registers of the stage have none.
+set element [[output_driver [$block findNet "u_qp.u_stage.element\[3\]\[1\]"]] getInst]
+set clock_root [tree_root [[$element findITerm CLK] getNet]]
+set reset_root [tree_root [[$element findITerm RESET_B] getNet]]
+set roots {}
+set partners {}
+set reset_sources {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  foreach {pin root} [list CLK $clock_root RESET_B $reset_root] {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    if {![dict exists $roots [$net getName]]} {
+      dict set roots [$net getName] [tree_root $net]
+    }
+    if {[dict get $roots [$net getName]] ne $root} continue
+    if {$pin eq "CLK"} {
+      lappend partners $inst
+    } else {
+      lappend reset_sources $inst
     }
   }
-  dict incr ::leaf_sinks $best_leaf
-  return $best
 }
-
-# Centre of the projection's bound loads
-set sum_x 0
-set sum_y 0
-foreach iterm $projection_loads {
-  lassign [[$iterm getInst] getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
+if {[llength $partners] == 0 || [llength $reset_sources] == 0} {
+  error "no registers on the clock ($clock_root) or reset ($reset_root) of the projection stage"
 }
-set centre_x [expr {$sum_x / [llength $projection_loads]}]
-set centre_y [expr {$sum_y / [llength $projection_loads]}]
+puts "ECO partner registers: [llength $partners] on $clock_root, [llength $reset_sources] on $reset_root"
 
-# Spare cells by function, nearest to the projection first. Spare registers are left
-# alone, since the cone's registers must sit on the stage's own gated clock.
-set spares {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    regsub {_[0-9]+$} [[$inst getMaster] getName] {} function
-    lassign [$inst getLocation] x y
-    dict lappend spares $function [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $inst]
+proc nearest {insts x y} {
+  set best ""
+  set best_distance ""
+  foreach inst $insts {
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
   }
-}
-dict for {function list} $spares {
-  dict set spares $function [lmap entry [lsort -integer -index 0 $list] {lindex $entry 1}]
+  return [list $best $best_distance]
 }
 
-# Cells of the cone, each on a free spare of its function or new
+# Cells of the cone, all new at first
 set cone_cells {}
 set new_cells {}
-set reused 0
+set registers {}
 foreach cell $cone {
   lassign $cell master name connections
   set name $prefix[string trim $name "\\ "]
@@ -285,26 +290,8 @@ foreach cell $cone {
   } elseif {[regexp {sdf|dll|lgcp|slgcp} $master]} {
     error "the cone holds $master ($name), which the script does not insert"
   }
-  regsub {_[0-9]+$} $master {} function
   set register [regexp {^sg13g2_sdfrbp} $master]
-  if {!$register && [dict exists $spares $function] && [llength [dict get $spares $function]] > 0} {
-    set inst [lindex [dict get $spares $function] 0]
-    dict set spares $function [lrange [dict get $spares $function] 1 end]
-    $inst setDoNotTouch false
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
-        $net setDoNotTouch false
-        dict set changed_nets [$net getName] 1
-        $iterm disconnect
-      }
-    }
-    incr reused
-    dict set touched_cells [$inst getName] 1
-  } else {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    lappend new_cells $inst
-  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   foreach {pin net_name} $connections {
     if {$register && $pin in {CLK RESET_B}} continue
     if {![dict exists $nets $net_name]} {
@@ -313,47 +300,62 @@ foreach cell $cone {
     [$inst findITerm $pin] connect [dict get $nets $net_name]
   }
   lappend cone_cells $inst
-
-  # A register joins its partner's clock leaf and reset, and the scan chain just ahead of it
+  lappend new_cells $inst
   if {$register} {
-    set partner [next_partner]
-    foreach pin {CLK RESET_B SCE} {
-      [$inst findITerm $pin] connect [[$partner findITerm $pin] getNet]
-    }
-    set scan_in [[$partner findITerm SCD] getNet]
-    [$partner findITerm SCD] disconnect
-    [$inst findITerm SCD] connect $scan_in
-    [$partner findITerm SCD] connect [[$inst findITerm Q] getNet]
-    foreach net [list $scan_in [[$partner findITerm CLK] getNet] [[$partner findITerm RESET_B] getNet]] {
-      dict set changed_nets [$net getName] 1
-    }
-    dict set touched_cells [$partner getName] 1
-    puts "ECO register $name beside [$partner getName]"
+    lappend registers $inst
   }
 }
 
-puts "ECO cone cells: $reused on spares, [llength $new_cells] new"
-global_connect
-
 # Places of the new cells
-# All start at the centre of the projection's bound loads. Each then moves to the mean
-# of the cells on its nets, in rounds, so that the cone gathers between its loads and
-# registers.
-foreach inst $new_cells {
-  $inst setLocation $centre_x $centre_y
-  $inst setPlacementStatus PLACED
+# The cell that drives a bound takes the place of the bound's register, so the bound
+# reaches its loads over the base wires plus one gate. The other cells start at the
+# centre of the bound registers and move to the mean of their connections in rounds.
+# Of a base net only its driver pulls, because the loads of the index and flag nets
+# lie all over the stage.
+set anchored {}
+set base_drivers {}
+set sum_x 0
+set sum_y 0
+dict for {port name} $cut {
+  set register [[output_driver [$block findNet $name]] getInst]
+  dict set base_drivers $name $register
+  if {[regexp {^(low|high)} $port]} {
+    lassign [$register getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    set driver [[output_driver [dict get $nets $port]] getInst]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    dict set anchored [$driver getName] 1
+  }
 }
-foreach round {1 2 3 4 5 6} {
+set centre_x [expr {$sum_x / 64}]
+set centre_y [expr {$sum_y / 64}]
+foreach inst $new_cells {
+  if {![dict exists $anchored [$inst getName]]} {
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach round {1 2 3 4 5 6 7 8 9 10} {
   foreach inst $new_cells {
+    if {[dict exists $anchored [$inst getName]]} continue
     set sum_x 0
     set sum_y 0
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 30} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
-        lassign [[$other getInst] getLocation] x y
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[dict exists $base_drivers [$net getName]]} {
+        set others [list [dict get $base_drivers [$net getName]]]
+      } elseif {[llength [$net getITerms]] > 30} {
+        continue
+      } else {
+        set others [lmap other [$net getITerms] {$other getInst}]
+      }
+      foreach other $others {
+        if {$other eq $inst} continue
+        lassign [$other getLocation] x y
         incr sum_x $x
         incr sum_y $y
         incr count
@@ -363,6 +365,200 @@ foreach round {1 2 3 4 5 6} {
       $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     }
   }
+}
+
+# Spare cells near their targets
+# A gate of the cone moves onto a free spare of its function where one lies within
+# 150 um of its place. Spare registers are dealt with below.
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![regexp {sdf} [[$inst getMaster] getName]]} {
+    regsub {_[0-9]+$} [[$inst getMaster] getName] {} function
+    dict lappend spares $function $inst
+  }
+}
+set reach 150000
+set reused 0
+set replaced {}
+set targets {}
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  regsub {_[0-9]+$} [[$inst getMaster] getName] {} function
+  set best ""
+  if {$inst ni $registers && [dict exists $spares $function]} {
+    foreach spare [dict get $spares $function] {
+      lassign [$spare getLocation] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance <= $reach && ($best eq "" || $distance < $best_distance)} {
+        set best $spare
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    dict set targets [$inst getName] [list $x $y]
+    continue
+  }
+  dict set spares $function [lsearch -all -inline -not -exact [dict get $spares $function] $best]
+  $best setDoNotTouch false
+  foreach iterm [$best getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+      $net setDoNotTouch false
+      dict set changed_nets [$net getName] 1
+      $iterm disconnect
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$best findITerm $pin] connect $net
+  }
+  set index [lsearch -exact $cone_cells $inst]
+  set cone_cells [lreplace $cone_cells $index $index $best]
+  lappend replaced $inst
+  odb::dbInst_destroy $inst
+  incr reused
+  dict set touched_cells [$best getName] 1
+}
+set new_cells [lmap inst $new_cells {expr {$inst in $replaced ? [continue] : $inst}}]
+
+# Registers of the cone
+# The spare registers sit on the stage's clock among the bound registers, so the
+# registers that drive the most bound bits move onto them and keep their leaf and
+# place in the scan chain. They take the stage's reset from the nearest register. Every other register joins the clock leaf, SCE and scan
+# chain of the nearest partner register, with at most three new sinks on a leaf.
+set spare_register_reach 40000
+set spare_registers {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match sg13g2_sdfrbpq_1 [[$inst getMaster] getName]]
+      && [tree_root [[$inst findITerm CLK] getNet]] eq $clock_root} {
+    lappend spare_registers $inst
+  }
+}
+set by_fanout [lsort -integer -decreasing -index 0 [lmap inst $registers {
+  list [llength [[[$inst findITerm Q] getNet] getITerms]] $inst
+}]]
+set kept {}
+foreach entry $by_fanout {
+  set inst [lindex $entry 1]
+  lassign [$inst getLocation] x y
+  lassign [nearest $spare_registers $x $y] spare distance
+  if {$spare eq "" || $distance > $spare_register_reach || [[$inst getMaster] getName] ne [[$spare getMaster] getName]} {
+    lappend kept $inst
+    continue
+  }
+  set spare_registers [lsearch -all -inline -not -exact $spare_registers $spare]
+  $spare setDoNotTouch false
+  set old_q [[$spare findITerm Q] getNet]
+  set new_q [[$inst findITerm Q] getNet]
+  foreach iterm [$old_q getITerms] {
+    if {[$iterm getInst] ne $spare} {
+      $iterm disconnect
+      $iterm connect $new_q
+    }
+  }
+  [$spare findITerm Q] disconnect
+  [$inst findITerm Q] disconnect
+  [$spare findITerm Q] connect $new_q
+  set d [[$inst findITerm D] getNet]
+  [$inst findITerm D] disconnect
+  set old_d [[$spare findITerm D] getNet]
+  if {$old_d ne "NULL"} {
+    $old_d setDoNotTouch false
+    dict set changed_nets [$old_d getName] 1
+  }
+  [$spare findITerm D] disconnect
+  [$spare findITerm D] connect $d
+  set old_reset [[$spare findITerm RESET_B] getNet]
+  if {$old_reset ne "NULL"} {
+    dict set changed_nets [$old_reset getName] 1
+  }
+  [$spare findITerm RESET_B] disconnect
+  set reset [lindex [nearest $reset_sources $x $y] 0]
+  [$spare findITerm RESET_B] connect [[$reset findITerm RESET_B] getNet]
+  dict set changed_nets [[[$reset findITerm RESET_B] getNet] getName] 1
+  $old_q setDoNotTouch false
+  dict set changed_nets [$old_q getName] 1
+  set index [lsearch -exact $cone_cells $inst]
+  set cone_cells [lreplace $cone_cells $index $index $spare]
+  dict unset targets [$inst getName]
+  set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
+  puts [format "ECO register %s on %s, %.1f um away" [$inst getName] [$spare getName] [expr {$distance / 1000.0}]]
+  odb::dbInst_destroy $inst
+  incr reused
+  dict set touched_cells [$spare getName] 1
+}
+set registers $kept
+
+# Within 150 um a register that drives more than four cells takes the partner with the
+# earliest clock, because it feeds the bounds through a buffer tree. The others take the
+# latest, which gives the paths from the element registers more time.
+set clock_arrival {}
+foreach partner $partners {
+  dict set clock_arrival $partner [get_property [timing_pin [$partner findITerm CLK]] arrival_max]
+}
+set leaf_added {}
+foreach inst $registers {
+  lassign [$inst getLocation] x y
+  set sign [expr {[llength [[[$inst findITerm Q] getNet] getITerms]] > 5 ? 1 : -1}]
+  set best ""
+  foreach partner $partners {
+    set leaf [[[$partner findITerm CLK] getNet] getName]
+    if {[dict exists $leaf_added $leaf] && [dict get $leaf_added $leaf] >= 3} continue
+    lassign [$partner getLocation] partner_x partner_y
+    set distance [expr {abs($partner_x - $x) + abs($partner_y - $y)}]
+    set cost [expr {$distance > 150000 ? 1000.0 + $distance / 1000.0 : $sign * [dict get $clock_arrival $partner]}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $partner
+      set best_cost $cost
+      set best_distance $distance
+    }
+  }
+  set partners [lsearch -all -inline -not -exact $partners $best]
+  dict incr leaf_added [[[$best findITerm CLK] getNet] getName]
+  foreach pin {CLK SCE} {
+    [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
+  }
+  set reset [lindex [nearest $reset_sources $x $y] 0]
+  [$inst findITerm RESET_B] connect [[$reset findITerm RESET_B] getNet]
+  set scan_in [[$best findITerm SCD] getNet]
+  [$best findITerm SCD] disconnect
+  [$inst findITerm SCD] connect $scan_in
+  [$best findITerm SCD] connect [[$inst findITerm Q] getNet]
+  foreach net [list $scan_in [[$best findITerm CLK] getNet] [[$reset findITerm RESET_B] getNet]] {
+    dict set changed_nets [$net getName] 1
+  }
+  dict set touched_cells [$best getName] 1
+  puts [format "ECO register %s beside %s, %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_distance / 1000.0}]]
+}
+
+puts "ECO cone cells: $reused on spares, [llength $new_cells] new"
+global_connect
+
+# How far the legalizer took each new cell from its place
+proc report_displacement {} {
+  global block targets
+  set total 0
+  set largest 0
+  set far 0
+  dict for {name place} $targets {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $place x y
+    lassign [$inst getLocation] legal_x legal_y
+    set distance [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / 1000.0}]
+    set total [expr {$total + $distance}]
+    set largest [expr {max($largest, $distance)}]
+    if {$distance > 20} {
+      incr far
+    }
+  }
+  puts [format "ECO displacement: mean %.1f um, largest %.1f um, %d cells beyond 20 um" \
+    [expr {$total / max(1, [dict size $targets])}] $largest $far]
 }
 
 set added 0
@@ -383,6 +579,7 @@ proc legalize_and_release {changed_cells} {
     }
   }
   detailed_placement
+  report_displacement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -436,11 +633,18 @@ route_changes $stem
 # are held untouched meanwhile, so that only the cone and its nets change.
 read_extracted ${stem}_cone
 report_tns -digits 3
+# Base cells are also locked, since the repair's own legalizer otherwise shifts
+# neighbours of its buffers by a site or two.
 set held {}
+set pinned {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch true
     lappend held $inst
+  }
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend pinned $inst
   }
 }
 global_route -start_incremental
@@ -449,6 +653,9 @@ repair_timing -setup -setup_margin 0 -skip_placing_again
 repair_timing -hold -hold_margin 0 -hold_missed_only -skip_placing_again
 foreach inst $held {
   $inst setDoNotTouch false
+}
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
 }
 legalize_and_release $touched_cells
 puts "ECO cells after repair: $added added, $moved moved; $rerouted nets rerouted"

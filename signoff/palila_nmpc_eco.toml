@@ -15,7 +15,7 @@ gds = "build/flow/results/ihp-sg13g2/palila_nmpc/functional/6_final.gds"
 start = "build/flow/palila_nmpc.eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_qp.u_stage.u_steer_bounds.*"]
-reason = "the cone's 22 registers join the projection stage's clock leaves, and the cone's cells are new"
+reason = "the cone's 24 registers join clock leaves of the projection stage's clock, and the cone's cells are new"
 
 # At most 250 cells added, removed, resized or moved
 [[goal]]
