@@ -102,11 +102,11 @@ Each run has its own record in this folder.
      - 62.2 % at floorplan, 1.95 mm2 of cells
      - 115,829 placed
    * - r10
-     - functional ECO on the r09 layout, two trials
-     - -0.644 and -3.024 (the cone)
+     - functional ECO on the r09 layout, three trials
+     - -0.644, -3.024, +0.088 sign-off (trial C)
      -
-     - met (the stage's own timing)
+     - +0.040 sign-off (trial C)
      -
-     - not judged
-     - 327 and 164 cells changed (limit 250)
+     - 0 (trial C)
+     - 327, 164 and 244 cells changed (limit 250)
      -
