@@ -18,7 +18,8 @@ ECO_TREE_FIELD = $(shell python3 -c 'import json; value = json.load(open("$(ECO_
 SYNTH_DONT_USE = $(foreach cell,sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2,--dont-use '$(cell)')
 
 .PHONY: functional-eco functional-eco-tree functional-eco-bench functional-eco-base-fails \
-  functional-eco-synth functional-eco-layout functional-eco-count functional-eco-eqcheck
+  functional-eco-synth functional-eco-layout functional-eco-count functional-eco-eqcheck functional-eco-scan \
+  functional-eco-clock functional-eco-trace
 
 # Patched copy
 # The bench vectors are written again by the patched model, and the copy's design
@@ -120,5 +121,23 @@ functional-eco-eqcheck: $(FUNCTIONAL_RESULTS)/6_eco.v $(ECO_TREE)/.patched
 	  FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) EQCHECK_NETLIST=$(FUNCTIONAL_RESULTS)/6_eco.v \
 	  EQCHECK_WORK=$(FLOW_BUILD)/eqcheck_functional equivalence
 
+# Scan shift through every chain of the ECO netlist, with the lengths that the ECO's
+# layout stage traced
+functional-eco-scan: $(FUNCTIONAL_RESULTS)/6_eco.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FUNCTIONAL_RESULTS)/6_eco.v \
+	  SCAN_LOG=$(FUNCTIONAL_LOGS)/6_eco.log SIM_BUILD=$(ECO_TREE)/scan
+
+# Insertion delay and skew at every flop and SRAM clock pin of the ECO layout
+functional-eco-clock: $(FUNCTIONAL_RESULTS)/6_eco.odb
+	STAGE_DB=$< STAGE_SDC=$(ECO_BASE_RESULTS)/6_final.sdc $(LAYPNR) -exit -threads $(FLOW_THREADS) \
+	  $(PROJECT_ROOT)/flow/clock_insertion.tcl > $(FUNCTIONAL_LOGS)/clock_insertion.log 2>&1; \
+	  tail -5 $(FUNCTIONAL_LOGS)/clock_insertion.log; grep -q '^CLOCK PASS' $(FUNCTIONAL_LOGS)/clock_insertion.log
+
+# Command trace of the sustained workload, patched RTL against the ECO netlist
+functional-eco-trace: $(FUNCTIONAL_RESULTS)/6_eco.v $(ECO_TREE)/.patched
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/sim.mk PROJECT_ROOT=$(ECO_TREE) PYTHON=$(PYTHON) \
+	  TRACE_NETLIST=$(FUNCTIONAL_RESULTS)/6_eco.v TRACE_BUILD=$(ECO_TREE)/trace \
+	  TRACE_COMPARE=$(PROJECT_ROOT)/scripts/compare_trace.py cmd-trace
+
 functional-eco: functional-eco-bench functional-eco-base-fails functional-eco-synth functional-eco-layout \
-  functional-eco-count functional-eco-eqcheck
+  functional-eco-count functional-eco-eqcheck functional-eco-scan functional-eco-clock functional-eco-trace

@@ -62,6 +62,7 @@ unit-port-random: $(SIM_BUILD)/port.f
 # compared cycle by cycle
 TRACE_BUILD = $(PROJECT_ROOT)/build/trace
 TRACE_NETLIST ?= $(FLOW_RESULTS)/6_eco.v
+TRACE_COMPARE ?= $(PROJECT_ROOT)/scripts/compare_trace.py
 BENCH_FILES = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 RTL_FILE_LIST = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -77,4 +78,4 @@ cmd-trace: $(TRACE_NETLIST)
 	cd $(PROJECT_ROOT) && $(POPPY) sim -f $(TRACE_BUILD)/netlist.f --top palila_tb --seed 1 -D FUNCTIONAL -nospecify \
 	  --threads $(SIM_THREADS) +test=workload +trace=$(TRACE_BUILD)/netlist.trace > $(TRACE_BUILD)/netlist.log 2>&1 \
 	  || (tail -5 $(TRACE_BUILD)/netlist.log; exit 1)
-	$(PYTHON) $(PROJECT_ROOT)/scripts/compare_trace.py $(TRACE_BUILD)/rtl.trace $(TRACE_BUILD)/netlist.trace
+	$(PYTHON) $(TRACE_COMPARE) $(TRACE_BUILD)/rtl.trace $(TRACE_BUILD)/netlist.trace
