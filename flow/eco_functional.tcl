@@ -128,14 +128,26 @@ proc functional_loads {net} {
 set stem [file rootname $::env(ECO_DB)]
 read_extracted ${stem}_before
 
+# Latest clock of the bound registers, which the cone's registers take over
+set bound_arrival 0.0
+foreach name [dict values $cut] {
+  if {![string match u_port.u_regs.step_cfg* $name]} continue
+  set register [[output_driver [$block findNet $name]] getInst]
+  set bound_arrival [expr {max($bound_arrival, [get_property [timing_pin [$register findITerm CLK]] arrival_max_rise])}]
+}
+
 # Timing budget of the cone
 # Inputs arrive as their registers launch them, and each output is needed when the
-# projection needed the bound that it replaces, less a margin for the new wires.
+# projection needed the bound that it replaces, less a margin for the new wires. The
+# cone's registers are clocked as late as the bound registers. Without that latency
+# synthesis takes them to launch 2 ns early and leaves a gate and an inverter between
+# a register and its bound.
 if {[info exists ::env(ECO_BUDGET)]} {
   set margin 0.15
   set period [get_property [get_clocks clk_core] period]
   set budget [open $::env(ECO_BUDGET) w]
   puts $budget "create_clock -name clk_core -period $period \[get_ports clk\]"
+  puts $budget [format "set_clock_latency %.3f \[get_clocks clk_core\]" $bound_arrival]
   puts $budget "set_false_path -from \[get_ports rst_n\]"
   dict for {port name} $cut {
     set net [$block findNet $name]
@@ -284,7 +296,9 @@ set new_cells {}
 set registers {}
 foreach cell $cone {
   lassign $cell master name connections
-  set name $prefix[string trim $name "\\ "]
+  # Brackets in an instance name are escaped, as synthesis writes them. A plain bracket
+  # reads as a bus index in the parasitics file, and the nets on that cell lose theirs.
+  set name $prefix[string map {[ \\[ ] \\]} [string trim $name "\\ "]]
   if {[regexp {^sg13g2_dfrbp} $master]} {
     regsub {^sg13g2_dfrbp} $master sg13g2_sdfrbp master
   } elseif {[regexp {sdf|dll|lgcp|slgcp} $master]} {
@@ -310,15 +324,16 @@ foreach cell $cone {
 # The cell that drives a bound takes the place of the bound's register, so the bound
 # reaches its loads over the base wires plus one gate. The other cells start at the
 # centre of the bound registers and move to the mean of their connections in rounds.
-# Of a base net only its driver pulls, because the loads of the index and flag nets
-# lie all over the stage.
+# Of a base net only a bound register pulls. The index and flag registers sit 250 to
+# 700 um away, and a cell drawn halfway to them puts two long wires on the path where
+# one would do.
 set anchored {}
 set base_drivers {}
 set sum_x 0
 set sum_y 0
 dict for {port name} $cut {
   set register [[output_driver [$block findNet $name]] getInst]
-  dict set base_drivers $name $register
+  dict set base_drivers [[$block findNet $name] getName] $register
   if {[regexp {^(low|high)} $port]} {
     lassign [$register getLocation] x y
     incr sum_x $x
@@ -347,6 +362,7 @@ foreach round {1 2 3 4 5 6 7 8 9 10} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
       if {[dict exists $base_drivers [$net getName]]} {
+        if {![string match u_port.u_regs.step_cfg* [$net getName]]} continue
         set others [list [dict get $base_drivers [$net getName]]]
       } elseif {[llength [$net getITerms]] > 30} {
         continue
@@ -426,10 +442,11 @@ foreach inst $new_cells {
 set new_cells [lmap inst $new_cells {expr {$inst in $replaced ? [continue] : $inst}}]
 
 # Registers of the cone
-# The spare registers sit on the stage's clock among the bound registers, so the
-# registers that drive the most bound bits move onto them and keep their leaf and
-# place in the scan chain. They take the stage's reset from the nearest register. Every other register joins the clock leaf, SCE and scan
-# chain of the nearest partner register, with at most three new sinks on a leaf.
+# A spare register of the stage's clock within 40 um takes the place of a cone
+# register, the one that drives the most bound bits first, and keeps its leaf and
+# place in the scan chain. It takes the stage's reset from the nearest register. The
+# spare registers stand about 170 um from the bound registers, so in this layout every
+# cone register is new and joins a leaf as below.
 set spare_register_reach 40000
 set spare_registers {}
 foreach inst [$block getInsts] {
@@ -493,47 +510,78 @@ foreach entry $by_fanout {
 }
 set registers $kept
 
-# Within 150 um a register that drives more than four cells takes the partner with the
-# earliest clock, because it feeds the bounds through a buffer tree. The others take the
-# latest, which gives the paths from the element registers more time.
-set clock_arrival {}
-foreach partner $partners {
-  dict set clock_arrival $partner [get_property [timing_pin [$partner findITerm CLK]] arrival_max]
+# Leaves of the stage's clock, each with the room that the fanout limit of 8 leaves it.
+# A cone register launches what a bound register launched, so only leaves whose clock
+# comes no later than the bound registers' qualify. The leaf nearest the bounds drives a
+# single element register about 0.6 ns later than that, and clock gates sit about 1.2 ns
+# earlier in the tree, so leaves that drive no register are left out as well. A leaf
+# buffer of drive 1 or 2 was sized for its few sinks: the one beside the bounds went from
+# 1.96 to 2.44 ns under seven more. So a leaf takes new registers only with a buffer of
+# drive 4 or 8, at most three, and never beyond the fanout limit.
+set fanout_limit 8
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|clkbuf)} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set on_leaf [lmap iterm $loads {expr {([$iterm getInst] in $partners) ? [$iterm getInst] : [continue]}}]
+  if {![llength $on_leaf] || [tree_root $net] ne $clock_root} continue
+  set arrival [tcl::mathfunc::max {*}[lmap register $on_leaf {
+    get_property [timing_pin [$register findITerm CLK]] arrival_max_rise
+  }]]
+  puts [format "ECO leaf %s: %d loads, clock %.3f ns" [$net getName] [llength $loads] $arrival]
+  if {$arrival > $bound_arrival} continue
+  regexp {_([0-9]+)$} [[$inst getMaster] getName] -> drive
+  set room [expr {$drive < 4 ? 0 : min($fanout_limit - [llength $loads], 3)}]
+  dict set leaves [$net getName] [dict create net $net driver $inst registers $on_leaf room $room \
+    arrival $arrival]
 }
-set leaf_added {}
+puts [format "ECO clock leaves of %s no later than the bound registers (%.3f ns): %d" \
+  $clock_root $bound_arrival [dict size $leaves]]
+
+# Every cone register launches into a bound path, which is the tighter side: after the
+# first route the bound paths missed by 0.03 ns while the paths into the registers had
+# 0.24 ns to spare. So each register takes the leaf with the earliest clock and room
+# within 300 um, and the nearest such leaf where clocks tie. Each joins the scan chain
+# and SCE ahead of a register of its leaf.
 foreach inst $registers {
   lassign [$inst getLocation] x y
-  set sign [expr {[llength [[[$inst findITerm Q] getNet] getITerms]] > 5 ? 1 : -1}]
   set best ""
-  foreach partner $partners {
-    set leaf [[[$partner findITerm CLK] getNet] getName]
-    if {[dict exists $leaf_added $leaf] && [dict get $leaf_added $leaf] >= 3} continue
-    lassign [$partner getLocation] partner_x partner_y
-    set distance [expr {abs($partner_x - $x) + abs($partner_y - $y)}]
-    set cost [expr {$distance > 150000 ? 1000.0 + $distance / 1000.0 : $sign * [dict get $clock_arrival $partner]}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $partner
+  dict for {name leaf} $leaves {
+    if {[dict get $leaf room] < 1} continue
+    lassign [[dict get $leaf driver] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance > 300000} continue
+    set cost [list [format %.3f [dict get $leaf arrival]] $distance]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0]
+        || ([lindex $cost 0] == [lindex $best_cost 0] && $distance < $best_distance)} {
+      set best $name
       set best_cost $cost
       set best_distance $distance
     }
   }
-  set partners [lsearch -all -inline -not -exact $partners $best]
-  dict incr leaf_added [[[$best findITerm CLK] getNet] getName]
-  foreach pin {CLK SCE} {
-    [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
+  if {$best eq ""} {
+    error "no leaf of $clock_root has room for [$inst getName]"
   }
+  dict set leaves $best room [expr {[dict get $leaves $best room] - 1}]
+  set leaf_net [dict get $leaves $best net]
+  set follower [lindex [dict get $leaves $best registers] 0]
+  [$inst findITerm CLK] connect $leaf_net
+  [$inst findITerm SCE] connect [[$follower findITerm SCE] getNet]
   set reset [lindex [nearest $reset_sources $x $y] 0]
   [$inst findITerm RESET_B] connect [[$reset findITerm RESET_B] getNet]
-  set scan_in [[$best findITerm SCD] getNet]
-  [$best findITerm SCD] disconnect
+  set scan_in [[$follower findITerm SCD] getNet]
+  [$follower findITerm SCD] disconnect
   [$inst findITerm SCD] connect $scan_in
-  [$best findITerm SCD] connect [[$inst findITerm Q] getNet]
-  foreach net [list $scan_in [[$best findITerm CLK] getNet] [[$reset findITerm RESET_B] getNet]] {
+  [$follower findITerm SCD] connect [[$inst findITerm Q] getNet]
+  foreach net [list $scan_in $leaf_net [[$reset findITerm RESET_B] getNet]] {
     dict set changed_nets [$net getName] 1
   }
-  dict set touched_cells [$best getName] 1
-  puts [format "ECO register %s beside %s, %.1f um away" [$inst getName] [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+  dict set touched_cells [$follower getName] 1
+  puts [format "ECO register %s on %s, %.1f um from its driver, ahead of %s on the scan chain" \
+    [$inst getName] $best [expr {$best_distance / 1000.0}] [$follower getName]]
 }
 
 puts "ECO cone cells: $reused on spares, [llength $new_cells] new"
@@ -666,6 +714,51 @@ check_antennas
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement
+
+# Scan chains after the ECO
+# Each chain is followed from its input port through SCD and Q of every flop, and
+# through buffers, inverters and hold delay cells, to its output port. The lengths are printed in the
+# stitching step's form, for the scan shift simulation of this revision.
+proc chain_next {net output} {
+  set flops {}
+  set ends 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[$output getNet] eq $current} {
+      incr ends
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend flops $inst
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return [list $flops $ends]
+}
+
+foreach {root in_port out_port count} {clk_core scan_core_in scan_core_out 16 clk_fabric scan_fabric_in scan_fabric_out 1} {
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set suffix [expr {$count > 1 ? "\[$chain\]" : ""}]
+    set net [[$block findBTerm $in_port$suffix] getNet]
+    set output [$block findBTerm $out_port$suffix]
+    set length 0
+    while 1 {
+      lassign [chain_next $net $output] flops ends
+      if {$ends == 1 && ![llength $flops]} break
+      if {$ends || [llength $flops] != 1} {
+        error "chain $root $chain: [llength $flops] scan inputs and $ends outputs after [$net getName]"
+      }
+      set net [[[lindex $flops 0] findITerm Q] getNet]
+      incr length
+    }
+    puts "scan chain with spares $root $chain: $length flops"
+  }
+}
 
 write_db $::env(ECO_DB)
 write_def $::env(ECO_DEF)
