@@ -247,29 +247,36 @@ clock arrival. The hand-off constraints are therefore written back by the
 router after it has read them on the routed layout at the slow corner, so each
 port budget names its reference register pin and the file sources nothing.
 
-The views were built from the four-lane layout of run r09 and checked by
-reading them back. The abstract has all 501 signal pins, each on its edge, and
-``VDD`` and ``VSS`` on TopMetal1. Each timing model has all 501 ports, and the
-fast one is faster on every arc that we compared.
+The views of both revisions were built from the layouts of runs r09 and r11
+and checked by reading them back. Each abstract has all 501 signal pins, each
+on its edge, and ``VDD`` and ``VSS`` on TopMetal1. Each timing model has all
+501 ports, and the fast one is faster on every arc that we compared. The two
+revisions differ only in the clock's minimum period, by the ECO's paths.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, run r09
-     - slow
-     - fast
+   * - figure
+     - base slow
+     - base fast
+     - B slow
+     - B fast
    * - ``cmd_valid`` after ``clk_core``, early and late
      - 4.18, 4.62 ns
      - 1.53, 1.77 ns
-   * - ``pkt_out_valid`` after ``clk_fabric``, early and late
-     - 2.15, 2.44 ns
-     - 0.90, 0.97 ns
-   * - ``bist_dout[0]`` after ``clk_core``
-     - 2.46 ns
-     - 0.98 ns
+     - 4.18, 4.62 ns
+     - 1.53, 1.77 ns
+   * - ``pkt_out_valid`` after ``clk_fabric``, early
+     - 2.15 ns
+     - 0.90 ns
+     - 2.15 ns
+     - 0.90 ns
    * - minimum period of ``clk_core``
      - 6.23 ns
      - 2.56 ns
+     - 6.45 ns
+     - 2.60 ns
 
 The figures are at the smallest input slew and load of each table. The two
-SPEF files differ only in their capacitance, by the ratio 0.88 / 1.12.
+SPEF files of a revision differ only in their capacitance, by the ratio
+0.88 / 1.12.

@@ -229,6 +229,18 @@ times the mean area of the group's spares. On the final layout that is
 3,956 um\ :sup:`2` free against 3,478 needed beside the projection stage, and
 10,806 um\ :sup:`2` against 3,326 beside the flag register.
 
+Revision B's cone did not land where the spares are. Its cells drive the
+step's bound registers in the port unit, about 170 um from the projection
+stage's spares, so only three spare gates and no spare flop were used (run
+r11). Its 24 registers must run on the projection stage's gated clock, whose
+only leaf beside the bound registers is a drive-1 buffer with one sink. They
+join leaves 200 to 300 um away instead, where the buffer has a drive of 4 or 8
+and the fanout limit leaves room, and at most three a leaf. The leaf with the
+earliest clock is taken, because a cone register launches into the bound
+paths, which have less slack than the paths into it. In a later layout the
+spare flops should be placed beside the bound registers, on a leaf of the
+stage's clock.
+
 Port budgets
 ~~~~~~~~~~~~
 

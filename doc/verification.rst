@@ -464,3 +464,20 @@ it cannot read, on fewer than 100,000 cycles and on a trace without a command.
 It was seen to fail on a copy of a trace with one data bit flipped, one with a
 stray ``cmd_valid``, one cut at 50,000 cycles and a missing file. On the r09
 layout the two traces agree over 207,414 cycles with 4 commands.
+
+Revision B
+----------
+
+Revision B gets the same checks on its own tree and layout. ``make
+functional-eco`` runs every bench run of the patched tree on the patched RTL,
+and the new run ``halved_steering`` once on the base RTL, where it must fail.
+It then checks the ECO layout: the cell count against the base layout, the
+proof of the ECO netlist against the patched RTL, a scan shift through every
+chain of the ECO netlist with the lengths that the ECO's layout stage traced
+(24 flops more in three chains), insertion and skew at every flop and SRAM
+clock pin, and the command trace of the workload, patched RTL against ECO
+netlist. On the r11 layout each passed, and the traces agree over 207,414
+cycles with 4 commands. The workload has no sample with flag 0 set, so the
+trace does not exercise the halving. The halving is checked by
+``halved_steering`` on the RTL, and by sign-off's gate-level simulation of
+every bench run on the ECO netlist.

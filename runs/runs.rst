@@ -110,3 +110,12 @@ Each run has its own record in this folder.
      - 0 (trial C)
      - 327, 164 and 244 cells changed (limit 250)
      -
+   * - r11
+     - functional ECO within the fanout limit, whole sign-off of revision B
+     - +0.058 sign-off
+     - 0
+     - +0.040 sign-off
+     - incremental, 50 and 30 before rerouting (end not reported)
+     - 0
+     - 172 cells changed (limit 250), 1.95 mm2 of cells
+     - 116,015 placed
