@@ -119,3 +119,12 @@ Each run has its own record in this folder.
      - 0
      - 172 cells changed (limit 250), 1.95 mm2 of cells
      - 116,015 placed
+   * - r12
+     - release 1.0: both revisions from a clean checkout, sign-off and release runs
+     - +0.208 base, +0.058 revision B, sign-off
+     - 0
+     - +0.040 sign-off, both
+     - as r08 and r11
+     - 0
+     - as r09 and r11
+     - 115,829 and 116,015 placed
