@@ -71,7 +71,7 @@ checks passed, and its electrical check failed::
       clkbuf_leaf_68__000493_/X 9 (at most 8), clkbuf_leaf_88__000493_/X 9 (at most 8)
 
 Capping every leaf at 8 sinks forced far partners, and eight such variants
-missed setup by 0.36 to 0.96 ns. During this work the eqcheck proof caught
+missed setup by 0.36 to 0.96 ns. During this work the equivalence proof caught
 a wrong cut of the bound register bits (INCONCLUSIVE, exit 2), which is how
 the other trials of this stage were found to be invalid and are not listed.
 
