@@ -72,3 +72,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_step_cycles"
 max = 56000
+
+# Outline frozen at RTL freeze: die 2,410.56 x 1,735.02 um, core 2,370.24 x 1,689.66 um,
+# 62% starting utilization at about 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 4182370
