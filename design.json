@@ -89,7 +89,8 @@
       "+test=overrun",
       "+test=bist",
       "+test=fp_edges",
-      "+test=packets_during_step"
+      "+test=packets_during_step",
+      "+test=workload_flagged"
     ]
   },
   "spec": "doc/plan.rst",

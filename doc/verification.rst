@@ -101,7 +101,7 @@ ends the run, so ``BENCH PASS`` is printed only when every check held.
 Runs
 ----
 
-QP_ITERS is 50 in the workload run only. The other runs use a few iterations,
+QP_ITERS is 50 in the two workload runs only. The other runs use a few iterations,
 so their steps stay short. A preparation takes about 26,000 core cycles, so
 the runs are arranged around as few of them as the cases allow.
 
@@ -121,6 +121,14 @@ the runs are arranged around as few of them as the cases allow.
      - commands and status of every step, ``STEP_COUNT``, ``FAIL_COUNT``,
        ``OVERRUN_COUNT``; prints ``FIGURE step_cycles``
      - DR-08, DR-10, R3-1
+   * - ``workload_flagged``
+     - 50
+     - the workload's four steps, with the same sensor noise and the same
+       upper flag bits, steering bounds of -0.1 and 0.1 rad, and flag 0
+       clear, set, clear and set
+     - commands and status of every step, flags reported as offered,
+       ``STEP_COUNT``, ``FAIL_COUNT``, ``OVERRUN_COUNT``
+     - none
    * - ``packets``
      - 4
      - writes of random words to every register twice and reads back, writes
@@ -439,6 +447,11 @@ seconds on one core of the build machine.
      - 4.3
      - 17.6
      - pass
+   * - ``workload_flagged``
+     - 1,338 us
+     - 3.3
+     - 13.7
+     - pass
 
 The nine runs took 21.2 s together in Verilator, with a load average of
 about 5 on the build machine, within the aim of 40 s. The four-state
@@ -446,6 +459,10 @@ simulator gave the same verdict and the same figure in every run, with no
 assertion message. Every run other than the workload also passed with seeds
 1, 2, 4 and 5. With seeds 2 and 4, ``packets`` failed before its held
 ``REFERENCE`` was sent without gaps, with 16 words taken.
+
+``workload_flagged`` was added later. Its row comes from sign-off's bench
+check and from its own four-state run, and in that check the ten runs took
+19.6 s together.
 
 The workload's steps take 24,745 cycles from the state to the command and
 51,921 or 51,922 to the next ``PREP_DONE``.
@@ -465,6 +482,17 @@ It was seen to fail on a copy of a trace with one data bit flipped, one with a
 stray ``cmd_valid``, one cut at 50,000 cycles and a missing file. On the r09
 layout the two traces agree over 207,414 cycles with 4 commands.
 
+The same module traces any other run. ``make cmd-trace-rtl-run`` and ``make
+cmd-trace-netlist-run`` take the run from ``TRACE_RUN`` (``workload_flagged``
+by default) and fail unless the run ends with ``BENCH PASS``, so that no trace
+of a run with wrong commands reaches a comparison. The comparison has a
+second mode for two revisions that must part at a known place. With
+``--first-change N`` the traces must agree in every cycle before the
+reference's command N, and in that cycle both must hold a command whose
+steering word (bits 31 to 0 of ``cmd_data``) differs. An earlier difference,
+equal steering, a missing command in that cycle and every fault of the first
+mode fail it.
+
 Revision B
 ----------
 
@@ -477,7 +505,76 @@ chain of the ECO netlist with the lengths that the ECO's layout stage traced
 (24 flops more in three chains), insertion and skew at every flop and SRAM
 clock pin, and the command trace of the workload, patched RTL against ECO
 netlist. On the r11 layout each passed, and the traces agree over 207,414
-cycles with 4 commands. The workload has no sample with flag 0 set, so the
-trace does not exercise the halving. The halving is checked by
-``halved_steering`` on the RTL, and by sign-off's gate-level simulation of
-every bench run on the ECO netlist.
+cycles with 4 commands. The workload has no sample with flag 0 set, so that
+trace does not exercise the halving.
+
+The run ``workload_flagged`` does. Its steering bounds of -0.1 and 0.1 rad are
+tight enough that halving them changes the command, and flag 0 is clear, set,
+clear and set over its four steps. Each revision runs it with its own model's
+vectors, and the two sets are the same up to the command of step 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - flag 0
+     - steering, base
+     - steering, revision B
+   * - 1
+     - clear
+     - -0.1 (``bdcccccd``)
+     - -0.1 (``bdcccccd``)
+   * - 2
+     - set
+     - -0.1 (``bdcccccd``)
+     - -0.05 (``bd4ccccd``)
+   * - 3
+     - clear
+     - -0.0998 (``bdcc5cde``)
+     - -0.1 (``bdcccccd``)
+   * - 4
+     - set
+     - -0.0389 (``bd1f2fa7``)
+     - -0.05 (``bd4ccccd``)
+
+The generator fails if the steering command of step 2 with the full bounds
+lies inside the halved bounds, because the check below relies on that step.
+Step 3 would show a halving held over from step 2, and step 4 one that is
+lost after a clear sample. Two more targets of ``make functional-eco`` use the
+run:
+
+* ``functional-eco-trace-flagged`` compares the patched RTL's trace with the
+  ECO netlist's, cycle for cycle.
+* ``functional-eco-trace-change`` runs it on the base RTL and on the patched
+  RTL and compares the two traces with ``--first-change 2``. They must agree up
+  to the command of step 2 and differ in its steering.
+
+On the r11 ECO netlist the first check passes over 207,414 cycles with 4
+commands. In the second, the traces agree for 103,170 cycles and part at the
+command of step 2 in cycle 103,170. Each check was seen to fail on a wrong
+input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - base RTL's trace against the patched RTL's, plain mode
+     - ``TRACE FAIL: cycle 103170``, steering ``bdcccccd`` against ``bd4ccccd``
+   * - ECO netlist's trace against the base RTL's, plain mode
+     - ``TRACE FAIL: cycle 103170``
+   * - patched RTL's trace against the ECO netlist's, ``--first-change 2``
+     - ``TRACE FAIL``, the same steering in both
+   * - the right pair with ``--first-change 3``
+     - ``TRACE FAIL: cycle 103170, before command 3``
+   * - the base trace with bit 0 of ``cmd_data`` flipped in cycle 50,000
+     - ``TRACE FAIL: cycle 50000, before command 2``
+   * - the base trace with ``cmd_valid`` cleared at command 2, a trace cut
+       short, a missing file
+     - ``TRACE FAIL``
+   * - ``functional-eco-trace-flagged`` with the base revision's netlist
+     - the netlist run ends with ``BENCH FAIL`` at step 2, and make stops
+       before the comparison
+
+The halving is also checked by ``halved_steering`` on the RTL, and by
+sign-off's gate-level simulation of every bench run on the ECO netlist.

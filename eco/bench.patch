@@ -12,7 +12,7 @@
      foreach (vectors[i]) vectors[i] = '0;
      $readmemh(path, vectors);
      if (vectors[0][31:24] != KIND_FILE || vectors[0][15:0] < 2 || vectors[0][15:0] > VECTOR_WORDS)
-@@ -1542,6 +1545,63 @@
+@@ -1565,6 +1568,63 @@
      end
    endtask
  
@@ -76,7 +76,7 @@
    // Watchdog and run selection
    localparam real WATCHDOG_US = 3000.0;
  
-@@ -1569,6 +1629,7 @@
+@@ -1593,6 +1653,7 @@
        "bist": run_bist();
        "fp_edges": run_fp_edges();
        "packets_during_step": run_packets_during_step();

@@ -63,12 +63,12 @@
  
  SEED = 6450
  RUNS = ("workload", "packets", "reset_fabric", "reset_core", "reset_both",
--        "overrun", "bist", "fp_edges", "packets_during_step")
-+        "overrun", "bist", "fp_edges", "packets_during_step", "halved_steering")
+-        "overrun", "bist", "fp_edges", "packets_during_step", "workload_flagged")
++        "overrun", "bist", "fp_edges", "packets_during_step", "halved_steering", "workload_flagged")
  
  
  class Vectors:
-@@ -130,7 +130,7 @@
+@@ -131,7 +131,7 @@
  
  
  def run_step(vectors, engine, state, flags, label, extra=0):
@@ -77,7 +77,7 @@
      if failed:
          engine.fail_recovery()
          vectors.step(state, flags, FAILED | extra, (0, 0), label + ", fails")
-@@ -179,8 +179,9 @@
+@@ -212,8 +212,9 @@
  
      # DR-03: step A has flag 0 set, and a bound write during its QP must not reach it
      state_a = plant.measure()
@@ -89,7 +89,7 @@
      vectors.state(plant.measure(), flags_for(rng, 0), "state B, replaced during step A")
      vectors.config([(name, value)], "bound written during step A")
      engine.cfg[name] = value
-@@ -193,10 +194,10 @@
+@@ -226,10 +227,10 @@
      run_step(vectors, engine, plant.measure(), flags_for(rng), "state D, offered as waiting starts")
  
  
@@ -102,7 +102,7 @@
      assert not failed
      for index, (low, high) in enumerate((("STEER_MIN", "STEER_MAX"), ("ACCEL_MIN", "ACCEL_MAX"))):
          value = fp32.to_float(command[index])
-@@ -206,7 +207,7 @@
+@@ -239,7 +240,7 @@
          bound = F(value / 2)
          changed = copy.deepcopy(engine)
          changed.cfg[name] = bound
@@ -111,7 +111,7 @@
              return name, bound
      raise RuntimeError("no bound changes step A's command")
  
-@@ -347,6 +348,109 @@
+@@ -391,6 +392,109 @@
      engine.warm_inputs = [[F(v) for v in inputs] for _ in range(NODES)]
  
  
@@ -221,13 +221,12 @@
  def reset_fabric(vectors, rng):
      engine = setup(vectors, 6)
      plant = Plant(rng, start_state())
-@@ -376,7 +480,8 @@
- 
+@@ -421,7 +525,7 @@
      makers = {"workload": workload, "packets": packets, "reset_fabric": reset_fabric,
                "reset_core": reset_core, "reset_both": reset_core, "overrun": overrun,
--              "bist": bist, "fp_edges": fp_edges, "packets_during_step": packets_during_step}
-+              "bist": bist, "fp_edges": fp_edges, "packets_during_step": packets_during_step,
-+              "halved_steering": halved_steering}
+               "bist": bist, "fp_edges": fp_edges, "packets_during_step": packets_during_step,
+-              "workload_flagged": workload_flagged}
++              "workload_flagged": workload_flagged, "halved_steering": halved_steering}
      for name in args.runs:
-         seed = args.seed + RUNS.index(name)
-         vectors = Vectors(name)
+         # The flagged workload takes the workload's seed, so that both revisions draw the
+         # same samples for it although revision B lists another run before it

@@ -8,12 +8,12 @@
      "rtl/qp_unit.sv",
      "rtl/reset_sync.sv",
      "rtl/result_queue.sv",
-@@ -89,7 +90,8 @@
-       "+test=overrun",
+@@ -90,7 +91,8 @@
        "+test=bist",
        "+test=fp_edges",
--      "+test=packets_during_step"
-+      "+test=packets_during_step",
+       "+test=packets_during_step",
+-      "+test=workload_flagged"
++      "+test=workload_flagged",
 +      "+test=halved_steering"
      ]
    },

@@ -34,7 +34,7 @@ OVERRUN = 0x8
 
 SEED = 6450
 RUNS = ("workload", "packets", "reset_fabric", "reset_core", "reset_both",
-        "overrun", "bist", "fp_edges", "packets_during_step")
+        "overrun", "bist", "fp_edges", "packets_during_step", "workload_flagged")
 
 
 class Vectors:
@@ -101,7 +101,7 @@ def flags_for(rng, bit0=0):
     return (rng.getrandbits(8) & 0xFE) | bit0
 
 
-def setup(vectors, iters, ref_offset=0, beta_bits=None):
+def setup(vectors, iters, ref_offset=0, beta_bits=None, bounds=()):
     """Configuration with the QP step and momentum taken from the first preparation."""
     xref, uref = scenario.reference(ref_offset)
     state, inputs = scenario.warm_start()
@@ -111,6 +111,7 @@ def setup(vectors, iters, ref_offset=0, beta_bits=None):
     if beta_bits is not None:
         qp_beta = truncate_significand(qp_beta, beta_bits)
     cfg = scenario.config(qp_step, qp_beta, iters)
+    cfg.update(bounds)
     emit_setup(vectors, cfg, xref, uref, state, inputs)
     return Engine(cfg, xref, uref, state, inputs)
 
@@ -154,6 +155,38 @@ def workload(vectors, rng):
         command, failed = run_step(vectors, engine, plant.measure(), flags_for(rng), "step %d" % (n + 1))
         assert not failed
         plant.advance(command)
+
+
+# Steering bounds that the halving of node 0's bounds cuts into
+FLAGGED_BOUNDS = (("STEER_MIN", F(-0.1)), ("STEER_MAX", F(0.1)))
+
+
+def workload_flagged(vectors, rng):
+    """The workload's steps with flag 0 clear, set, clear and set, and tighter steering bounds."""
+    engine = setup(vectors, 50, bounds=FLAGGED_BOUNDS)
+    plant = Plant(rng, start_state())
+    for n, bit0 in enumerate((0, 1, 0, 1), start=1):
+        engine.prepare()
+        state = plant.measure()
+        flags = flags_for(rng, bit0)
+
+        # Revision B's command trace must first leave the base revision's at step 2
+        if n == 2 and not halving_clips(engine, state):
+            raise RuntimeError("the halved steering bounds do not clip the command of step 2")
+
+        label = "step %d, flag 0 %s" % (n, "set" if bit0 else "clear")
+        command, failed = run_step(vectors, engine, state, flags, label)
+        assert not failed
+        plant.advance(command)
+
+
+def halving_clips(engine, state):
+    """Whether the steering command with the full bounds lies outside the halved bounds."""
+    command, _ = copy.deepcopy(engine).feedback(state)
+    steer = fp32.to_float(command[0])
+    low = fp32.to_float(engine.cfg["STEER_MIN"]) / 2
+    high = fp32.to_float(engine.cfg["STEER_MAX"]) / 2
+    return not low <= steer <= high
 
 
 def packets(vectors, rng):
@@ -387,9 +420,12 @@ def main():
 
     makers = {"workload": workload, "packets": packets, "reset_fabric": reset_fabric,
               "reset_core": reset_core, "reset_both": reset_core, "overrun": overrun,
-              "bist": bist, "fp_edges": fp_edges, "packets_during_step": packets_during_step}
+              "bist": bist, "fp_edges": fp_edges, "packets_during_step": packets_during_step,
+              "workload_flagged": workload_flagged}
     for name in args.runs:
-        seed = args.seed + RUNS.index(name)
+        # The flagged workload takes the workload's seed, so that both revisions draw the
+        # same samples for it although revision B lists another run before it
+        seed = args.seed + RUNS.index("workload" if name == "workload_flagged" else name)
         vectors = Vectors(name)
         makers[name](vectors, random.Random(seed))
         path = os.path.join(args.out, "bench_%s.hex" % name)

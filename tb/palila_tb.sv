@@ -939,6 +939,25 @@ module palila_tb;
     $display("FIGURE step_cycles %0d", largest);
   endtask
 
+  // The workload's steps with flag 0 clear, set, clear and set. The base revision only reports
+  // the flag, and revision B halves node 0's steering bounds in the flagged steps.
+  task automatic run_workload_flagged();
+    step_t step;
+    longint offered;
+    longint done;
+
+    power_up();
+    take_setup();
+    send_setup();
+    for (int n = 1; n <= 4; n++) begin
+      step = take_step();
+      step_after_prep(step, $sformatf("step %0d, flag 0 %s", n, step.flags[0] ? "set" : "clear"), offered, done);
+    end
+    expect_reg(REG_STEP_COUNT, 32'd4);
+    expect_reg(REG_FAIL_COUNT, 32'd0);
+    expect_reg(REG_OVERRUN_COUNT, 32'd0);
+  endtask
+
   task automatic run_packets();
     logic [31:0] written [64];
     logic [31:0] drop;
@@ -1565,6 +1584,7 @@ module palila_tb;
 
     case (test_name)
       "workload": run_workload();
+      "workload_flagged": run_workload_flagged();
       "packets": run_packets();
       "reset_fabric": run_reset_fabric();
       "reset_core": run_reset_core(1);
