@@ -24,8 +24,12 @@ SYNTH_DONT_USE = $(foreach cell,sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_s
 # Patched copy
 # The bench vectors are written again by the patched model, and the copy's design
 # description is also written with paths from the project's root, for sign-off.
-$(ECO_TREE)/.patched: $(ECO_PATCHES) $(PROJECT_ROOT)/design.json $(wildcard $(PROJECT_ROOT)/rtl/*.sv) \
-    $(wildcard $(PROJECT_ROOT)/model/*.py) $(wildcard $(PROJECT_ROOT)/tb/*.sv)
+# The copy takes whole folders, so its stamp covers every file in them.
+ECO_COPIED_FILES = $(sort $(shell cd $(PROJECT_ROOT) && find $(ECO_COPIED) -type f -not -path '*/__pycache__/*'))
+
+$(eval $(call stage_stamp,eco_tree,$(ECO_PATCHES) $(ECO_COPIED_FILES),PYTHON ECO_COPIED))
+
+$(ECO_TREE)/.patched: $(STAMP_DIR)/eco_tree.stamp
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	cd $(PROJECT_ROOT) && cp -r $(ECO_COPIED) $(ECO_TREE)/
@@ -67,7 +71,9 @@ functional-eco-base-fails: $(ECO_TREE)/.patched
 	  && ! grep -q '^BENCH PASS' $(ECO_TREE)/base_halved_steering.log
 
 # Synthesis of the patched RTL, for the proof and for sign-off
-$(FUNCTIONAL_RESULTS)/1_2_yosys.v: $(ECO_TREE)/.patched $(PROJECT_ROOT)/tools/synth.tcl
+$(eval $(call stage_stamp,functional_synthesis,$(PROJECT_ROOT)/tools/synth.tcl,$(SYNTH_SETTINGS)))
+
+$(FUNCTIONAL_RESULTS)/1_2_yosys.v: $(ECO_TREE)/.patched $(STAMP_DIR)/functional_synthesis.stamp
 	mkdir -p $(FUNCTIONAL_RESULTS) $(FUNCTIONAL_LOGS)
 	cd $(ECO_TREE) && \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -83,12 +89,16 @@ ECO_LAYOUT_ENV = ECO_SOURCE=$(ECO_BASE_RESULTS)/6_eco.odb ECO_SDC=$(ECO_BASE_RES
   ECO_DB=$(FUNCTIONAL_RESULTS)/6_eco.odb
 ECO_LAYOUT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_functional.tcl wire_rc.tcl routing_layers.tcl)
 
-$(FUNCTIONAL_RESULTS)/cone_budget.sdc: $(ECO_BASE_RESULTS)/6_eco.odb $(ECO_LAYOUT_SCRIPTS)
+$(eval $(call stage_stamp,cone_budget,$(ECO_LAYOUT_SCRIPTS),$(FLOW_SETTINGS)))
+
+$(FUNCTIONAL_RESULTS)/cone_budget.sdc: $(ECO_BASE_RESULTS)/6_eco.odb $(STAMP_DIR)/cone_budget.stamp
 	mkdir -p $(FUNCTIONAL_RESULTS) $(FUNCTIONAL_LOGS)
 	$(ECO_LAYOUT_ENV) ECO_BUDGET=$@ $(LAYPNR) -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/eco_functional.tcl \
 	  > $(FUNCTIONAL_LOGS)/6_cone_budget.log 2>&1 || (tail -20 $(FUNCTIONAL_LOGS)/6_cone_budget.log; exit 1)
 
-$(FUNCTIONAL_RESULTS)/cone.v: $(FUNCTIONAL_RESULTS)/cone_budget.sdc $(ECO_TREE)/.patched
+$(eval $(call stage_stamp,cone_synthesis,,GATESYN FLOW_THREADS FLOW_HOME SYNTH_DONT_USE))
+
+$(FUNCTIONAL_RESULTS)/cone.v: $(FUNCTIONAL_RESULTS)/cone_budget.sdc $(ECO_TREE)/.patched $(STAMP_DIR)/cone_synthesis.stamp
 	$(GATESYN) --top qp_steer_bounds --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --sdc $< $(SYNTH_DONT_USE) --same-polarity --threads $(FLOW_THREADS) -o $@ \
@@ -97,15 +107,19 @@ $(FUNCTIONAL_RESULTS)/cone.v: $(FUNCTIONAL_RESULTS)/cone_budget.sdc $(ECO_TREE)/
 	grep 'FLOW-040' $(FUNCTIONAL_LOGS)/6_cone_synth.log
 
 # Layout stage on the base revision's routed layout
+$(eval $(call stage_stamp,functional_layout,$(ECO_LAYOUT_SCRIPTS),$(FLOW_SETTINGS)))
+
 $(FUNCTIONAL_RESULTS)/6_eco.odb $(FUNCTIONAL_RESULTS)/6_eco.v $(FUNCTIONAL_DEF) &: $(FUNCTIONAL_RESULTS)/cone.v \
-    $(ECO_BASE_RESULTS)/6_eco.odb $(ECO_LAYOUT_SCRIPTS)
+    $(ECO_BASE_RESULTS)/6_eco.odb $(STAMP_DIR)/functional_layout.stamp
 	$(ECO_LAYOUT_ENV) ECO_CONE=$< ECO_NETLIST=$(FUNCTIONAL_RESULTS)/6_eco.v ECO_DEF=$(FUNCTIONAL_DEF) \
 	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/eco_functional.tcl \
 	  > $(FUNCTIONAL_LOGS)/6_eco.log 2>&1 || (tail -20 $(FUNCTIONAL_LOGS)/6_eco.log; exit 1)
 	grep '^ECO cells' $(FUNCTIONAL_LOGS)/6_eco.log
 
 # GDS in the flow variant functional, as for the timing ECO
-$(FUNCTIONAL_RESULTS)/6_final.gds: $(FUNCTIONAL_DEF)
+$(eval $(call stage_stamp,functional_gds,$(FLOW_CONFIG),$(FLOW_SETTINGS)))
+
+$(FUNCTIONAL_RESULTS)/6_final.gds: $(FUNCTIONAL_DEF) $(STAMP_DIR)/functional_gds.stamp
 	cp $< $(FUNCTIONAL_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=functional do-gds
 
@@ -141,3 +155,32 @@ functional-eco-trace: $(FUNCTIONAL_RESULTS)/6_eco.v $(ECO_TREE)/.patched
 
 functional-eco: functional-eco-bench functional-eco-base-fails functional-eco-synth functional-eco-layout \
   functional-eco-count functional-eco-eqcheck functional-eco-scan functional-eco-clock functional-eco-trace
+
+.PHONY: functional-eco-trace-flagged functional-eco-trace-change
+
+# Command trace of the flagged workload, patched RTL against the ECO netlist
+ECO_TRACE_FLAGGED = $(ECO_TREE)/trace_flagged
+ECO_TRACE_CHANGE = $(ECO_TREE)/trace_change
+
+functional-eco-trace-flagged: $(FUNCTIONAL_RESULTS)/6_eco.v $(ECO_TREE)/.patched
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/sim.mk PROJECT_ROOT=$(ECO_TREE) PYTHON=$(PYTHON) \
+	  TRACE_NETLIST=$(FUNCTIONAL_RESULTS)/6_eco.v TRACE_BUILD=$(ECO_TRACE_FLAGGED) TRACE_RUN=workload_flagged \
+	  cmd-trace-rtl-run cmd-trace-netlist-run
+	$(PYTHON) $(PROJECT_ROOT)/scripts/compare_trace.py $(ECO_TRACE_FLAGGED)/rtl_workload_flagged.trace \
+	  $(ECO_TRACE_FLAGGED)/netlist_workload_flagged.trace
+
+# The flagged workload on the base RTL, with the base model's vectors, against the
+# patched RTL. Step 2 is the first step with flag 0 set and its halved bound clips,
+# so the traces must agree up to the second command and differ in its steering.
+ECO_FIRST_CHANGE = 2
+
+functional-eco-trace-change: $(ECO_TREE)/.patched
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/sim.mk PROJECT_ROOT=$(PROJECT_ROOT) PYTHON=$(PYTHON) \
+	  TRACE_BUILD=$(ECO_TRACE_CHANGE)/base TRACE_RUN=workload_flagged cmd-trace-rtl-run
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/sim.mk PROJECT_ROOT=$(ECO_TREE) PYTHON=$(PYTHON) \
+	  TRACE_BUILD=$(ECO_TRACE_CHANGE)/patched TRACE_RUN=workload_flagged cmd-trace-rtl-run
+	$(PYTHON) $(PROJECT_ROOT)/scripts/compare_trace.py --first-change $(ECO_FIRST_CHANGE) --names "revision B,base" \
+	  $(ECO_TRACE_CHANGE)/patched/rtl_workload_flagged.trace $(ECO_TRACE_CHANGE)/base/rtl_workload_flagged.trace
+
+# Both checks of the flagged workload run with the other revision B checks
+functional-eco: functional-eco-trace-flagged functional-eco-trace-change

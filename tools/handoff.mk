@@ -25,13 +25,18 @@ $(HANDOFF_BUILD)/$(1)/palila_nmpc.v: $(3)
 
 # The timing models are written from the functional constraints without the
 # input driving cell, which the model would otherwise count into every arc.
-$(HANDOFF_BUILD)/$(1)/model_sdc/func.sdc: $(5)/func.sdc $(5)/common.sdc
+$(call stage_stamp,handoff_$(1)_model_sdc,$(5)/func.sdc $(5)/common.sdc,)
+
+$(HANDOFF_BUILD)/$(1)/model_sdc/func.sdc: $(STAMP_DIR)/handoff_$(1)_model_sdc.stamp
 	mkdir -p $$(@D)
 	sed '/^ *set_driving_cell/d' $(5)/common.sdc > $$(@D)/common.sdc
 	! grep -n set_driving_cell $$(@D)/common.sdc $(5)/func.sdc
 	cp $(5)/func.sdc $$@
 
-$(HANDOFF_BUILD)/$(1)/palila_nmpc_%.lib $(HANDOFF_BUILD)/$(1)/palila_nmpc_%.spef: $(2) $(HANDOFF_BUILD)/$(1)/model_sdc/func.sdc $(VIEW_SCRIPT)
+$(call stage_stamp,handoff_$(1)_models,$(VIEW_SCRIPT),$(FLOW_SETTINGS))
+
+$(HANDOFF_BUILD)/$(1)/palila_nmpc_%.lib $(HANDOFF_BUILD)/$(1)/palila_nmpc_%.spef: $(2) $(HANDOFF_BUILD)/$(1)/model_sdc/func.sdc \
+  $(STAMP_DIR)/handoff_$(1)_models.stamp
 	mkdir -p $(HANDOFF_LOGS)/$(1)
 	VIEW_CORNER=$$* VIEW_DB=$(2) VIEW_EXTRACT=1 VIEW_SPEF=$(HANDOFF_BUILD)/$(1)/palila_nmpc_$$*.spef \
 	  VIEW_SDC=$(HANDOFF_BUILD)/$(1)/model_sdc/func.sdc VIEW_LIBERTY=$(HANDOFF_BUILD)/$(1)/palila_nmpc_$$*.lib \
@@ -41,16 +46,20 @@ $(HANDOFF_BUILD)/$(1)/palila_nmpc_%.lib $(HANDOFF_BUILD)/$(1)/palila_nmpc_%.spef
 # Each mode's constraints are written as the router reads them at the slow
 # corner, so the port budgets' reference pins are resolved and the file needs
 # none of the sources that the project's own constraints load.
-$(HANDOFF_BUILD)/$(1)/palila_nmpc_func.sdc $(HANDOFF_BUILD)/$(1)/palila_nmpc.lef &: $(2) $(5)/func.sdc $(5)/common.sdc \
-  $(HANDOFF_BUILD)/$(1)/palila_nmpc_slow.spef $(VIEW_SCRIPT)
+$(call stage_stamp,handoff_$(1)_func,$(VIEW_SCRIPT) $(5)/func.sdc $(5)/common.sdc,$(FLOW_SETTINGS))
+
+$(HANDOFF_BUILD)/$(1)/palila_nmpc_func.sdc $(HANDOFF_BUILD)/$(1)/palila_nmpc.lef &: $(2) \
+  $(HANDOFF_BUILD)/$(1)/palila_nmpc_slow.spef $(STAMP_DIR)/handoff_$(1)_func.stamp
 	mkdir -p $(HANDOFF_LOGS)/$(1)
 	VIEW_CORNER=slow VIEW_DB=$(2) VIEW_SPEF=$(HANDOFF_BUILD)/$(1)/palila_nmpc_slow.spef VIEW_SDC=$(5)/func.sdc \
 	  VIEW_SDC_OUT=$(HANDOFF_BUILD)/$(1)/palila_nmpc_func.sdc VIEW_LEF=$(HANDOFF_BUILD)/$(1)/palila_nmpc.lef \
 	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(VIEW_SCRIPT) > $(HANDOFF_LOGS)/$(1)/func.log 2>&1 \
 	  || (tail -20 $(HANDOFF_LOGS)/$(1)/func.log; exit 1)
 
-$(HANDOFF_BUILD)/$(1)/palila_nmpc_shift.sdc: $(2) $(5)/shift.sdc $(5)/common.sdc \
-  $(HANDOFF_BUILD)/$(1)/palila_nmpc_slow.spef $(VIEW_SCRIPT)
+$(call stage_stamp,handoff_$(1)_shift,$(VIEW_SCRIPT) $(5)/shift.sdc $(5)/common.sdc,$(FLOW_SETTINGS))
+
+$(HANDOFF_BUILD)/$(1)/palila_nmpc_shift.sdc: $(2) $(HANDOFF_BUILD)/$(1)/palila_nmpc_slow.spef \
+  $(STAMP_DIR)/handoff_$(1)_shift.stamp
 	mkdir -p $(HANDOFF_LOGS)/$(1)
 	VIEW_CORNER=slow VIEW_DB=$(2) VIEW_SPEF=$(HANDOFF_BUILD)/$(1)/palila_nmpc_slow.spef VIEW_SDC=$(5)/shift.sdc \
 	  VIEW_SDC_OUT=$$@ $(LAYPNR) -exit -threads $(FLOW_THREADS) $(VIEW_SCRIPT) > $(HANDOFF_LOGS)/$(1)/shift.log 2>&1 \

@@ -79,3 +79,29 @@ cmd-trace: $(TRACE_NETLIST)
 	  --threads $(SIM_THREADS) +test=workload +trace=$(TRACE_BUILD)/netlist.trace > $(TRACE_BUILD)/netlist.log 2>&1 \
 	  || (tail -5 $(TRACE_BUILD)/netlist.log; exit 1)
 	$(PYTHON) $(TRACE_COMPARE) $(TRACE_BUILD)/rtl.trace $(TRACE_BUILD)/netlist.trace
+
+# Command trace of another bench run, on the RTL or on a netlist. Each run must
+# also pass its bench checks, so that no trace of a failed run is compared.
+TRACE_RUN = workload_flagged
+TRACE_RUN_FILE = $(TRACE_BUILD)/$(1)_$(TRACE_RUN)
+
+.PHONY: cmd-trace-rtl-run cmd-trace-netlist-run
+
+cmd-trace-rtl-run:
+	mkdir -p $(TRACE_BUILD)
+	rm -f $(call TRACE_RUN_FILE,rtl).trace
+	cd $(PROJECT_ROOT) && printf '%s\n' $(XPROP_FILES) $(RTL_FILE_LIST) $(BENCH_FILES) \
+	  tests/trace/cmd_trace.sv > $(call TRACE_RUN_FILE,rtl).f
+	cd $(PROJECT_ROOT) && $(POPPY) sim -f $(call TRACE_RUN_FILE,rtl).f --top palila_tb --seed 1 --threads $(SIM_THREADS) \
+	  +test=$(TRACE_RUN) +trace=$(call TRACE_RUN_FILE,rtl).trace > $(call TRACE_RUN_FILE,rtl).log 2>&1; status=$$?; \
+	  tail -1 $(call TRACE_RUN_FILE,rtl).log; test $$status -eq 0 && tail -1 $(call TRACE_RUN_FILE,rtl).log | grep -q '^BENCH PASS'
+
+cmd-trace-netlist-run: $(TRACE_NETLIST)
+	mkdir -p $(TRACE_BUILD)
+	rm -f $(call TRACE_RUN_FILE,netlist).trace
+	cd $(PROJECT_ROOT) && printf '%s\n' $(XPROP_FILES) $(TRACE_NETLIST) $(BENCH_FILES) \
+	  tests/trace/cmd_trace.sv > $(call TRACE_RUN_FILE,netlist).f
+	cd $(PROJECT_ROOT) && $(POPPY) sim -f $(call TRACE_RUN_FILE,netlist).f --top palila_tb --seed 1 -D FUNCTIONAL -nospecify \
+	  --threads $(SIM_THREADS) +test=$(TRACE_RUN) +trace=$(call TRACE_RUN_FILE,netlist).trace \
+	  > $(call TRACE_RUN_FILE,netlist).log 2>&1; status=$$?; \
+	  tail -1 $(call TRACE_RUN_FILE,netlist).log; test $$status -eq 0 && tail -1 $(call TRACE_RUN_FILE,netlist).log | grep -q '^BENCH PASS'

@@ -23,6 +23,34 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
   OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr CTS_ARGS="$(FLOW_CTS_ARGS)"
 
+# Stage stamps
+# A stage reruns when the stage before it or its own stamp is newer than its
+# result. The stamp holds the hashes of the checked-in files that the stage
+# reads and the settings that reach it, and it is rewritten only when that text
+# changes, so the dates of a fresh checkout do not matter. The stamp is written
+# while make expands its recipe, so make -n and make -q bring the stamps up to
+# date as well and then list only the stages.
+STAMP_DIR = $(FLOW_BUILD)/stamps
+SYNTH_SETTINGS = GATESYN FLOW_THREADS FLOW_HOME PDK_ROOT
+FLOW_SETTINGS = LAYPNR FLOW_THREADS FLOW_HOME PDK_ROOT
+
+.PHONY: FORCE
+FORCE:
+
+checkout_path = $(patsubst $(PROJECT_ROOT)/%,%,$(1))
+shell_quote = '$(subst ','\'',$(1))'
+stamp_text = $(if $(1),sha256sum $(call checkout_path,$(1)) &&) \
+  $(foreach name,$(2),echo $(call shell_quote,$(name) = $(subst $(PROJECT_ROOT)/,,$($(name)))) &&) true
+update_stamp = $(shell mkdir -p $(STAMP_DIR) && cd $(PROJECT_ROOT) && { $(call stamp_text,$(2),$(3)); } > $(1).new && \
+  if cmp -s $(1) $(1).new; then rm $(1).new; else echo "$(notdir $(1)): new inputs" >&2; mv $(1).new $(1); fi)$(if \
+  $(filter 0,$(.SHELLSTATUS)),,$(error $(notdir $(1)): the inputs of the stage cannot be hashed))
+
+# Stamp of one stage: name, checked-in files, names of the settings
+define stage_stamp
+$(STAMP_DIR)/$(1).stamp: FORCE
+	+$$(call update_stamp,$$@,$(2),$(3))
+endef
+
 FLOOR_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,floorplan.tcl macros.tcl pins.tcl \
   scan_swap.tcl tracks.tcl routing_layers.tcl rows.tcl pdn.tcl)
 
@@ -31,7 +59,11 @@ FLOOR_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,floorplan.tcl macros.tcl pins.
 # Synthesis
 # The netlist goes straight to the flow's results, and the flow's copy of the
 # constraints sources the project's file, whose siblings it reads.
-$(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+CONSTRAINT_FILES = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+
+$(eval $(call stage_stamp,synthesis,$(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(CONSTRAINT_FILES),$(SYNTH_SETTINGS)))
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/synthesis.stamp
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
 	cd $(PROJECT_ROOT) && \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -41,27 +73,46 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(wild
 	$(GATESYN) tools/synth.tcl > $(FLOW_LOGS)/1_2_synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/1_2_synth.log; exit 1)
 	echo "source $(PROJECT_ROOT)/constraints/implement.sdc" > $(FLOW_RESULTS)/1_2_yosys.sdc
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v
+# The source line is written again because a kept build folder may have been
+# synthesized from another checkout.
+$(eval $(call stage_stamp,synth_odb,$(FLOW_CONFIG) $(CONSTRAINT_FILES),$(FLOW_SETTINGS)))
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(STAMP_DIR)/synth_odb.stamp
+	echo "source $(PROJECT_ROOT)/constraints/implement.sdc" > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-# Layout stages, each restarted only when its input or its scripts change
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_CONFIG) $(FLOOR_SCRIPTS)
+# Layout stages
+# Every stage reads the flow settings. The tree builder also reads the
+# constraints in place.
+$(eval $(call stage_stamp,floorplan,$(FLOW_CONFIG) $(FLOOR_SCRIPTS),$(FLOW_SETTINGS)))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMP_DIR)/floorplan.stamp
 	$(ORFS) do-floorplan
 
 PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,placement_guides.tcl scan_stitch.tcl after_global_place.tcl spare_cells.tcl)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(eval $(call stage_stamp,place,$(FLOW_CONFIG) $(PLACE_SCRIPTS),$(FLOW_SETTINGS)))
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMP_DIR)/place.stamp
 	$(ORFS) do-place
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/clock_tree.tcl
+CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,clock_tree.tcl wire_rc.tcl)
+
+$(eval $(call stage_stamp,cts,$(FLOW_CONFIG) $(CTS_SCRIPTS) $(CONSTRAINT_FILES),$(FLOW_SETTINGS) FLOW_CTS_ARGS))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMP_DIR)/cts.stamp
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+$(eval $(call stage_stamp,route,$(FLOW_CONFIG) $(PROJECT_ROOT)/flow/wire_rc.tcl,$(FLOW_SETTINGS)))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMP_DIR)/route.stamp
 	$(ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+$(eval $(call stage_stamp,final,$(FLOW_CONFIG),$(FLOW_SETTINGS)))
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMP_DIR)/final.stamp
 	$(ORFS) do-final
 	$(ORFS) do-gds
 
@@ -72,13 +123,15 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
 # DEFs for sign-off and the floorplan check
-$(FLOW_BUILD)/palila_nmpc.floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
+$(eval $(call stage_stamp,def,$(PROJECT_ROOT)/flow/write_def.tcl,LAYPNR))
+
+$(FLOW_BUILD)/palila_nmpc.floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb $(STAMP_DIR)/def.stamp
 	DEF_SOURCE=$< DEF_TARGET=$@ $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_def.tcl > $(FLOW_BUILD)/floorplan_def.log 2>&1
 
-$(FLOW_BUILD)/palila_nmpc.placed.def: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_BUILD)/palila_nmpc.placed.def: $(FLOW_RESULTS)/3_place.odb $(STAMP_DIR)/def.stamp
 	DEF_SOURCE=$< DEF_TARGET=$@ $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_def.tcl > $(FLOW_BUILD)/placed_def.log 2>&1
 
-$(FLOW_BUILD)/palila_nmpc.final.def: $(FLOW_RESULTS)/6_final.odb
+$(FLOW_BUILD)/palila_nmpc.final.def: $(FLOW_RESULTS)/6_final.odb $(STAMP_DIR)/def.stamp
 	DEF_SOURCE=$< DEF_TARGET=$@ $(LAYPNR) -exit $(PROJECT_ROOT)/flow/write_def.tcl > $(FLOW_BUILD)/final_def.log 2>&1
 
 floorplan-def: $(FLOW_BUILD)/palila_nmpc.floorplan.def
@@ -92,7 +145,10 @@ ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_timing.tcl wire_rc.tcl routi
 
 .PHONY: eco
 
-$(FLOW_RESULTS)/6_eco.odb $(FLOW_RESULTS)/6_eco.v $(FLOW_BUILD)/palila_nmpc.eco.def &: $(FLOW_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+$(eval $(call stage_stamp,eco_timing,$(ECO_SCRIPTS),$(FLOW_SETTINGS)))
+
+$(FLOW_RESULTS)/6_eco.odb $(FLOW_RESULTS)/6_eco.v $(FLOW_BUILD)/palila_nmpc.eco.def &: $(FLOW_RESULTS)/6_final.odb \
+    $(STAMP_DIR)/eco_timing.stamp
 	ECO_SOURCE=$< ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_DB=$(FLOW_RESULTS)/6_eco.odb ECO_NETLIST=$(FLOW_RESULTS)/6_eco.v \
 	  ECO_DEF=$(FLOW_BUILD)/palila_nmpc.eco.def $(LAYPNR) -exit -threads $(FLOW_THREADS) \
 	  $(PROJECT_ROOT)/flow/eco_timing.tcl > $(FLOW_LOGS)/6_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_eco.log; exit 1)
@@ -101,7 +157,9 @@ $(FLOW_RESULTS)/6_eco.odb $(FLOW_RESULTS)/6_eco.v $(FLOW_BUILD)/palila_nmpc.eco.
 # The flow's GDS step reads 6_final.def of its own variant, so the ECO's DEF is
 # merged in a variant named eco, at the depth that the layout view's relative
 # LEF paths expect.
-$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_BUILD)/palila_nmpc.eco.def
+$(eval $(call stage_stamp,eco_gds,$(FLOW_CONFIG),$(FLOW_SETTINGS)))
+
+$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_BUILD)/palila_nmpc.eco.def $(STAMP_DIR)/eco_gds.stamp
 	mkdir -p $(FLOW_ECO_RESULTS) $(FLOW_ECO_LOGS)
 	cp $< $(FLOW_ECO_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
