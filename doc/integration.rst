@@ -72,8 +72,15 @@ TopMetal2 strap of each net every 180 um, running east to west, with ``VDD``
 at 60 um + k 180 um and ``VSS`` at 150 um + k 180 um above the die's lower
 edge. Each crossing with a TopMetal1 strap of the same net is a feed point
 (780 for ``VDD`` and 711 for ``VSS``). A chip grid that is sparser than this
-needs the block's drop checked again. The block is one level, so its whole 3%
-per rail is its own.
+needs the block's drop checked again.
+
+The 3% static IR-drop limit of each rail covers the whole path from the chip's
+supply to the block's cells, so it is shared between the chip and the block.
+The chip's drop down to the feed points adds to the block's own drop from the
+feed points to its cells. Under the feed-point assumption above, the block's
+own share is 0.039% on ``VDD`` and 0.044% on ``VSS`` (sign-off run r09), which
+leaves the chip's grid, bumps and package about 2.96% of each rail down to the
+block's TopMetal1 feed points.
 
 Clocks and resets
 -----------------
