@@ -47,6 +47,16 @@ check-floorplan: floorplan-def placed-def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/palila_nmpc.floorplan.def \
 	  --placed $(FLOW_BUILD)/palila_nmpc.placed.def --settings flow/config.mk
 
+# Revision B must match the base on every layer below Metal1. The rule builds
+# neither GDS, so that a comparison never starts a layout run.
+XOR_BASE_GDS ?= $(FLOW_ECO_RESULTS)/6_final.gds
+XOR_REVISION_GDS ?= $(FUNCTIONAL_RESULTS)/6_final.gds
+XOR_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+.PHONY: base-layer-xor
+base-layer-xor:
+	$(XOR_PYTHON) scripts/xor_base_layers.py --threads 4 $(XOR_BASE_GDS) $(XOR_REVISION_GDS)
+
 # Full sign-off of both revisions from a clean build, with the project's own
 # checks and the hand-off views. Every step runs, and the target fails if any
 # of them failed.
