@@ -8,4 +8,11 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
-source [file join [file dirname [info script]] spare_cells.tcl]
+# The die-wide grid and the revision-B group are the provision of the metal-only
+# revision B (SPARE_PROVISION = grid). The default keeps the spare cells of the
+# signed-off release.
+if {[info exists ::env(SPARE_PROVISION)] && $::env(SPARE_PROVISION) eq "grid"} {
+  source [file join [file dirname [info script]] spare_grid.tcl]
+} else {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}

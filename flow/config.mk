@@ -46,6 +46,9 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY = 0.68
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+# Spare cells: release (beside the projection stage and the flag register) or
+# grid (die-wide clusters and the revision-B group, for a metal-only revision B)
+export SPARE_PROVISION ?= release
 
 # Clock tree
 # Leaves of six sinks keep the clock slew at a gated leaf under 150 ps.

@@ -1,0 +1,588 @@
+# Functional ECO of revision B as a metal-only change on the base revision's routed layout
+# Every cell of the patch cone, synthesized onto the spare functions alone, takes a free
+# spare cell of the base. Ties are cut and the spares and cut nets are connected, and
+# only the touched nets are routed again. No cell is added, moved or resized, and the
+# fill stays, so both revisions share every layer below Metal1.
+
+source [file join [file dirname [info script]] eco_cone.tcl]
+
+report_slack
+
+# Patch cone, one entry per instance of the synthesized netlist
+set file [open $::env(ECO_CONE)]
+set text [read $file]
+close $file
+set cone {}
+foreach {match master name pins} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+  set connections {}
+  foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $pins] {
+    lappend connections $pin [string trim $net]
+  }
+  set name [string trim $name "\\ "]
+  if {[regexp {^sg13g2_dfrbp} $master]} {
+    regsub {^sg13g2_dfrbp} $master sg13g2_sdfrbp master
+  } elseif {[regexp {sdf|dll|lgcp|slgcp|tie} $master]} {
+    error "the cone holds $master ($name), which has no spare"
+  }
+  dict set cone $name [dict create master $master connections $connections]
+}
+if {[dict size $cone] == 0 || [regexp {\n\s*assign\s} $text]} {
+  error "the patch cone $::env(ECO_CONE) has no cells, or assignments that this script does not connect"
+}
+puts "ECO cone: [dict size $cone] cells"
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Registers of the stage's clock and reset
+set element [[output_driver [$block findNet "u_qp.u_stage.element\[3\]\[1\]"]] getInst]
+set clock_root [tree_root [[$element findITerm CLK] getNet]]
+set reset_net [[$element findITerm RESET_B] getNet]
+set reset_root [tree_root $reset_net]
+set reset_sources {}
+set roots {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} continue
+  if {![dict exists $roots [$net getName]]} {
+    dict set roots [$net getName] [tree_root $net]
+  }
+  if {[dict get $roots [$net getName]] eq $reset_root} {
+    lappend reset_sources $inst
+  }
+}
+
+# Free spares
+# A spare is free while every input is on a tie net. Spare flops count only on a leaf
+# of the stage's clock.
+proc is_tie_net {net} {
+  expr {$net ne "NULL" && [string match tie_spare_* [$net getName]]}
+}
+set free {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_slgcp* $master]} continue
+  if {[string match sg13g2_sdfrbp* $master]} {
+    if {![is_tie_net [[$inst findITerm D] getNet]]} continue
+    if {[tree_root [[$inst findITerm CLK] getNet]] ne $clock_root} continue
+  } else {
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![is_tie_net [$iterm getNet]]} { set tied 0 }
+    }
+    if {!$tied} continue
+  }
+  dict lappend free $master $inst
+}
+dict for {master insts} $free {
+  puts "ECO free spares $master: [llength $insts]"
+}
+
+# Places that the trial gives the cone
+# As in the placement ECO, the cell that drives a bound stands on the bound's
+# register, and the others start at the centre of the bound registers and move to
+# the mean of their connections. Of a base net only a bound register pulls.
+set place {}
+set anchored {}
+set sum_x 0
+set sum_y 0
+dict for {port name} $cut {
+  if {![regexp {^(low|high)} $port]} continue
+  lassign [[[output_driver [$block findNet $name]] getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+  dict for {cell entry} $cone {
+    foreach {pin net} [dict get $entry connections] {
+      if {$net eq $port} {
+        dict set place $cell [list $x $y]
+        dict set anchored $cell 1
+      }
+    }
+  }
+}
+set centre [list [expr {$sum_x / 64}] [expr {$sum_y / 64}]]
+set members {}
+dict for {cell entry} $cone {
+  if {![dict exists $anchored $cell]} { dict set place $cell $centre }
+  foreach {pin net} [dict get $entry connections] {
+    dict lappend members $net $cell
+  }
+}
+foreach round {1 2 3 4 5 6 7 8 9 10} {
+  dict for {cell entry} $cone {
+    if {[dict exists $anchored $cell]} continue
+    set points {}
+    foreach {pin net} [dict get $entry connections] {
+      if {[dict exists $cut $net]} {
+        if {[string match u_port.u_regs.step_cfg* [dict get $cut $net]]} {
+          lappend points [[[output_driver [$block findNet [dict get $cut $net]]] getInst] getLocation]
+        }
+        continue
+      }
+      if {$net in {clk rst_n}} continue
+      foreach other [dict get $members $net] {
+        if {$other ne $cell} { lappend points [dict get $place $other] }
+      }
+    }
+    if {[llength $points]} {
+      set x 0
+      set y 0
+      foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+      }
+      dict set place $cell [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+  }
+}
+
+# Spares for the cone
+# Each cell takes the nearest free spare of its function, of its own drive or a
+# larger one, outputs first, then the registers, then the inner gates. The spares beside the bound registers are
+# kept for the gates that drive the bounds, since an inner gate there spreads the
+# cone over the whole group.
+proc take_spare {master x y {outputs 0}} {
+  upvar #0 free free
+  set candidates [list $master]
+  if {[regexp {^(.*)_([0-9]+)$} $master -> function drive]} {
+    foreach larger {2 4 8} {
+      if {$larger > $drive} { lappend candidates ${function}_$larger }
+    }
+  }
+  set register [string match sg13g2_sdf* $master]
+  foreach pass [expr {$outputs ? {1} : {0 1}}] {
+    set best ""
+    foreach candidate $candidates {
+      if {![dict exists $free $candidate]} continue
+      foreach spare [dict get $free $candidate] {
+        if {!$pass && [string match spare_b_bound_* [$spare getName]]} continue
+        lassign [$spare getLocation] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        # A register launches into a bound path, so among spare flops within
+        # 60 um of its place the one with the earliest clock wins.
+        set cost $distance
+        if {$register} {
+          set arrival [get_property [timing_pin [$spare findITerm CLK]] arrival_max_rise]
+          set cost [expr {$distance <= 60000 ? $arrival * 1000 : 1e6 + $distance}]
+        }
+        if {$best eq "" || $cost < $best_cost} {
+          set best $spare
+          set best_cost $cost
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} continue
+    set kind [[$best getMaster] getName]
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    return [list $best $best_distance]
+  }
+  error "no free spare of $master"
+}
+
+set order {}
+dict for {cell entry} $cone {
+  set rank [expr {[dict exists $anchored $cell] ? 0 : ([string match sg13g2_sdf* [dict get $entry master]] ? 1 : 2)}]
+  lappend order [list $rank $cell]
+}
+set assigned {}
+foreach entry [lsort -index 0 -integer $order] {
+  set cell [lindex $entry 1]
+  lassign [dict get $place $cell] x y
+  lassign [take_spare [dict get $cone $cell master] $x $y [dict exists $anchored $cell]] spare distance
+  dict set assigned $cell $spare
+}
+
+# Rounds of improvement on the spares' own places
+# Each inner cell and register moves to a free spare of its kind that lies nearer the
+# mean of its connections, as placed now, by more than 5 um.
+proc connection_mean {cell} {
+  global cone members assigned cut block
+  set points {}
+  foreach {pin net} [dict get $cone $cell connections] {
+    if {$net in {clk rst_n}} continue
+    if {[dict exists $cut $net]} {
+      if {[string match u_port.u_regs.step_cfg* [dict get $cut $net]]} {
+        lappend points [[[output_driver [$block findNet [dict get $cut $net]]] getInst] getLocation]
+      }
+      continue
+    }
+    foreach other [dict get $members $net] {
+      if {$other ne $cell} { lappend points [[dict get $assigned $other] getLocation] }
+    }
+  }
+  if {![llength $points]} { return "" }
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+foreach round {1 2 3 4 5 6} {
+  set swaps 0
+  dict for {cell spare} $assigned {
+    if {[dict exists $anchored $cell]} continue
+    set mean [connection_mean $cell]
+    if {$mean eq ""} continue
+    lassign $mean x y
+    lassign [$spare getLocation] spare_x spare_y
+    set current [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    set master [[$spare getMaster] getName]
+    dict lappend free $master $spare
+    lassign [take_spare [dict get $cone $cell master] $x $y] other distance
+    if {$distance < $current - 5000} {
+      dict set assigned $cell $other
+      incr swaps
+    } else {
+      dict lappend free [[$other getMaster] getName] $other
+      dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
+    }
+  }
+  puts "ECO spare round $round: $swaps cells moved to nearer spares"
+}
+
+set distances {}
+dict for {cell spare} $assigned {
+  lassign [dict get $place $cell] x y
+  lassign [$spare getLocation] spare_x spare_y
+  lappend distances [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / 1000.0}]
+  if {[[$spare getMaster] getName] ne [dict get $cone $cell master]} {
+    puts "ECO cell $cell ([dict get $cone $cell master]) on [$spare getName] ([[$spare getMaster] getName])"
+  }
+}
+puts [format "ECO spares from the trial's places: mean %.1f um, largest %.1f um" \
+  [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances]]
+
+global_route -start_incremental
+set changed_nets {}
+
+# Cut the spares free
+# A spare flop keeps its clock, scan input, scan enable and scan output.
+# Every free spare's ties are kept, so that a spare given up again is tied as before.
+set ::original_ties {}
+dict for {master insts} $free {
+  foreach inst $insts {
+    set ties {}
+    foreach iterm [$inst getITerms] {
+      if {[is_tie_net [$iterm getNet]]} { lappend ties [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+    dict set ::original_ties [$inst getName] $ties
+  }
+}
+dict for {cell spare} $assigned {
+  set ties {}
+  foreach iterm [$spare getITerms] {
+    if {[is_tie_net [$iterm getNet]]} { lappend ties [[$iterm getMTerm] getName] [$iterm getNet] }
+  }
+  dict set ::original_ties [$spare getName] $ties
+  $spare setDoNotTouch false
+  set register [string match sg13g2_sdf* [[$spare getMaster] getName]]
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$register && [[$iterm getMTerm] getName] ni {D RESET_B}} continue
+    dict set changed_nets [$net getName] 1
+    $iterm disconnect
+  }
+}
+
+# Cone nets
+# Inputs join the register nets, and each output net takes the functional loads of its
+# bound register. A register's output takes over its spare's scan link, so the chain
+# stays as it was. Inner nets are new.
+set nets {}
+set moved_loads 0
+dict for {port name} $cut {
+  set net [$block findNet $name]
+  dict set changed_nets [$net getName] 1
+  if {![regexp {^(low|high)\[([0-9]+)\]$} $port -> side bit]} {
+    dict set nets $port $net
+    continue
+  }
+  set bound [odb::dbNet_create $block "eco_bounds_${side}_$bit"]
+  foreach iterm [functional_loads $net] {
+    $iterm disconnect
+    $iterm connect $bound
+    incr moved_loads
+  }
+  dict set nets $port $bound
+  dict set changed_nets [$bound getName] 1
+}
+dict for {cell spare} $assigned {
+  if {[string match sg13g2_sdf* [[$spare getMaster] getName]]} {
+    foreach {pin net_name} [dict get $cone $cell connections] {
+      if {$pin eq "Q"} { dict set nets $net_name [[$spare findITerm Q] getNet] }
+    }
+  }
+}
+set prefix u_qp.u_stage.u_steer_bounds.
+dict for {cell spare} $assigned {
+  set register [string match sg13g2_sdf* [[$spare getMaster] getName]]
+  foreach {pin net_name} [dict get $cone $cell connections] {
+    if {$register && $pin in {CLK Q}} continue
+    if {$register && $pin eq "RESET_B"} {
+      lassign [$spare getLocation] x y
+      set source [lindex [nearest $reset_sources $x $y] 0]
+      set net [[$source findITerm RESET_B] getNet]
+    } else {
+      if {![dict exists $nets $net_name]} {
+        dict set nets $net_name [odb::dbNet_create $block $prefix[string map {[ \\[ ] \\]} [string trim $net_name "\\ "]]]
+      }
+      set net [dict get $nets $net_name]
+    }
+    [$spare findITerm $pin] connect $net
+    dict set changed_nets [$net getName] 1
+  }
+}
+puts "ECO loads moved to the patched bounds: $moved_loads"
+
+# Diodes on the long input nets
+# The flag and index nets come from registers a few hundred micrometres away and end
+# on small spare inputs. A spare diode beside the farthest such input takes each one
+# whose driver is more than 200 um from it.
+set diodes 0
+foreach port [concat halve [lmap bit {0 1 2 3 4 5} {string cat "index\[$bit\]"}]] {
+  set net [dict get $nets $port]
+  lassign [[[output_driver $net] getInst] getLocation] driver_x driver_y
+  set far ""
+  foreach iterm [$net getITerms] {
+    if {![string match spare_* [[$iterm getInst] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$far eq "" || $distance > $far_distance} {
+      set far $iterm
+      set far_distance $distance
+    }
+  }
+  if {$far eq "" || $far_distance < 200000} continue
+  lassign [[$far getInst] getLocation] x y
+  lassign [take_spare sg13g2_antennanp $x $y] diode distance
+  $diode setDoNotTouch false
+  set tie [[$diode findITerm A] getNet]
+  dict set changed_nets [$tie getName] 1
+  [$diode findITerm A] disconnect
+  [$diode findITerm A] connect $net
+  incr diodes
+  puts [format "ECO diode %s on %s, %.1f um from its far input" [$diode getName] [$net getName] [expr {$distance / 1000.0}]]
+}
+
+# Routing of the touched nets
+proc release_and_route {stem} {
+  global block changed_nets
+  set rerouted 0
+  dict for {name flag} $changed_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 \
+    -output_drc ${stem}_drc.rpt -verbose 1
+  return $rerouted
+}
+
+global_connect
+set rerouted [release_and_route $stem]
+
+# Cells added, moved or resized, which must be none
+proc count_changes {} {
+  global block cells_before
+  set added 0
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      incr changed
+    }
+  }
+  set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+  if {$added || $changed || $removed} {
+    error "the metal-only ECO changed cells: $added added, $changed moved or resized, $removed removed"
+  }
+}
+count_changes
+puts "ECO cells: 0 added, [dict size $assigned] spares used, $diodes diodes, 0 moved; $moved_loads loads moved; $rerouted nets rerouted"
+
+# Setup repair by spares of higher drive
+# A cone gate whose output misses setup moves to a free spare of the same function
+# and a higher drive within 100 um, and its old spare is tied again as the base had
+# it. Worst gates go first, and the round ends with a route and a new extraction.
+proc swap_spare {cell} {
+  global assigned free cone changed_nets
+  set old [dict get $assigned $cell]
+  regexp {^(.*)_([0-9]+)$} [[$old getMaster] getName] -> function drive
+  lassign [$old getLocation] x y
+  set best ""
+  foreach larger {2 4 8} {
+    if {$larger <= $drive || ![dict exists $free ${function}_$larger]} continue
+    foreach spare [dict get $free ${function}_$larger] {
+      lassign [$spare getLocation] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance <= 100000 && ($best eq "" || $distance < $best_distance)} {
+        set best $spare
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} { return 0 }
+  set master [[$best getMaster] getName]
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+  $best setDoNotTouch false
+  foreach iterm [$best getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed_nets [$net getName] 1
+    $iterm disconnect
+  }
+  foreach iterm [$old getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$best findITerm $pin] connect $net
+    dict set changed_nets [$net getName] 1
+  }
+  foreach {pin net} [dict get $::original_ties [$old getName]] {
+    [$old findITerm $pin] connect $net
+  }
+  dict lappend free [[$old getMaster] getName] $old
+  dict set assigned $cell $best
+  puts [format "ECO setup %s: %s to %s, %.1f um away" $cell [$old getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  return 1
+}
+
+read_extracted ${stem}_setup
+foreach round {1 2 3} {
+  set misses {}
+  dict for {cell spare} $assigned {
+    if {[string match sg13g2_sdf* [[$spare getMaster] getName]]} continue
+    set output [$spare getFirstOutput]
+    set slack [get_property [timing_pin $output] slack_max]
+    if {$slack < 0} { lappend misses [list $slack $cell] }
+  }
+  set swaps 0
+  global_route -start_incremental
+  set changed_nets {}
+  foreach miss [lsort -real -index 0 $misses] {
+    incr swaps [swap_spare [lindex $miss 1]]
+  }
+  puts "ECO setup round $round: [llength $misses] cone gates miss, $swaps moved to a higher drive"
+  if {!$swaps} {
+    global_route -end_incremental
+    break
+  }
+  global_connect
+  incr rerouted [release_and_route ${stem}_setup_$round]
+  count_changes
+  read_extracted ${stem}_setup
+  report_tns -digits 3
+}
+
+# Hold on the cone's register inputs
+# Where fast-corner hold is short, a spare delay cell goes in front of the register
+# input, again by wiring alone.
+read_extracted ${stem}_cone
+report_tns -digits 3
+set hold_margin 0.02
+set delayed 0
+global_route -start_incremental
+set changed_nets {}
+dict for {cell spare} $assigned {
+  if {![string match sg13g2_sdf* [[$spare getMaster] getName]]} continue
+  set d [$spare findITerm D]
+  set slack [get_property [timing_pin $d] slack_min]
+  if {$slack >= $hold_margin} continue
+  lassign [$spare getLocation] x y
+  lassign [take_spare sg13g2_dlygate4sd3_1 $x $y] delay distance
+  $delay setDoNotTouch false
+  set net [$d getNet]
+  dict set changed_nets [$net getName] 1
+  dict set changed_nets [[[$delay findITerm A] getNet] getName] 1
+  [$delay findITerm A] disconnect
+  [$delay findITerm A] connect $net
+  set delayed_net [odb::dbNet_create $block "eco_hold_[$spare getName]"]
+  [$delay findITerm X] connect $delayed_net
+  $d disconnect
+  $d connect $delayed_net
+  dict set changed_nets [$delayed_net getName] 1
+  incr delayed
+  puts [format "ECO hold %s: slack %.3f ns, delay cell %s %.1f um away" [$spare getName] $slack [$delay getName] \
+    [expr {$distance / 1000.0}]]
+}
+if {$delayed} {
+  global_connect
+  incr rerouted [release_and_route ${stem}_hold]
+  count_changes
+} else {
+  global_route -end_incremental
+}
+puts "ECO hold delay cells: $delayed"
+check_antennas
+
+# Scan chains after the ECO, in the stitching step's form for the scan shift simulation
+proc chain_next {net output} {
+  set flops {}
+  set ends 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {[$output getNet] eq $current} {
+      incr ends
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend flops $inst
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return [list $flops $ends]
+}
+
+foreach {root in_port out_port count} {clk_core scan_core_in scan_core_out 16 clk_fabric scan_fabric_in scan_fabric_out 1} {
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set suffix [expr {$count > 1 ? "\[$chain\]" : ""}]
+    set net [[$block findBTerm $in_port$suffix] getNet]
+    set output [$block findBTerm $out_port$suffix]
+    set length 0
+    while 1 {
+      lassign [chain_next $net $output] flops ends
+      if {$ends == 1 && ![llength $flops]} break
+      if {$ends || [llength $flops] != 1} {
+        error "chain $root $chain: [llength $flops] scan inputs and $ends outputs after [$net getName]"
+      }
+      set net [[[lindex $flops 0] findITerm Q] getNet]
+      incr length
+    }
+    puts "scan chain with spares $root $chain: $length flops"
+  }
+}
+
+write_db $::env(ECO_DB)
+write_def $::env(ECO_DEF)
+write_verilog $::env(ECO_NETLIST) -remove_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# Slack after
+read_extracted ${stem}_after
+report_slack
+report_checks -path_delay max -corner slow -through [get_nets eco_bounds_*] -digits 3
+report_checks -path_delay min -corner fast -through [get_nets eco_bounds_*] -digits 3
+report_checks -path_delay max -corner slow -to [get_pins -of_objects [get_cells spare_b_flop_*] -filter "direction == input"] -digits 3
+report_checks -path_delay min -corner fast -to [get_pins -of_objects [get_cells spare_b_flop_*] -filter "direction == input"] -digits 3
