@@ -7,7 +7,7 @@ ECO_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
 ECO_COPIED = rtl model tb tests constraints tools design.json
 ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
 ECO_BASE_DEF ?= $(FLOW_BUILD)/palila_nmpc.eco.def
-ECO_CELL_LIMIT = 250
+ECO_CELL_LIMIT = $(if $(filter placement,$(ECO_STYLE)),250,0)
 FUNCTIONAL_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/palila_nmpc/functional
 FUNCTIONAL_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/palila_nmpc/functional
 FUNCTIONAL_DEF = $(FLOW_BUILD)/palila_nmpc.functional.def
@@ -85,34 +85,70 @@ $(FUNCTIONAL_RESULTS)/1_2_yosys.v: $(ECO_TREE)/.patched $(STAMP_DIR)/functional_
 functional-eco-synth: $(FUNCTIONAL_RESULTS)/1_2_yosys.v
 
 # Patch cone: its timing budget from the base layout, then the cone alone
+# Revision B is placed as in release 1.0, with new cells, by flow/eco_functional.tcl.
+# ECO_STYLE = metal builds it from the spare cells of a base laid out with
+# SPARE_PROVISION = grid, by flow/eco_metal.tcl.
+ECO_STYLE ?= placement
+ECO_SCRIPT = $(if $(filter placement,$(ECO_STYLE)),eco_functional.tcl,eco_metal.tcl)
+ECO_REGISTER_MARGIN = $(if $(filter placement,$(ECO_STYLE)),0,0.8)
 ECO_LAYOUT_ENV = ECO_SOURCE=$(ECO_BASE_RESULTS)/6_eco.odb ECO_SDC=$(ECO_BASE_RESULTS)/6_final.sdc \
   ECO_DB=$(FUNCTIONAL_RESULTS)/6_eco.odb
-ECO_LAYOUT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_functional.tcl wire_rc.tcl routing_layers.tcl)
+ECO_LAYOUT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_cone.tcl $(ECO_SCRIPT) wire_rc.tcl routing_layers.tcl)
 
-$(eval $(call stage_stamp,cone_budget,$(ECO_LAYOUT_SCRIPTS),$(FLOW_SETTINGS)))
+$(eval $(call stage_stamp,cone_budget,$(ECO_LAYOUT_SCRIPTS),$(FLOW_SETTINGS) ECO_REGISTER_MARGIN))
 
 $(FUNCTIONAL_RESULTS)/cone_budget.sdc: $(ECO_BASE_RESULTS)/6_eco.odb $(STAMP_DIR)/cone_budget.stamp
 	mkdir -p $(FUNCTIONAL_RESULTS) $(FUNCTIONAL_LOGS)
-	$(ECO_LAYOUT_ENV) ECO_BUDGET=$@ $(LAYPNR) -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/eco_functional.tcl \
+	$(ECO_LAYOUT_ENV) ECO_BUDGET=$@ ECO_REGISTER_MARGIN=$(ECO_REGISTER_MARGIN) \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/eco_cone.tcl \
 	  > $(FUNCTIONAL_LOGS)/6_cone_budget.log 2>&1 || (tail -20 $(FUNCTIONAL_LOGS)/6_cone_budget.log; exit 1)
 
-$(eval $(call stage_stamp,cone_synthesis,,GATESYN FLOW_THREADS FLOW_HOME SYNTH_DONT_USE))
+CONE_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CONE_SYNTH = $(GATESYN) --top qp_steer_bounds --lib $(CONE_LIB) \
+  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  --sdc $(FUNCTIONAL_RESULTS)/cone_budget.sdc --same-polarity --threads $(FLOW_THREADS) \
+  -o $(FUNCTIONAL_RESULTS)/cone.v $(ECO_TREE)/rtl/nmpc_pkg.sv $(ECO_TREE)/rtl/qp_steer_bounds.sv
 
+$(eval $(call stage_stamp,cone_synthesis,$(PROJECT_ROOT)/scripts/spare_fit.py,GATESYN FLOW_THREADS FLOW_HOME SYNTH_DONT_USE ECO_STYLE))
+
+ifeq ($(ECO_STYLE),placement)
 $(FUNCTIONAL_RESULTS)/cone.v: $(FUNCTIONAL_RESULTS)/cone_budget.sdc $(ECO_TREE)/.patched $(STAMP_DIR)/cone_synthesis.stamp
-	$(GATESYN) --top qp_steer_bounds --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  --sdc $< $(SYNTH_DONT_USE) --same-polarity --threads $(FLOW_THREADS) -o $@ \
-	  $(ECO_TREE)/rtl/nmpc_pkg.sv $(ECO_TREE)/rtl/qp_steer_bounds.sv > $(FUNCTIONAL_LOGS)/6_cone_synth.log 2>&1 \
+	$(CONE_SYNTH) $(SYNTH_DONT_USE) > $(FUNCTIONAL_LOGS)/6_cone_synth.log 2>&1 \
 	  || (tail -20 $(FUNCTIONAL_LOGS)/6_cone_synth.log; exit 1)
 	grep 'FLOW-040' $(FUNCTIONAL_LOGS)/6_cone_synth.log
+else
+# The cone maps onto the masters of the base's spare gates, the register that a
+# spare scan flop takes, and tie cells, without which gatesyn refuses the library
+# (MAP-001); the layout script rejects a cone that uses one. Where the cone asks
+# more of a function than the spares hold, the function is barred and the cone
+# synthesized again, four times at most.
+$(FUNCTIONAL_RESULTS)/cone.v: $(FUNCTIONAL_RESULTS)/cone_budget.sdc $(ECO_TREE)/.patched $(ECO_BASE_DEF) \
+    $(STAMP_DIR)/cone_synthesis.stamp
+	allowed="$$($(PYTHON) $(PROJECT_ROOT)/scripts/spare_fit.py --masters --def $(ECO_BASE_DEF)) \
+	  sg13g2_dfrbpq_1 sg13g2_tielo sg13g2_tiehi" || exit 1; barred=""; \
+	for attempt in 1 2 3 4; do \
+	  dont=""; \
+	  for cell in $$(sed -n 's/^ *cell *( *"\{0,1\}\(sg13g2_[a-z0-9_]*\).*/\1/p' $(CONE_LIB)); do \
+	    case " $$allowed " in *" $$cell "*) case " $$barred " in *" $$cell "*) dont="$$dont --dont-use $$cell";; esac;; \
+	      *) dont="$$dont --dont-use $$cell";; esac; \
+	  done; \
+	  $(CONE_SYNTH) $$dont > $(FUNCTIONAL_LOGS)/6_cone_synth.log 2>&1 \
+	    || { tail -20 $(FUNCTIONAL_LOGS)/6_cone_synth.log; exit 1; }; \
+	  grep 'FLOW-040' $(FUNCTIONAL_LOGS)/6_cone_synth.log; \
+	  if $(PYTHON) $(PROJECT_ROOT)/scripts/spare_fit.py --cone $@ --def $(ECO_BASE_DEF) > $(FUNCTIONAL_LOGS)/6_cone_fit.log; \
+	    then cat $(FUNCTIONAL_LOGS)/6_cone_fit.log; exit 0; fi; \
+	  cat $(FUNCTIONAL_LOGS)/6_cone_fit.log; \
+	  barred="$$barred $$(sed -n 's/^exclude: //p' $(FUNCTIONAL_LOGS)/6_cone_fit.log)"; \
+	done; rm -f $@; exit 1
+endif
 
 # Layout stage on the base revision's routed layout
-$(eval $(call stage_stamp,functional_layout,$(ECO_LAYOUT_SCRIPTS),$(FLOW_SETTINGS)))
+$(eval $(call stage_stamp,functional_layout,$(ECO_LAYOUT_SCRIPTS),$(FLOW_SETTINGS) ECO_STYLE))
 
 $(FUNCTIONAL_RESULTS)/6_eco.odb $(FUNCTIONAL_RESULTS)/6_eco.v $(FUNCTIONAL_DEF) &: $(FUNCTIONAL_RESULTS)/cone.v \
     $(ECO_BASE_RESULTS)/6_eco.odb $(STAMP_DIR)/functional_layout.stamp
 	$(ECO_LAYOUT_ENV) ECO_CONE=$< ECO_NETLIST=$(FUNCTIONAL_RESULTS)/6_eco.v ECO_DEF=$(FUNCTIONAL_DEF) \
-	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/eco_functional.tcl \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/$(ECO_SCRIPT) \
 	  > $(FUNCTIONAL_LOGS)/6_eco.log 2>&1 || (tail -20 $(FUNCTIONAL_LOGS)/6_eco.log; exit 1)
 	grep '^ECO cells' $(FUNCTIONAL_LOGS)/6_eco.log
 
