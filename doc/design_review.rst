@@ -4,7 +4,8 @@ Design review
 The plan was checked three times by reviewers who had only the requirements
 and the plan, working concrete cases through it. The second review's cases are
 R2-1 to R2-6, and the third, on the move from eight lanes to four, gave R3-1
-to R3-6. The table keeps every finding that
+to R3-6. A fourth, on building revision B from spare cells by metal changes
+alone, gave R4-1 to R4-5. The table keeps every finding that
 held, with the fix that went into the specification and the test or run that
 covers it. Runs are named as in ``runs/``.
 
@@ -183,3 +184,49 @@ covers it. Runs are named as in ``runs/``.
        tag
      - unit test ``qp`` (rows 36 to 39, failed with the old tag); unit test
        ``model_eval`` (failed with the column bit forced to 0)
+   * - R4-1
+     - a cone of small spare gates, fixed in place and never sized, loses
+       the 0.058 ns that revision B had
+     - serious
+     - revision-B spares where a trial of the cone puts its cells, with the
+       same functions and drives and half again in a lower and a higher
+       drive; repair by spares of higher drive; the base is released only
+       with a revision B signed off on it
+     - run r14: three metal-only trials on the spare-cell layout, best
+       -0.36 ns (flow extraction) on the bound paths, and release 1.0's
+       placement ECO on that layout -0.30 ns. Open: no spare-cell base is
+       released
+   * - R4-2
+     - a cone register a few micrometres from its bound register misses hold
+       at the fast corner
+     - moderate
+     - a spare delay cell for each cone register input, used by wiring
+       alone where hold is short
+     - run r14: the metal-only trials' hold step found no register input
+       short of 0.02 ns, so no delay cell was used; sign-off hold of a
+       metal-only revision B not run yet
+   * - R4-3
+     - a die-wide spare flop on a unit's gated leaf clocks only when that
+       unit's gate is on
+     - moderate
+     - every die-wide flop has its own spare clock gate (enable tied on,
+       test enable from ``scan_en``); 36 spare flops on the projection
+       stage's clock for the cone's 24 registers
+     - run r14: chain lengths traced with the spares in and the equivalence
+       proof of the spare-cell base; scan shift, insertion and leaf fanout
+       on that layout not run yet
+   * - R4-4
+     - against the signed-off 1.0 base the re-laid base moves every cell
+     - moderate
+     - release 1.1 freezes the spare-cell base anew, and the 250-cell rule
+       and the new clock figures are taken against it
+     - not yet covered: the spare-cell base is not released (run r14)
+   * - R4-5
+     - diodes are base-layer cells, so long ECO nets into small spare inputs
+       cannot be mended by the router
+     - minor
+     - spare antenna diodes in the revision-B group, connected by the ECO
+       script to the flag and index nets that run over 200 um
+     - run r14: six spare diodes connected and the router's antenna check
+       clean after each trial; the sign-off antenna check on a metal-only
+       revision B not run yet

@@ -241,6 +241,50 @@ paths, which have less slack than the paths into it. In a later layout the
 spare flops should be placed beside the bound registers, on a leaf of the
 stage's clock.
 
+Spare cells for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change that may be taken after the base masks are made needs spares
+across the whole die, in place before the clock tree, so that it can be wired
+on Metal1 to Metal5 alone. ``make SPARE_PROVISION=grid`` lays the base out
+with such a provision (``flow/spare_grid.tcl``, after global placement). It is
+not the default yet, because no revision B on it meets timing (run r14).
+
+The die-wide group puts one cluster on every point of a 150 um grid at least
+100 um inside the core edge, which keeps clear of the pin channels, and
+outside every macro halo by the cluster's own half width. That gives 127
+clusters of 12 cells: an inverter, NAND2, NOR2, AOI21, OAI21, XOR2, MUX2, a
+drive-4 buffer, a delay cell, an antenna diode, and a scan flop with reset
+behind its own clock gate. The gate takes the ungated core clock, its enable is
+tied on and its test enable is ``scan_en``, so a later change can give the
+flop any enable in metal and the flop does not depend on a unit's gate. The
+1,524 cells take about 1.3 % of the placed cells.
+
+The revision-B group stands where a trial of revision B puts its cone, over
+the 64 steering bound registers (``u_port.u_regs.step_cfg`` bits 0 to 63).
+Beside each bound register go the trial's output gate in drive 1 and 2 and a
+gate of the other polarity (NOR2B, AND2 and NOR2B drive 2 for a sign or
+fraction bit, two XOR2 and an XNOR2 for an exponent bit). At the centre of the
+bound registers, on a 6 x 3.78 um pitch, go the trial cone's 75 inner gates
+with half again of each cone function in the next drive down and up, 8
+drive-4 inverters and 8 drive-4 buffers for the registers' fanout, a delay cell
+for each of the 24 cone registers, 10 antenna diodes for the long flag and
+index nets, and 36 scan flops on the projection stage's gated clock. The tree
+is built with these flops in it, so their leaves respect the fanout limit and
+the insertion figures include them. The group holds 428 cells, and 618 tie
+cells hold every spare input, eight to a tie.
+
+Revision B is then made by ``make functional-eco ECO_STYLE=metal``. The cone
+is synthesized onto the spare gates' masters alone, ``scripts/spare_fit.py``
+checks that the spares hold every function in the drives asked for, and
+``flow/eco_metal.tcl`` gives each cone cell the nearest free spare of its
+function (the output gates first, beside their bound registers), cuts the
+spares' ties, connects them, moves the bound registers' loads onto the output
+gates and routes only the touched nets. Repair is by wiring alone: a spare of
+higher drive where a gate misses setup, a spare delay cell where a register
+input misses hold, and a spare diode on each flag or index net longer than
+200 um. The script stops if any cell was added, moved or resized.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -578,3 +578,29 @@ input:
 
 The halving is also checked by ``halved_steering`` on the RTL, and by
 sign-off's gate-level simulation of every bench run on the ECO netlist.
+
+Base layers of a metal-only revision
+------------------------------------
+
+A revision B made by metal changes alone must hold exactly the base
+revision's layout on every layer below Metal1, so that one set of base masks
+serves both. ``make base-layer-xor`` compares the two final GDS files of
+``palila_nmpc`` (``XOR_BASE_GDS`` and ``XOR_REVISION_GDS``) with
+``scripts/xor_base_layers.py``. It XORs every datatype of the wells, buried
+layers, diffusion, gate oxide, poly, implants, contacts and bipolar front-end
+layers, and of the kit's cell and device markers, inside the standard cells,
+fill and SRAM macros too, and leaves out Metal1 to TopMetal2, the vias, MIM,
+passivation and text. The layer numbers are checked against the kit's layer
+table at run time. The check fails when a file or the top cell is missing, a
+compared layer is in one file only, a layer cannot be classified, or any XOR
+is not empty, and it prints the layer, the count and area of the differing
+polygons and where they lie. It ends with ``BASE LAYERS PASS`` or ``BASE
+LAYERS FAIL``.
+
+On release 1.0's revision B, a placement ECO, it fails on Activ, GatPoly,
+Cont, pSD and NWell, all within the area of the 172 added cells, in about
+4 minutes (run r14). The base revision against a copy of itself passes in
+41 s. It also failed on a cell moved by one site, an Activ box added inside a
+cell, a missing NWell layer and an unknown layer, and passed on edits to
+Metal1 and Metal2 alone. It joins ``make signoff`` once revision B is made
+from spares.

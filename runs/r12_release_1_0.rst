@@ -49,6 +49,6 @@ equal checksums)::
     SIGNOFF PASS palila_nmpc_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 In a release run the kit's extra DRC rules are not run above 10,000 cells,
-as the run notes, and the density checks are off in the configuration. The
-commit tagged 1.0 adds this record and the README's text to fe3a66a and
+as the run notes, and the density checks are off in the configuration.
+Commit 4a00d67 adds this record and the README's text to fe3a66a and
 changes nothing that is built.

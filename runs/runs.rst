@@ -128,3 +128,21 @@ Each run has its own record in this folder.
      - 0
      - as r09 and r11
      - 115,829 and 116,015 placed
+   * - r13
+     - release 1.0.1: both revisions from a clean checkout, sign-off and release runs
+     - +0.208 base, +0.058 revision B, sign-off
+     - 0
+     - +0.040 sign-off, both
+     - as r08 and r11
+     - 0
+     - as r09 and r11
+     - 115,829 and 116,001 placed
+   * - r14
+     - spare-cell base (trials 1 to 5) and revision B from spares (three attempts), detailed route and partial sign-off
+     - base +0.160, revision B -0.359 (metal only) and -0.295 (placement fallback), router extraction
+     - base 0; revision B -19.1
+     - revision B: no register input short of 0.02
+     - no gcell edge short of tracks
+     - 0
+     - 2,570 spare cells (2.2 % of the placed cells)
+     - about 118,400 placed
