@@ -45,7 +45,8 @@ early: $(FLOW_BUILD)/palila_nmpc.placed.def
 
 check-floorplan: floorplan-def placed-def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/palila_nmpc.floorplan.def \
-	  --placed $(FLOW_BUILD)/palila_nmpc.placed.def --settings flow/config.mk
+	  --placed $(FLOW_BUILD)/palila_nmpc.placed.def --settings flow/config.mk \
+	  $(if $(SPARE_PROVISION),--spares $(SPARE_PROVISION))
 
 # Revision B must match the base on every layer below Metal1. The rule builds
 # neither GDS, so that a comparison never starts a layout run.

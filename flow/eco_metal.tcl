@@ -328,8 +328,16 @@ dict for {cell spare} $assigned {
   foreach {pin net_name} [dict get $cone $cell connections] {
     if {$register && $pin in {CLK Q}} continue
     if {$register && $pin eq "RESET_B"} {
+      # The nearest branch of the stage's reset tree with room under the fanout
+      # limit of 8. Taking the nearest alone put all 24 registers on one buffer.
       lassign [$spare getLocation] x y
-      set source [lindex [nearest $reset_sources $x $y] 0]
+      set candidates [lmap source $reset_sources {
+        set load_count [llength [lmap iterm [[[$source findITerm RESET_B] getNet] getITerms] {
+          expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        expr {$load_count < 8 ? $source : [continue]}
+      }]
+      set source [lindex [nearest $candidates $x $y] 0]
+      if {$source eq ""} { error "no branch of the stage's reset has room for [$spare getName]" }
       set net [[$source findITerm RESET_B] getNet]
     } else {
       if {![dict exists $nets $net_name]} {
@@ -343,13 +351,60 @@ dict for {cell spare} $assigned {
 }
 puts "ECO loads moved to the patched bounds: $moved_loads"
 
+# Fanout of the cut nets
+# A base net that now feeds more inputs than the fanout limit of 8 (the flag and
+# index nets feed most of the cone) hands the cone's inputs to the nearest free
+# drive-4 spare buffer, which the base net drives instead.
+set fanout_limit 8
+set buffered 0
+set output_gates [lmap cell [dict keys $anchored] {[dict get $assigned $cell] getName}]
+dict for {port name} $cut {
+  if {[regexp {^(low|high)} $port]} continue
+  set net [dict get $nets $port]
+  set inputs [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $inputs] <= $fanout_limit} continue
+  # The bound's own output gate stays on the register, since a buffer there would
+  # sit in the bound path.
+  set cone_inputs [lmap iterm $inputs {expr {[string match spare_* [[$iterm getInst] getName]]
+    && [[$iterm getInst] getName] ni $output_gates ? $iterm : [continue]}}]
+  if {![llength $cone_inputs]} continue
+  if {[llength $inputs] - [llength $cone_inputs] + 1 > $fanout_limit} {
+    error "net [$net getName] keeps more than $fanout_limit inputs besides the cone"
+  }
+  set x 0
+  set y 0
+  foreach iterm $cone_inputs {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $cone_inputs]
+  lassign [take_spare sg13g2_buf_4 [expr {$x / $count}] [expr {$y / $count}]] buffer distance
+  $buffer setDoNotTouch false
+  set tie [[$buffer findITerm A] getNet]
+  dict set changed_nets [$tie getName] 1
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  set branch [odb::dbNet_create $block "[$net getName]_eco"]
+  [$buffer findITerm X] connect $branch
+  foreach iterm $cone_inputs {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  dict set nets $port $branch
+  dict set changed_nets [$branch getName] 1
+  incr buffered
+  puts [format "ECO buffer %s on %s: %d cone inputs of %d, %.1f um from their centre" [$buffer getName] \
+    [$net getName] $count [llength $inputs] [expr {$distance / 1000.0}]]
+}
+
 # Diodes on the long input nets
 # The flag and index nets come from registers a few hundred micrometres away and end
 # on small spare inputs. A spare diode beside the farthest such input takes each one
 # whose driver is more than 200 um from it.
 set diodes 0
 foreach port [concat halve [lmap bit {0 1 2 3 4 5} {string cat "index\[$bit\]"}]] {
-  set net [dict get $nets $port]
+  set net [$block findNet [dict get $cut $port]]
   lassign [[[output_driver $net] getInst] getLocation] driver_x driver_y
   set far ""
   foreach iterm [$net getITerms] {
@@ -465,6 +520,65 @@ proc swap_spare {cell} {
   return 1
 }
 
+# An output gate with no larger drive in the kit (XOR2 and XNOR2) is cloned
+# instead: a second free spare of its master within 30 um takes the same inputs
+# and the half of the bound's loads that lies farthest from the gate.
+proc clone_spare {cell} {
+  global assigned free changed_nets block
+  set spare [dict get $assigned $cell]
+  set master [[$spare getMaster] getName]
+  lassign [$spare getLocation] x y
+  set best ""
+  if {[dict exists $free $master]} {
+    foreach other [dict get $free $master] {
+      lassign [$other getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance <= 30000 && ($best eq "" || $distance < $best_distance)} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { return 0 }
+  set output [$spare getFirstOutput]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm]
+  }
+  if {[llength $loads] < 2} { return 0 }
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+  $best setDoNotTouch false
+  foreach iterm [$best getITerms] {
+    set tie [$iterm getNet]
+    if {$tie eq "NULL" || [$tie isSpecial]} continue
+    dict set changed_nets [$tie getName] 1
+    $iterm disconnect
+  }
+  foreach iterm [$spare getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$best findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    dict set changed_nets [[$iterm getNet] getName] 1
+  }
+  set clone_net [odb::dbNet_create $block "[$net getName]_clone"]
+  [$best getFirstOutput] connect $clone_net
+  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  dict set changed_nets [$net getName] 1
+  dict set changed_nets [$clone_net getName] 1
+  dict set ::clones $cell $best
+  puts [format "ECO setup %s: cloned onto %s, %.1f um away, %d of %d loads" $cell [$best getName] \
+    [expr {$best_distance / 1000.0}] [llength $far] [llength $loads]]
+  return 1
+}
+set ::clones {}
+
 read_extracted ${stem}_setup
 foreach round {1 2 3} {
   set misses {}
@@ -478,9 +592,15 @@ foreach round {1 2 3} {
   global_route -start_incremental
   set changed_nets {}
   foreach miss [lsort -real -index 0 $misses] {
-    incr swaps [swap_spare [lindex $miss 1]]
+    set cell [lindex $miss 1]
+    puts [format "ECO setup miss %s on %s: %.3f ns" $cell [[dict get $assigned $cell] getName] [lindex $miss 0]]
+    if {[swap_spare $cell]} {
+      incr swaps
+    } elseif {[dict exists $anchored $cell] && ![dict exists $::clones $cell]} {
+      incr swaps [clone_spare $cell]
+    }
   }
-  puts "ECO setup round $round: [llength $misses] cone gates miss, $swaps moved to a higher drive"
+  puts "ECO setup round $round: [llength $misses] cone gates miss, $swaps moved to a higher drive or cloned"
   if {!$swaps} {
     global_route -end_incremental
     break

@@ -124,10 +124,10 @@ proc spare_gate {prefix master_name name x y} {
 
 # Spare scan flop on a given clock net, spliced into the chain after the
 # nearest free leader
-proc spare_flop {prefix name x y clock_net} {
+proc spare_flop {prefix name x y clock_net {master_name sg13g2_sdfrbpq_1}} {
   upvar #0 spare_leaders leaders
   upvar #0 spare_scan_enable scan_enable
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_sdfrbpq_1] $name]
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
   spare_place $inst $x $y
   [$inst findITerm D] connect [spare_tie $prefix low $x $y]
   [$inst findITerm RESET_B] connect [spare_tie $prefix high $x $y]
@@ -325,7 +325,9 @@ foreach {master_name count} $central {
 }
 
 # Spare flops on the projection stage's gated clock, where the cone's
-# registers run. The tree then builds their leaves with the rest of the stage.
+# registers run. The tree then builds their leaves with the rest of the stage,
+# and flow/spare_clock.tcl takes those leaves nearer the gate. They are of
+# drive 2, because a cone register drives up to 11 bound gates.
 set element [$block findNet "u_qp.u_stage.element\[3\]\[1\]"]
 set stage_clock ""
 foreach iterm [$element getITerms] {
@@ -334,7 +336,7 @@ foreach iterm [$element getITerms] {
 if {$stage_clock eq "" || $stage_clock eq "NULL"} { error "no clock found on the projection stage's element registers" }
 for {set number 0} {$number < $spare_flops} {incr number} {
   set slots [lassign $slots x y]
-  spare_flop $prefix ${prefix}_flop_$number $x $y $stage_clock
+  spare_flop $prefix ${prefix}_flop_$number $x $y $stage_clock sg13g2_sdfrbpq_2
   incr group_cells
 }
 puts [format "spare cells revision B: %d over the bound registers at %.1f %.1f um, flops on %s" \

@@ -362,6 +362,125 @@ def check_spares(design, sizes, outputs, inputs, core, failures):
     return found
 
 
+GRID_KINDS = ("inv_1", "nand2_1", "nor2_1", "a21oi_1", "o21ai_1", "xor2_1", "mux2_1", "buf_4", "dlygate4sd3_1",
+              "antennanp", "clock_gate", "flop")
+GRID_CLUSTERS_MIN = 100
+GRID_CLUSTER_UM = 60.0
+BOUND_SPARE_UM = 60.0
+GROUP_REACH_UM = 150.0
+
+
+def check_spare_grid(design, outputs, inputs, failures):
+    """Die-wide clusters and the revision-B group: kinds, places, ties, open outputs and clocks."""
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+    components = design["components"]
+    tie_nets = {net for net, connections in design["nets"].items()
+                if any(inst != "PIN" and components.get(inst, ("",))[0].startswith("sg13g2_tie") for inst, pin in connections)}
+    driver_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst != "PIN" and pin in outputs.get(components.get(inst, ("",))[0], ()):
+                driver_of[net] = inst
+
+    def source(net):
+        # through the buffers that placement puts on ports
+        for _ in range(20):
+            inst = driver_of.get(net)
+            if inst is None or not components[inst][0].startswith("sg13g2_buf"):
+                return net
+            net = net_of.get((inst, "A"))
+        return net
+
+    scan_enable = net_of.get(("PIN", "scan_en"))
+    core_clock = net_of.get(("PIN", "clk_core"))
+
+    def gate_ok(name, master):
+        for pin in sorted(inputs.get(master, ())):
+            if net_of.get((name, pin)) not in tie_nets:
+                failures.add(f"spare {name} has input {pin} not tied")
+        for pin in outputs.get(master, ()):
+            net = net_of.get((name, pin))
+            if net is not None and len(design["nets"][net]) > 1:
+                failures.add(f"spare {name} drives {net}")
+
+    def flop_ok(name, clock_net):
+        for pin in ("D", "RESET_B"):
+            if net_of.get((name, pin)) not in tie_nets:
+                failures.add(f"spare flop {name} has {pin} not tied")
+        if source(net_of.get((name, "SCE"))) != scan_enable:
+            failures.add(f"spare flop {name} is not on scan_en")
+        if net_of.get((name, "CLK")) != clock_net:
+            failures.add(f"spare flop {name} is clocked from {net_of.get((name, 'CLK'))}")
+
+    # Die-wide clusters
+    clusters = {}
+    for name, entry in components.items():
+        match = re.match(r"(spare_grid_\d+_\d+)_(.+)$", name)
+        if match:
+            clusters.setdefault(match.group(1), {})[match.group(2)] = (name, entry)
+    if len(clusters) < GRID_CLUSTERS_MIN:
+        failures.add(f"{len(clusters)} die-wide spare clusters, the plan has at least {GRID_CLUSTERS_MIN}")
+    cells = 0
+    for cluster, members in clusters.items():
+        if sorted(members) != sorted(GRID_KINDS):
+            failures.add(f"{cluster} holds {sorted(members)}, the plan has {sorted(GRID_KINDS)}")
+            continue
+        xs = [entry[1] for name, entry in members.values()]
+        ys = [entry[2] for name, entry in members.values()]
+        if None in xs or max(xs) - min(xs) + max(ys) - min(ys) > GRID_CLUSTER_UM:
+            failures.add(f"{cluster} is spread over more than {GRID_CLUSTER_UM:.0f} um")
+        for kind, (name, (master, x, y, orient)) in members.items():
+            cells += 1
+            if kind == "clock_gate":
+                if source(net_of.get((name, "CLK"))) != core_clock or source(net_of.get((name, "SCE"))) != scan_enable \
+                        or net_of.get((name, "GATE")) not in tie_nets:
+                    failures.add(f"spare clock gate {name} is not on clk_core, scan_en and a tie")
+            elif kind == "flop":
+                flop_ok(name, net_of.get((members["clock_gate"][0], "GCLK")))
+            else:
+                gate_ok(name, master)
+
+    # Revision-B group over the steering bound registers
+    bound = {}
+    for net, connections in design["nets"].items():
+        match = re.match(r"u_port\.u_regs\.step_cfg\\?\[(\d+)\\?\]$", net)
+        if match and int(match.group(1)) < 64:
+            for inst, pin in connections:
+                if pin == "Q" and inst in components:
+                    bound[int(match.group(1))] = components[inst]
+    if len(bound) != 64:
+        failures.add(f"{len(bound)} steering bound registers found, not 64")
+        return cells
+    centre = (sum(entry[1] for entry in bound.values()) / 64, sum(entry[2] for entry in bound.values()) / 64)
+    stage_clocks = {net_of.get((name, "CLK")) for name in components if re.match(r"u_qp\.u_stage\.element\\?\[3\\?\]", name)}
+    group = {name: entry for name, entry in components.items() if name.startswith("spare_b_")}
+    flops = 0
+    beside = 0
+    for name, (master, x, y, orient) in group.items():
+        cells += 1
+        match = re.match(r"spare_b_bound_(\d+)_", name)
+        if match:
+            beside += 1
+            register = bound.get(int(match.group(1)))
+            if register is None or abs(x - register[1]) + abs(y - register[2]) > BOUND_SPARE_UM:
+                failures.add(f"spare {name} lies more than {BOUND_SPARE_UM:.0f} um from its bound register")
+        elif abs(x - centre[0]) + abs(y - centre[1]) > GROUP_REACH_UM:
+            failures.add(f"spare {name} lies more than {GROUP_REACH_UM:.0f} um from the bound registers' centre")
+        if master.startswith("sg13g2_sdf"):
+            flops += 1
+            flop_ok(name, net_of.get((name, "CLK")) if net_of.get((name, "CLK")) in stage_clocks else None)
+        else:
+            gate_ok(name, master)
+    if beside != 3 * 64 or flops != 36:
+        failures.add(f"revision-B group: {beside} gates beside the bound registers and {flops} flops, the plan has 192 and 36")
+    print(f"spare grid: {len(clusters)} clusters, revision-B group of {len(group)} about "
+          f"({centre[0]:.0f}, {centre[1]:.0f}) um with {flops} flops")
+    return cells
+
+
 def check_chains(design, outputs, failures):
     pins_on_net = {}
     net_of = {}
@@ -492,6 +611,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--spares", choices=("release", "grid"),
+                        help="spare provision of the layout (default: SPARE_PROVISION of the settings)")
     parser.add_argument("--lef", action="append", help="LEF files of the cells and macros (default: the kit's cells and the SRAM)")
     arguments = parser.parse_args()
 
@@ -515,7 +636,11 @@ def main():
     check_pins(placed, placed_boxes, failures)
     layers = check_south_pins(placed, placed_boxes, failures)
     check_lane_columns(placed, placed_boxes, failures)
-    spares = check_spares(placed, sizes, outputs, inputs, core, failures)
+    provision = arguments.spares or settings.get("SPARE_PROVISION", "release")
+    if provision == "grid":
+        spares = check_spare_grid(placed, outputs, inputs, failures)
+    else:
+        spares = check_spares(placed, sizes, outputs, inputs, core, failures)
     stitched = check_chains(placed, outputs, failures)
     check_layers(settings, placed, failures)
 
