@@ -99,7 +99,7 @@ $(eval $(call stage_stamp,place,$(FLOW_CONFIG) $(PLACE_SCRIPTS),$(FLOW_SETTINGS)
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMP_DIR)/place.stamp
 	$(ORFS) do-place
 
-CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,clock_tree.tcl wire_rc.tcl)
+CTS_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,clock_tree.tcl spare_clock.tcl wire_rc.tcl)
 
 $(eval $(call stage_stamp,cts,$(FLOW_CONFIG) $(CTS_SCRIPTS) $(CONSTRAINT_FILES),$(FLOW_SETTINGS) FLOW_CTS_ARGS))
 
