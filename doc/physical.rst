@@ -269,9 +269,16 @@ bound registers, on a 6 x 3.78 um pitch, go the trial cone's 75 inner gates
 with half again of each cone function in the next drive down and up, 8
 drive-4 inverters and 8 drive-4 buffers for the registers' fanout, a delay cell
 for each of the 24 cone registers, 10 antenna diodes for the long flag and
-index nets, and 36 scan flops on the projection stage's gated clock. The tree
-is built with these flops in it, so their leaves respect the fanout limit and
-the insertion figures include them. The group holds 428 cells, and 618 tie
+index nets, and 36 scan flops of drive 2 on the projection stage's gated clock.
+The tree is built with these flops in it, so their leaves respect the fanout
+limit and the insertion figures include them.
+
+A cone register launches into the steering bound paths, and so does each bound
+register through its new output gate. After the tree, ``flow/spare_clock.tcl``
+moves the leaves of the spare flops and of the bound registers up their trees,
+onto the earliest net with room under the fanout limit, but no earlier than the
+earliest SRAM clock pin, so that the skew limit holds. In run r15 these leaves
+came about 0.4 ns earlier, and revision B met setup at sign-off. The group holds 428 cells, and 618 tie
 cells hold every spare input, eight to a tie.
 
 Revision B is then made by ``make functional-eco ECO_STYLE=metal``. The cone

@@ -36,7 +36,7 @@ release runs (``signoff run CONFIG --release``) were made in the clone on that
 build::
 
     SIGNOFF PASS palila_nmpc: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS palila_nmpc_eco: (see below)
+    SIGNOFF PASS palila_nmpc_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The first try ran the two side by side while a layout trial ran as well, and
 the kernel ended revision B's run for want of memory (exit 137, a python3 of

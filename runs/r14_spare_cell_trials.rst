@@ -67,6 +67,11 @@ Base revision
      - the bound paths reached only 0.587 ns of real slack, against 0.553 ns
        without the bound, so the change was dropped
 
+The port-buffer miss comes from the repair's logic rebuilding: on trial 4 an
+AND2 made by it (``remap42186``) drives ``cmd_data[14]`` with no buffer
+between. The capacitance miss is a repair buffer (``rebuffer19986``) on a net
+of 303.5 fF. Neither was mended in these trials.
+
 Changes 2 and 3 are not in the default build, which keeps release 1.0.1's
 layout. Both would enter with the spare-cell base. Trial 4 is the base on
 which the revision-B trials below were made.

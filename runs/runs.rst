@@ -146,3 +146,12 @@ Each run has its own record in this folder.
      - 0
      - 2,570 spare cells (2.2 % of the placed cells)
      - about 118,400 placed
+   * - r15
+     - spare-cell base with early leaves; revision B from spares; sign-off of both (revision B's ended early)
+     - +0.066 base and revision B, sign-off
+     - 0
+     - +0.034 sign-off
+     - no gcell edge short of tracks
+     - 0
+     - 2.00 mm2 of cells, base layers of both revisions equal
+     - 119,706 placed
