@@ -121,7 +121,11 @@ router (the XOR2 of bound bit 28 on a long wire), and a base laid out again
 with the wider leaf rule and no floor gave -0.459 ns, because its cone
 synthesis took a die-wide OAI21 into bit 28. So the margin is thin and moves
 with each layout, and the early leaves need a floor taken from the routed
-clock, not the tree stage's estimate.
+clock, not the tree stage's estimate. A last layout moved the same leaves as
+the first but never onto the root buffer's net: its skew passed (0.572 ns),
+but the stage's other leaves moved with the extra loads, the base's timing ECO
+ended 22 ns of TNS short and revision B missed by 0.744 ns. That rule was not
+kept.
 No spare-cell base is released. The next step is one layout with the skew
 floor, whole sign-off runs of both configurations one at a time, the record of
 the new figures, and release 1.1 from a clean checkout.
