@@ -61,11 +61,12 @@ base-layer-xor:
 # Full sign-off of both revisions from a clean build, with the project's own
 # checks and the hand-off views. Every step runs, and the target fails if any
 # of them failed.
-ECO_CONFIG = signoff/palila_nmpc_eco.toml
+ECO_CONFIG = signoff/palila_nmpc_eco$(if $(filter placement,$(ECO_STYLE)),_placement).toml
 
 signoff: eco
 	status=0; \
-	for check in xprop scan-shift clock-insertion check-floorplan equivalence cmd-trace functional-eco; do \
+	for check in xprop scan-shift clock-insertion check-floorplan equivalence cmd-trace functional-eco \
+	  $(if $(filter metal,$(ECO_STYLE)),base-layer-xor); do \
 	  $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	$(SIGNOFF) run $(CONFIG) || { echo "FAILED: sign-off of palila_nmpc"; status=1; }; \
 	$(SIGNOFF) run $(ECO_CONFIG) || { echo "FAILED: sign-off of revision B"; status=1; }; \

@@ -48,7 +48,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 # Spare cells: release (beside the projection stage and the flag register) or
 # grid (die-wide clusters and the revision-B group, for a metal-only revision B)
-export SPARE_PROVISION ?= release
+export SPARE_PROVISION ?= grid
 
 # Clock tree
 # Leaves of six sinks keep the clock slew at a gated leaf under 150 ps.

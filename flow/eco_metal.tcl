@@ -184,10 +184,13 @@ proc take_spare {master x y {outputs 0}} {
   error "no free spare of $master"
 }
 
+# Within each group the larger drives choose first, so that a small cell never
+# takes the last spare of a larger drive that another cell needs.
 set order {}
 dict for {cell entry} $cone {
   set rank [expr {[dict exists $anchored $cell] ? 0 : ([string match sg13g2_sdf* [dict get $entry master]] ? 1 : 2)}]
-  lappend order [list $rank $cell]
+  regexp {_([0-9]+)$} [dict get $entry master] -> drive
+  lappend order [list [expr {$rank * 100 - $drive}] $cell]
 }
 set assigned {}
 foreach entry [lsort -index 0 -integer $order] {
@@ -322,6 +325,66 @@ dict for {cell spare} $assigned {
     }
   }
 }
+# Taps of the index and flag inputs
+# A register of the projection stage drives its index bit with drive 1 into the
+# stage's most critical paths, and the wire to the cone slowed them by 0.1 ns.
+# Each index or flag input of the cone therefore joins the net of the same
+# polarity, on the register's net or behind its buffers and inverters, whose
+# driver is nearest the cone's cells that read it, with the distance counted four
+# times for a driver of drive 1 and twice for drive 2.
+proc driver_drive {net} {
+  set driver [output_driver $net]
+  if {![regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive]} { return 1 }
+  return $drive
+}
+dict for {port name} $cut {
+  if {[regexp {^(low|high)} $port]} continue
+  set readers {}
+  dict for {cell spare} $assigned {
+    foreach {pin net_name} [dict get $cone $cell connections] {
+      if {$net_name eq $port} { lappend readers $spare }
+    }
+  }
+  if {![llength $readers]} continue
+  set x 0.0
+  set y 0.0
+  foreach spare $readers {
+    lassign [$spare getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x / double([llength $readers])}]
+    set y [expr {$y + $inst_y / double([llength $readers])}]
+  }
+  set best [dict get $nets $port]
+  set best_cost ""
+  set queue [list [list $best 0 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted depth
+    if {!$inverted} {
+      lassign [[[output_driver $net] getInst] getLocation] driver_x driver_y
+      set weight [expr {[driver_drive $net] >= 4 ? 1 : 4 / [driver_drive $net]}]
+      set cost [expr {$weight * (abs($driver_x - $x) + abs($driver_y - $y))}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$depth >= 6} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [catch {scan_only $iterm} only] || $only} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind]} {
+        set next [[[$iterm getInst] getFirstOutput] getNet]
+        lappend queue [list $next [expr {$inverted ^ ($kind eq "inv")}] [expr {$depth + 1}]]
+      }
+    }
+  }
+  if {$best ne [dict get $nets $port]} {
+    puts [format "ECO tap %s: %s, driven by %s" $port [$best getName] [[[output_driver $best] getInst] getName]]
+    dict set nets $port $best
+    dict set changed_nets [$best getName] 1
+  }
+}
+
 set prefix u_qp.u_stage.u_steer_bounds.
 dict for {cell spare} $assigned {
   set register [string match sg13g2_sdf* [[$spare getMaster] getName]]
@@ -494,6 +557,16 @@ proc swap_spare {cell} {
     if {$best ne ""} break
   }
   if {$best eq ""} { return 0 }
+  rewire_spare $cell $best
+  puts [format "ECO setup %s: %s to %s, %.1f um away" $cell [$old getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  return 1
+}
+
+# The cell leaves its spare for another one, whose ties are cut, and the old
+# spare is tied again as the base had it.
+proc rewire_spare {cell best} {
+  global assigned free changed_nets
+  set old [dict get $assigned $cell]
   set master [[$best getMaster] getName]
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
   $best setDoNotTouch false
@@ -513,10 +586,61 @@ proc swap_spare {cell} {
   }
   foreach {pin net} [dict get $::original_ties [$old getName]] {
     [$old findITerm $pin] connect $net
+    dict set changed_nets [$net getName] 1
   }
   dict lappend free [[$old getMaster] getName] $old
   dict set assigned $cell $best
-  puts [format "ECO setup %s: %s to %s, %.1f um away" $cell [$old getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# A gate with no larger drive that drives a long wire moves to a free spare of
+# its master nearer its loads, so that its own wire gets shorter and the driver
+# of its inputs, often a register of drive 2, takes the longer one. The place
+# counts the distance to the loads' centre twice and to the inputs' drivers once.
+proc place_cost {place load_x load_y drivers} {
+  lassign $place x y
+  set cost [expr {2.0 * (abs($x - $load_x) + abs($y - $load_y))}]
+  foreach driver $drivers {
+    set cost [expr {$cost + abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]
+  }
+  return $cost
+}
+
+proc relocate_spare {cell} {
+  global assigned free
+  set old [dict get $assigned $cell]
+  set master [[$old getMaster] getName]
+  if {![dict exists $free $master]} { return 0 }
+  set loads {}
+  foreach iterm [[[$old getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getLocation] }
+  }
+  set drivers {}
+  foreach iterm [$old getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { lappend drivers [[$other getInst] getLocation] }
+    }
+  }
+  if {![llength $loads] || ![llength $drivers]} { return 0 }
+  set load_x 0.0
+  set load_y 0.0
+  foreach place $loads {
+    set load_x [expr {$load_x + [lindex $place 0] / double([llength $loads])}]
+    set load_y [expr {$load_y + [lindex $place 1] / double([llength $loads])}]
+  }
+  set current [place_cost [$old getLocation] $load_x $load_y $drivers]
+  set best ""
+  foreach spare [dict get $free $master] {
+    set cost [place_cost [$spare getLocation] $load_x $load_y $drivers]
+    if {$cost < $current - 20000 && ($best eq "" || $cost < $best_cost)} {
+      set best $spare
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} { return 0 }
+  rewire_spare $cell $best
+  puts [format "ECO setup %s: %s to %s, nearer its loads by %.1f um of weighted wire" $cell [$old getName] [$best getName] \
+    [expr {($current - $best_cost) / 1000.0}]]
   return 1
 }
 
@@ -579,6 +703,9 @@ proc clone_spare {cell} {
 }
 set ::clones {}
 
+# A gate is repaired below 0.1 ns of slack, since the router's extraction and
+# sign-off's differ by a few tens of picoseconds.
+set setup_margin 0.1
 read_extracted ${stem}_setup
 foreach round {1 2 3} {
   set misses {}
@@ -586,7 +713,7 @@ foreach round {1 2 3} {
     if {[string match sg13g2_sdf* [[$spare getMaster] getName]]} continue
     set output [$spare getFirstOutput]
     set slack [get_property [timing_pin $output] slack_max]
-    if {$slack < 0} { lappend misses [list $slack $cell] }
+    if {$slack < $setup_margin} { lappend misses [list $slack $cell] }
   }
   set swaps 0
   global_route -start_incremental
@@ -594,7 +721,7 @@ foreach round {1 2 3} {
   foreach miss [lsort -real -index 0 $misses] {
     set cell [lindex $miss 1]
     puts [format "ECO setup miss %s on %s: %.3f ns" $cell [[dict get $assigned $cell] getName] [lindex $miss 0]]
-    if {[swap_spare $cell]} {
+    if {[swap_spare $cell] || [relocate_spare $cell]} {
       incr swaps
     } elseif {[dict exists $anchored $cell] && ![dict exists $::clones $cell]} {
       incr swaps [clone_spare $cell]

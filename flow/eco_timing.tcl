@@ -81,8 +81,16 @@ report_extracted_slack ${stem}_before
 # agree within 0.01 ns.
 remove_fillers
 set cells_before [cell_places]
+# The repair otherwise stops sizing once a step costs more area than the stock
+# exchange rate allows, which left drive-1 gates on 60 fF wires in the model
+# sequencer's word paths (-0.05 ns after the route). Area is cheap at 62%.
+set_opt_config -area_per_period 20
 set pins_before [net_pins]
 global_route -start_incremental
+# The flow's repair judged capacitance on its own estimate, and one buffer of
+# drive 1 came out at 325 fF against sign-off's limit of 300 fF. Slew and
+# capacitance are repaired here again at sign-off's extraction.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.25 -skip_placing_again
 repair_timing -hold -hold_margin 0.05 -hold_missed_only -setup_margin 0.25 -skip_placing_again
 

@@ -3,11 +3,12 @@
 # have the least slack of the cone, and so do the bound registers themselves
 # (bits 0 to 63 of u_port.u_regs.step_cfg), whose output gates revision B puts
 # in those paths. The tree builder balances their leaves with the rest of their
-# units, about 0.45 ns after the first levels below the units' gates. Each leaf
-# that drives revision-B spare flops or bound registers is therefore moved
-# up the tree, onto the earliest net between it and its gate that has room
-# under the fanout limit of 8. A gate's own output net is left alone, since the
-# gate cells have drive 1. Hold on the moved registers is repaired after.
+# units. Each leaf that drives revision-B spare flops or bound registers is
+# therefore moved up the tree, onto the highest net between it and its gate
+# that has room under the fanout limit of 8, is driven by a buffer of drive 4
+# or more, and keeps the leaf within 0.5 ns of the latest sink. A gate's own
+# output net is left alone, since the gate cells have drive 1. Hold on the
+# moved registers is repaired after.
 
 set block [ord::get_db_block]
 set fanout_limit 8
@@ -44,10 +45,31 @@ dict for {name flag} $early {
   if {$movable} { dict set leaves [$net getName] $net }
 }
 
-# A moved leaf must not come earlier than the earliest SRAM clock pin, which is
-# the earliest sink of clk_core, or the skew limit of 0.6 ns breaks (1.48
-# against 2.24 ns when the leaves went up to the first level below the gate).
-# The flops of clk_fabric come earlier but are not part of that limit.
+# Spare flops and bound registers in drive 2
+# The repair below would size the unloaded spare flops down to drive 1, and a
+# bound register drives revision B's output gate and the long wire behind it.
+# Both are set to drive 2 and kept there. The die-wide spare flops and their
+# gates are kept as placed.
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_b_flop_* $name] || ([dict exists $early $name] && ![string match spare_* $name])} {
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_2"} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+      incr resized
+    }
+    $inst setDoNotTouch 1
+  } elseif {[string match spare_grid_*_flop $name] || [string match spare_grid_*_clock_gate $name]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "spare clock: $resized revision-B flops and bound registers set to drive 2"
+
+# Skew floor
+# A moved leaf must stay within 0.5 ns of the latest clk_core sink, flop or
+# SRAM clock pin, so that the skew limit of 0.6 ns keeps 0.1 ns for the
+# difference between this estimate and the routed clock. A floor taken from the
+# earliest SRAM pin alone let the leaves go to 1.48 ns against 2.24 ns.
 estimate_parasitics -placement
 proc clock_arrival {inst pin} {
   set name [string map {[ \\[ ] \\]} [string map {\\ {}} [$inst getName]]]
@@ -57,12 +79,16 @@ proc net_arrival {net} {
   set driver [clock_driver $net]
   return [clock_arrival [$driver getInst] [[$driver getMTerm] getName]]
 }
-set floor 1e9
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set floor [expr {min($floor, [clock_arrival $inst A_CLK])}]
+proc latest_sink {} {
+  set latest 0.0
+  foreach pin [concat [all_registers -clock clk_core -clock_pins] [get_pins -hierarchical */A_CLK]] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
 }
-puts [format "spare clock: earliest SRAM clock %.3f ns" $floor]
+set latest [latest_sink]
+set floor [expr {$latest - 0.5}]
+puts [format "spare clock: latest clk_core sink %.3f ns, floor %.3f ns" $latest $floor]
 
 set moved 0
 dict for {name net} $leaves {
@@ -89,13 +115,28 @@ dict for {name net} $leaves {
   set target ""
   foreach candidate $above {
     set loads [llength [lmap iterm [$candidate getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$loads < $fanout_limit && [net_arrival $candidate] + $leaf_delay >= $floor} { set target $candidate }
+    set strong [regexp {sg13g2_buf_(4|8|16)$} [[[[clock_driver $candidate] getInst] getMaster] getName]]
+    if {$strong && $loads < $fanout_limit && [net_arrival $candidate] + $leaf_delay >= $floor} { set target $candidate }
   }
   if {$target eq "" || $target eq [$input getNet]} continue
-  set old [[$input getNet] getName]
+
+  # The move stands only if the leaf comes earlier, stays above the floor and
+  # leaves the latest sink where it was.
+  set before [net_arrival $net]
+  set old [$input getNet]
   $input disconnect
   $input connect $target
+  estimate_parasitics -placement
+  set after [net_arrival $net]
+  set new_latest [latest_sink]
+  if {$after > $before - 0.05 || $after < $floor || $new_latest > $latest + 0.01} {
+    $input disconnect
+    $input connect $old
+    estimate_parasitics -placement
+    puts [format "spare clock: leaf %s kept on %s (%.3f ns there, %.3f ns moved, latest %.3f ns)" $name [$old getName] $before $after $new_latest]
+    continue
+  }
   incr moved
-  puts "spare clock: leaf $name from $old up to [$target getName]"
+  puts [format "spare clock: leaf %s from %s up to %s, %.3f to %.3f ns" $name [$old getName] [$target getName] $before $after]
 }
 puts "spare clock: $moved of [dict size $leaves] leaves of revision-B flops and bound registers moved up"

@@ -365,12 +365,13 @@ def check_spares(design, sizes, outputs, inputs, core, failures):
 GRID_KINDS = ("inv_1", "nand2_1", "nor2_1", "a21oi_1", "o21ai_1", "xor2_1", "mux2_1", "buf_4", "dlygate4sd3_1",
               "antennanp", "clock_gate", "flop")
 GRID_CLUSTERS_MIN = 100
-GRID_CLUSTER_UM = 60.0
+GRID_PITCH_UM = 150.0
+GRID_REACH_UM = 40.0
 BOUND_SPARE_UM = 60.0
 GROUP_REACH_UM = 150.0
 
 
-def check_spare_grid(design, outputs, inputs, failures):
+def check_spare_grid(design, outputs, inputs, core, failures):
     """Die-wide clusters and the revision-B group: kinds, places, ties, open outputs and clocks."""
     net_of = {}
     for net, connections in design["nets"].items():
@@ -428,10 +429,13 @@ def check_spare_grid(design, outputs, inputs, failures):
         if sorted(members) != sorted(GRID_KINDS):
             failures.add(f"{cluster} holds {sorted(members)}, the plan has {sorted(GRID_KINDS)}")
             continue
-        xs = [entry[1] for name, entry in members.values()]
-        ys = [entry[2] for name, entry in members.values()]
-        if None in xs or max(xs) - min(xs) + max(ys) - min(ys) > GRID_CLUSTER_UM:
-            failures.add(f"{cluster} is spread over more than {GRID_CLUSTER_UM:.0f} um")
+        # Each member stays near its grid point, so that a full set of spare
+        # functions lies within a grid pitch and this reach of any point of the core.
+        column, row = (int(number) for number in cluster.split("_")[2:4])
+        point = (core[0] + (column + 0.5) * GRID_PITCH_UM, core[1] + (row + 0.5) * GRID_PITCH_UM)
+        for name, entry in members.values():
+            if entry[1] is None or abs(entry[1] - point[0]) + abs(entry[2] - point[1]) > GRID_REACH_UM:
+                failures.add(f"{name} lies more than {GRID_REACH_UM:.0f} um from its grid point")
         for kind, (name, (master, x, y, orient)) in members.items():
             cells += 1
             if kind == "clock_gate":
@@ -638,7 +642,7 @@ def main():
     check_lane_columns(placed, placed_boxes, failures)
     provision = arguments.spares or settings.get("SPARE_PROVISION", "release")
     if provision == "grid":
-        spares = check_spare_grid(placed, outputs, inputs, failures)
+        spares = check_spare_grid(placed, outputs, inputs, core, failures)
     else:
         spares = check_spares(placed, sizes, outputs, inputs, core, failures)
     stitched = check_chains(placed, outputs, failures)

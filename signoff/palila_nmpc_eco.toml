@@ -10,12 +10,12 @@ synth = "build/flow/results/ihp-sg13g2/palila_nmpc/functional/1_2_yosys.v"
 def = "build/flow/palila_nmpc.functional.def"
 gds = "build/flow/results/ihp-sg13g2/palila_nmpc/functional/6_final.gds"
 
-# Everything but the patch cone and its repair stays as the base layout left it
+# Revision B changes only the wiring: every cell, the clock tree and every layer
+# below Metal1 stay as the base layout left them
 [frozen]
 start = "build/flow/palila_nmpc.eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_qp.u_stage.u_steer_bounds.*"]
-reason = "the cone's 24 registers join clock leaves of the projection stage's clock, and the cone's cells are new"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+reason = "revision B is wired from spare cells of the base, on Metal1 to Metal5 and their vias alone"
 
 # At most 250 cells added, removed, resized or moved
 [[goal]]
