@@ -85,10 +85,10 @@ $(FUNCTIONAL_RESULTS)/1_2_yosys.v: $(ECO_TREE)/.patched $(STAMP_DIR)/functional_
 functional-eco-synth: $(FUNCTIONAL_RESULTS)/1_2_yosys.v
 
 # Patch cone: its timing budget from the base layout, then the cone alone
-# Revision B is placed as in release 1.0, with new cells, by flow/eco_functional.tcl.
-# ECO_STYLE = metal builds it from the spare cells of a base laid out with
-# SPARE_PROVISION = grid, by flow/eco_metal.tcl.
-ECO_STYLE ?= placement
+# Revision B is wired from the spare cells of a base laid out with
+# SPARE_PROVISION = grid, by flow/eco_metal.tcl. ECO_STYLE = placement places it
+# as in release 1.0, with new cells, by flow/eco_functional.tcl.
+ECO_STYLE ?= metal
 ECO_SCRIPT = $(if $(filter placement,$(ECO_STYLE)),eco_functional.tcl,eco_metal.tcl)
 ECO_REGISTER_MARGIN = $(if $(filter placement,$(ECO_STYLE)),0,0.8)
 ECO_LAYOUT_ENV = ECO_SOURCE=$(ECO_BASE_RESULTS)/6_eco.odb ECO_SDC=$(ECO_BASE_RESULTS)/6_final.sdc \
