@@ -192,20 +192,22 @@ covers it. Runs are named as in ``runs/``.
        same functions and drives and half again in a lower and a higher
        drive; repair by spares of higher drive; the base is released only
        with a revision B signed off on it
-     - run r14: three metal-only trials on the first spare-cell layout,
-       best -0.36 ns (flow extraction) on the bound paths, and release 1.0's
-       placement ECO on it -0.30 ns. Run r15: with drive-2 spare flops and
-       earlier leaves for them and the bound registers, sign-off setup
-       +0.066 ns on revision B. Open: no spare-cell base is released
+     - runs r14 and r15: metal-only trials from -1.54 to -0.36 ns, and
+       +0.066 ns with early leaves that broke the skew. Run r16: drive-2
+       spare flops and bound registers kept through the repair, output gates
+       moved toward their loads, index taps behind the register's buffers;
+       revision B's whole sign-off passed at +0.046 ns setup (a cone
+       register's recovery) with no cell added, moved or resized; release
+       1.1 (run r17)
    * - R4-2
      - a cone register a few micrometres from its bound register misses hold
        at the fast corner
      - moderate
      - a spare delay cell for each cone register input, used by wiring
        alone where hold is short
-     - runs r14 and r15: the hold step found no register input short of
-       0.02 ns, so no delay cell was used; sign-off hold of the r15 revision B
-       +0.034 ns at the fast corner
+     - runs r14 to r16: the hold step found no register input short of
+       0.02 ns, so no delay cell was used; sign-off hold of revision B
+       +0.047 ns at the fast corner in run r16 and release 1.1 (run r17)
    * - R4-3
      - a die-wide spare flop on a unit's gated leaf clocks only when that
        unit's gate is on
@@ -213,26 +215,26 @@ covers it. Runs are named as in ``runs/``.
      - every die-wide flop has its own spare clock gate (enable tied on,
        test enable from ``scan_en``); 36 spare flops on the projection
        stage's clock for the cone's 24 registers
-     - run r15: scan shift through all 17 chains of both revisions with the
-       spares in (2,042 cycles), equivalence of both, sign-off's fanout check
-       of the base; the clock check failed on skew (0.756 ns) where leaves
-       were moved early, and passed (0.450 ns) with the floor that followed
+     - run r15: the clock check failed on skew (0.756 ns) where leaves were
+       moved early. Runs r16 and r17: scan shift through all 17 chains of both
+       revisions with the spares in (2,042 cycles), equivalence of both,
+       sign-off's fanout and clock checks, and the clock check at every flop
+       and SRAM pin (skew 0.452 ns base, 0.442 ns revision B)
    * - R4-4
      - against the signed-off 1.0 base the re-laid base moves every cell
      - moderate
      - release 1.1 freezes the spare-cell base anew, and the 250-cell rule
        and the new clock figures are taken against it
-     - run r15: revision B's frozen check against the spare-cell base passed
-       (base layers, placement, clock tree, pins, outline; no cell added,
-       moved or resized), and the base-layer XOR of the two revisions was
-       empty. Not yet covered: no spare-cell base is released, so its clock
-       figures are not in the integration notes
+     - runs r16 and r17: revision B's frozen check against the spare-cell
+       base passed (base layers, placement, clock tree, pins, outline;
+       ``eco_cells`` 0), the base-layer XOR of the two revisions was empty,
+       and the integration notes give the 1.1 base's clock figures
    * - R4-5
      - diodes are base-layer cells, so long ECO nets into small spare inputs
        cannot be mended by the router
      - minor
      - spare antenna diodes in the revision-B group, connected by the ECO
        script to the flag and index nets that run over 200 um
-     - runs r14 and r15: six spare diodes connected and the router's
+     - runs r14 to r16: six spare diodes connected and the router's
        antenna check clean after each trial; sign-off's antenna check passed
-       on the r15 revision B
+       on revision B in runs r15, r16 and r17

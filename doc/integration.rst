@@ -78,8 +78,8 @@ The 3% static IR-drop limit of each rail covers the whole path from the chip's
 supply to the block's cells, so it is shared between the chip and the block.
 The chip's drop down to the feed points adds to the block's own drop from the
 feed points to its cells. Under the feed-point assumption above, the block's
-own share is 0.039% on ``VDD`` and 0.044% on ``VSS`` (sign-off run r09), which
-leaves the chip's grid, bumps and package about 2.96% of each rail down to the
+own share is 0.047% on ``VDD`` and 0.044% on ``VSS`` (sign-off run r17), which
+leaves the chip's grid, bumps and package about 2.95% of each rail down to the
 block's TopMetal1 feed points.
 
 Clocks and resets
@@ -89,8 +89,12 @@ Clocks and resets
 balanced core tree as the two neighbours, because the west and east budgets
 count from the mean clock arrival at the block's port registers. The chip tree
 should balance its other leaves against the block's own insertion delay. On
-the four-lane layout (run r09) ``clk_core`` reaches every flop and SRAM clock
-pin in 1.702 to 2.006 ns at the slow corner, with 0.304 ns of skew.
+the layout of release 1.1 (runs r16 and r17) ``clk_core`` reaches every flop
+and SRAM clock pin of the base revision in 1.786 to 2.238 ns at the slow
+corner, with 0.452 ns of skew, and those of revision B in 1.796 to 2.238 ns
+(0.442 ns). The earliest sinks are the revision-B spare flops, whose leaves
+stand higher in the tree. Release 1.0.1 had 1.702 to 2.006 ns, so a chip
+balanced to 1.0.1 must be balanced again for 1.1.
 The block's limit is 3.0 ns. The timing models carry the tree's delay as
 clock-tree arcs on both clock pins, so chip timing with the models sees it.
 ``clk_fabric`` (100 MHz) enters at the north edge, is asynchronous to
@@ -185,11 +189,22 @@ effect until the next one. The base revision only reports the flags in the
 step status.
 
 Everything that the chip sees apart from that function is the same in both
-revisions: ports, pins, supply straps, outline, clocks and budgets. Revision
-B is an ECO on the base layout that adds or moves at most 250 cells and keeps
-the clock tree, so its views replace those of the base revision without a
-change to the chip's floorplan. Its timing and parasitics must still be taken
-from its own views.
+revisions: ports, pins, supply straps, outline, clocks and budgets. From
+release 1.1 revision B is wired from spare cells that the base revision
+already carries, on Metal1 to Metal5 and their vias alone, so both revisions
+hold the same cells in the same places and share every mask below Metal1
+(wells, diffusion, implants, poly and contacts). The change can therefore
+still be taken after the base masks are made, by new metal masks alone. Its
+views replace those of the base revision without a change to the chip's
+floorplan, but its timing and parasitics must be taken from its own views.
+
+The base revision keeps spares for a later change of the same kind: a cluster
+of 12 cells on every point of a 150 um grid over the core (inverter, NAND2,
+NOR2, AOI21, OAI21, XOR2, MUX2, a drive-4 buffer, a delay cell, an antenna
+diode and a scan flop with its own clock gate), 127 clusters in all, and what
+revision B leaves of its own group over the steering bound registers. The
+specification's section Physical design (Spare cells) describes how a change
+uses them.
 
 Hand-off views
 --------------
@@ -254,11 +269,12 @@ clock arrival. The hand-off constraints are therefore written back by the
 router after it has read them on the routed layout at the slow corner, so each
 port budget names its reference register pin and the file sources nothing.
 
-The views of both revisions were built from the layouts of runs r09 and r11
-and checked by reading them back. Each abstract has all 501 signal pins, each
-on its edge, and ``VDD`` and ``VSS`` on TopMetal1. Each timing model has all
-501 ports, and the fast one is faster on every arc that we compared. The two
-revisions differ only in the clock's minimum period, by the ECO's paths.
+The views of both revisions were built from the layouts of release 1.1 (run
+r17) and checked by reading them back. Each abstract has all 501 signal pins,
+each on its edge, and ``VDD`` and ``VSS`` on TopMetal1. Each timing model has
+all 501 ports, and the fast one is faster on every arc that we compared. The
+two revisions differ in the clock's minimum period, by the ECO's paths, and
+by up to 0.02 ns on the ``cmd_valid`` arcs.
 
 .. list-table::
    :header-rows: 1
@@ -269,20 +285,20 @@ revisions differ only in the clock's minimum period, by the ECO's paths.
      - B slow
      - B fast
    * - ``cmd_valid`` after ``clk_core``, early and late
-     - 4.18, 4.62 ns
-     - 1.53, 1.77 ns
-     - 4.18, 4.62 ns
-     - 1.53, 1.77 ns
+     - 4.13, 4.32 ns
+     - 1.60, 1.64 ns
+     - 4.13, 4.34 ns
+     - 1.60, 1.64 ns
    * - ``pkt_out_valid`` after ``clk_fabric``, early
      - 2.15 ns
-     - 0.90 ns
+     - 0.87 ns
      - 2.15 ns
-     - 0.90 ns
+     - 0.87 ns
    * - minimum period of ``clk_core``
-     - 6.23 ns
-     - 2.56 ns
-     - 6.45 ns
-     - 2.60 ns
+     - 6.29 ns
+     - 2.59 ns
+     - 6.42 ns
+     - 2.59 ns
 
 The figures are at the smallest input slew and load of each table. The two
 SPEF files of a revision differ only in their capacitance, by the ratio

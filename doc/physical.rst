@@ -182,115 +182,134 @@ paths then came out 0.036 ns short at sign-off, so the guides stay at 60 %.
 Spare cells
 ~~~~~~~~~~~
 
-The later functional change halves node 0's steering bounds when flag bit 0 of
-the per-sample state copy is set, so its logic lands between the per-sample
-flag register (``u_port.u_state.sample_flags``) and the projection stage of
-the QP unit (``u_qp.u_stage``, with its clamp). Spare cells are placed beside
-both after global placement, at the centre of the cells of each.
+The base revision carries spare cells so that a later change can be wired on
+Metal1 to Metal5 alone, after the base masks are made. Revision B is such a
+change. The spares are placed by ``flow/spare_grid.tcl`` after global
+placement and before the clock tree, so the tree is built with the spare flops
+in it. Every spare input is tied, through tie cells of at most eight loads
+named ``tie_spare_*``, and every gate output is left open, so nothing that the
+spares drive is seen in functional mode and the equivalence proof needs no
+entry for them. The spare gates and ties are dont_touch. The spare flops and
+clock gates become dont_touch after the tree, because the tree builder stops
+on a dont_touch sink.
+
+There are two groups.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - beside
-     - inverters
-     - NAND2
-     - NOR2
-     - MUX2
-     - scan flops
-   * - ``spare_qp_*``
-     - ``u_qp.u_stage``
-     - 16
-     - 16
-     - 16
-     - 12
-     - 6
-   * - ``spare_flag_*``
-     - ``u_port.u_state.sample_flags``
-     - 6
-     - 6
-     - 6
-     - 4
-     - 2
+     - where
+     - contents
+     - cells
+   * - die-wide, ``spare_grid_C_R_*``
+     - a cluster on every point of a 150 um grid at least 100 um inside the
+       core edge and clear of every macro's 40 um halo
+     - an inverter, NAND2, NOR2, AOI21, OAI21, XOR2, MUX2, a drive-4 buffer, a
+       delay cell, an antenna diode, and a scan flop behind its own clock gate
+     - 127 clusters of 12, 1,524
+   * - revision B, ``spare_b_*``
+     - over the 64 steering bound registers (``u_port.u_regs.step_cfg`` bits
+       0 to 63) and at their centre
+     - beside each bound register its output gate in drive 1 and 2 and one of
+       the other polarity (two XOR2 and an XNOR2 for an exponent bit, since
+       the kit has no larger XOR); at the centre the trial cone's 75 inner
+       gates, half again of each cone function in the next drive down and up,
+       8 drive-4 inverters and 8 drive-4 buffers, 24 delay cells, 10 antenna
+       diodes and 36 drive-2 scan flops on the projection stage's gated clock
+     - 428
+   * - ties
+     -
+     - ``sg13g2_tielo`` and ``sg13g2_tiehi``, eight inputs each
+     - 618
 
-Every spare is named ``spare_GROUP_KIND_N`` (``spare_qp_nand2_3``, for
-example), so a script finds them by the prefix. Their inputs are tied low by
-tie cells named ``tie_spare_GROUP_*``, eight inputs to a tie cell, and the
-gate outputs are left open. The gates are marked dont_touch so that repair
-leaves them alone. The spare flops take the clock leaf of a flop of the unit
-beside them and follow that flop on its scan chain, with ``D`` tied low and
-``RESET_B`` tied high. They are not marked dont_touch, because the tree builder
-stops on such a flop. Nothing that the spares drive is seen in functional
-mode, so the equivalence proof needs no entry for them.
+The revision-B group is derived from revision B's cone as it was synthesized
+for the layout of release 1.0 (run r11): 64 output gates, 75 inner gates and
+24 registers. The
+die-wide cluster's flop has its own clock gate on the ungated ``clk_core``,
+with the enable tied on and ``scan_en`` as test enable, so a later change can
+give the flop any enable in metal and the flop does not depend on a unit's
+gate. Every spare flop has ``D`` tied low, ``RESET_B`` tied high, and its scan
+input and output spliced into the chain after the nearest chain flop.
 
-The ECO may add or move up to 250 cells. The floorplan check measures the free
-row area within a 150 um square about each group's centre and asks for 250
-times the mean area of the group's spares. On the final layout that is
-3,956 um\ :sup:`2` free against 3,478 needed beside the projection stage, and
-10,806 um\ :sup:`2` against 3,326 beside the flag register.
+All spares make up 2.2 % of the placed cells. The floorplan check holds every
+die-wide spare within 40 um of its grid point, so that a full set of spare
+functions lies within a grid pitch and that distance of any point of the core,
+and every bound-side spare within 60 um of its bound register.
 
-Revision B's cone did not land where the spares are. Its cells drive the
-step's bound registers in the port unit, about 170 um from the projection
-stage's spares, so only three spare gates and no spare flop were used (run
-r11). Its 24 registers must run on the projection stage's gated clock, whose
-only leaf beside the bound registers is a drive-1 buffer with one sink. They
-join leaves 200 to 300 um away instead, where the buffer has a drive of 4 or 8
-and the fanout limit leaves room, and at most three a leaf. The leaf with the
-earliest clock is taken, because a cone register launches into the bound
-paths, which have less slack than the paths into it. In a later layout the
-spare flops should be placed beside the bound registers, on a leaf of the
-stage's clock.
+Early clock leaves
+~~~~~~~~~~~~~~~~~~
 
-Spare cells for a metal-only change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A cone register of revision B and each bound register, through its new output
+gate, launch into the projection stage's paths to ``tbank0_data`` and the
+command words, which are the stage's least slack. After the tree,
+``flow/spare_clock.tcl`` does three things before the timing repair. It sets
+the 36 revision-B spare flops and the 64 bound registers to drive 2 and keeps
+them there, because the repair otherwise sized the unloaded spare flops down
+to drive 1. It moves each leaf that drives only those registers (and other
+configuration registers of the port unit) up its tree, onto the highest net
+that has room under the fanout limit of 8 and is driven by a buffer of drive 4
+or more. And it keeps every move within 0.5 ns of the latest ``clk_core`` sink
+at the tree's own estimate, undoing any move that makes a leaf later or the
+latest sink later, so that the 0.6 ns skew limit keeps 0.1 ns for the routed
+clock. In the layout of run r16 five leaves of spare flops came up by 0.29 to
+0.39 ns and two leaves of bound registers by 0.13 ns, at the tree's estimate,
+and the routed skew is 0.452 ns.
 
-A later change that may be taken after the base masks are made needs spares
-across the whole die, in place before the clock tree, so that it can be wired
-on Metal1 to Metal5 alone. ``make SPARE_PROVISION=grid`` lays the base out
-with such a provision (``flow/spare_grid.tcl``, after global placement). It is
-not the default yet, because no revision B on it meets timing (run r14).
+Revision B from spares
+~~~~~~~~~~~~~~~~~~~~~~
 
-The die-wide group puts one cluster on every point of a 150 um grid at least
-100 um inside the core edge, which keeps clear of the pin channels, and
-outside every macro halo by the cluster's own half width. That gives 127
-clusters of 12 cells: an inverter, NAND2, NOR2, AOI21, OAI21, XOR2, MUX2, a
-drive-4 buffer, a delay cell, an antenna diode, and a scan flop with reset
-behind its own clock gate. The gate takes the ungated core clock, its enable is
-tied on and its test enable is ``scan_en``, so a later change can give the
-flop any enable in metal and the flop does not depend on a unit's gate. The
-1,524 cells take about 1.3 % of the placed cells.
+``make functional-eco`` builds revision B on the routed base (the default
+``ECO_STYLE=metal``). The patched RTL's cone (``qp_steer_bounds``) is
+synthesized onto the spare masters alone, with its inputs' arrival and its
+outputs' required times taken from the base layout, and
+``scripts/spare_fit.py`` checks that the spares hold every function in the
+drives asked for. ``flow/eco_metal.tcl`` then works on the frozen routed
+database:
 
-The revision-B group stands where a trial of revision B puts its cone, over
-the 64 steering bound registers (``u_port.u_regs.step_cfg`` bits 0 to 63).
-Beside each bound register go the trial's output gate in drive 1 and 2 and a
-gate of the other polarity (NOR2B, AND2 and NOR2B drive 2 for a sign or
-fraction bit, two XOR2 and an XNOR2 for an exponent bit). At the centre of the
-bound registers, on a 6 x 3.78 um pitch, go the trial cone's 75 inner gates
-with half again of each cone function in the next drive down and up, 8
-drive-4 inverters and 8 drive-4 buffers for the registers' fanout, a delay cell
-for each of the 24 cone registers, 10 antenna diodes for the long flag and
-index nets, and 36 scan flops of drive 2 on the projection stage's gated clock.
-The tree is built with these flops in it, so their leaves respect the fanout
-limit and the insertion figures include them.
+#. Each cone cell takes the nearest free spare of its function, of its own
+   drive or larger. The output gates go first, beside their bound registers,
+   then the registers, then the inner gates, and within each group the larger
+   drives choose first. A few rounds move inner cells to free spares nearer
+   the mean of their connections.
+#. The chosen spares' ties are cut, the bound registers' functional loads
+   move onto the output gates, and the cone's inputs are connected. Each index
+   or flag input joins the net of the same polarity, on its register's net or
+   behind the register's own buffers and inverters, whose driver is nearest
+   the cone cells that read it (a drive-1 driver counts four times its
+   distance), because a wire from the index register's drive-1 output slowed
+   the stage's paths by 0.1 ns. Each cone register takes the nearest branch of
+   the stage's reset with room under the fanout limit.
+#. A cut net over the fanout limit hands the cone's inputs to a spare buffer,
+   and a flag or index net over 200 um gets a spare diode beside its farthest
+   input.
+#. Only the touched nets are routed again. Setup repair then works by wiring
+   alone, on every cone gate with less than 0.1 ns of slack: a spare of higher
+   drive within 100 um, a spare of the same master nearer the gate's loads
+   (for XOR2, which has no larger drive, the output gate moves toward the
+   projection stage and the drive-2 bound register takes the long wire), or a
+   clone for an output gate with several loads. Hold is repaired by spare
+   delay cells. Each round ends with a route and a new extraction.
+#. The script stops if any cell was added, moved or resized.
 
-A cone register launches into the steering bound paths, and so does each bound
-register through its new output gate. After the tree, ``flow/spare_clock.tcl``
-moves the leaves of the spare flops and of the bound registers up their trees,
-onto the earliest net with room under the fanout limit, but no earlier than the
-earliest SRAM clock pin, so that the skew limit holds. In run r15 these leaves
-came about 0.4 ns earlier, and revision B met setup at sign-off. The group holds 428 cells, and 618 tie
-cells hold every spare input, eight to a tie.
+Both revisions then share every layer below Metal1. ``make base-layer-xor``
+compares the two GDS on those layers and passes only when the difference is
+empty.
 
-Revision B is then made by ``make functional-eco ECO_STYLE=metal``. The cone
-is synthesized onto the spare gates' masters alone, ``scripts/spare_fit.py``
-checks that the spares hold every function in the drives asked for, and
-``flow/eco_metal.tcl`` gives each cone cell the nearest free spare of its
-function (the output gates first, beside their bound registers), cuts the
-spares' ties, connects them, moves the bound registers' loads onto the output
-gates and routes only the touched nets. Repair is by wiring alone: a spare of
-higher drive where a gate misses setup, a spare delay cell where a register
-input misses hold, and a spare diode on each flag or index net longer than
-200 um. The script stops if any cell was added, moved or resized.
+A later change on either revision takes the same path: its RTL change goes in
+as a patch, its cone is synthesized onto the spare masters that are still
+free, and a script of the same kind wires it. Revision B uses three
+die-wide gates, so 1,267 of the 1,270 die-wide gates and diodes, all 127
+die-wide flops with their clock gates and the rest of its own group stay
+free. A new register takes a die-wide flop and gets its enable
+by wiring the flop's spare clock gate (``GATE``) to the enable, since the gate
+already sits on the ungated core clock and on ``scan_en``. A change that
+needs more than a cluster's cells near one place, or a flop on a particular
+unit's gated clock, does not fit the provision and needs new cells.
+
+The form of release 1.0, with new cells placed beside the cone
+(``flow/eco_functional.tcl``), is kept as ``ECO_STYLE=placement`` with its own
+sign-off configuration, ``signoff/palila_nmpc_eco_placement.toml``.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -502,10 +521,18 @@ section. It fails on any of these:
   less than two tracks from its neighbour on the same layer, or ``clk_core``
   and ``rst_core_n`` outside the 8 um window
 - a lane whose registers have their median outside its banks' column
-- a spare group with another count of any kind, a spare more than 100 um from
-  its unit's centre, an untied spare input, a spare gate output that drives
-  anything, a spare flop off its unit's clock leaves, or less free room than
-  250 cells need
+- with the die-wide provision, fewer than 100 clusters, a cluster without
+  its 12 kinds, a die-wide spare more than 40 um from its grid point, a
+  bound-side spare more than 60 um from its bound register or another spare
+  of the revision-B group more than 150 um from the bound registers' centre,
+  a group other than 192 bound-side gates and 36 flops, an untied spare
+  input, a spare gate output that drives anything, a spare flop off scan_en,
+  or a spare flop off its own clock gate or the projection stage's clock
+- with release 1.0's provision (``SPARE_PROVISION=release``), a spare group
+  with another count of any kind, a spare more than 100 um from its unit's
+  centre, an untied spare input, a spare gate output that drives anything, a
+  spare flop off its unit's clock leaves, or less free room than 250 cells
+  need
 - a chain count other than 16 and 1, a chain that crosses a clock or breaks, a
   synchronizer stage followed by anything but its next stage, or a scan flop on
   no chain
@@ -514,10 +541,11 @@ section. It fails on any of these:
 Layout figures
 ~~~~~~~~~~~~~~
 
-The figures below come from the layout of the four-lane RTL with every unit
-in (92,212 cells at synthesis), built through routing, the timing ECO stage and
-the GDS. Timing, clock and placement figures are sign-off's, on the extracted
-layout.
+The figures below come from the base revision of release 1.1 (run r17), the
+four-lane RTL with the spare cells, built through routing, the timing ECO
+stage and the GDS. Timing, clock and placement figures are sign-off's, on the
+extracted layout, except the insertion at every flop and SRAM pin, which is
+the project's own clock check.
 
 .. list-table::
    :header-rows: 1
@@ -527,30 +555,28 @@ layout.
    * - die, core
      - 2,410.56 x 1,735.02 um, 2,370.24 x 1,689.66 um
    * - utilization, cells and macros over the core
-     - 62.2 % at the floorplan, 65.9 % after routing
+     - 62.2 % at the floorplan, 66.9 % after routing
    * - cells placed, standard-cell area
-     - 115,829, 1.948 mm\ :sup:`2`
+     - 119,426, 1.986 mm\ :sup:`2`
    * - setup slack at the slow corner, func and shift
-     - +0.208 ns and +0.279 ns, no failing endpoint
+     - +0.067 ns and +0.456 ns, no failing endpoint
    * - hold slack at the fast corner, func and shift
-     - +0.040 ns and +0.040 ns
+     - +0.047 ns and +0.047 ns
    * - ``clk_core`` latency and skew at the registers
-     - 1.93 ns, 0.341 ns
+     - 2.15 ns, 0.491 ns
    * - ``clk_core`` insertion at every flop and SRAM clock pin, slow corner
-     - 1.70 to 2.01 ns, skew 0.30 ns (limits 3.0 and 0.6 ns)
+     - 1.79 to 2.24 ns, skew 0.45 ns (limits 3.0 and 0.6 ns)
    * - clock slew at the typical corner
-     - 63.0 ps
+     - 73.9 ps
    * - port skew
-     - 0.135 ns
+     - 0.128 ns
    * - global route
-     - no gcell edge short of tracks; 16,130 tracks over the reduced capacity,
-       0.9 % of the die above it
+     - no gcell edge short of tracks
    * - router violations after the timing ECO
      - 0
    * - wire length
-     - 9.25 m
+     - 9.28 m
 
-The timing ECO stage resized 1,114 cells, added 1,103, moved 55 and rerouted
-3,988 nets. Sign-off's placement, grid, macros, electrical, slack, routing and
-clocks checks pass on this layout. Its DRC, LVS, antenna, power and IR-drop
-checks have not been run on it yet.
+The timing ECO stage added 4 cells, resized 129, moved 2 and rerouted 340
+nets. Every check of sign-off passes on this layout, DRC and LVS with the main
+rule deck.

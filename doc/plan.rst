@@ -428,12 +428,15 @@ so that each step tells the named fault apart from the model's command.
 
 Revision B is kept as patches in ``eco/`` that ``make functional-eco`` applies
 to a copy of the tree under ``build/eco_tree``, and as a layout stage on the
-base revision's routed database. The stage moves no cell of the base layout
-and adds at most 250 cells, and the new registers join the projection stage's
-own clock leaves and scan chains. Revision B has its own sign-off
-configuration with the base revision's limits, a frozen table that starts
-from the base layout, and an equivalence proof of its routed netlist against
-the patched RTL.
+base revision's routed database. From release 1.1 the stage builds the change
+from spare cells that the base revision carries, by wiring on Metal1 to
+Metal5 alone: it adds, moves and resizes no cell, and the cone's registers are
+spare flops on the projection stage's clock leaves and scan chains. Revision
+B has its own sign-off configuration with the base revision's limits, a
+frozen table that starts from the base layout and keeps the base layers, and
+an equivalence proof of its routed netlist against the patched RTL. The form
+of release 1.0, which adds at most 250 cells, stays selectable
+(``ECO_STYLE=placement``).
 
 Memories
 --------
@@ -515,3 +518,5 @@ iteration n reads, so the stage writes y_{n+1} into the other copy while the
 second pass still reads y_n (DR-08).
 
 .. include:: packet_path.rst
+
+.. include:: physical.rst

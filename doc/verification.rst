@@ -602,5 +602,10 @@ Cont, pSD and NWell, all within the area of the 172 added cells, in about
 4 minutes (run r14). The base revision against a copy of itself passes in
 41 s. It also failed on a cell moved by one site, an Activ box added inside a
 cell, a missing NWell layer and an unknown layer, and passed on edits to
-Metal1 and Metal2 alone. It joins ``make signoff`` once revision B is made
-from spares.
+Metal1 and Metal2 alone. ``make signoff`` runs it whenever revision B is made
+from spares (``ECO_STYLE=metal``, the default from release 1.1).
+
+The floorplan check's rule for the die-wide spares (every cell within 40 um
+of its grid point) failed on a copy of a placed DEF with one XOR2 moved
+50 um (``FAIL spare_grid_6_9_xor2_1 lies more than 40 um from its grid
+point``, run r16).

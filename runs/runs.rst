@@ -155,3 +155,21 @@ Each run has its own record in this folder.
      - 0
      - 2.00 mm2 of cells, base layers of both revisions equal
      - 119,706 placed
+   * - r16
+     - spare-cell base with a skew floor for the early leaves (two layouts); revision B from spares (three attempts on the first); sign-off of both on the second
+     - +0.067 base, +0.046 revision B, sign-off (first layout: +0.072 and +0.065, electrical failed)
+     - 0
+     - +0.047 sign-off, both
+     - no gcell edge short of tracks
+     - 0
+     - 1.99 mm2 of cells, 0 ECO cells, base layers of both revisions equal
+     - 119,426 placed
+   * - r17
+     - release 1.1: both revisions from a clean checkout, sign-off and release runs
+     - +0.067 base, +0.046 revision B, sign-off
+     - 0
+     - +0.047 sign-off, both
+     - as r16
+     - 0
+     - as r16
+     - 119,426 placed
