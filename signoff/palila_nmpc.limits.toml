@@ -78,3 +78,8 @@ max = 56000
 [[goal]]
 figure = "die_area_um2"
 max = 4182370
+
+# Sustained-workload power at 155 MHz, typical corner, about 9% below release 1.1's 86.1 mW
+[[goal]]
+figure = "power_mw"
+max = 78.0
