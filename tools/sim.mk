@@ -105,3 +105,50 @@ cmd-trace-netlist-run: $(TRACE_NETLIST)
 	  --threads $(SIM_THREADS) +test=$(TRACE_RUN) +trace=$(call TRACE_RUN_FILE,netlist).trace \
 	  > $(call TRACE_RUN_FILE,netlist).log 2>&1; status=$$?; \
 	  tail -1 $(call TRACE_RUN_FILE,netlist).log; test $$status -eq 0 && tail -1 $(call TRACE_RUN_FILE,netlist).log | grep -q '^BENCH PASS'
+
+# Release 1.1's command traces, the reference that the RTL and every netlist
+# must match cycle for cycle: both trees of that release (the base, and the
+# copy with the patches of eco/) on the sustained and the flagged workloads.
+# The files under tests/trace/release_1_1 are written by this rule from the
+# release's commit, so that a checkout without history can still read them.
+TRACE_REFERENCE_COMMIT = eb10a36
+TRACE_REFERENCE_DIR = $(PROJECT_ROOT)/tests/trace/release_1_1
+TRACE_REFERENCE_BUILD = $(PROJECT_ROOT)/build/trace_reference
+TRACE_REFERENCE_RUNS = workload workload_flagged
+TRACE_REFERENCE_TREE ?= base
+
+.PHONY: trace-reference cmd-trace-release cmd-trace-release-rtl
+
+trace-reference:
+	rm -rf $(TRACE_REFERENCE_BUILD)
+	mkdir -p $(TRACE_REFERENCE_BUILD)/base $(TRACE_REFERENCE_DIR)
+	cd $(PROJECT_ROOT) && git archive $(TRACE_REFERENCE_COMMIT) | tar -x -C $(TRACE_REFERENCE_BUILD)/base
+	cp -r $(TRACE_REFERENCE_BUILD)/base $(TRACE_REFERENCE_BUILD)/eco
+	cd $(TRACE_REFERENCE_BUILD)/eco && for patch in eco/*.patch; do patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(TRACE_REFERENCE_BUILD)/eco && $(PYTHON) model/gen_bench_vectors.py > vectors.log
+	for tree in base eco; do for run in $(TRACE_REFERENCE_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(TRACE_REFERENCE_BUILD)/$$tree/tools/sim.mk PROJECT_ROOT=$(TRACE_REFERENCE_BUILD)/$$tree \
+	    PYTHON=$(PYTHON) TRACE_BUILD=$(TRACE_REFERENCE_BUILD)/$$tree/trace TRACE_RUN=$$run cmd-trace-rtl-run || exit 1; \
+	  xz -9 -c $(TRACE_REFERENCE_BUILD)/$$tree/trace/rtl_$$run.trace > $(TRACE_REFERENCE_DIR)/$${tree}_$$run.trace.xz; \
+	done; done
+
+# The RTL and the routed netlist on both workloads against release 1.1's traces
+cmd-trace-release: $(TRACE_NETLIST)
+	for run in $(TRACE_REFERENCE_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/sim.mk PROJECT_ROOT=$(PROJECT_ROOT) PYTHON=$(PYTHON) \
+	    TRACE_BUILD=$(TRACE_BUILD)/release TRACE_NETLIST=$(TRACE_NETLIST) TRACE_RUN=$$run \
+	    cmd-trace-rtl-run cmd-trace-netlist-run || exit 1; \
+	  for source in rtl netlist; do \
+	    $(PYTHON) $(TRACE_COMPARE) --names "release 1.1 RTL,$$source" \
+	      $(TRACE_REFERENCE_DIR)/$(TRACE_REFERENCE_TREE)_$$run.trace.xz $(TRACE_BUILD)/release/$${source}_$$run.trace || exit 1; \
+	  done; \
+	done
+
+# The same for the RTL alone, while no netlist of it is built
+cmd-trace-release-rtl:
+	for run in $(TRACE_REFERENCE_RUNS); do \
+	  $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/sim.mk PROJECT_ROOT=$(PROJECT_ROOT) PYTHON=$(PYTHON) \
+	    TRACE_BUILD=$(TRACE_BUILD)/release TRACE_RUN=$$run cmd-trace-rtl-run || exit 1; \
+	  $(PYTHON) $(TRACE_COMPARE) --names "release 1.1 RTL,RTL" \
+	    $(TRACE_REFERENCE_DIR)/$(TRACE_REFERENCE_TREE)_$$run.trace.xz $(TRACE_BUILD)/release/rtl_$$run.trace || exit 1; \
+	done
