@@ -2,6 +2,7 @@
 """Compare two command traces (cycle, cmd_valid, cmd_data) line by line."""
 
 import argparse
+import lzma
 import re
 import sys
 
@@ -11,7 +12,8 @@ END = re.compile(r"^end (\d+)$")
 
 def read_trace(path, minimum):
     try:
-        with open(path) as handle:
+        opener = lzma.open if path.endswith(".xz") else open
+        with opener(path, "rt") as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         sys.exit(f"TRACE FAIL: {error}")
