@@ -7,6 +7,7 @@ module port_link
 (
   input  logic clk_fabric,
   input  logic rst_fabric_n,
+  input  logic scan_en,
 
   // North pins
   input  logic [31:0] pkt_in_data,
@@ -44,6 +45,8 @@ module port_link
   logic pkt_out_valid_q;
   logic pkt_out_sop_q;
   logic [31:0] pkt_out_data_q;
+  logic in_pin_clk;
+  logic out_word_clk;
   logic [FIFO_PTR-1:0] in_write_ptr;
   logic [FIFO_PTR-1:0] in_read_sync;
   logic [FIFO_PTR-1:0] in_used;
@@ -71,16 +74,30 @@ module port_link
     .q(out_write_sync)
   );
 
-  // Inbound pin registers
-  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
+  // Inbound pin registers. Data and sop are used only where in_valid_q is set, so they
+  // load with the pin's own valid, whose input delay is then timed at the gate's early clock.
+  clock_gate u_in_pin_gate (
+    .clk(clk_fabric),
+    .enable(pkt_in_valid || !rst_fabric_n),
+    .test_enable(scan_en),
+    .gated_clk(in_pin_clk)
+  );
+
+  always_ff @(posedge in_pin_clk or negedge rst_fabric_n) begin
     if (!rst_fabric_n) begin
       in_data_q <= '0;
       in_sop_q <= 1'b0;
-      in_valid_q <= 1'b0;
-      in_ready_q <= 1'b0;
     end else begin
       in_data_q <= pkt_in_data;
       in_sop_q <= pkt_in_sop;
+    end
+  end
+
+  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      in_valid_q <= 1'b0;
+      in_ready_q <= 1'b0;
+    end else begin
       in_valid_q <= pkt_in_valid;
       in_ready_q <= pkt_in_ready_q;
     end
@@ -143,8 +160,6 @@ module port_link
     if (!rst_fabric_n) begin
       pkt_out_valid_q <= 1'b0;
       out_held <= 1'b0;
-      pkt_out_sop_q <= 1'b0;
-      pkt_out_data_q <= '0;
     end else if (!run) begin
       pkt_out_valid_q <= 1'b0;
       out_held <= 1'b0;
@@ -153,11 +168,27 @@ module port_link
     end else if (out_load) begin
       pkt_out_valid_q <= 1'b1;
       out_held <= 1'b1;
-      {pkt_out_sop_q, pkt_out_data_q} <= out_read_word;
     end else if (out_held && !out_taken) begin
       pkt_out_valid_q <= 1'b1;
     end else begin
       out_held <= 1'b0;
+    end
+  end
+
+  // Outbound word register
+  clock_gate u_out_word_gate (
+    .clk(clk_fabric),
+    .enable(out_load || !rst_fabric_n),
+    .test_enable(scan_en),
+    .gated_clk(out_word_clk)
+  );
+
+  always_ff @(posedge out_word_clk or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      pkt_out_sop_q <= 1'b0;
+      pkt_out_data_q <= '0;
+    end else begin
+      {pkt_out_sop_q, pkt_out_data_q} <= out_read_word;
     end
   end
 

@@ -30,6 +30,7 @@ module port_state (
   logic [191:0] state_data_q;
   logic [7:0] state_flags_q;
   logic state_valid_q;
+  logic pin_clk;
   logic [191:0] capture_state;
   logic [7:0] capture_flags;
   logic capture_load;
@@ -39,15 +40,29 @@ module port_state (
   logic [63:0] cmd_data_q;
   logic cmd_valid_q;
 
-  // Pin registers
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // Pin registers. The word is used only where state_valid_q is set, so it loads with
+  // the pin's own valid, whose input delay is then timed at the gate's early clock.
+  clock_gate u_pin_gate (
+    .clk(clk_core),
+    .enable(state_valid || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(pin_clk)
+  );
+
+  always_ff @(posedge pin_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state_data_q <= '0;
       state_flags_q <= '0;
-      state_valid_q <= 1'b0;
     end else begin
       state_data_q <= state_data;
       state_flags_q <= state_flags;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      state_valid_q <= 1'b0;
+    end else begin
       state_valid_q <= state_valid;
     end
   end

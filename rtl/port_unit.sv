@@ -137,6 +137,7 @@ module port_unit
   port_link u_link (
     .clk_fabric(clk_fabric),
     .rst_fabric_n(rst_fabric_n),
+    .scan_en(scan_en),
     .pkt_in_data(pkt_in_data),
     .pkt_in_sop(pkt_in_sop),
     .pkt_in_valid(pkt_in_valid),
