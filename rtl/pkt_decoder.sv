@@ -8,6 +8,7 @@ module pkt_decoder
 (
   input  logic clk_core,
   input  logic rst_core_n,
+  input  logic scan_en,
   input  logic run,
 
   // Inbound buffer
@@ -59,6 +60,12 @@ module pkt_decoder
   logic [7:0] mem_last;
   logic [11:0] write_addr;
   logic mem_word;
+  logic word_load;
+  logic header_load;
+  logic word_clk;
+  logic header_clk;
+  logic count_clk;
+  logic mem_clk;
 
   // Word stage
   assign stall = word_valid && !word_sop && dec_state == DEC_MEM_WAIT;
@@ -68,15 +75,30 @@ module pkt_decoder
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       word_valid <= 1'b0;
-      word_sop <= 1'b0;
-      word_data <= '0;
     end else if (!run) begin
       word_valid <= 1'b0;
     end else if (in_pop) begin
       word_valid <= 1'b1;
-      {word_sop, word_data} <= in_word;
     end else if (consume) begin
       word_valid <= 1'b0;
+    end
+  end
+
+  assign word_load = run && in_pop;
+
+  clock_gate u_word_gate (
+    .clk(clk_core),
+    .enable(word_load || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      word_sop <= 1'b0;
+      word_data <= '0;
+    end else begin
+      {word_sop, word_data} <= in_word;
     end
   end
 
@@ -118,20 +140,15 @@ module pkt_decoder
   // Packet state
   assign mem_last = mem_warm ? LEN_WARM_START - 1'b1 : LEN_REFERENCE - 1'b1;
   assign mem_word = consume && !word_sop && dec_state == DEC_MEM_PAYLOAD;
+  assign header_load = consume && word_sop;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       dec_state <= DEC_IDLE;
-      mem_warm <= 1'b0;
-      mem_count <= '0;
-      write_addr <= '0;
     end else if (!run) begin
       dec_state <= DEC_IDLE;
-    end else if (consume && word_sop) begin
+    end else if (header_load) begin
       dec_state <= DEC_IDLE;
-      write_addr <= word_data[11:0];
-      mem_warm <= header_type == IN_WARM_START;
-      mem_count <= '0;
       if (header_good && header_type == IN_CFG_WRITE) begin
         dec_state <= DEC_CFG_PAYLOAD;
       end
@@ -143,10 +160,45 @@ module pkt_decoder
     end else if (dec_state == DEC_MEM_WAIT && mem_grant) begin
       dec_state <= DEC_MEM_PAYLOAD;
     end else if (mem_word) begin
-      mem_count <= mem_count + 1'b1;
       if (mem_count == mem_last) begin
         dec_state <= DEC_IDLE;
       end
+    end
+  end
+
+  // Header argument
+  clock_gate u_header_gate (
+    .clk(clk_core),
+    .enable(header_load || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_addr <= '0;
+      mem_warm <= 1'b0;
+    end else begin
+      write_addr <= word_data[11:0];
+      mem_warm <= header_type == IN_WARM_START;
+    end
+  end
+
+  // Payload counter, cleared by every header
+  clock_gate u_count_gate (
+    .clk(clk_core),
+    .enable(header_load || mem_word || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      mem_count <= '0;
+    end else if (header_load) begin
+      mem_count <= '0;
+    end else begin
+      mem_count <= mem_count + 1'b1;
     end
   end
 
@@ -158,9 +210,6 @@ module pkt_decoder
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       mem_write <= 1'b0;
-      mem_bank <= 1'b0;
-      mem_addr <= '0;
-      mem_data <= '0;
       ref_begin <= 1'b0;
       ref_end <= 1'b0;
       warm_begin <= 1'b0;
@@ -171,11 +220,25 @@ module pkt_decoder
       ref_end <= mem_word && !mem_warm && mem_count == mem_last;
       warm_begin <= mem_word && mem_warm && mem_count == '0;
       warm_end <= mem_word && mem_warm && mem_count == mem_last;
-      if (mem_word) begin
-        mem_bank <= mem_warm ? WARM_BANK : REF_BANK;
-        mem_addr <= mem_count + (mem_warm ? WARM_BASE : REF_BASE);
-        mem_data <= word_data;
-      end
+    end
+  end
+
+  clock_gate u_mem_gate (
+    .clk(clk_core),
+    .enable(mem_word || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(mem_clk)
+  );
+
+  always_ff @(posedge mem_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      mem_bank <= 1'b0;
+      mem_addr <= '0;
+      mem_data <= '0;
+    end else begin
+      mem_bank <= mem_warm ? WARM_BANK : REF_BANK;
+      mem_addr <= mem_count + (mem_warm ? WARM_BASE : REF_BASE);
+      mem_data <= word_data;
     end
   end
 

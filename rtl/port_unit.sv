@@ -201,6 +201,7 @@ module port_unit
   pkt_decoder u_decoder (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
     .run(core_path_run),
     .in_avail(in_avail),
     .in_word(in_read_word),
