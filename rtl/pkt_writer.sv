@@ -52,6 +52,10 @@ module pkt_writer
   logic [63:0] step_command;
   logic [191:0] step_state;
   logic step_clk;
+  logic prep_clk;
+  logic read_clk;
+  logic hold_clk;
+  logic sequence_clk;
   kind_e next_kind;
   kind_e active_kind;
   logic [3:0] next_type;
@@ -113,8 +117,6 @@ module pkt_writer
       step_pending <= 1'b0;
       read_pending <= 1'b0;
       memory_pending <= 1'b0;
-      prep_word <= '0;
-      read_word <= '0;
     end else if (!run) begin
       prep_pending <= 1'b0;
       step_pending <= 1'b0;
@@ -125,12 +127,37 @@ module pkt_writer
       step_pending <= ev_step || (step_pending && !(start && next_kind == KIND_STEP));
       read_pending <= cfg_read || (read_pending && !(start && next_kind == KIND_READ));
       memory_pending <= ev_memory_lost || (memory_pending && !(start && next_kind == KIND_MEMORY));
-      if (ev_prep_done) begin
-        prep_word <= step_count;
-      end
-      if (cfg_read) begin
-        read_word <= read_data;
-      end
+    end
+  end
+
+  // Pending payload words
+  clock_gate u_prep_gate (
+    .clk(clk_core),
+    .enable(run && ev_prep_done || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(prep_clk)
+  );
+
+  always_ff @(posedge prep_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      prep_word <= '0;
+    end else begin
+      prep_word <= step_count;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk(clk_core),
+    .enable(run && cfg_read || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_word <= '0;
+    end else begin
+      read_word <= read_data;
     end
   end
 
@@ -168,26 +195,55 @@ module pkt_writer
     if (!rst_core_n) begin
       active_kind <= KIND_NONE;
       word_index <= '0;
-      sequence_number <= '0;
-      hold_word <= '0;
     end else if (!run) begin
       active_kind <= KIND_NONE;
       word_index <= '0;
-      sequence_number <= '0;
     end else if (start) begin
-      sequence_number <= sequence_number + 1'b1;
       word_index <= '0;
       active_kind <= next_length == 8'd0 ? KIND_NONE : next_kind;
-      case (next_kind)
-        KIND_RESET: hold_word <= {30'd0, reset_fabric, reset_core};
-        KIND_PREP: hold_word <= prep_word;
-        default: hold_word <= read_word;
-      endcase
     end else if (active_kind != KIND_NONE) begin
       word_index <= word_index + 1'b1;
       if (active_kind != KIND_STEP || word_index == 4'(LEN_STEP_STATUS - 1)) begin
         active_kind <= KIND_NONE;
       end
+    end
+  end
+
+  // Sequence number, cleared while the path is blocked
+  clock_gate u_sequence_gate (
+    .clk(clk_core),
+    .enable(!run || start || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sequence_number <= '0;
+    end else if (!run) begin
+      sequence_number <= '0;
+    end else begin
+      sequence_number <= sequence_number + 1'b1;
+    end
+  end
+
+  // Single payload word of the packet being started
+  clock_gate u_hold_gate (
+    .clk(clk_core),
+    .enable(start || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hold_word <= '0;
+    end else begin
+      case (next_kind)
+        KIND_RESET: hold_word <= {30'd0, reset_fabric, reset_core};
+        KIND_PREP: hold_word <= prep_word;
+        default: hold_word <= read_word;
+      endcase
     end
   end
 
