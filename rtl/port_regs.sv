@@ -41,6 +41,9 @@ module port_regs
   logic prep_clk;
   logic step_clk;
   logic qp_iters_clk;
+  logic overrun_clk;
+  logic drop_clk;
+  logic lost_clk;
 
   // CONTROL
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -122,15 +125,48 @@ module port_regs
     end
   end
 
-  // Counters
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // Counters, each clocked only when it counts
+  clock_gate u_overrun_gate (
+    .clk(clk_core),
+    .enable(overrun || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(overrun_clk)
+  );
+
+  always_ff @(posedge overrun_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       overrun_count <= '0;
-      drop_count <= '0;
-      status_lost <= '0;
     end else begin
       overrun_count <= overrun_count + 32'(overrun);
+    end
+  end
+
+  clock_gate u_drop_gate (
+    .clk(clk_core),
+    .enable(drop_count_up != 2'd0 || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      drop_count <= '0;
+    end else begin
       drop_count <= drop_count + 32'(drop_count_up);
+    end
+  end
+
+  clock_gate u_lost_gate (
+    .clk(clk_core),
+    .enable(lost_count_up != 3'd0 || !rst_core_n),
+    .test_enable(scan_en),
+    .gated_clk(lost_clk)
+  );
+
+  always_ff @(posedge lost_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      status_lost <= '0;
+    end else begin
       status_lost <= status_lost + 32'(lost_count_up);
     end
   end
