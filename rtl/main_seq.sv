@@ -8,6 +8,7 @@ module main_seq
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // host and pins
   input  logic        run,
@@ -103,6 +104,47 @@ module main_seq
   logic packet_done;
   assign packet_done = (phase_q == PHASE_PACKET) && !mem_busy && !mem_request;
 
+  // Counter steps, decoded as the state machine below takes them
+  logic step_begin;
+  logic step_failed;
+  logic step_count_clk;
+  logic fail_count_clk;
+
+  assign step_begin = !bist_enter && (engine == ENGINE_WAIT) && (phase_q != PHASE_PACKET)
+                   && !mem_request && run && state_waiting;
+  assign step_failed = !bist_enter && (engine == ENGINE_FEEDBACK) && feedback_done
+                    && (failed || nonfinite_seen);
+
+  clock_gate u_step_count_gate (
+    .clk(clk),
+    .enable(step_begin || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(step_count_clk)
+  );
+
+  always_ff @(posedge step_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_count <= 32'd0;
+    end else begin
+      step_count <= step_count + 32'd1;
+    end
+  end
+
+  clock_gate u_fail_count_gate (
+    .clk(clk),
+    .enable(step_failed || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(fail_count_clk)
+  );
+
+  always_ff @(posedge fail_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_count <= 32'd0;
+    end else begin
+      fail_count <= fail_count + 32'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine <= ENGINE_IDLE;
@@ -129,8 +171,6 @@ module main_seq
       ev_step <= 1'b0;
       step_status <= 3'd0;
       ev_memory_lost <= 1'b0;
-      step_count <= 32'd0;
-      fail_count <= 32'd0;
     end else begin
       model_start <= 1'b0;
       condense_start <= 1'b0;
@@ -259,7 +299,6 @@ module main_seq
               step_latch <= 1'b1;
               feedback_start <= 1'b1;
               step_active <= 1'b1;
-              step_count <= step_count + 32'd1;
             end
           end
 
@@ -269,7 +308,6 @@ module main_seq
               ev_step <= 1'b1;
               if (failed || nonfinite_seen) begin
                 step_status <= 3'b010;
-                fail_count <= fail_count + 32'd1;
                 rollout <= 1'b1;
                 if (run) begin
                   engine <= ENGINE_PREPARE;

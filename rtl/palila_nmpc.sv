@@ -215,6 +215,7 @@ module palila_nmpc
   main_seq u_main (
     .clk(clk_core),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .run(run),
     .bist_en(bist_active),
     .state_waiting(state_waiting),
