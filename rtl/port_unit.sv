@@ -137,6 +137,7 @@ module port_unit
   port_link u_link (
     .clk_fabric(clk_fabric),
     .rst_fabric_n(rst_fabric_n),
+    .scan_en(scan_en),
     .pkt_in_data(pkt_in_data),
     .pkt_in_sop(pkt_in_sop),
     .pkt_in_valid(pkt_in_valid),
@@ -200,6 +201,7 @@ module port_unit
   pkt_decoder u_decoder (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
     .run(core_path_run),
     .in_avail(in_avail),
     .in_word(in_read_word),
