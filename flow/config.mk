@@ -57,9 +57,10 @@ export CTS_CLUSTER_DIAMETER = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1
-# Extraction reads some long routed nets slower than the estimate after the tree
-# (0.24 ns on a turned bank's read path), so the repair keeps a setup margin.
-export SETUP_SLACK_MARGIN = 0.2
+# The timing ECO on the routed layout times it on sign-off's extraction and
+# repairs the last paths there, so the repair on estimates only keeps a margin
+# for the wires that the router adds.
+export SETUP_SLACK_MARGIN = 0.1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/wire_rc.tcl

@@ -36,9 +36,17 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Registers of the stage's clock and reset
+# Clock and reset of the cone's registers
+# The patched RTL clocks them on the QP unit's gated clock, so the spare flops
+# must come from that gate's tree. The reset is the stage registers' own.
+set clock_root ""
+foreach inst [$block getInsts] {
+  if {[string match u_qp.u_gate_unit.* [$inst getName]] && [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set clock_root [$inst getName]
+  }
+}
+if {$clock_root eq ""} { error "no clock gate of the QP unit found" }
 set element [[output_driver [$block findNet "u_qp.u_stage.element\[3\]\[1\]"]] getInst]
-set clock_root [tree_root [[$element findITerm CLK] getNet]]
 set reset_net [[$element findITerm RESET_B] getNet]
 set reset_root [tree_root $reset_net]
 set reset_sources {}

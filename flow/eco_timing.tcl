@@ -15,12 +15,23 @@ read_sdc $::env(ECO_SDC)
 source [file join [file dirname [info script]] routing_layers.tcl]
 source [file join [file dirname [info script]] wire_rc.tcl]
 
-# Sign-off scales one nominal extraction, 1.12 times the capacitance at the slow
-# corner and 0.88 times at the fast one. Each corner therefore reads a copy of
-# the SPEF whose capacitance unit carries its factor.
+# The layout is extracted as sign-off extracts it, by the open extractor with
+# the kit's via resistances, since the router's own extraction read up to
+# 0.2 ns more setup slack than sign-off on the long SRAM read paths into the
+# model datapath. Sign-off then scales the one nominal extraction, 1.12 times
+# the capacitance at the slow corner and 0.88 times at the fast one, so each
+# corner reads a copy of the SPEF whose capacitance unit carries its factor.
+set extract_script [file join [file dirname [info script]] extract_signoff.tcl]
+set ::env(EXTRACT_LEFS) [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+set ::env(EXTRACT_RULES) $platform/IHP_rcx_patterns.rules
+
 proc report_extracted_slack {stem} {
-  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-  write_spef $stem.spef
+  write_def $stem.def
+  set ::env(EXTRACT_DEF) $stem.def
+  set ::env(EXTRACT_SPEF) $stem.spef
+  exec openroad -no_splash -exit $::extract_script > $stem.extract.log 2>@1
+  file delete $stem.def
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set nominal [open $stem.spef]
     set scaled [open ${stem}_$corner.spef w]
@@ -74,11 +85,9 @@ set stem [file rootname $::env(ECO_DB)]
 report_extracted_slack ${stem}_before
 
 # Repair
-# On the routed flow layout, extraction here read up to 0.18 ns more setup slack
-# and 0.04 ns more hold slack than sign-off, and rerouting the repaired nets lost
-# another 0.03 ns, so the repair keeps 0.25 ns and 0.05 ns in hand. A few SRAM
-# read paths stay at about 0.22 ns, which no sizing improves, and there the two
-# agree within 0.01 ns.
+# With sign-off's extraction the worst 400 setup ends read within 0.012 ns of
+# sign-off. The repair keeps 0.2 ns of setup in hand, about release 1.0's
+# margin at sign-off, and 0.05 ns of hold for the rerouted nets.
 remove_fillers
 set cells_before [cell_places]
 # The repair otherwise stops sizing once a step costs more area than the stock
@@ -91,8 +100,8 @@ global_route -start_incremental
 # drive 1 came out at 325 fF against sign-off's limit of 300 fF. Slew and
 # capacitance are repaired here again at sign-off's extraction.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.25 -skip_placing_again
-repair_timing -hold -hold_margin 0.05 -hold_missed_only -setup_margin 0.25 -skip_placing_again
+repair_timing -setup -setup_margin 0.2 -skip_placing_again
+repair_timing -hold -hold_margin 0.05 -hold_missed_only -setup_margin 0.2 -skip_placing_again
 
 # Legalize new, resized and moved cells
 set repaired [cell_places]

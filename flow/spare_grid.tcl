@@ -215,12 +215,14 @@ for {set column 0} {$core_left + ($column + 0.5) * $grid_pitch * $micron < [$cor
       incr grid_cells
     }
 
-    # The flop's own gate, so that the flop clocks whatever the unit gates do
+    # The flop's own gate, so that the flop clocks whatever the unit gates do.
+    # Its enable is tied off, so the flop is stopped in functional mode and still
+    # shifts under scan_en. A change that uses the flop ties it on in metal.
     set slots [lassign $slots slot_x slot_y]
     set gate [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] ${prefix}_clock_gate]
     spare_place $gate $slot_x $slot_y
     [$gate findITerm CLK] connect $core_clock
-    [$gate findITerm GATE] connect [spare_tie $prefix high $slot_x $slot_y]
+    [$gate findITerm GATE] connect [spare_tie $prefix low $slot_x $slot_y]
     [$gate findITerm SCE] connect $scan_enable
     set gated [odb::dbNet_create $block ${prefix}_clock]
     [$gate findITerm GCLK] connect $gated
@@ -324,23 +326,26 @@ foreach {master_name count} $central {
   }
 }
 
-# Spare flops on the projection stage's gated clock, where the cone's
-# registers run. The tree then builds their leaves with the rest of the stage,
-# and flow/spare_clock.tcl takes those leaves nearer the gate. They are of
-# drive 2, because a cone register drives up to 11 bound gates.
-set element [$block findNet "u_qp.u_stage.element\[3\]\[1\]"]
-set stage_clock ""
-foreach iterm [$element getITerms] {
-  if {[$iterm isOutputSignal]} { set stage_clock [[[$iterm getInst] findITerm CLK] getNet] }
+# Spare flops on the QP unit's gated clock, which clocks the cone's registers
+# in the patched RTL. The clock is taken from the unit's gate, not from a stage
+# register, since a stage register may run behind a gate of its own. The tree
+# then builds their leaves with the rest of the unit, and flow/spare_clock.tcl
+# takes those leaves nearer the gate. They are of drive 2, because a cone
+# register drives up to 11 bound gates.
+set unit_clock ""
+foreach inst [$block getInsts] {
+  if {[string match u_qp.u_gate_unit.* [$inst getName]] && [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set unit_clock [[$inst findITerm GCLK] getNet]
+  }
 }
-if {$stage_clock eq "" || $stage_clock eq "NULL"} { error "no clock found on the projection stage's element registers" }
+if {$unit_clock eq "" || $unit_clock eq "NULL"} { error "no clock gate of the QP unit found" }
 for {set number 0} {$number < $spare_flops} {incr number} {
   set slots [lassign $slots x y]
-  spare_flop $prefix ${prefix}_flop_$number $x $y $stage_clock sg13g2_sdfrbpq_2
+  spare_flop $prefix ${prefix}_flop_$number $x $y $unit_clock sg13g2_sdfrbpq_2
   incr group_cells
 }
 puts [format "spare cells revision B: %d over the bound registers at %.1f %.1f um, flops on %s" \
-  $group_cells [expr {$centre_x / $micron}] [expr {$centre_y / $micron}] [$stage_clock getName]]
+  $group_cells [expr {$centre_x / $micron}] [expr {$centre_y / $micron}] [$unit_clock getName]]
 
 set ties 0
 foreach inst [$block getInsts] {
