@@ -142,7 +142,7 @@ final-def: $(FLOW_BUILD)/palila_nmpc.final.def
 # Timing ECO on the routed layout, the last layout stage before the hand-off views
 FLOW_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/palila_nmpc/eco
 FLOW_ECO_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/palila_nmpc/eco
-ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_timing.tcl wire_rc.tcl routing_layers.tcl)
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_timing.tcl extract_signoff.tcl wire_rc.tcl routing_layers.tcl)
 
 .PHONY: eco
 
