@@ -3,9 +3,12 @@
 // and sticky bits. Stage 2 adds or subtracts and counts leading zeros, and stage 3 normalizes,
 // rounds to nearest even and packs. Infinities, NaN and zero operands are decided in stage 1
 // and ride beside the datapath to the output.
-module fp_add (
+module fp_add #(
+  parameter bit STAGE_GATES = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [31:0] x,
   input  logic [31:0] y,
@@ -110,8 +113,51 @@ module fp_add (
 
   assign sticky = |(align_in & lost_mask);
 
+  // Stage clocks
+  // The lanes set STAGE_GATES and clock each stage's data registers through a gate enabled by
+  // that stage's valid, with no hold mux behind it. Other instances already run on a gated
+  // clock, keep the plain enables and leave scan_en open.
+  logic valid_1;
+  logic valid_2;
+  logic stage_1_clk;
+  logic stage_2_clk;
+  logic stage_3_clk;
+  logic load_1;
+  logic load_2;
+  logic load_3;
+
+  if (STAGE_GATES) begin : g_stage_gates
+    clock_gate u_gate_stage_1 (
+      .clk(clk),
+      .enable(in_valid),
+      .test_enable(scan_en),
+      .gated_clk(stage_1_clk)
+    );
+
+    clock_gate u_gate_stage_2 (
+      .clk(clk),
+      .enable(valid_1),
+      .test_enable(scan_en),
+      .gated_clk(stage_2_clk)
+    );
+
+    clock_gate u_gate_stage_3 (
+      .clk(clk),
+      .enable(valid_2),
+      .test_enable(scan_en),
+      .gated_clk(stage_3_clk)
+    );
+  end else begin : g_stage_clocks
+    assign stage_1_clk = clk;
+    assign stage_2_clk = clk;
+    assign stage_3_clk = clk;
+  end
+
+  assign load_1 = STAGE_GATES || in_valid;
+  assign load_2 = STAGE_GATES || valid_1;
+  assign load_3 = STAGE_GATES || valid_2;
+
   // Stage 1 registers
-  logic        valid_1;
   logic [22:0] large_frac_1;
   logic [7:0]  large_exp_1;
   logic        large_sign_1;
@@ -132,8 +178,8 @@ module fp_add (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
+  always_ff @(posedge stage_1_clk) begin
+    if (load_1) begin
       large_frac_1 <= large_frac;
       large_exp_1 <= large_exp;
       large_sign_1 <= large_sign;
@@ -195,7 +241,6 @@ module fp_add (
   assign magnitude_zero = (magnitude == 28'd0);
 
   // Stage 2 registers
-  logic        valid_2;
   logic [27:0] magnitude_2;
   logic [4:0]  leading_2;
   logic        magnitude_zero_2;
@@ -214,8 +259,8 @@ module fp_add (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_1) begin
+  always_ff @(posedge stage_2_clk) begin
+    if (load_2) begin
       magnitude_2 <= magnitude;
       leading_2 <= leading;
       magnitude_zero_2 <= magnitude_zero;
@@ -274,8 +319,8 @@ module fp_add (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_2) begin
+  always_ff @(posedge stage_3_clk) begin
+    if (load_3) begin
       s <= result;
     end
   end

@@ -3,9 +3,12 @@
 // with five levels of carry-save adders to a sum and a carry row. Stage 2 adds the two rows
 // and keeps the upper half with a sticky bit, and stage 3 normalizes, rounds to nearest even
 // at unbounded exponent and packs. Special operands are decided in stage 1.
-module fp_mul (
+module fp_mul #(
+  parameter bit STAGE_GATES = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [31:0] a,
   input  logic [31:0] b,
@@ -147,8 +150,51 @@ module fp_mul (
     {level_5[1], level_5[0]} = compress(level_4[0], level_4[1], level_4[2]);
   end
 
+  // Stage clocks
+  // The lanes set STAGE_GATES and clock each stage's data registers through a gate enabled by
+  // that stage's valid, with no hold mux behind it. Other instances already run on a gated
+  // clock, keep the plain enables and leave scan_en open.
+  logic valid_1;
+  logic valid_2;
+  logic stage_1_clk;
+  logic stage_2_clk;
+  logic stage_3_clk;
+  logic load_1;
+  logic load_2;
+  logic load_3;
+
+  if (STAGE_GATES) begin : g_stage_gates
+    clock_gate u_gate_stage_1 (
+      .clk(clk),
+      .enable(in_valid),
+      .test_enable(scan_en),
+      .gated_clk(stage_1_clk)
+    );
+
+    clock_gate u_gate_stage_2 (
+      .clk(clk),
+      .enable(valid_1),
+      .test_enable(scan_en),
+      .gated_clk(stage_2_clk)
+    );
+
+    clock_gate u_gate_stage_3 (
+      .clk(clk),
+      .enable(valid_2),
+      .test_enable(scan_en),
+      .gated_clk(stage_3_clk)
+    );
+  end else begin : g_stage_clocks
+    assign stage_1_clk = clk;
+    assign stage_2_clk = clk;
+    assign stage_3_clk = clk;
+  end
+
+  assign load_1 = STAGE_GATES || in_valid;
+  assign load_2 = STAGE_GATES || valid_1;
+  assign load_3 = STAGE_GATES || valid_2;
+
   // Stage 1 registers
-  logic        valid_1;
   logic [47:0] sum_row_1;
   logic [47:0] carry_row_1;
   logic signed [9:0] exponent_1;
@@ -165,8 +211,8 @@ module fp_mul (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
+  always_ff @(posedge stage_1_clk) begin
+    if (load_1) begin
       sum_row_1 <= level_5[0];
       carry_row_1 <= level_5[1];
       exponent_1 <= exponent;
@@ -185,7 +231,6 @@ module fp_mul (
   assign low_sticky = (product[21:0] != 22'd0);
 
   // Stage 2 registers
-  logic        valid_2;
   logic [25:0] upper_2;
   logic        low_sticky_2;
   logic signed [9:0] exponent_2;
@@ -202,8 +247,8 @@ module fp_mul (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_1) begin
+  always_ff @(posedge stage_2_clk) begin
+    if (load_2) begin
       upper_2 <= product[47:22];
       low_sticky_2 <= low_sticky;
       exponent_2 <= exponent_1;
@@ -259,8 +304,8 @@ module fp_mul (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_2) begin
+  always_ff @(posedge stage_3_clk) begin
+    if (load_3) begin
       p <= result;
     end
   end

@@ -257,9 +257,12 @@ module nmpc_lane
   logic        product_valid;
   logic [31:0] product;
 
-  fp_mul u_mul (
+  fp_mul #(
+    .STAGE_GATES(1'b1)
+  ) u_mul (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(multiply),
     .a(multiplier_a),
     .b(multiplier_b),
@@ -321,9 +324,12 @@ module nmpc_lane
 
   assign addend = mul_3_first ? FP_NEG_ZERO : sum;
 
-  fp_add u_add (
+  fp_add #(
+    .STAGE_GATES(1'b1)
+  ) u_add (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(product_valid),
     .x(product),
     .y(addend),
