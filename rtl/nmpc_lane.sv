@@ -241,8 +241,51 @@ module nmpc_lane
 
   always_ff @(posedge u2_clk) begin
     u2 <= fetch;
+  end
+
+  // Each operand register loads only for a micro-op that reads it. The broadcast operand is
+  // also the data of a LOAD, so its register loads for LOAD as well.
+  logic operand_enable;
+  logic read_a_enable;
+  logic read_b_enable;
+  logic operand_clk;
+  logic read_a_clk;
+  logic read_b_clk;
+
+  assign operand_enable = u1_valid && (u1.load || fetch.a_operand);
+  assign read_a_enable = u1_valid && !u1.load && fetch.a_register;
+  assign read_b_enable = u1_valid && !u1.load && fetch.b_register;
+
+  clock_gate u_gate_operand (
+    .clk(clk),
+    .enable(operand_enable),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  clock_gate u_gate_read_a (
+    .clk(clk),
+    .enable(read_a_enable),
+    .test_enable(scan_en),
+    .gated_clk(read_a_clk)
+  );
+
+  clock_gate u_gate_read_b (
+    .clk(clk),
+    .enable(read_b_enable),
+    .test_enable(scan_en),
+    .gated_clk(read_b_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     u2_operand <= operand;
+  end
+
+  always_ff @(posedge read_a_clk) begin
     u2_read_a <= read_a;
+  end
+
+  always_ff @(posedge read_b_clk) begin
     u2_read_b <= read_b;
   end
 
