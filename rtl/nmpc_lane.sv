@@ -42,10 +42,13 @@ module nmpc_lane
     logic       wr_rf;
     logic [3:0] wd;
     logic       wr_bank;
-    logic [8:0] bank_waddr;
     logic       to_hub;
-    logic [9:0] tag;
   } finish_t;
+
+  typedef struct packed {
+    logic [8:0] bank_waddr;
+    logic [9:0] tag;
+  } destination_t;
 
   typedef struct packed {
     logic       load;
@@ -132,9 +135,7 @@ module nmpc_lane
   assign issue.finish.wr_rf = uop.wr_rf;
   assign issue.finish.wd = uop.wd;
   assign issue.finish.wr_bank = uop.wr_bank;
-  assign issue.finish.bank_waddr = uop.bank_waddr;
   assign issue.finish.to_hub = uop.to_hub;
-  assign issue.finish.tag = uop.tag;
 
   clock_gate u_gate_u0 (
     .clk(clk),
@@ -195,6 +196,7 @@ module nmpc_lane
   logic [31:0]         read_a;
   logic [31:0]         read_b;
   finish_t             add_3;
+  destination_t        add_3_destination;
 
   assign read_select_a = RF_WORDS'(1) << u1.ra;
   assign read_select_b = RF_WORDS'(1) << u1.rb;
@@ -420,6 +422,52 @@ module nmpc_lane
     add_3 <= add_2;
   end
 
+  // Destinations of finished sums
+  // The bank write address and the hub tag are read at the result register alone, and only for
+  // the last term of a sum that is stored or sent to the hub. They ride beside the stages in
+  // registers of their own, clocked for such a term only.
+  localparam int STAGES = 9;
+
+  function automatic logic needs_destination(input finish_t finish);
+    return finish.last && (finish.to_hub || finish.wr_bank);
+  endfunction
+
+  logic [STAGES-1:0] destination_load;
+  destination_t      destination [STAGES + 1];
+
+  assign destination_load[0] = u0_take && needs_destination(issue.finish);
+  assign destination_load[1] = u0_valid && needs_destination(u0.finish);
+  assign destination_load[2] = u1_valid && needs_destination(u1.finish);
+  assign destination_load[3] = multiply && needs_destination(u2.finish);
+  assign destination_load[4] = mul_1_valid && needs_destination(mul_1);
+  assign destination_load[5] = mul_2_valid && needs_destination(mul_2);
+  assign destination_load[6] = mul_3_valid && needs_destination(mul_3);
+  assign destination_load[7] = add_1_valid && needs_destination(add_1);
+  assign destination_load[8] = add_2_valid && needs_destination(add_2);
+
+  assign destination[0].bank_waddr = uop.bank_waddr;
+  assign destination[0].tag = uop.tag;
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_destination
+    logic         stage_clk;
+    destination_t held;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(destination_load[stage]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      held <= destination[stage];
+    end
+
+    assign destination[stage + 1] = held;
+  end
+
+  assign add_3_destination = destination[STAGES];
+
   // Bank ports
   // Reads are issued from the column register, one cycle ahead of U0. Writes of finished sums
   // leave from the result register, so a read and a write meet on one bank only when the read
@@ -432,22 +480,22 @@ module nmpc_lane
   assign early_read = u0_take && (uop.op != OP_LOAD) && (uop.b_sel == B_BANK);
   assign read_south = uop.bank_raddr[8];
   assign bank_store = add_3_valid && add_3.last && add_3.wr_bank;
-  assign store_south = add_3.bank_waddr[8];
+  assign store_south = add_3_destination.bank_waddr[8];
 
   assign north_request = (early_read && !read_south) || (bank_store && !store_south);
   assign north_write = bank_store && !store_south;
-  assign north_address = (bank_store && !store_south) ? add_3.bank_waddr[7:0] : uop.bank_raddr[7:0];
+  assign north_address = (bank_store && !store_south) ? add_3_destination.bank_waddr[7:0] : uop.bank_raddr[7:0];
   assign north_write_data = sum;
 
   assign south_request = (early_read && read_south) || (bank_store && store_south);
   assign south_write = bank_store && store_south;
-  assign south_address = (bank_store && store_south) ? add_3.bank_waddr[7:0] : uop.bank_raddr[7:0];
+  assign south_address = (bank_store && store_south) ? add_3_destination.bank_waddr[7:0] : uop.bank_raddr[7:0];
   assign south_write_data = sum;
 
   // Finished sums
   assign result_valid = add_3_valid && add_3.last && add_3.to_hub;
   assign result_data = sum;
-  assign result_tag = add_3.tag;
+  assign result_tag = add_3_destination.tag;
 
   // Non-finite finished sums fail the step
   always_ff @(posedge clk or negedge rst_n) begin
