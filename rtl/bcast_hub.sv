@@ -96,17 +96,46 @@ module bcast_hub
   end
 
   // Column registers
+  // A held micro-op is split by when the lane reads its fields. The bank read address is read
+  // only for an operation with a bank operand, and the bank write address and tag only at the
+  // last term of a sum that is stored or sent to the hub, so each has a gate of its own.
+  typedef struct packed {
+    lane_op_e         op;
+    logic [LANES-1:0] mask;
+    logic             first;
+    logic             last;
+    a_sel_e           a_sel;
+    b_sel_e           b_sel;
+    logic [3:0]       ra;
+    logic [3:0]       rb;
+    logic             wr_rf;
+    logic [3:0]       wd;
+    logic             wr_bank;
+    logic             to_hub;
+  } held_control_t;
+
+  logic        bank_read;
+  logic        destination;
   logic        column_valid [COLUMNS];
   lane_uop_t   column_uop [COLUMNS];
   logic [31:0] column_operand [COLUMNS];
 
+  assign bank_read = (hub_uop.b_sel == B_BANK);
+  assign destination = hub_uop.last && (hub_uop.to_hub || hub_uop.wr_bank);
+
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-    logic        take;
-    logic        valid;
-    logic        uop_clk;
-    logic        operand_clk;
-    lane_uop_t   held_uop;
-    logic [31:0] held_operand;
+    logic          take;
+    logic          valid;
+    logic          uop_clk;
+    logic          bank_read_clk;
+    logic          destination_clk;
+    logic          operand_clk;
+    held_control_t held_control;
+    logic [8:0]    held_bank_raddr;
+    logic [8:0]    held_bank_waddr;
+    logic [9:0]    held_tag;
+    lane_uop_t     held_uop;
+    logic [31:0]   held_operand;
 
     assign take = hub_valid && ((hub_uop.mask & column_lanes(column)) != '0);
 
@@ -125,8 +154,60 @@ module bcast_hub
       .gated_clk(uop_clk)
     );
 
+    clock_gate u_gate_bank_read (
+      .clk(clk),
+      .enable(take && bank_read),
+      .test_enable(scan_en),
+      .gated_clk(bank_read_clk)
+    );
+
+    clock_gate u_gate_destination (
+      .clk(clk),
+      .enable(take && destination),
+      .test_enable(scan_en),
+      .gated_clk(destination_clk)
+    );
+
     always_ff @(posedge uop_clk) begin
-      held_uop <= hub_uop;
+      held_control.op <= hub_uop.op;
+      held_control.mask <= hub_uop.mask;
+      held_control.first <= hub_uop.first;
+      held_control.last <= hub_uop.last;
+      held_control.a_sel <= hub_uop.a_sel;
+      held_control.b_sel <= hub_uop.b_sel;
+      held_control.ra <= hub_uop.ra;
+      held_control.rb <= hub_uop.rb;
+      held_control.wr_rf <= hub_uop.wr_rf;
+      held_control.wd <= hub_uop.wd;
+      held_control.wr_bank <= hub_uop.wr_bank;
+      held_control.to_hub <= hub_uop.to_hub;
+    end
+
+    always_ff @(posedge bank_read_clk) begin
+      held_bank_raddr <= hub_uop.bank_raddr;
+    end
+
+    always_ff @(posedge destination_clk) begin
+      held_bank_waddr <= hub_uop.bank_waddr;
+      held_tag <= hub_uop.tag;
+    end
+
+    always_comb begin
+      held_uop.op = held_control.op;
+      held_uop.mask = held_control.mask;
+      held_uop.first = held_control.first;
+      held_uop.last = held_control.last;
+      held_uop.a_sel = held_control.a_sel;
+      held_uop.b_sel = held_control.b_sel;
+      held_uop.ra = held_control.ra;
+      held_uop.rb = held_control.rb;
+      held_uop.bank_raddr = held_bank_raddr;
+      held_uop.wr_rf = held_control.wr_rf;
+      held_uop.wd = held_control.wd;
+      held_uop.wr_bank = held_control.wr_bank;
+      held_uop.bank_waddr = held_bank_waddr;
+      held_uop.to_hub = held_control.to_hub;
+      held_uop.tag = held_tag;
     end
 
     // The select register changes only in a cycle after a load, so the column copy follows it then.
