@@ -39,11 +39,90 @@ module bcast_hub
     end
   endfunction
 
+  // Parts of a held micro-op
+  // The hub register and each column register keep a micro-op in four parts, each on a gate of
+  // its own, because the lane reads some fields for few operations only: the register file
+  // indices for a MAC that reads the register file, the bank read address for a bank operand,
+  // and the bank write address and tag at the last term of a sum that is stored or sent here.
+  typedef struct packed {
+    lane_op_e         op;
+    logic [LANES-1:0] mask;
+    logic             first;
+    logic             last;
+    a_sel_e           a_sel;
+    b_sel_e           b_sel;
+    logic             wr_rf;
+    logic [3:0]       wd;
+    logic             wr_bank;
+    logic             to_hub;
+  } control_t;
+
+  typedef struct packed {
+    logic [3:0] ra;
+    logic [3:0] rb;
+  } reads_t;
+
+  typedef struct packed {
+    logic [8:0] bank_waddr;
+    logic [9:0] tag;
+  } destination_t;
+
+  function automatic logic reads_register(input lane_uop_t value);
+    return (value.op != OP_LOAD) && ((value.a_sel == A_RF) || (value.b_sel == B_RF));
+  endfunction
+
+  function automatic logic reads_bank(input lane_uop_t value);
+    return (value.b_sel == B_BANK);
+  endfunction
+
+  function automatic logic needs_destination(input lane_uop_t value);
+    return value.last && (value.to_hub || value.wr_bank);
+  endfunction
+
+  function automatic control_t control_of(input lane_uop_t value);
+    control_of.op = value.op;
+    control_of.mask = value.mask;
+    control_of.first = value.first;
+    control_of.last = value.last;
+    control_of.a_sel = value.a_sel;
+    control_of.b_sel = value.b_sel;
+    control_of.wr_rf = value.wr_rf;
+    control_of.wd = value.wd;
+    control_of.wr_bank = value.wr_bank;
+    control_of.to_hub = value.to_hub;
+  endfunction
+
+  function automatic lane_uop_t whole_uop(input control_t control, input reads_t reads,
+                                          input logic [8:0] bank_raddr, input destination_t destination);
+    whole_uop.op = control.op;
+    whole_uop.mask = control.mask;
+    whole_uop.first = control.first;
+    whole_uop.last = control.last;
+    whole_uop.a_sel = control.a_sel;
+    whole_uop.b_sel = control.b_sel;
+    whole_uop.ra = reads.ra;
+    whole_uop.rb = reads.rb;
+    whole_uop.bank_raddr = bank_raddr;
+    whole_uop.wr_rf = control.wr_rf;
+    whole_uop.wd = control.wd;
+    whole_uop.wr_bank = control.wr_bank;
+    whole_uop.bank_waddr = destination.bank_waddr;
+    whole_uop.to_hub = control.to_hub;
+    whole_uop.tag = destination.tag;
+  endfunction
+
   // Micro-operation register
-  logic      hub_take;
-  logic      hub_valid;
-  logic      hub_clk;
-  lane_uop_t hub_uop;
+  logic         hub_take;
+  logic         hub_valid;
+  logic         hub_clk;
+  logic         hub_reads_clk;
+  logic         hub_bank_read_clk;
+  logic         hub_destination_clk;
+  control_t     hub_control;
+  reads_t       hub_reads;
+  logic [8:0]   hub_bank_raddr;
+  destination_t hub_destination;
+  lane_uop_t    hub_uop;
 
   assign hub_take = uop_valid && ((uop.op == OP_MAC) || (uop.op == OP_LOAD));
 
@@ -62,9 +141,44 @@ module bcast_hub
     .gated_clk(hub_clk)
   );
 
+  clock_gate u_gate_reads (
+    .clk(clk),
+    .enable(hub_take && reads_register(uop)),
+    .test_enable(scan_en),
+    .gated_clk(hub_reads_clk)
+  );
+
+  clock_gate u_gate_bank_read (
+    .clk(clk),
+    .enable(hub_take && reads_bank(uop)),
+    .test_enable(scan_en),
+    .gated_clk(hub_bank_read_clk)
+  );
+
+  clock_gate u_gate_destination (
+    .clk(clk),
+    .enable(hub_take && needs_destination(uop)),
+    .test_enable(scan_en),
+    .gated_clk(hub_destination_clk)
+  );
+
   always_ff @(posedge hub_clk) begin
-    hub_uop <= uop;
+    hub_control <= control_of(uop);
   end
+
+  always_ff @(posedge hub_reads_clk) begin
+    hub_reads <= {uop.ra, uop.rb};
+  end
+
+  always_ff @(posedge hub_bank_read_clk) begin
+    hub_bank_raddr <= uop.bank_raddr;
+  end
+
+  always_ff @(posedge hub_destination_clk) begin
+    hub_destination <= {uop.bank_waddr, uop.tag};
+  end
+
+  assign hub_uop = whole_uop(hub_control, hub_reads, hub_bank_raddr, hub_destination);
 
   // Select register
   logic        select_load;
@@ -96,46 +210,24 @@ module bcast_hub
   end
 
   // Column registers
-  // A held micro-op is split by when the lane reads its fields. The bank read address is read
-  // only for an operation with a bank operand, and the bank write address and tag only at the
-  // last term of a sum that is stored or sent to the hub, so each has a gate of its own.
-  typedef struct packed {
-    lane_op_e         op;
-    logic [LANES-1:0] mask;
-    logic             first;
-    logic             last;
-    a_sel_e           a_sel;
-    b_sel_e           b_sel;
-    logic [3:0]       ra;
-    logic [3:0]       rb;
-    logic             wr_rf;
-    logic [3:0]       wd;
-    logic             wr_bank;
-    logic             to_hub;
-  } held_control_t;
-
-  logic        bank_read;
-  logic        destination;
   logic        column_valid [COLUMNS];
   lane_uop_t   column_uop [COLUMNS];
   logic [31:0] column_operand [COLUMNS];
 
-  assign bank_read = (hub_uop.b_sel == B_BANK);
-  assign destination = hub_uop.last && (hub_uop.to_hub || hub_uop.wr_bank);
-
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-    logic          take;
-    logic          valid;
-    logic          uop_clk;
-    logic          bank_read_clk;
-    logic          destination_clk;
-    logic          operand_clk;
-    held_control_t held_control;
-    logic [8:0]    held_bank_raddr;
-    logic [8:0]    held_bank_waddr;
-    logic [9:0]    held_tag;
-    lane_uop_t     held_uop;
-    logic [31:0]   held_operand;
+    logic         take;
+    logic         valid;
+    logic         uop_clk;
+    logic         reads_clk;
+    logic         bank_read_clk;
+    logic         destination_clk;
+    logic         operand_clk;
+    control_t     held_control;
+    reads_t       held_reads;
+    logic [8:0]   held_bank_raddr;
+    destination_t held_destination;
+    lane_uop_t    held_uop;
+    logic [31:0]  held_operand;
 
     assign take = hub_valid && ((hub_uop.mask & column_lanes(column)) != '0);
 
@@ -154,61 +246,44 @@ module bcast_hub
       .gated_clk(uop_clk)
     );
 
+    clock_gate u_gate_reads (
+      .clk(clk),
+      .enable(take && reads_register(hub_uop)),
+      .test_enable(scan_en),
+      .gated_clk(reads_clk)
+    );
+
     clock_gate u_gate_bank_read (
       .clk(clk),
-      .enable(take && bank_read),
+      .enable(take && reads_bank(hub_uop)),
       .test_enable(scan_en),
       .gated_clk(bank_read_clk)
     );
 
     clock_gate u_gate_destination (
       .clk(clk),
-      .enable(take && destination),
+      .enable(take && needs_destination(hub_uop)),
       .test_enable(scan_en),
       .gated_clk(destination_clk)
     );
 
     always_ff @(posedge uop_clk) begin
-      held_control.op <= hub_uop.op;
-      held_control.mask <= hub_uop.mask;
-      held_control.first <= hub_uop.first;
-      held_control.last <= hub_uop.last;
-      held_control.a_sel <= hub_uop.a_sel;
-      held_control.b_sel <= hub_uop.b_sel;
-      held_control.ra <= hub_uop.ra;
-      held_control.rb <= hub_uop.rb;
-      held_control.wr_rf <= hub_uop.wr_rf;
-      held_control.wd <= hub_uop.wd;
-      held_control.wr_bank <= hub_uop.wr_bank;
-      held_control.to_hub <= hub_uop.to_hub;
+      held_control <= hub_control;
+    end
+
+    always_ff @(posedge reads_clk) begin
+      held_reads <= hub_reads;
     end
 
     always_ff @(posedge bank_read_clk) begin
-      held_bank_raddr <= hub_uop.bank_raddr;
+      held_bank_raddr <= hub_bank_raddr;
     end
 
     always_ff @(posedge destination_clk) begin
-      held_bank_waddr <= hub_uop.bank_waddr;
-      held_tag <= hub_uop.tag;
+      held_destination <= hub_destination;
     end
 
-    always_comb begin
-      held_uop.op = held_control.op;
-      held_uop.mask = held_control.mask;
-      held_uop.first = held_control.first;
-      held_uop.last = held_control.last;
-      held_uop.a_sel = held_control.a_sel;
-      held_uop.b_sel = held_control.b_sel;
-      held_uop.ra = held_control.ra;
-      held_uop.rb = held_control.rb;
-      held_uop.bank_raddr = held_bank_raddr;
-      held_uop.wr_rf = held_control.wr_rf;
-      held_uop.wd = held_control.wd;
-      held_uop.wr_bank = held_control.wr_bank;
-      held_uop.bank_waddr = held_bank_waddr;
-      held_uop.to_hub = held_control.to_hub;
-      held_uop.tag = held_tag;
-    end
+    assign held_uop = whole_uop(held_control, held_reads, held_bank_raddr, held_destination);
 
     // The select register changes only in a cycle after a load, so the column copy follows it then.
     clock_gate u_gate_operand (
