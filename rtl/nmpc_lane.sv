@@ -55,10 +55,13 @@ module nmpc_lane
     logic       first;
     a_sel_e     a_sel;
     b_sel_e     b_sel;
-    logic [3:0] ra;
-    logic [3:0] rb;
     finish_t    finish;
   } issue_t;
+
+  typedef struct packed {
+    logic [3:0] ra;
+    logic [3:0] rb;
+  } reads_t;
 
   typedef struct packed {
     logic                load;
@@ -129,8 +132,6 @@ module nmpc_lane
   assign issue.first = uop.first;
   assign issue.a_sel = uop.a_sel;
   assign issue.b_sel = uop.b_sel;
-  assign issue.ra = uop.ra;
-  assign issue.rb = uop.rb;
   assign issue.finish.last = uop.last;
   assign issue.finish.wr_rf = uop.wr_rf;
   assign issue.finish.wd = uop.wd;
@@ -147,6 +148,36 @@ module nmpc_lane
   always_ff @(posedge u0_clk) begin
     u0 <= issue;
     u0_bank_south <= uop.bank_raddr[8];
+  end
+
+  // Register file indices
+  // They are read at U1 and matter only for a MAC that takes an operand from the register file,
+  // so they ride through U0 and U1 on gates of their own.
+  reads_t u0_reads;
+  reads_t u1_reads;
+  logic   u0_reads_clk;
+  logic   u1_reads_clk;
+
+  clock_gate u_gate_u0_reads (
+    .clk(clk),
+    .enable(u0_take && (uop.op != OP_LOAD) && ((uop.a_sel == A_RF) || (uop.b_sel == B_RF))),
+    .test_enable(scan_en),
+    .gated_clk(u0_reads_clk)
+  );
+
+  clock_gate u_gate_u1_reads (
+    .clk(clk),
+    .enable(u0_valid && !u0.load && ((u0.a_sel == A_RF) || (u0.b_sel == B_RF))),
+    .test_enable(scan_en),
+    .gated_clk(u1_reads_clk)
+  );
+
+  always_ff @(posedge u0_reads_clk) begin
+    u0_reads <= {uop.ra, uop.rb};
+  end
+
+  always_ff @(posedge u1_reads_clk) begin
+    u1_reads <= u0_reads;
   end
 
   // U1
@@ -198,8 +229,8 @@ module nmpc_lane
   finish_t             add_3;
   destination_t        add_3_destination;
 
-  assign read_select_a = RF_WORDS'(1) << u1.ra;
-  assign read_select_b = RF_WORDS'(1) << u1.rb;
+  assign read_select_a = RF_WORDS'(1) << u1_reads.ra;
+  assign read_select_b = RF_WORDS'(1) << u1_reads.rb;
   assign load_enable = u2_valid && u2.load;
   assign sum_enable = add_3_valid && add_3.last && add_3.wr_rf;
 
