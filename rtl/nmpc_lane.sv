@@ -42,20 +42,26 @@ module nmpc_lane
     logic       wr_rf;
     logic [3:0] wd;
     logic       wr_bank;
-    logic [8:0] bank_waddr;
     logic       to_hub;
-    logic [9:0] tag;
   } finish_t;
+
+  typedef struct packed {
+    logic [8:0] bank_waddr;
+    logic [9:0] tag;
+  } destination_t;
 
   typedef struct packed {
     logic       load;
     logic       first;
     a_sel_e     a_sel;
     b_sel_e     b_sel;
-    logic [3:0] ra;
-    logic [3:0] rb;
     finish_t    finish;
   } issue_t;
+
+  typedef struct packed {
+    logic [3:0] ra;
+    logic [3:0] rb;
+  } reads_t;
 
   typedef struct packed {
     logic                load;
@@ -126,15 +132,11 @@ module nmpc_lane
   assign issue.first = uop.first;
   assign issue.a_sel = uop.a_sel;
   assign issue.b_sel = uop.b_sel;
-  assign issue.ra = uop.ra;
-  assign issue.rb = uop.rb;
   assign issue.finish.last = uop.last;
   assign issue.finish.wr_rf = uop.wr_rf;
   assign issue.finish.wd = uop.wd;
   assign issue.finish.wr_bank = uop.wr_bank;
-  assign issue.finish.bank_waddr = uop.bank_waddr;
   assign issue.finish.to_hub = uop.to_hub;
-  assign issue.finish.tag = uop.tag;
 
   clock_gate u_gate_u0 (
     .clk(clk),
@@ -146,6 +148,36 @@ module nmpc_lane
   always_ff @(posedge u0_clk) begin
     u0 <= issue;
     u0_bank_south <= uop.bank_raddr[8];
+  end
+
+  // Register file indices
+  // They are read at U1 and matter only for a MAC that takes an operand from the register file,
+  // so they ride through U0 and U1 on gates of their own.
+  reads_t u0_reads;
+  reads_t u1_reads;
+  logic   u0_reads_clk;
+  logic   u1_reads_clk;
+
+  clock_gate u_gate_u0_reads (
+    .clk(clk),
+    .enable(u0_take && (uop.op != OP_LOAD) && ((uop.a_sel == A_RF) || (uop.b_sel == B_RF))),
+    .test_enable(scan_en),
+    .gated_clk(u0_reads_clk)
+  );
+
+  clock_gate u_gate_u1_reads (
+    .clk(clk),
+    .enable(u0_valid && !u0.load && ((u0.a_sel == A_RF) || (u0.b_sel == B_RF))),
+    .test_enable(scan_en),
+    .gated_clk(u1_reads_clk)
+  );
+
+  always_ff @(posedge u0_reads_clk) begin
+    u0_reads <= {uop.ra, uop.rb};
+  end
+
+  always_ff @(posedge u1_reads_clk) begin
+    u1_reads <= u0_reads;
   end
 
   // U1
@@ -195,9 +227,10 @@ module nmpc_lane
   logic [31:0]         read_a;
   logic [31:0]         read_b;
   finish_t             add_3;
+  destination_t        add_3_destination;
 
-  assign read_select_a = RF_WORDS'(1) << u1.ra;
-  assign read_select_b = RF_WORDS'(1) << u1.rb;
+  assign read_select_a = RF_WORDS'(1) << u1_reads.ra;
+  assign read_select_b = RF_WORDS'(1) << u1_reads.rb;
   assign load_enable = u2_valid && u2.load;
   assign sum_enable = add_3_valid && add_3.last && add_3.wr_rf;
 
@@ -241,8 +274,51 @@ module nmpc_lane
 
   always_ff @(posedge u2_clk) begin
     u2 <= fetch;
+  end
+
+  // Each operand register loads only for a micro-op that reads it. The broadcast operand is
+  // also the data of a LOAD, so its register loads for LOAD as well.
+  logic operand_enable;
+  logic read_a_enable;
+  logic read_b_enable;
+  logic operand_clk;
+  logic read_a_clk;
+  logic read_b_clk;
+
+  assign operand_enable = u1_valid && (u1.load || fetch.a_operand);
+  assign read_a_enable = u1_valid && !u1.load && fetch.a_register;
+  assign read_b_enable = u1_valid && !u1.load && fetch.b_register;
+
+  clock_gate u_gate_operand (
+    .clk(clk),
+    .enable(operand_enable),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  clock_gate u_gate_read_a (
+    .clk(clk),
+    .enable(read_a_enable),
+    .test_enable(scan_en),
+    .gated_clk(read_a_clk)
+  );
+
+  clock_gate u_gate_read_b (
+    .clk(clk),
+    .enable(read_b_enable),
+    .test_enable(scan_en),
+    .gated_clk(read_b_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     u2_operand <= operand;
+  end
+
+  always_ff @(posedge read_a_clk) begin
     u2_read_a <= read_a;
+  end
+
+  always_ff @(posedge read_b_clk) begin
     u2_read_b <= read_b;
   end
 
@@ -257,9 +333,12 @@ module nmpc_lane
   logic        product_valid;
   logic [31:0] product;
 
-  fp_mul u_mul (
+  fp_mul #(
+    .STAGE_GATES(1'b1)
+  ) u_mul (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(multiply),
     .a(multiplier_a),
     .b(multiplier_b),
@@ -321,9 +400,12 @@ module nmpc_lane
 
   assign addend = mul_3_first ? FP_NEG_ZERO : sum;
 
-  fp_add u_add (
+  fp_add #(
+    .STAGE_GATES(1'b1)
+  ) u_add (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .in_valid(product_valid),
     .x(product),
     .y(addend),
@@ -371,6 +453,52 @@ module nmpc_lane
     add_3 <= add_2;
   end
 
+  // Destinations of finished sums
+  // The bank write address and the hub tag are read at the result register alone, and only for
+  // the last term of a sum that is stored or sent to the hub. They ride beside the stages in
+  // registers of their own, clocked for such a term only.
+  localparam int STAGES = 9;
+
+  function automatic logic needs_destination(input finish_t finish);
+    return finish.last && (finish.to_hub || finish.wr_bank);
+  endfunction
+
+  logic [STAGES-1:0] destination_load;
+  destination_t      destination [STAGES + 1];
+
+  assign destination_load[0] = u0_take && needs_destination(issue.finish);
+  assign destination_load[1] = u0_valid && needs_destination(u0.finish);
+  assign destination_load[2] = u1_valid && needs_destination(u1.finish);
+  assign destination_load[3] = multiply && needs_destination(u2.finish);
+  assign destination_load[4] = mul_1_valid && needs_destination(mul_1);
+  assign destination_load[5] = mul_2_valid && needs_destination(mul_2);
+  assign destination_load[6] = mul_3_valid && needs_destination(mul_3);
+  assign destination_load[7] = add_1_valid && needs_destination(add_1);
+  assign destination_load[8] = add_2_valid && needs_destination(add_2);
+
+  assign destination[0].bank_waddr = uop.bank_waddr;
+  assign destination[0].tag = uop.tag;
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_destination
+    logic         stage_clk;
+    destination_t held;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(destination_load[stage]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      held <= destination[stage];
+    end
+
+    assign destination[stage + 1] = held;
+  end
+
+  assign add_3_destination = destination[STAGES];
+
   // Bank ports
   // Reads are issued from the column register, one cycle ahead of U0. Writes of finished sums
   // leave from the result register, so a read and a write meet on one bank only when the read
@@ -383,22 +511,22 @@ module nmpc_lane
   assign early_read = u0_take && (uop.op != OP_LOAD) && (uop.b_sel == B_BANK);
   assign read_south = uop.bank_raddr[8];
   assign bank_store = add_3_valid && add_3.last && add_3.wr_bank;
-  assign store_south = add_3.bank_waddr[8];
+  assign store_south = add_3_destination.bank_waddr[8];
 
   assign north_request = (early_read && !read_south) || (bank_store && !store_south);
   assign north_write = bank_store && !store_south;
-  assign north_address = (bank_store && !store_south) ? add_3.bank_waddr[7:0] : uop.bank_raddr[7:0];
+  assign north_address = (bank_store && !store_south) ? add_3_destination.bank_waddr[7:0] : uop.bank_raddr[7:0];
   assign north_write_data = sum;
 
   assign south_request = (early_read && read_south) || (bank_store && store_south);
   assign south_write = bank_store && store_south;
-  assign south_address = (bank_store && store_south) ? add_3.bank_waddr[7:0] : uop.bank_raddr[7:0];
+  assign south_address = (bank_store && store_south) ? add_3_destination.bank_waddr[7:0] : uop.bank_raddr[7:0];
   assign south_write_data = sum;
 
   // Finished sums
   assign result_valid = add_3_valid && add_3.last && add_3.to_hub;
   assign result_data = sum;
-  assign result_tag = add_3.tag;
+  assign result_tag = add_3_destination.tag;
 
   // Non-finite finished sums fail the step
   always_ff @(posedge clk or negedge rst_n) begin
