@@ -216,7 +216,7 @@ There are two groups.
        the kit has no larger XOR); at the centre the trial cone's 75 inner
        gates, half again of each cone function in the next drive down and up,
        8 drive-4 inverters and 8 drive-4 buffers, 24 delay cells, 10 antenna
-       diodes and 36 drive-2 scan flops on the projection stage's gated clock
+       diodes and 36 drive-2 scan flops on the QP unit's gated clock
      - 428
    * - ties
      -
@@ -227,9 +227,16 @@ The revision-B group is derived from revision B's cone as it was synthesized
 for the layout of release 1.0 (run r11): 64 output gates, 75 inner gates and
 24 registers. The
 die-wide cluster's flop has its own clock gate on the ungated ``clk_core``,
-with the enable tied on and ``scan_en`` as test enable, so a later change can
-give the flop any enable in metal and the flop does not depend on a unit's
-gate. Every spare flop has ``D`` tied low, ``RESET_B`` tied high, and its scan
+with ``scan_en`` as test enable, so a later change can give the flop any
+enable in metal and the flop does not depend on a unit's gate. From release
+1.2 the gate's enable (``GATE``) is tied low, so the flop is stopped in
+functional mode and still shifts under ``scan_en``. In release 1.1 the enable
+was tied on, and the 127 flops drew about 1.2 mW on the sustained workload
+without doing anything. The 36 revision-B flops sit on the leaves of the QP
+unit's gated clock, which the scripts find from the unit's clock gate
+(``u_qp.u_gate_unit``), because the patched RTL clocks the cone's registers
+on that clock. Taking the clock net of a projection-stage register instead
+would tie the spares to whatever gate that register may get later. Every spare flop has ``D`` tied low, ``RESET_B`` tied high, and its scan
 input and output spliced into the chain after the nearest chain flop.
 
 All spares make up 2.2 % of the placed cells. The floorplan check holds every
@@ -301,9 +308,12 @@ as a patch, its cone is synthesized onto the spare masters that are still
 free, and a script of the same kind wires it. Revision B uses three
 die-wide gates, so 1,267 of the 1,270 die-wide gates and diodes, all 127
 die-wide flops with their clock gates and the rest of its own group stay
-free. A new register takes a die-wide flop and gets its enable
-by wiring the flop's spare clock gate (``GATE``) to the enable, since the gate
-already sits on the ungated core clock and on ``scan_en``. A change that
+free. A new register takes a die-wide flop and turns its clock on in metal:
+the flop's spare clock gate has its ``GATE`` pin cut from the cluster's
+tie-low net and wired either to the cluster's tie-high net, for a register
+that loads in every cycle, or to the register's load enable, for a gated
+one. The gate already sits on the ungated core clock and on ``scan_en``, so
+no other pin changes, and scan goes on as before. A change that
 needs more than a cluster's cells near one place, or a flop on a particular
 unit's gated clock, does not fit the provision and needs new cells.
 
@@ -527,7 +537,8 @@ section. It fails on any of these:
   of the revision-B group more than 150 um from the bound registers' centre,
   a group other than 192 bound-side gates and 36 flops, an untied spare
   input, a spare gate output that drives anything, a spare flop off scan_en,
-  or a spare flop off its own clock gate or the projection stage's clock
+  a spare flop off its own clock gate or the QP unit's gated clock, or a
+  die-wide spare clock gate whose enable is not on a tie-low cell
 - with release 1.0's provision (``SPARE_PROVISION=release``), a spare group
   with another count of any kind, a spare more than 100 um from its unit's
   centre, an untied spare input, a spare gate output that drives anything, a

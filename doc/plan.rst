@@ -431,7 +431,7 @@ to a copy of the tree under ``build/eco_tree``, and as a layout stage on the
 base revision's routed database. From release 1.1 the stage builds the change
 from spare cells that the base revision carries, by wiring on Metal1 to
 Metal5 alone: it adds, moves and resizes no cell, and the cone's registers are
-spare flops on the projection stage's clock leaves and scan chains. Revision
+spare flops on the QP unit's clock leaves and scan chains. Revision
 B has its own sign-off configuration with the base revision's limits, a
 frozen table that starts from the base layout and keeps the base layers, and
 an equivalence proof of its routed netlist against the patched RTL. The form

@@ -439,9 +439,10 @@ def check_spare_grid(design, outputs, inputs, core, failures):
         for kind, (name, (master, x, y, orient)) in members.items():
             cells += 1
             if kind == "clock_gate":
+                # The enable is tied off, so the flop stops in functional mode
                 if source(net_of.get((name, "CLK"))) != core_clock or source(net_of.get((name, "SCE"))) != scan_enable \
-                        or net_of.get((name, "GATE")) not in tie_nets:
-                    failures.add(f"spare clock gate {name} is not on clk_core, scan_en and a tie")
+                        or net_of.get((name, "GATE")) not in tie_nets or "_low_" not in net_of.get((name, "GATE")):
+                    failures.add(f"spare clock gate {name} is not on clk_core, scan_en and a tie-low cell")
             elif kind == "flop":
                 flop_ok(name, net_of.get((members["clock_gate"][0], "GCLK")))
             else:
@@ -459,7 +460,9 @@ def check_spare_grid(design, outputs, inputs, core, failures):
         failures.add(f"{len(bound)} steering bound registers found, not 64")
         return cells
     centre = (sum(entry[1] for entry in bound.values()) / 64, sum(entry[2] for entry in bound.values()) / 64)
-    stage_clocks = {net_of.get((name, "CLK")) for name in components if re.match(r"u_qp\.u_stage\.element\\?\[3\\?\]", name)}
+    # The cone's registers run on the QP unit's gated clock in the patched RTL
+    stage_clocks = {net_of.get((name, "GCLK")) for name in components
+                    if name.startswith("u_qp.u_gate_unit.") and components[name][0].startswith("sg13g2_slgcp")}
     group = {name: entry for name, entry in components.items() if name.startswith("spare_b_")}
     flops = 0
     beside = 0
