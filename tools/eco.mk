@@ -220,3 +220,14 @@ functional-eco-trace-change: $(ECO_TREE)/.patched
 
 # Both checks of the flagged workload run with the other revision B checks
 functional-eco: functional-eco-trace-flagged functional-eco-trace-change
+
+# The patched RTL and revision B's routed netlist on both workloads against
+# release 1.1's patched RTL
+.PHONY: functional-eco-trace-release
+
+functional-eco-trace-release: $(FUNCTIONAL_RESULTS)/6_eco.v $(ECO_TREE)/.patched
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/sim.mk PROJECT_ROOT=$(ECO_TREE) PYTHON=$(PYTHON) \
+	  TRACE_NETLIST=$(FUNCTIONAL_RESULTS)/6_eco.v TRACE_BUILD=$(ECO_TREE)/trace_release TRACE_REFERENCE_TREE=eco \
+	  TRACE_COMPARE=$(PROJECT_ROOT)/scripts/compare_trace.py cmd-trace-release
+
+functional-eco: functional-eco-trace-release
