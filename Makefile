@@ -65,7 +65,7 @@ ECO_CONFIG = signoff/palila_nmpc_eco$(if $(filter placement,$(ECO_STYLE)),_place
 
 signoff: eco
 	status=0; \
-	for check in xprop scan-shift clock-insertion check-floorplan equivalence cmd-trace functional-eco \
+	for check in xprop scan-shift clock-insertion check-floorplan equivalence cmd-trace cmd-trace-release functional-eco \
 	  $(if $(filter metal,$(ECO_STYLE)),base-layer-xor); do \
 	  $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
 	$(SIGNOFF) run $(CONFIG) || { echo "FAILED: sign-off of palila_nmpc"; status=1; }; \
