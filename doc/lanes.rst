@@ -112,6 +112,57 @@ A read of one bank and a write of the other in the same cycle do not
 conflict. The lane asserts the rule in simulation, and the sequencers
 avoid it by schedule.
 
+Clock gating in the lane
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+From release 1.2 the lane clocks its multiplier and adder stages through
+gates of their own. Each stage's data registers load only in a cycle in which
+that stage's valid is asserted, and the valid flops stay on the lane's clock.
+The QP stage's and the scalar datapath's copies of ``fp_mul`` and ``fp_add``
+leave ``STAGE_GATES`` clear, because their clocks are gated already.
+
+Several lane and hub registers load only for a micro-operation that later
+reads them, and hold a stale value in between, which no output reads. For
+example, a MAC that multiplies the broadcast operand by a bank word loads
+``u2_operand`` but neither ``u2_read_a`` nor ``u2_read_b``, its
+register-file indices stay in ``u0_reads`` and ``u1_reads`` from the last
+MAC that read the register file, and unless it is the last term of a stored
+or returned sum its write address and tag never enter the destination
+registers. The bank address pins, ``result_tag`` and the register file's
+read selects can therefore show a stale value while no request, write or
+result is valid, and after reset they can stay unknown until the first
+micro-operation that uses them. No control output depends on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loaded when
+   * - ``u_mul``, ``u_add`` stage data
+     - the stage's input valid (``in_valid``, ``valid_1``, ``valid_2``) is
+       asserted
+   * - ``u2_operand``
+     - a valid micro-operation leaves U1 and is a LOAD or takes its a operand
+       from the broadcast
+   * - ``u2_read_a``
+     - a valid MAC leaves U1 with ``a_sel = A_RF``
+   * - ``u2_read_b``
+     - a valid MAC leaves U1 with ``b_sel = B_RF``
+   * - ``u0_reads``, ``u1_reads``
+     - a valid MAC enters U0 or U1 with ``a_sel = A_RF`` or ``b_sel = B_RF``
+   * - destination (bank write address and tag, U0 to the result register)
+     - a valid micro-operation enters that stage with ``last`` set and
+       ``to_hub`` or ``wr_bank`` set
+   * - hub and column micro-operation control fields
+     - the hub or the column takes a micro-operation, as before
+   * - hub and column ``ra``, ``rb``
+     - as above, for a MAC with ``a_sel = A_RF`` or ``b_sel = B_RF``
+   * - hub and column ``bank_raddr``
+     - as above, for a micro-operation with ``b_sel = B_BANK``
+   * - hub and column bank write address and tag
+     - as above, for a micro-operation with ``last`` set and ``to_hub`` or
+       ``wr_bank`` set
+
 Operand broadcast hub
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -376,6 +376,64 @@ slot during the packet, so ``ev_step`` must come at least 11 cycles after the
 previous one. A step takes thousands of cycles, so the sequencer always meets
 this.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 1.2 every register group of the unit with 8 bits or more has a
+clock gate of its own, with its load enable and with ``scan_en`` as test
+enable, and each of these gates is also enabled while its domain's reset is
+low. The synchronizer stages and the 5-bit buffer pointers stay on the
+ungated clocks, as do the single-bit valids. Most of these registers load in
+exactly the cycles in which they changed before, so nothing changes at the
+ports.
+
+The two pin registers are the exception. The west state register loads only
+in a cycle in which ``state_valid`` is asserted and otherwise holds its
+value. It is only read through the capture register, which loads when the
+registered valid is set, so the held value is never used. In the same way the
+north inbound data and ``sop`` registers load only in a cycle in which
+``pkt_in_valid`` is asserted, and the inbound buffer takes them only with
+the registered valid. These two gates take the pin's valid as their enable,
+so ``state_valid`` and ``pkt_in_valid`` are timed against the gate's own
+clock, which runs ahead of the registers' clock, within the pins' input
+budgets (2.9 ns and 4.5 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - loaded when
+   * - ``state_data_q``, ``state_flags_q``
+     - ``state_valid`` is asserted at the pin
+   * - ``in_data_q``, ``in_sop_q``
+     - ``pkt_in_valid`` is asserted at the pin
+   * - ``pkt_out_data_q``, ``pkt_out_sop_q``
+     - a word is taken from the outbound buffer
+   * - ``word_data``, ``word_sop``
+     - a word is popped from the inbound buffer while the path runs
+   * - ``write_addr``, ``mem_warm``
+     - a header word is consumed
+   * - ``mem_count``
+     - a header word is consumed (cleared) or a memory payload word is
+       written (incremented)
+   * - ``mem_data``, ``mem_addr``, ``mem_bank``
+     - a memory payload word is written
+   * - ``prep_word``
+     - ``PREP_DONE`` is signalled while the path runs
+   * - ``read_word``
+     - a ``CFG_READ`` header is accepted
+   * - ``hold_word``
+     - a packet header is written
+   * - ``sequence_number``
+     - the path is blocked (cleared) or a packet header is written
+       (incremented)
+   * - ``overrun_count``, ``drop_count``, ``status_lost``
+     - the counter counts
+   * - ``step_count`` (sequencer)
+     - a step starts from the wait state
+   * - ``fail_count`` (sequencer)
+     - a step ends with a failure
+
 Port list
 ~~~~~~~~~
 
