@@ -86,8 +86,9 @@ report_extracted_slack ${stem}_before
 
 # Repair
 # With sign-off's extraction the worst 400 setup ends read within 0.012 ns of
-# sign-off. The repair keeps 0.2 ns of setup in hand, about release 1.0's
-# margin at sign-off, and 0.05 ns of hold for the rerouted nets.
+# sign-off. The repair aims at 0.25 ns of setup, because rerouting the
+# repaired nets took 0.07 ns of it in a trial (run r18), so that about release
+# 1.0's margin of 0.2 ns stays at sign-off, and keeps 0.05 ns of hold.
 remove_fillers
 set cells_before [cell_places]
 # The repair otherwise stops sizing once a step costs more area than the stock
@@ -100,8 +101,8 @@ global_route -start_incremental
 # drive 1 came out at 325 fF against sign-off's limit of 300 fF. Slew and
 # capacitance are repaired here again at sign-off's extraction.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.2 -skip_placing_again
-repair_timing -hold -hold_margin 0.05 -hold_missed_only -setup_margin 0.2 -skip_placing_again
+repair_timing -setup -setup_margin 0.25 -skip_placing_again
+repair_timing -hold -hold_margin 0.05 -hold_missed_only -setup_margin 0.25 -skip_placing_again
 
 # Legalize new, resized and moved cells
 set repaired [cell_places]

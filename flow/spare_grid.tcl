@@ -216,18 +216,22 @@ for {set column 0} {$core_left + ($column + 0.5) * $grid_pitch * $micron < [$cor
     }
 
     # The flop's own gate, so that the flop clocks whatever the unit gates do.
-    # Its enable is tied off, so the flop is stopped in functional mode and still
-    # shifts under scan_en. A change that uses the flop ties it on in metal.
+    # Its enable is off in functional mode: it is the flop's own output, whose
+    # D is tied low, so the gate closes for good after the first edge and the
+    # flop still shifts under scan_en. A tie-low cell on the enable would stop
+    # the clock for the timer too, and the scan input behind the flop would
+    # then be an unconstrained endpoint in functional mode. A change that uses
+    # the flop moves the enable onto a tie-high or its own enable in metal.
     set slots [lassign $slots slot_x slot_y]
     set gate [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] ${prefix}_clock_gate]
     spare_place $gate $slot_x $slot_y
     [$gate findITerm CLK] connect $core_clock
-    [$gate findITerm GATE] connect [spare_tie $prefix low $slot_x $slot_y]
     [$gate findITerm SCE] connect $scan_enable
     set gated [odb::dbNet_create $block ${prefix}_clock]
     [$gate findITerm GCLK] connect $gated
     set slots [lassign $slots slot_x slot_y]
-    spare_flop $prefix ${prefix}_flop $slot_x $slot_y $gated
+    set flop [spare_flop $prefix ${prefix}_flop $slot_x $slot_y $gated]
+    [$gate findITerm GATE] connect [[$flop findITerm Q] getNet]
     incr grid_cells 2
     incr clusters
   }

@@ -439,10 +439,11 @@ def check_spare_grid(design, outputs, inputs, core, failures):
         for kind, (name, (master, x, y, orient)) in members.items():
             cells += 1
             if kind == "clock_gate":
-                # The enable is tied off, so the flop stops in functional mode
+                # The enable is the flop's own output, so the flop stops in functional mode
+                flop_output = net_of.get((members["flop"][0], "Q")) if "flop" in members else None
                 if source(net_of.get((name, "CLK"))) != core_clock or source(net_of.get((name, "SCE"))) != scan_enable \
-                        or net_of.get((name, "GATE")) not in tie_nets or "_low_" not in net_of.get((name, "GATE")):
-                    failures.add(f"spare clock gate {name} is not on clk_core, scan_en and a tie-low cell")
+                        or flop_output is None or net_of.get((name, "GATE")) != flop_output:
+                    failures.add(f"spare clock gate {name} is not on clk_core, scan_en and its own flop's output")
             elif kind == "flop":
                 flop_ok(name, net_of.get((members["clock_gate"][0], "GCLK")))
             else:
