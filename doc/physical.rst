@@ -228,11 +228,17 @@ for the layout of release 1.0 (run r11): 64 output gates, 75 inner gates and
 24 registers. The
 die-wide cluster's flop has its own clock gate on the ungated ``clk_core``,
 with ``scan_en`` as test enable, so a later change can give the flop any
-enable in metal and the flop does not depend on a unit's gate. From release
-1.2 the gate's enable (``GATE``) is tied low, so the flop is stopped in
-functional mode and still shifts under ``scan_en``. In release 1.1 the enable
-was tied on, and the 127 flops drew about 1.2 mW on the sustained workload
-without doing anything. The 36 revision-B flops sit on the leaves of the QP
+enable in metal and the flop does not depend on a unit's gate. In release 1.1
+the enable was tied on, and the 127 flops drew about 1.2 mW on the sustained
+workload without doing anything. From release 1.2 the enable is tied off
+through the flop itself: the gate's ``GATE`` pin is on the flop's own output,
+and the flop's ``D`` is tied low, so the gate closes for good at the first
+clock edge and the flop is stopped in functional mode while it still shifts
+under ``scan_en``. A tie-low cell on ``GATE`` was tried first (run r18). It
+stops the clock for sign-off's timer as well, which then found the 127 scan
+inputs behind the spare flops unconstrained in functional mode, and its
+constant propagation also ignored the gate's test enable, so the same inputs
+were untimed in shift mode. The 36 revision-B flops sit on the leaves of the QP
 unit's gated clock, which the scripts find from the unit's clock gate
 (``u_qp.u_gate_unit``), because the patched RTL clocks the cone's registers
 on that clock. Taking the clock net of a projection-stage register instead
@@ -309,10 +315,9 @@ free, and a script of the same kind wires it. Revision B uses three
 die-wide gates, so 1,267 of the 1,270 die-wide gates and diodes, all 127
 die-wide flops with their clock gates and the rest of its own group stay
 free. A new register takes a die-wide flop and turns its clock on in metal:
-the flop's spare clock gate has its ``GATE`` pin cut from the cluster's
-tie-low net and wired either to the cluster's tie-high net, for a register
-that loads in every cycle, or to the register's load enable, for a gated
-one. The gate already sits on the ungated core clock and on ``scan_en``, so
+the flop's spare clock gate has its ``GATE`` pin cut from the flop's output
+and wired either to the cluster's tie-high net, for a register that loads in
+every cycle, or to the register's load enable, for a gated one. The gate already sits on the ungated core clock and on ``scan_en``, so
 no other pin changes, and scan goes on as before. A change that
 needs more than a cluster's cells near one place, or a flop on a particular
 unit's gated clock, does not fit the provision and needs new cells.
@@ -538,7 +543,7 @@ section. It fails on any of these:
   a group other than 192 bound-side gates and 36 flops, an untied spare
   input, a spare gate output that drives anything, a spare flop off scan_en,
   a spare flop off its own clock gate or the QP unit's gated clock, or a
-  die-wide spare clock gate whose enable is not on a tie-low cell
+  die-wide spare clock gate whose enable is not its own flop's output
 - with release 1.0's provision (``SPARE_PROVISION=release``), a spare group
   with another count of any kind, a spare more than 100 um from its unit's
   centre, an untied spare input, a spare gate output that drives anything, a
