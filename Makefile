@@ -73,6 +73,24 @@ signoff: eco
 	$(MAKE) handoff handoff-eco || { echo "FAILED: hand-off views"; status=1; }; \
 	exit $$status
 
+# The kit's full DRC deck on both revisions' GDS, with the extra rules that the
+# sign-off configurations leave out above 10,000 cells. Each configuration is
+# written from the revision's own and differs from it only in [decks]. The two
+# runs go side by side and take over an hour.
+DRC_FULL = build/drc_full
+
+.PHONY: drc-full
+drc-full:
+	mkdir -p $(DRC_FULL)
+	for config in palila_nmpc $(basename $(notdir $(ECO_CONFIG))); do \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$config.toml > $(DRC_FULL)/$${config}_drc.toml; \
+	  test "$$(diff signoff/$$config.toml $(DRC_FULL)/$${config}_drc.toml | grep -c '^[<>]')" = 2 || exit 1; \
+	done
+	$(SIGNOFF) run $(DRC_FULL)/palila_nmpc_drc.toml --only drc --out $(DRC_FULL)/base > $(DRC_FULL)/base.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run $(DRC_FULL)/$(basename $(notdir $(ECO_CONFIG)))_drc.toml --only drc --out $(DRC_FULL)/eco \
+	  > $(DRC_FULL)/eco.log 2>&1; eco=$$?; wait $$base; base=$$?; \
+	tail -3 $(DRC_FULL)/base.log $(DRC_FULL)/eco.log; test $$base -eq 0 && test $$eco -eq 0
+
 # What CI runs (.ci/run installs the tools' packages and calls this)
 test: check-model unit xprop bench layout-checks
 
