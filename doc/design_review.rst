@@ -5,7 +5,8 @@ The plan was checked three times by reviewers who had only the requirements
 and the plan, working concrete cases through it. The second review's cases are
 R2-1 to R2-6, and the third, on the move from eight lanes to four, gave R3-1
 to R3-6. A fourth, on building revision B from spare cells by metal changes
-alone, gave R4-1 to R4-5. The table keeps every finding that
+alone, gave R4-1 to R4-5, and a fifth, on the power recovery of release 1.2,
+gave R5-1 to R5-7. The table keeps every finding that
 held, with the fix that went into the specification and the test or run that
 covers it. Runs are named as in ``runs/``.
 
@@ -238,3 +239,66 @@ covers it. Runs are named as in ``runs/``.
      - runs r14 to r16: six spare diodes connected and the router's
        antenna check clean after each trial; sign-off's antenna check passed
        on revision B in runs r15, r16 and r17
+   * - R5-1
+     - the first savings estimate counted groups that release 1.1 already
+       gates, and repair-buffer power that stays when a buffer goes, so
+       73 mW could not be reached
+     - serious
+     - goal of 78.0 mW from an estimate per measure, each measure estimated
+       from the workload's enables before the RTL changed; a breakdown by
+       unit and cell kind from sign-off's per-instance power
+       (``scripts/power_breakdown.py``)
+     - run r18: breakdown of release 1.1 and of trials t0 to t2 (86.13,
+       84.93, 78.33, 66.27 mW); run r19: sign-off's power check on both
+       revisions and the breakdown after
+   * - R5-2
+     - the repair margin was taken from the worst slacks of two different
+       paths, so long SRAM-read paths would fail sign-off by about 0.1 ns
+     - serious
+     - the 5% derates were already in the flow's constraints; the gap was
+       the router's extraction, so the timing ECO extracts the routed layout
+       as sign-off does and repairs on that
+     - run r18: flow against sign-off on sign-off's 400 worst setup
+       endpoints, -0.08 to +0.21 ns before and -0.012 to +0.002 ns after;
+       run r19: sign-off setup at both corners
+   * - R5-3
+     - the revision-B spare flops take the clock net of a stage register,
+       which a new gate on that register would turn into a once-a-beat clock
+     - serious
+     - the spare flops take the QP unit's gated clock, found from the unit's
+       clock gate by the spare script, the ECO script and the floorplan check
+     - run r19: revision B's proof against the patched RTL and the command
+       traces of both workloads on its routed netlist
+   * - R5-4
+     - leaner buffering and a tighter repair remove the early leaves, drive-4
+       taps and bound-path slack that revision B needed to close with no
+       added cell
+     - serious
+     - early leaves and drive-2 spare flops and bound registers kept; a
+       revision-B trial on each new base before the repair settings were
+       fixed
+     - run r19: revision B from spares on the 1.2 base, 0 cells added,
+       moved or resized, and its whole sign-off
+   * - R5-5
+     - a new gate on a register with a reset is closed during reset, so the
+       register stays unknown in the four-state run
+     - moderate
+     - every new gate on a register with a reset is also enabled while that
+       reset is asserted
+     - ``make xprop`` on the new RTL (XPROP PASS 2000 cycles); sign-off's
+       gate-level bench in run r19
+   * - R5-6
+     - pin registers have no earlier valid than the pin's own, so the enable
+       rule left them ungated
+     - minor
+     - the west state and north inbound data registers take their pins'
+       valids as gate enables, timed at the gate's clock within the port
+       budgets
+     - run r19: sign-off's gating slack and port checks in functional mode
+   * - R5-7
+     - the repair-buffer count (about 19,500 by name) disagreed with the run
+       record's count by origin (23,818 and 915 hold buffers)
+     - minor
+     - count and power of every kind from the same per-instance report,
+       with hold buffers apart
+     - runs r18 and r19: cells and power by kind, before and after
