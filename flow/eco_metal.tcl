@@ -339,7 +339,10 @@ dict for {cell spare} $assigned {
 # Each index or flag input of the cone therefore joins the net of the same
 # polarity, on the register's net or behind its buffers and inverters, whose
 # driver is nearest the cone's cells that read it, with the distance counted four
-# times for a driver of drive 1 and twice for drive 2.
+# times for a driver of drive 1 and twice for drive 2. A net that already has as
+# many inputs as the fanout limit is passed over, because the cone's inputs could
+# then not even join it through a buffer.
+set fanout_limit 8
 proc driver_drive {net} {
   set driver [output_driver $net]
   if {![regexp {_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> drive]} { return 1 }
@@ -367,7 +370,8 @@ dict for {port name} $cut {
   while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry net inverted depth
-    if {!$inverted} {
+    set load_count [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {!$inverted && $load_count < $fanout_limit} {
       lassign [[[output_driver $net] getInst] getLocation] driver_x driver_y
       set weight [expr {[driver_drive $net] >= 4 ? 1 : 4 / [driver_drive $net]}]
       set cost [expr {$weight * (abs($driver_x - $x) + abs($driver_y - $y))}]
@@ -426,7 +430,6 @@ puts "ECO loads moved to the patched bounds: $moved_loads"
 # A base net that now feeds more inputs than the fanout limit of 8 (the flag and
 # index nets feed most of the cone) hands the cone's inputs to the nearest free
 # drive-4 spare buffer, which the base net drives instead.
-set fanout_limit 8
 set buffered 0
 set output_gates [lmap cell [dict keys $anchored] {[dict get $assigned $cell] getName}]
 dict for {port name} $cut {
