@@ -6,7 +6,7 @@
 # units. Each leaf that drives revision-B spare flops or bound registers is
 # therefore moved up the tree, onto the highest net between it and its gate
 # that has room under the fanout limit of 8, is driven by a buffer of drive 4
-# or more, and keeps the leaf within 0.5 ns of the latest sink. A gate's own
+# or more, and keeps the leaf within 0.4 ns of the latest sink. A gate's own
 # output net is left alone, since the gate cells have drive 1. Hold on the
 # moved registers is repaired after.
 
@@ -66,9 +66,11 @@ foreach inst [$block getInsts] {
 puts "spare clock: $resized revision-B flops and bound registers set to drive 2"
 
 # Skew floor
-# A moved leaf must stay within 0.5 ns of the latest clk_core sink, flop or
-# SRAM clock pin, so that the skew limit of 0.6 ns keeps 0.1 ns for the
-# difference between this estimate and the routed clock. A floor taken from the
+# A moved leaf must stay within 0.4 ns of the latest clk_core sink, flop or
+# SRAM clock pin, so that the skew limit of 0.6 ns keeps 0.2 ns for the
+# difference between this estimate and the routed clock. On the QP unit's tree
+# the routed leaf came 0.14 ns earlier than this estimate (run r19), and a
+# window of 0.5 ns gave a routed skew of 0.613 ns. A floor taken from the
 # earliest SRAM pin alone let the leaves go to 1.48 ns against 2.24 ns.
 estimate_parasitics -placement
 proc clock_arrival {inst pin} {
@@ -87,7 +89,7 @@ proc latest_sink {} {
   return $latest
 }
 set latest [latest_sink]
-set floor [expr {$latest - 0.5}]
+set floor [expr {$latest - 0.4}]
 puts [format "spare clock: latest clk_core sink %.3f ns, floor %.3f ns" $latest $floor]
 
 set moved 0
