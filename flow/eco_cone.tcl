@@ -18,11 +18,21 @@ source [file join [file dirname [info script]] routing_layers.tcl]
 source [file join [file dirname [info script]] wire_rc.tcl]
 set block [ord::get_db_block]
 
-# Sign-off scales one nominal extraction by 1.12 at the slow corner and 0.88 at the
-# fast one, as the timing ECO does.
+# The layout is extracted as sign-off extracts it, by the open extractor with
+# the kit's via resistances (flow/extract_signoff.tcl), as in the timing ECO.
+# Sign-off scales the one nominal extraction by 1.12 at the slow corner and
+# 0.88 at the fast one.
+set extract_script [file join [file dirname [info script]] extract_signoff.tcl]
+set ::env(EXTRACT_LEFS) [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+set ::env(EXTRACT_RULES) $platform/IHP_rcx_patterns.rules
+
 proc read_extracted {stem} {
-  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-  write_spef $stem.spef
+  write_def $stem.def
+  set ::env(EXTRACT_DEF) $stem.def
+  set ::env(EXTRACT_SPEF) $stem.spef
+  exec openroad -no_splash -exit $::extract_script > $stem.extract.log 2>@1
+  file delete $stem.def
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set nominal [open $stem.spef]
     set scaled [open ${stem}_$corner.spef w]
