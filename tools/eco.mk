@@ -93,7 +93,7 @@ ECO_SCRIPT = $(if $(filter placement,$(ECO_STYLE)),eco_functional.tcl,eco_metal.
 ECO_REGISTER_MARGIN = $(if $(filter placement,$(ECO_STYLE)),0,0.8)
 ECO_LAYOUT_ENV = ECO_SOURCE=$(ECO_BASE_RESULTS)/6_eco.odb ECO_SDC=$(ECO_BASE_RESULTS)/6_final.sdc \
   ECO_DB=$(FUNCTIONAL_RESULTS)/6_eco.odb
-ECO_LAYOUT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_cone.tcl $(ECO_SCRIPT) wire_rc.tcl routing_layers.tcl)
+ECO_LAYOUT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_cone.tcl $(ECO_SCRIPT) extract_signoff.tcl wire_rc.tcl routing_layers.tcl)
 
 $(eval $(call stage_stamp,cone_budget,$(ECO_LAYOUT_SCRIPTS),$(FLOW_SETTINGS) ECO_REGISTER_MARGIN))
 
