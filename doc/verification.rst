@@ -493,6 +493,17 @@ steering word (bits 31 to 0 of ``cmd_data``) differs. An earlier difference,
 equal steering, a missing command in that cycle and every fault of the first
 mode fail it.
 
+From release 1.2 the RTL and the routed netlist of each revision are also
+held to release 1.1's RTL. ``make trace-reference`` takes that release's tree
+from git (commit eb10a36), with and without the patches of ``eco/``, runs the
+sustained and the flagged workloads on it and keeps the four traces under
+``tests/trace/release_1_1``, so a checkout without history can still read
+them. ``make cmd-trace-release`` and ``make functional-eco-trace-release``
+run both workloads on the RTL and on the routed netlist of their revision and
+compare each trace with the reference in the first mode. The comparison
+failed, as it must, when the base reference of the flagged workload was
+compared with the patched one (``TRACE FAIL: cycle 103170``).
+
 Revision B
 ----------
 
@@ -609,3 +620,9 @@ The floorplan check's rule for the die-wide spares (every cell within 40 um
 of its grid point) failed on a copy of a placed DEF with one XOR2 moved
 50 um (``FAIL spare_grid_6_9_xor2_1 lies more than 40 um from its grid
 point``, run r16).
+
+From release 1.2 the same check holds every die-wide spare clock gate's enable
+on its own flop's output. It failed on a copy of the 1.2 base's placed DEF in
+which the enable of ``spare_grid_10_1_clock_gate`` was moved to the cluster's
+tie-low net (``FAIL spare clock gate spare_grid_10_1_clock_gate is not on
+clk_core, scan_en and its own flop's output``, run r19).
