@@ -326,6 +326,71 @@ The form of release 1.0, with new cells placed beside the cone
 (``flow/eco_functional.tcl``), is kept as ``ECO_STYLE=placement`` with its own
 sign-off configuration, ``signoff/palila_nmpc_eco_placement.toml``.
 
+Power recovery
+~~~~~~~~~~~~~~
+
+Release 1.2 keeps the floorplan, pins, macros and outline and lays the base
+out again with the gated RTL. The tree is built as before, with leaves of at
+most six sinks within 60 um, and each of the 111 new gates stands at the root
+of its own leaves. Leaves of eight sinks within 100 um were tried (run r18).
+They cut the tree by a third, but the leaves became drive-4 buffers and the
+tree drew more, with 0.07 ns more skew, so the rule stayed. The figures below
+are from sign-off's power check and the routed DEF of each release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r17)
+     - release 1.2 (r19)
+   * - clock gates of the RTL
+     - 235
+     - 346
+   * - flops on the ungated tree
+     - 2,215 (17.29 mW)
+     - 274 (1.66 mW)
+   * - flops behind a gate
+     - 13,691 (22.09 mW)
+     - 15,632 (25.87 mW)
+   * - clock tree buffers, of them leaves
+     - 5,636, 4,440
+     - 5,692, 4,477
+   * - sinks per leaf, mean
+     - 3.7
+     - 3.7
+   * - routed clock wire
+     - 512.7 mm
+     - 519.5 mm
+   * - clock tree buffer power
+     - 18.26 mW
+     - 13.55 mW
+   * - insertion at the slow corner, skew (own script)
+     - 1.786 to 2.238 ns, 0.452 ns
+     - 1.677 to 2.170 ns, 0.493 ns
+   * - sustained-workload power
+     - 86.13 mW
+     - 66.17 mW
+
+The tree has as many buffers as before, but the leaves behind a closed gate
+no longer switch. The lanes' stages are enabled in 87% of the cycles on
+lanes 0 to 2, so their leaves still switch in most cycles, while the port
+unit's and the sequencer's groups are enabled in well under 1% of them.
+
+The repair was changed in two places. The timing ECO on the routed layout
+extracts it as sign-off does (``flow/extract_signoff.tcl``) and repairs on
+those parasitics to 0.25 ns of setup, and the repair on estimates before
+routing keeps 0.1 ns instead of 0.2 ns. The router's own extraction had read
+up to 0.21 ns more slack than sign-off on the long SRAM read paths into the
+model datapath, so the repair stopped short on exactly the paths that set
+sign-off's margin (run r18). Release 1.1's worst path, from
+``u_sbank_1.read_data[1]`` to ``u_model.u_datapath.mul_b[1]``, does not come
+back: the base's worst setup path at sign-off is +0.208 ns.
+
+Most buffers serve the kit's fanout limit of 8 and setup. The router also
+buffers nets ahead of resets and into the SRAMs for crosstalk, which no
+sign-off limit asks for (about 2,200 buffers after placement). No setting of
+the router was found that turns this off, so those buffers stay.
+
 Port budgets
 ~~~~~~~~~~~~
 
