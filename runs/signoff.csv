@@ -18,7 +18,7 @@ palila_nmpc_eco,cell_area_um2,1.9434e+06
 palila_nmpc_eco,core_area_um2,4.0049e+06
 palila_nmpc_eco,die_area_um2,4.18237e+06
 palila_nmpc_eco,eco_cells,0
-palila_nmpc_eco,excepted_endpoints,11080
+palila_nmpc_eco,excepted_endpoints,11112
 palila_nmpc_eco,exceptions,10
 palila_nmpc_eco,hold_slack_ns,0.047104
 palila_nmpc_eco,max_delays_ns,6.45
