@@ -78,9 +78,17 @@ The 3% static IR-drop limit of each rail covers the whole path from the chip's
 supply to the block's cells, so it is shared between the chip and the block.
 The chip's drop down to the feed points adds to the block's own drop from the
 feed points to its cells. Under the feed-point assumption above, the block's
-own share is 0.047% on ``VDD`` and 0.044% on ``VSS`` (sign-off run r17), which
+own share is 0.044% on each of ``VDD`` and ``VSS`` (sign-off run r19), which
 leaves the chip's grid, bumps and package about 2.95% of each rail down to the
 block's TopMetal1 feed points.
+
+The block draws 66.17 mW in the base revision and 66.18 mW in revision
+B on the sustained workload at 155 MHz, by sign-off's power check at the
+typical corner (run r19). Release 1.1 drew 86.1 mW. Most of the difference is
+clock power: from release 1.2 every register group of 8 bits or more has a
+clock gate of its own, and the die-wide spare flops are stopped in functional
+mode. A workload that keeps the lanes busier draws more, since the lanes'
+stage registers now clock only with valid data.
 
 Clocks and resets
 -----------------
@@ -89,12 +97,13 @@ Clocks and resets
 balanced core tree as the two neighbours, because the west and east budgets
 count from the mean clock arrival at the block's port registers. The chip tree
 should balance its other leaves against the block's own insertion delay. On
-the layout of release 1.1 (runs r16 and r17) ``clk_core`` reaches every flop
-and SRAM clock pin of the base revision in 1.786 to 2.238 ns at the slow
-corner, with 0.452 ns of skew, and those of revision B in 1.796 to 2.238 ns
-(0.442 ns). The earliest sinks are the revision-B spare flops, whose leaves
-stand higher in the tree. Release 1.0.1 had 1.702 to 2.006 ns, so a chip
-balanced to 1.0.1 must be balanced again for 1.1.
+the layout of release 1.2 (run r19) ``clk_core`` reaches every flop and SRAM
+clock pin of the base revision in 1.677 to 2.170 ns at the slow corner, with
+0.493 ns of skew, and those of revision B in the same 1.677 to 2.170 ns. The
+earliest sinks are the revision-B spare flops, whose leaves stand higher in
+the tree. Release 1.1 had 1.786 to 2.238 ns and
+release 1.0.1 1.702 to 2.006 ns, so a chip balanced to an earlier release
+must be balanced again for 1.2.
 The block's limit is 3.0 ns. The timing models carry the tree's delay as
 clock-tree arcs on both clock pins, so chip timing with the models sees it.
 ``clk_fabric`` (100 MHz) enters at the north edge, is asynchronous to
@@ -269,12 +278,11 @@ clock arrival. The hand-off constraints are therefore written back by the
 router after it has read them on the routed layout at the slow corner, so each
 port budget names its reference register pin and the file sources nothing.
 
-The views of both revisions were built from the layouts of release 1.1 (run
-r17) and checked by reading them back. Each abstract has all 501 signal pins,
-each on its edge, and ``VDD`` and ``VSS`` on TopMetal1. Each timing model has
-all 501 ports, and the fast one is faster on every arc that we compared. The
-two revisions differ in the clock's minimum period, by the ECO's paths, and
-by up to 0.02 ns on the ``cmd_valid`` arcs.
+The views of both revisions were built from the layouts of release 1.2 (run
+r19) and read back. Each abstract has the 501 signal pins and ``VDD`` and
+``VSS`` on TopMetal1, each timing model has the 501 ports, and the fast model
+is the faster on every figure of the table. The two revisions differ in the
+clock's minimum period, by the ECO's paths.
 
 .. list-table::
    :header-rows: 1
@@ -285,20 +293,20 @@ by up to 0.02 ns on the ``cmd_valid`` arcs.
      - B slow
      - B fast
    * - ``cmd_valid`` after ``clk_core``, early and late
-     - 4.13, 4.32 ns
-     - 1.60, 1.64 ns
-     - 4.13, 4.34 ns
-     - 1.60, 1.64 ns
+     - 3.79, 4.79 ns
+     - 1.44, 1.87 ns
+     - 3.79, 4.79 ns
+     - 1.44, 1.87 ns
    * - ``pkt_out_valid`` after ``clk_fabric``, early
-     - 2.15 ns
-     - 0.87 ns
-     - 2.15 ns
-     - 0.87 ns
+     - 2.25 ns
+     - 0.93 ns
+     - 2.25 ns
+     - 0.93 ns
    * - minimum period of ``clk_core``
-     - 6.29 ns
-     - 2.59 ns
-     - 6.42 ns
-     - 2.59 ns
+     - 6.25 ns
+     - 2.52 ns
+     - 6.45 ns
+     - 2.60 ns
 
 The figures are at the smallest input slew and load of each table. The two
 SPEF files of a revision differ only in their capacitance, by the ratio
