@@ -173,3 +173,24 @@ Each run has its own record in this folder.
      - 0
      - as r16
      - 119,426 placed
+   * - r18
+     - power recovery: release 1.1 rebuilt and broken down, same-path
+       comparison with sign-off, trials t0 to t2 to the route and sign-off's
+       power check
+     - +0.110 sign-off (t2)
+     - 0
+     - +0.051 sign-off (t2)
+     - not read
+     - 0 (router)
+     - 86.13 mW (1.1) to 66.27 mW (t2) on the workload
+     - 116,233 placed (t2)
+   * - r19
+     - release 1.2: both revisions from a clean checkout, sign-off, full DRC
+       and release runs
+     - +0.208 base, +0.049 revision B, sign-off
+     - 0
+     - +0.058 sign-off, both
+     - no gcell edge short of tracks
+     - 0, also with the extra rules
+     - 1.94 mm2 of cells, 66.17 and 66.18 mW, 0 ECO cells
+     - 115,252 placed
