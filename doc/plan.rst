@@ -47,7 +47,11 @@ frozen, and so is the outline derived from it: a die of 2,410.56 x
 1,735.02 um with a core of 2,370.24 x 1,689.66 um (r08, derived in the
 physical design section). A later change to the RTL needs a reason from a
 sign-off report, a review finding or a failing test, and is recorded with it
-in ``runs/``.
+in ``runs/``. Release 1.2 changed the RTL once in this way: sign-off's power
+report of release 1.1 put 17.3 mW on 2,215 flops of the ungated clock tree
+(run r18), so every register group of 8 bits or more got a clock gate of its
+own and the busy groups of the lanes and the hub got finer enables. The
+command traces of the new RTL equal release 1.1's cycle for cycle (r19).
 
 A step has three phases.
 
