@@ -2,7 +2,7 @@
 # patched bench in Poppy, synthesis of the patched RTL and of the patch cone with
 # gatesyn, the layout stage on laypnr, its GDS, its cell count and eqcheck
 
-ECO_TREE ?= $(PROJECT_ROOT)/build/eco_tree
+ECO_TREE ?= $(BUILD_DIR)/eco_tree
 ECO_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
 ECO_COPIED = rtl model tb tests constraints tools design.json
 ECO_BASE_RESULTS ?= $(FLOW_RESULTS)

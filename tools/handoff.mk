@@ -73,15 +73,15 @@ handoff-views-$(1): $(addprefix $(HANDOFF_BUILD)/$(1)/palila_nmpc,.gds .v .lef _
 endef
 
 # Base revision: the timing ECO's database, netlist and merged GDS
-$(eval $(call handoff_views,base,$(FLOW_RESULTS)/6_eco.odb,$(FLOW_RESULTS)/6_eco.v,$(FLOW_ECO_RESULTS)/6_final.gds,$(PROJECT_ROOT)/constraints))
+$(eval $(call handoff_views,$(BASE_DESIGN),$(FLOW_RESULTS)/6_eco.odb,$(FLOW_RESULTS)/6_eco.v,$(FLOW_ECO_RESULTS)/6_final.gds,$(PROJECT_ROOT)/constraints))
 
 # Revision B
 # The sub-make gets the files on its command line, so that they reach the rules
 # wherever they are set.
-$(eval $(call handoff_views,eco,$(HANDOFF_ECO_DB),$(HANDOFF_ECO_NETLIST),$(HANDOFF_ECO_GDS),$(HANDOFF_ECO_CONSTRAINTS)))
+$(eval $(call handoff_views,$(ECO_DESIGN),$(HANDOFF_ECO_DB),$(HANDOFF_ECO_NETLIST),$(HANDOFF_ECO_GDS),$(HANDOFF_ECO_CONSTRAINTS)))
 
 handoff-eco:
 	test -n "$(HANDOFF_ECO_DB)" -a -n "$(HANDOFF_ECO_NETLIST)" -a -n "$(HANDOFF_ECO_GDS)" \
 	  || { echo "revision B needs HANDOFF_ECO_DB, HANDOFF_ECO_NETLIST and HANDOFF_ECO_GDS"; exit 1; }
-	$(MAKE) handoff-views-eco HANDOFF_ECO_DB=$(HANDOFF_ECO_DB) HANDOFF_ECO_NETLIST=$(HANDOFF_ECO_NETLIST) \
+	$(MAKE) handoff-views-$(ECO_DESIGN) HANDOFF_ECO_DB=$(HANDOFF_ECO_DB) HANDOFF_ECO_NETLIST=$(HANDOFF_ECO_NETLIST) \
 	  HANDOFF_ECO_GDS=$(HANDOFF_ECO_GDS) HANDOFF_ECO_CONSTRAINTS=$(HANDOFF_ECO_CONSTRAINTS)

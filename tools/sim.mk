@@ -6,7 +6,8 @@ POPPY ?= poppy
 SIM_THREADS ?= 4
 KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_KIT_MODELS = $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
-SIM_BUILD = $(PROJECT_ROOT)/build/unit
+BUILD_DIR ?= $(PROJECT_ROOT)/build$(if $(filter-out release,$(OUTLINE)),/$(OUTLINE))
+SIM_BUILD = $(BUILD_DIR)/unit
 SIM_PACKAGES = $(PROJECT_ROOT)/rtl/nmpc_pkg.sv $(filter-out %/nmpc_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*_pkg.sv))
 
 $(SIM_BUILD)/%.f: $(PROJECT_ROOT)/tests/unit/%_tb.sv FORCE
@@ -60,7 +61,7 @@ unit-port-random: $(SIM_BUILD)/port.f
 
 # Command trace of the sustained workload, RTL against the routed netlist,
 # compared cycle by cycle
-TRACE_BUILD = $(PROJECT_ROOT)/build/trace
+TRACE_BUILD = $(BUILD_DIR)/trace
 TRACE_NETLIST ?= $(FLOW_RESULTS)/6_eco.v
 TRACE_COMPARE ?= $(PROJECT_ROOT)/scripts/compare_trace.py
 BENCH_FILES = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")

@@ -5,22 +5,27 @@ LAYPNR ?= /usr/local/bin/laypnr
 ifndef PROJECT_ROOT
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 endif
-FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
+# Each outline builds in a folder of its own
+export OUTLINE ?= release
+BUILD_DIR ?= $(PROJECT_ROOT)/build$(if $(filter-out release,$(OUTLINE)),/$(OUTLINE))
+FLOW_BUILD ?= $(BUILD_DIR)/flow
+BASE_DESIGN = palila_nmpc$(subst _release,,_$(OUTLINE))
+ECO_DESIGN = $(BASE_DESIGN)_eco
 FLOW_THREADS ?= 8
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/palila_nmpc/base
 FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/palila_nmpc/base
-FLOW_CONFIG = $(PROJECT_ROOT)/flow/config.mk
+FLOW_CONFIG = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/outline_$(OUTLINE).mk
 RTL_FILES ?= $(wildcard $(PROJECT_ROOT)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 
 # laypnr's tree builder takes a bound on skew, which only the full argument
 # list can pass. The leaf size and span repeat those of the flow settings.
-CTS_LEAF_SIZE = $(shell sed -n 's/^export CTS_CLUSTER_SIZE = //p' $(FLOW_CONFIG))
-CTS_LEAF_SPAN = $(shell sed -n 's/^export CTS_CLUSTER_DIAMETER = //p' $(FLOW_CONFIG))
+CTS_LEAF_SIZE = $(shell sed -n 's/^export CTS_CLUSTER_SIZE = //p' $(PROJECT_ROOT)/flow/config.mk)
+CTS_LEAF_SPAN = $(shell sed -n 's/^export CTS_CLUSTER_DIAMETER = //p' $(PROJECT_ROOT)/flow/config.mk)
 FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_LEAF_SIZE) \
   -sink_clustering_max_diameter $(CTS_LEAF_SPAN) -max_skew 0.3
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) \
   OPENROAD_EXE=$(LAYPNR) PNR_TOOL=laypnr CTS_ARGS="$(FLOW_CTS_ARGS)"
 
 # Stage stamps
@@ -177,7 +182,7 @@ clock-insertion: $(FLOW_RESULTS)/6_eco.odb
 # Feed points of the static IR-drop check, from the routed supply straps
 ir-sources: final-def
 	$(PYTHON) $(PROJECT_ROOT)/scripts/ir_sources.py --def $(FLOW_BUILD)/palila_nmpc.final.def \
-	  --output $(PROJECT_ROOT)/signoff/palila_nmpc.power.toml
+	  --output $(PROJECT_ROOT)/signoff/$(BASE_DESIGN).power.toml
 
 # Equivalence of the routed netlist with the RTL
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
