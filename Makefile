@@ -3,7 +3,7 @@
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF ?= signoff
-CONFIG = signoff/palila_nmpc.toml
+CONFIG = signoff/$(BASE_DESIGN).toml
 PYTHON ?= python3
 UNITS = fp lane port qp model_eval condense
 
@@ -45,7 +45,7 @@ early: $(FLOW_BUILD)/palila_nmpc.placed.def
 
 check-floorplan: floorplan-def placed-def
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/palila_nmpc.floorplan.def \
-	  --placed $(FLOW_BUILD)/palila_nmpc.placed.def --settings flow/config.mk \
+	  --placed $(FLOW_BUILD)/palila_nmpc.placed.def --settings flow/config.mk --settings flow/outline_$(OUTLINE).mk \
 	  $(if $(SPARE_PROVISION),--spares $(SPARE_PROVISION))
 
 # Revision B must match the base on every layer below Metal1. The rule builds
@@ -61,15 +61,37 @@ base-layer-xor:
 # Full sign-off of both revisions from a clean build, with the project's own
 # checks and the hand-off views. Every step runs, and the target fails if any
 # of them failed.
-ECO_CONFIG = signoff/palila_nmpc_eco$(if $(filter placement,$(ECO_STYLE)),_placement).toml
+ECO_CONFIG = signoff/$(ECO_DESIGN)$(if $(filter placement,$(ECO_STYLE)),_placement).toml
 
-signoff: eco
+# Both outlines: the release outline's two revisions, then the compact
+# derivative's. The layouts of the two outlines are built side by side, and the
+# checks and sign-off runs go one at a time.
+OUTLINES = release compact
+
+signoff:
+	$(MAKE) $(addprefix layout-,$(OUTLINES)) -j 2
+	status=0; \
+	$(MAKE) release-defs || { echo "FAILED: release-defs"; status=1; }; \
+	for outline in $(OUTLINES); do \
+	  $(MAKE) signoff-outline OUTLINE=$$outline || status=1; done; \
+	exit $$status
+
+.PHONY: $(addprefix layout-,$(OUTLINES)) signoff-outline release-defs
+
+# Release 1.2's routed DEFs (run r19) must be rebuilt bit for bit.
+release-defs:
+	sha256sum -c runs/release_1_2_defs.sha256
+
+$(addprefix layout-,$(OUTLINES)): layout-%:
+	$(MAKE) eco functional-eco-layout OUTLINE=$*
+
+signoff-outline: eco
 	status=0; \
 	for check in xprop scan-shift clock-insertion check-floorplan equivalence cmd-trace cmd-trace-release functional-eco \
 	  $(if $(filter metal,$(ECO_STYLE)),base-layer-xor); do \
 	  $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
-	$(SIGNOFF) run $(CONFIG) || { echo "FAILED: sign-off of palila_nmpc"; status=1; }; \
-	$(SIGNOFF) run $(ECO_CONFIG) || { echo "FAILED: sign-off of revision B"; status=1; }; \
+	$(SIGNOFF) run $(CONFIG) || { echo "FAILED: sign-off of $(BASE_DESIGN)"; status=1; }; \
+	$(SIGNOFF) run $(ECO_CONFIG) || { echo "FAILED: sign-off of $(ECO_DESIGN)"; status=1; }; \
 	$(MAKE) handoff handoff-eco || { echo "FAILED: hand-off views"; status=1; }; \
 	exit $$status
 
@@ -77,22 +99,26 @@ signoff: eco
 # sign-off configurations leave out above 10,000 cells. Each configuration is
 # written from the revision's own and differs from it only in [decks]. The two
 # runs go side by side and take over an hour.
-DRC_FULL = build/drc_full
+DRC_FULL = $(BUILD_DIR)/drc_full
+DRC_CONFIGS = $(BASE_DESIGN) $(basename $(notdir $(ECO_CONFIG)))
 
 .PHONY: drc-full
 drc-full:
 	mkdir -p $(DRC_FULL)
-	for config in palila_nmpc $(basename $(notdir $(ECO_CONFIG))); do \
+	for config in $(DRC_CONFIGS); do \
 	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$config.toml > $(DRC_FULL)/$${config}_drc.toml; \
 	  test "$$(diff signoff/$$config.toml $(DRC_FULL)/$${config}_drc.toml | grep -c '^[<>]')" = 2 || exit 1; \
 	done
-	$(SIGNOFF) run $(DRC_FULL)/palila_nmpc_drc.toml --only drc --out $(DRC_FULL)/base > $(DRC_FULL)/base.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run $(DRC_FULL)/$(basename $(notdir $(ECO_CONFIG)))_drc.toml --only drc --out $(DRC_FULL)/eco \
-	  > $(DRC_FULL)/eco.log 2>&1; eco=$$?; wait $$base; base=$$?; \
-	tail -3 $(DRC_FULL)/base.log $(DRC_FULL)/eco.log; test $$base -eq 0 && test $$eco -eq 0
+	status=0; pids=""; for config in $(DRC_CONFIGS); do \
+	  $(SIGNOFF) run $(DRC_FULL)/$${config}_drc.toml --only drc --out $(DRC_FULL)/$$config > $(DRC_FULL)/$$config.log 2>&1 & \
+	  pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(DRC_CONFIGS); do tail -3 $(DRC_FULL)/$$config.log; done; exit $$status
 
-# What CI runs (.ci/run installs the tools' packages and calls this)
+# What CI runs (.ci/run installs the tools' packages and calls this): the
+# layout checks of the release outline, then those of the compact derivative
 test: check-model unit xprop bench layout-checks
+	$(MAKE) layout-checks OUTLINE=compact
 
 # The flow at full size through routing and the timing ECO, then the checks
 # that judge it: early sign-off on the placed design, the floorplan and scan
@@ -100,12 +126,12 @@ test: check-model unit xprop bench layout-checks
 # sign-off's routing, slack and crossing checks on the routed layout.
 layout-checks: eco placed-def
 	$(MAKE) early check-floorplan clock-insertion scan-shift equivalence
-	$(SIGNOFF) run $(CONFIG) --only routing,slack,crossings --out build/signoff_layout_checks
+	$(SIGNOFF) run $(CONFIG) --only routing,slack,crossings --out $(BUILD_DIR)/signoff_layout_checks
 
 # Microprogram tables of the model evaluator
 microprogram:
 	cd model/microprogram && $(PYTHON) svgen.py ../../rtl
 
-# Hand-off views of the base revision under build/handoff/base; handoff-eco
-# writes those of revision B under build/handoff/eco
-handoff: handoff-views-base
+# Hand-off views of the base revision under build/handoff/BASE_DESIGN; handoff-eco
+# writes those of revision B under build/handoff/ECO_DESIGN
+handoff: handoff-views-$(BASE_DESIGN)

@@ -25,10 +25,10 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # Floorplan
-# Core 2370.24 x 1689.66 um (4938 sites, 447 rows), 1.4:1; the margin holds
-# the supply ring. The size is derived in the physical design section.
-export DIE_AREA = 0 0 2410.56 1735.02
-export CORE_AREA = 20.16 22.68 2390.40 1712.34
+# The outline and the settings that follow from it stand in one file a slot:
+# release (releases 1.0 to 1.2) or compact (the derivative's smaller slot).
+export OUTLINE ?= release
+include $(PROJECT_DIR)/flow/outline_$(OUTLINE).mk
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/routing_layers.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
@@ -43,7 +43,6 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/after_global_place.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
-export PLACE_DENSITY = 0.68
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 # Spare cells: release (beside the projection stage and the flag register) or

@@ -32,12 +32,16 @@ set bank_long [expr {[$master getWidth] / $micron}]
 set bank_short [expr {[$master getHeight] / $micron}]
 
 # Edge rows
-# Five banks and four channels share the core width. The three channels between
-# lane banks are kept at 84 sites, the least that stays 40 um after snapping,
-# and the channel east of the trajectory bank takes the rest, since it carries
-# the packet pins (north) and the test and clock pins (south).
+# The three channels between lane banks are kept at 84 sites, the least that
+# stays 40 um after snapping. Flat trajectory banks make a fifth bank in each
+# row, and the channel east of them takes the rest of the width, since it
+# carries the packet pins (north) and the test and clock pins (south). Turned
+# trajectory banks stand east of the inner lane banks with their pins facing
+# east, into the open rows of the centre column, and the pins go east of them.
 set channel [expr {84 * $site_width}]
-set pin_channel [expr {$core_right - $core_left - 5 * $bank_long - 3 * $channel}]
+set trajectory_banks $::env(TRAJECTORY_BANKS)
+set trajectory_width [expr {$trajectory_banks eq "turned" ? $bank_short : $bank_long}]
+set pin_channel [expr {$core_right - $core_left - 4 * $bank_long - $trajectory_width - 3 * $channel}]
 if {$pin_channel < 100.0} { error "pin channel of $pin_channel um is below 100 um, so the core is too narrow" }
 set column_x [list \
   $core_left \
@@ -49,11 +53,22 @@ set north_y [expr {$core_top - $bank_short}]
 set south_y $core_bottom
 
 set placements {}
-foreach {name column} {u_hbank_0 0 u_hbank_1 1 u_tbank_0 2 u_hbank_2 3 u_hbank_3 4} {
+foreach {name column} {u_hbank_0 0 u_hbank_1 1 u_hbank_2 3 u_hbank_3 4} {
   lappend placements $name [lindex $column_x $column] $north_y R0
 }
-foreach {name column} {u_hbank_4 0 u_hbank_5 1 u_tbank_1 2 u_hbank_6 3 u_hbank_7 4} {
+foreach {name column} {u_hbank_4 0 u_hbank_5 1 u_hbank_6 3 u_hbank_7 4} {
   lappend placements $name [lindex $column_x $column] $south_y MX
+}
+switch -- $trajectory_banks {
+  flat {
+    lappend placements u_tbank_0 [lindex $column_x 2] $north_y R0
+    lappend placements u_tbank_1 [lindex $column_x 2] $south_y MX
+  }
+  turned {
+    lappend placements u_tbank_0 [lindex $column_x 2] [expr {$core_top - $bank_long}] R90
+    lappend placements u_tbank_1 [lindex $column_x 2] $core_bottom R90
+  }
+  default { error "TRAJECTORY_BANKS is $trajectory_banks, not flat or turned" }
 }
 
 # Turned sensitivity banks

@@ -1,0 +1,17 @@
+# Outline of the compact derivative
+# Die 2340.00 x 1678.32 um inside the slot of 2340 x 1680 um (4875 sites by
+# 444 rows), core 2299.68 x 1632.96 um (4791 sites, 432 rows) at the margins
+# of the release outline. The plan derives it.
+export DIE_AREA = 0 0 2340.00 1678.32
+export CORE_AREA = 20.16 22.68 2319.84 1655.64
+
+# A row no longer holds five flat banks and the north pin channel, so the
+# trajectory banks stand turned at the inner end of each macro row.
+export TRAJECTORY_BANKS = turned
+
+# Placement
+# The guides take the mean density of the rows, and the centre column gets
+# regions for the port registers below T0 and the model evaluator beside T1.
+export PLACE_DENSITY = 0.74
+export GUIDE_DENSITY = mean
+export GUIDE_CENTRE = 1
