@@ -20,11 +20,11 @@ palila_nmpc_eco,die_area_um2,4.18237e+06
 palila_nmpc_eco,eco_cells,0
 palila_nmpc_eco,excepted_endpoints,11112
 palila_nmpc_eco,exceptions,10
-palila_nmpc_eco,hold_slack_ns,0.047104
+palila_nmpc_eco,hold_slack_ns,0.057757
 palila_nmpc_eco,max_delays_ns,6.45
 palila_nmpc_eco,period_ns,6.45
 palila_nmpc_eco,power_mw,66.1766
-palila_nmpc_eco,setup_slack_ns,0.046282
+palila_nmpc_eco,setup_slack_ns,0.048956
 palila_nmpc_eco,synth_cells,89337
 palila_nmpc_eco,timed_endpoints,77074
 palila_nmpc_eco,wire_length_um,8.89092e+06
