@@ -622,11 +622,13 @@ section. It fails on any of these:
 Layout figures
 ~~~~~~~~~~~~~~
 
-The figures below come from the base revision of release 1.1 (run r17), the
-four-lane RTL with the spare cells, built through routing, the timing ECO
+The figures below come from the base revision of release 1.2 (run r19), the
+four-lane RTL with the spare cells and the clock gates of release 1.2, built
+by ``make signoff`` from a clean checkout through routing, the timing ECO
 stage and the GDS. Timing, clock and placement figures are sign-off's, on the
 extracted layout, except the insertion at every flop and SRAM pin, which is
-the project's own clock check.
+the project's own clock check. The global route and the timing ECO figures
+come from the layout's logs of those two stages.
 
 .. list-table::
    :header-rows: 1
@@ -636,28 +638,38 @@ the project's own clock check.
    * - die, core
      - 2,410.56 x 1,735.02 um, 2,370.24 x 1,689.66 um
    * - utilization, cells and macros over the core
-     - 62.2 % at the floorplan, 66.9 % after routing
+     - 61.7 % at the floorplan, 65.8 % after routing
    * - cells placed, standard-cell area
-     - 119,426, 1.986 mm\ :sup:`2`
+     - 114,401 (fill not counted), 1.943 mm\ :sup:`2`
    * - setup slack at the slow corner, func and shift
-     - +0.067 ns and +0.456 ns, no failing endpoint
+     - +0.208 ns and +1.050 ns to the registers, +0.430 ns and +0.287 ns to
+       the outputs, no failing endpoint
    * - hold slack at the fast corner, func and shift
-     - +0.047 ns and +0.047 ns
+     - +0.058 ns and +0.058 ns
    * - ``clk_core`` latency and skew at the registers
-     - 2.15 ns, 0.491 ns
+     - 2.06 ns, 0.441 ns (slow corner)
    * - ``clk_core`` insertion at every flop and SRAM clock pin, slow corner
-     - 1.79 to 2.24 ns, skew 0.45 ns (limits 3.0 and 0.6 ns)
+     - 1.677 to 2.170 ns, skew 0.493 ns (limits 3.0 and 0.6 ns)
    * - clock slew at the typical corner
-     - 73.9 ps
+     - 64.6 ps
    * - port skew
-     - 0.128 ns
+     - 0.094 ns (``clk_core``, slow corner)
    * - global route
-     - no gcell edge short of tracks
+     - no gcell edge short of tracks, 0.8 % of the die above 100 %
    * - router violations after the timing ECO
      - 0
    * - wire length
-     - 9.28 m
+     - 8.87 m
 
-The timing ECO stage added 4 cells, resized 129, moved 2 and rerouted 340
-nets. Every check of sign-off passes on this layout, DRC and LVS with the main
-rule deck.
+Global routing counts its usage against the capacity left after the layer
+adjustments given under Routing. It ends with Metal2 at 63.33 %, Metal3 at
+53.35 %, Metal4 at 56.99 % and Metal5 at 38.62 % of that capacity. The
+tightest window, (1238.4, 1166.4) to (1267.2, 1195.2) um, asks for 111 % of
+what detailed routing can fill, but no gcell edge there is short of real
+tracks, and detailed routing ends with no violation.
+
+The timing ECO stage added one buffer, resized 135 cells, moved none and
+rerouted 351 nets. At its own reading on the routed extraction, it took the
+worst setup slack from -0.304 ns (TNS -0.614 ns) to +0.209 ns. Every check of
+sign-off passes on this layout, in the full sign-off run and in the release
+run, DRC and LVS with the main rule deck.
