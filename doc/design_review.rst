@@ -6,7 +6,8 @@ and the plan, working concrete cases through it. The second review's cases are
 R2-1 to R2-6, and the third, on the move from eight lanes to four, gave R3-1
 to R3-6. A fourth, on building revision B from spare cells by metal changes
 alone, gave R4-1 to R4-5, and a fifth, on the power recovery of release 1.2,
-gave R5-1 to R5-7. The table keeps every finding that
+gave R5-1 to R5-7. A sixth, on the compact derivative, gave R6-1 to R6-6.
+The table keeps every finding that
 held, with the fix that went into the specification and the test or run that
 covers it. Runs are named as in ``runs/``.
 
@@ -302,3 +303,52 @@ covers it. Runs are named as in ``runs/``.
      - count and power of every kind from the same per-instance report,
        with hold buffers apart
      - runs r18 and r19: cells and power by kind, before and after
+   * - R6-1
+     - the derivative's draft started at about 69 % of its core against the
+       specification's 62 % and did not say so
+     - serious
+     - the slot is 2,340 x 1,680 um, which starts at about 66 %; the plan
+       says that the 62 % rule sized the first slot, that the derivative's
+       slot sets its outline, and that no function, memory or margin is cut
+     - floorplan check of the derivative (65.8 % at the floorplan, die in
+       the slot); the floorplan trials of run r20
+   * - R6-2
+     - the draft delivered only revision B's function, while the late change
+       still awaits approval and the base must ship without it
+     - serious
+     - a base revision with both spare provisions and a revision B wired
+       from its spares by metal alone
+     - run r21: revision B's frozen check, base-layer XOR, proof and command
+       traces on the derivative
+   * - R6-3
+     - the turned trajectory banks land on release 1.2's congestion hotspot
+       and on the band of the model evaluator's worst paths
+     - serious
+     - guides at the derivative's mean density; regions for the port
+       registers and the model sequencer were tried and dropped because they
+       routed worse; T0 turned to face the QP unit and the port registers
+     - run r20: the trial gate, with global-route figures, congestion maps,
+       placed slack and detailed-route results of each trial
+   * - R6-4
+     - T1 turned R270 west of the south pin channel faces its pins into a
+       40 um channel, far from its capture registers
+     - moderate
+     - each turned bank faces the open rows of the centre column: T0 R270 at
+       the east end, T1 R90 at the west end
+     - floorplan check (orientation, pin-facing strip of 100 um, capture
+       registers within 120 um of the pin edge), seen to fail on T0 turned
+       toward its channel; sign-off setup on the bank read paths
+   * - R6-5
+     - the fallback named the die-area goal, which passes by construction,
+       and no exit for congestion, routing or timing
+     - moderate
+     - the trial is the gate, every failing check stays listed with its
+       figure and cause, and after three attempts the integration notes say
+       what the block needs
+     - README and ``signoff/pending`` at each landing
+   * - R6-6
+     - the plan gave the block the whole 3 % IR-drop limit
+     - minor
+     - the block's drop adds to the chip grid's, and the integration notes
+       state the block's share for both outlines
+     - IR figures of each design against the share in the integration notes

@@ -36,8 +36,12 @@ set bank_short [expr {[$master getHeight] / $micron}]
 # stays 40 um after snapping. Flat trajectory banks make a fifth bank in each
 # row, and the channel east of them takes the rest of the width, since it
 # carries the packet pins (north) and the test and clock pins (south). Turned
-# trajectory banks stand east of the inner lane banks with their pins facing
-# east, into the open rows of the centre column, and the pins go east of them.
+# trajectory banks stand at the two ends of the centre column, T0 at the east
+# end of the north row and T1 at the west end of the south row, each with its
+# pins facing the open rows of the column: T0 towards the QP unit and the port
+# registers, which sit west of the centre, and T1 towards the model
+# evaluator's datapath, which sits east of it. The pin channels lie between
+# the turned bank and the inner lane bank.
 set channel [expr {84 * $site_width}]
 set trajectory_banks $::env(TRAJECTORY_BANKS)
 set trajectory_width [expr {$trajectory_banks eq "turned" ? $bank_short : $bank_long}]
@@ -65,7 +69,7 @@ switch -- $trajectory_banks {
     lappend placements u_tbank_1 [lindex $column_x 2] $south_y MX
   }
   turned {
-    lappend placements u_tbank_0 [lindex $column_x 2] [expr {$core_top - $bank_long}] R90
+    lappend placements u_tbank_0 [expr {[lindex $column_x 3] - $channel - $bank_short}] [expr {$core_top - $bank_long}] R270
     lappend placements u_tbank_1 [lindex $column_x 2] $core_bottom R90
   }
   default { error "TRAJECTORY_BANKS is $trajectory_banks, not flat or turned" }

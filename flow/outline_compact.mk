@@ -6,12 +6,12 @@ export DIE_AREA = 0 0 2340.00 1678.32
 export CORE_AREA = 20.16 22.68 2319.84 1655.64
 
 # A row no longer holds five flat banks and the north pin channel, so the
-# trajectory banks stand turned at the inner end of each macro row.
+# trajectory banks stand turned at the two ends of the centre column.
 export TRAJECTORY_BANKS = turned
 
 # Placement
-# The guides take the mean density of the rows, and the centre column gets
-# regions for the port registers below T0 and the model evaluator beside T1.
+# The guides take the mean density of the rows. Trials of regions for the port
+# registers below T0 and for the model evaluator's sequencer beside T1 routed
+# worse than the free placement, so the centre column has none.
 export PLACE_DENSITY = 0.74
 export GUIDE_DENSITY = mean
-export GUIDE_CENTRE = 1

@@ -10,4 +10,3 @@ export TRAJECTORY_BANKS = flat
 # Placement
 export PLACE_DENSITY = 0.68
 export GUIDE_DENSITY = 0.6
-export GUIDE_CENTRE = 0

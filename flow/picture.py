@@ -118,6 +118,26 @@ def unit_owners(cells, nets, outputs):
     return owner
 
 
+def read_congestion(path):
+    """Gcell edges of the router's congestion report, as (usage over capacity, box)."""
+    edges = []
+    ratio = None
+    for line in Path(path).read_text().splitlines():
+        match = re.search(r"capacity:(\d+) usage:(\d+)", line)
+        if match:
+            capacity, usage = int(match.group(1)), int(match.group(2))
+            ratio = usage / capacity if capacity else 9.0
+        match = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+        if match and ratio is not None:
+            edges.append((ratio, tuple(float(value) for value in match.groups())))
+            ratio = None
+    return edges
+
+
+# Congestion shades, by usage over capacity
+CONGESTION = [(1.5, 0xff0000), (1.2, 0xff8000), (1.0, 0xffd000)]
+
+
 def main():
     source = os.environ["PICTURE_DEF"]
     png = os.environ["PICTURE_PNG"]
@@ -153,6 +173,21 @@ def main():
     for layer, strap_width, x1, y1, x2, y2 in straps:
         half = min(strap_width, 2.0) / 2.0
         top.shapes(layers["grid"]).insert(db.DBox(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
+
+    # Router congestion over the cells, worst shade on top
+    congestion = os.environ.get("PICTURE_CONGESTION")
+    if congestion:
+        shade_layers = {}
+        for number, (_floor, colour) in enumerate(CONGESTION):
+            key = f"congestion_{number}"
+            shade_layers[number] = layout.layer(100 + number, 0)
+            layers[key] = shade_layers[number]
+            colours[key] = colour
+        for ratio, box in read_congestion(congestion):
+            for number, (floor, _colour) in enumerate(CONGESTION):
+                if ratio >= floor:
+                    top.shapes(shade_layers[number]).insert(db.DBox(*box))
+                    break
 
     path = png + ".gds"
     layout.write(path)

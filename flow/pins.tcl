@@ -23,8 +23,14 @@ foreach bterm [$block getBTerms] {
 
 # Channel edges, 10 um clear of the macros
 set inset 10.0
-set north_from [expr {[box_of $bank_box u_tbank_0 right] + $inset - $die_left}]
-set north_to [expr {[box_of $bank_box u_hbank_2 left] - $inset - $die_left}]
+# A turned T0 stands at the east end of the centre column, west of u_hbank_2.
+if {$::env(TRAJECTORY_BANKS) eq "turned"} {
+  set north_from [expr {[box_of $bank_box u_hbank_1 right] + $inset - $die_left}]
+  set north_to [expr {[box_of $bank_box u_tbank_0 left] - $inset - $die_left}]
+} else {
+  set north_from [expr {[box_of $bank_box u_tbank_0 right] + $inset - $die_left}]
+  set north_to [expr {[box_of $bank_box u_hbank_2 left] - $inset - $die_left}]
+}
 set south_from [expr {[box_of $bank_box u_tbank_1 right] + $inset - $die_left}]
 set south_to [expr {[box_of $bank_box u_hbank_6 left] - $inset - $die_left}]
 set west_from [expr {[box_of $bank_box u_sbank_1 top] + $inset - $die_bottom}]

@@ -17,10 +17,6 @@ set ::guide_units {
   u_hbank_0 u_hbank_1 u_hbank_2 u_hbank_3 u_hbank_4 u_hbank_5 u_hbank_6 u_hbank_7
   u_sbank_0 u_sbank_1 u_sbank_2 u_sbank_3 u_tbank_0 u_tbank_1
 }
-set ::guide_centre [expr {$::env(GUIDE_CENTRE) != 0}]
-if {$::guide_centre} {
-  lappend ::guide_units port_registers model_sequencer
-}
 set ::guide_other_bit [expr {1 << [llength $::guide_units]}]
 
 # The hub's column registers belong to their lane, since each sits beside it.
@@ -30,10 +26,6 @@ proc guide_unit_of_name {name} {
   if {[regexp {^u_hub\.g_column\[(\d+)\]\.} $name -> lane]} { return lane_$lane }
   if {[string match u_hub.* $name]} { return hub }
   if {[regexp {^(u_[hst]bank_\d+)\.} $name -> bank]} { return $bank }
-  if {$::guide_centre} {
-    if {[regexp {^u_port\.(u_regs\.prep_cfg|u_state\.sample_)} $name]} { return port_registers }
-    if {[string match u_model.u_sequencer.* $name]} { return model_sequencer }
-  }
   return ""
 }
 
@@ -160,31 +152,6 @@ foreach {unit left right} [list \
 set side [expr {sqrt([dict get $area hub] / $lane_density)}]
 dict set regions hub [list [expr {$centre_x - $side / 2.0}] [expr {$spine_y - $side / 2.0}] \
   [expr {$centre_x + $side / 2.0}] [expr {$spine_y + $side / 2.0}]]
-
-# Centre column
-# With turned trajectory banks the centre column narrows beside them. The port
-# unit's configuration and sample registers, which fan out to the QP unit and
-# the model evaluator, get a band across the column below T0's keep-out. The
-# model evaluator's sequencer goes east of T1, past its wrapper's strip, on the
-# side where the datapath that it drives is placed, so that no path between
-# them crosses the bank.
-if {$::guide_centre} {
-  set left [expr {[guide_edge $boxes u_hbank_1 right] + $keep_out}]
-  set right [expr {[guide_edge $boxes u_hbank_2 left] - $keep_out}]
-  set top [expr {[guide_edge $boxes u_tbank_0 bottom] - $keep_out}]
-  set bottom [expr {$top - [dict get $area port_registers] / $lane_density / ($right - $left)}]
-  # The band stops at the hub's region and is filled denser instead.
-  set bottom [expr {max($bottom, [lindex [dict get $regions hub] 3])}]
-  set band_density [expr {[dict get $area port_registers] / ($top - $bottom) / ($right - $left)}]
-  if {$band_density > 0.9} { error [format "the port registers' band would be filled to %.0f %%" [expr {100 * $band_density}]] }
-  dict set regions port_registers [list $left $bottom $right $top]
-
-  set left [lindex [dict get $regions u_tbank_1] 2]
-  set bottom [lindex [dict get $regions u_hbank_6] 3]
-  set top [expr {[guide_edge $boxes u_tbank_1 top] + $keep_out}]
-  set width [expr {[dict get $area model_sequencer] / $lane_density / ($top - $bottom)}]
-  dict set regions model_sequencer [list $left $bottom [expr {$left + $width}] $top]
-}
 
 # Regions and their groups
 dict for {unit box} $regions {

@@ -7,16 +7,19 @@ import re
 import sys
 from pathlib import Path
 
+OUTLINE = "release"
+
 # Plan
-UTILIZATION_TARGET = 62.0
+# Starting utilization by outline: the specification's 62 % sized the release
+# outline, and the derivative's slot sets its own outline at about 66 %.
+UTILIZATION_TARGET = {"release": 62.0, "compact": 66.0}
 UTILIZATION_TOLERANCE = 2.0
+SLOT_UM = {"compact": (2340.0, 1680.0)}
 KEEP_OUT_UM = 40.0
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 ORIENTATION = {
     **{f"u_hbank_{k}": "N" for k in range(4)},
     **{f"u_hbank_{k}": "FS" for k in range(4, 8)},
-    "u_tbank_0": "N",
-    "u_tbank_1": "FS",
     "u_sbank_0": "W",
     "u_sbank_1": "W",
     "u_sbank_2": "E",
@@ -32,6 +35,22 @@ EDGE = {
     "u_sbank_2": "east",
     "u_sbank_3": "east",
 }
+TRAJECTORY_ORIENTATION = {
+    "flat": {"u_tbank_0": "N", "u_tbank_1": "FS"},
+    "turned": {"u_tbank_0": "E", "u_tbank_1": "W"},
+}
+# Ports of each edge lie between these macros, by outline
+TRAJECTORY_PIN_CHANNEL = {
+    "flat": {"north": ("u_tbank_0", "u_hbank_2")},
+    "turned": {"north": ("u_hbank_1", "u_tbank_0")},
+}
+# Side of the macro's outline that holds its pins, by orientation
+PIN_EDGE = {"N": "bottom", "FS": "top", "S": "top", "FN": "bottom", "W": "right", "FW": "right", "E": "left", "FE": "left"}
+# Every macro faces its pins to open rows at least this deep, never to a
+# channel or to another macro, and its read-data capture registers stand in
+# front of those pins.
+FACING_DEPTH_UM = 100.0
+CAPTURE_REACH_UM = 120.0
 PIN_CHANNEL = {
     "north": ("u_tbank_0", "u_hbank_2"),
     "south": ("u_tbank_1", "u_hbank_6"),
@@ -213,6 +232,49 @@ def check_keep_out(design, sizes, boxes, failures):
         failures.add(f"{near} cells in all lie inside a macro keep-out")
 
 
+def check_pin_facing(design, boxes, core, failures):
+    """Each macro's pin edge faces open rows of the core, and its capture registers lie in front of it."""
+    macros = macro_names(design)
+    for bank, box in sorted(boxes.items()):
+        orientation = design["components"][macros[bank]][3]
+        edge = PIN_EDGE.get(orientation)
+        if edge is None:
+            failures.add(f"{bank} has orientation {orientation}, whose pin edge the plan does not give")
+            continue
+        left, bottom, right, top = box
+        strip = {
+            "bottom": (left, bottom - FACING_DEPTH_UM, right, bottom),
+            "top": (left, top, right, top + FACING_DEPTH_UM),
+            "right": (right, bottom, right + FACING_DEPTH_UM, top),
+            "left": (left - FACING_DEPTH_UM, bottom, left, top),
+        }[edge]
+        if strip[0] < core[0] - 0.01 or strip[1] < core[1] - 0.01 or strip[2] > core[2] + 0.01 or strip[3] > core[3] + 0.01:
+            failures.add(f"{bank} faces its pins ({edge} edge) to the core boundary")
+        for other, other_box in boxes.items():
+            if other != bank and gap(strip, other_box) < 0:
+                failures.add(f"{bank} faces its pins ({edge} edge) to {other}, not to open rows")
+        far = 0.0
+        for name, (master, x, y, orient) in design["components"].items():
+            if x is None or not name.startswith(bank + ".read_data"):
+                continue
+            distance = {"bottom": bottom - y, "top": y - top, "right": x - right, "left": left - x}[edge]
+            far = max(far, distance)
+            if distance < 0 or distance > CAPTURE_REACH_UM:
+                failures.add(f"capture register {name} lies {distance:.0f} um in front of {bank}'s pin edge, outside 0 to {CAPTURE_REACH_UM:.0f} um")
+                break
+        design.setdefault("capture_reach", {})[bank] = far
+
+
+def check_slot(design, outline, failures):
+    left, bottom, right, top = design["die"]
+    width, height = right - left, top - bottom
+    if outline in SLOT_UM:
+        slot_width, slot_height = SLOT_UM[outline]
+        if width > slot_width + 1e-6 or height > slot_height + 1e-6:
+            failures.add(f"die {width:.2f} x {height:.2f} um exceeds the slot of {slot_width:.0f} x {slot_height:.0f} um")
+    return width, height
+
+
 def check_utilization(design, sizes, core, failures):
     area = 0.0
     for master, *_rest in design["components"].values():
@@ -224,8 +286,9 @@ def check_utilization(design, sizes, core, failures):
         area += sizes[master][0] * sizes[master][1]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
-    if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
-        failures.add(f"utilization at the floorplan is {utilization:.1f} %, the plan has {UTILIZATION_TARGET} +- {UTILIZATION_TOLERANCE} %")
+    target = UTILIZATION_TARGET[OUTLINE]
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+        failures.add(f"utilization at the floorplan is {utilization:.1f} %, the plan has {target} +- {UTILIZATION_TOLERANCE} %")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     if abs(aspect - 1.4) > 0.05:
         failures.add(f"core aspect ratio is {aspect:.2f}, the plan has 1.4")
@@ -618,7 +681,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after placement")
-    parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--settings", action="append",
+                        help="flow settings, later files taking precedence (default: flow/config.mk and the release outline)")
     parser.add_argument("--spares", choices=("release", "grid"),
                         help="spare provision of the layout (default: SPARE_PROVISION of the settings)")
     parser.add_argument("--lef", action="append", help="LEF files of the cells and macros (default: the kit's cells and the SRAM)")
@@ -629,18 +693,29 @@ def main():
         os.path.join(os.environ["PDK_ROOT"], f"ihp-sg13g2/libs.ref/sg13g2_sram/lef/{SRAM}.lef"),
     ]
     failures = Failures()
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings or ["flow/config.mk", "flow/outline_release.mk"]:
+        settings.update(read_settings(path))
+    global OUTLINE
+    OUTLINE = "compact" if settings.get("TRAJECTORY_BANKS") == "turned" else "release"
+    if settings.get("TRAJECTORY_BANKS") not in TRAJECTORY_ORIENTATION:
+        failures.add(f"TRAJECTORY_BANKS is {settings.get('TRAJECTORY_BANKS')}, not one of {sorted(TRAJECTORY_ORIENTATION)}")
+    else:
+        ORIENTATION.update(TRAJECTORY_ORIENTATION[settings["TRAJECTORY_BANKS"]])
+        PIN_CHANNEL.update(TRAJECTORY_PIN_CHANNEL[settings["TRAJECTORY_BANKS"]])
     sizes, outputs, inputs = read_lef(lefs)
     core_values = [float(value) for value in settings["CORE_AREA"].split()]
     core = tuple(core_values)
 
     floorplan = read_def(arguments.floorplan)
+    die = check_slot(floorplan, OUTLINE, failures)
     utilization = check_utilization(floorplan, sizes, core, failures)
     boxes = check_macros(floorplan, sizes, core, failures)
 
     placed = read_def(arguments.placed)
     placed_boxes = check_macros(placed, sizes, core, Failures())
     check_keep_out(placed, sizes, placed_boxes, failures)
+    check_pin_facing(placed, placed_boxes, core, failures)
     check_pins(placed, placed_boxes, failures)
     layers = check_south_pins(placed, placed_boxes, failures)
     check_lane_columns(placed, placed_boxes, failures)
@@ -652,8 +727,12 @@ def main():
     stitched = check_chains(placed, outputs, failures)
     check_layers(settings, placed, failures)
 
+    print(f"outline {OUTLINE}: die {die[0]:.2f} x {die[1]:.2f} um")
     if utilization is not None:
         print(f"utilization at the floorplan {utilization:.1f} %")
+    reach = placed.get("capture_reach", {})
+    if reach:
+        print(f"capture registers in front of their macro's pins: at most {max(reach.values()):.0f} um")
     print(f"macros {len(boxes)}, ports {len(placed['pins'])}, flops on chains {stitched}, spare cells {spares}")
     print("south ports by layer: " + ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items(), key=str)))
     for item in failures.items:
