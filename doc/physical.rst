@@ -619,6 +619,56 @@ section. It fails on any of these:
   no chain
 - signal routing layers other than Metal2 to Metal5
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The derivative builds from the same scripts with ``OUTLINE=compact``, which
+reads ``flow/outline_compact.mk`` in place of ``flow/outline_release.mk``. Its
+core is 2,299.68 x 1,632.96 um, 70.56 um narrower and 56.70 um lower than the
+release core, and its die is 2,340.00 x 1,678.32 um.
+
+A macro row no longer holds five flat banks and a pin channel: four flat
+banks, a flat trajectory bank and four 40 um channels would take 2,244 um of
+the 2,300. The trajectory banks therefore stand turned in the centre column,
+the part of each edge row between ``u_hbank_1`` and ``u_hbank_2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - edge
+     - orientation
+     - position
+     - pins face
+   * - ``u_tbank_0``
+     - north
+     - R270
+     - east end of the centre column, 40.32 um from ``u_hbank_2``
+     - west, toward the QP unit and the port registers
+   * - ``u_tbank_1``
+     - south
+     - R90
+     - west end of the centre column, 40.32 um from ``u_hbank_5``
+     - east, toward the model evaluator's datapath
+
+The lane banks and the sensitivity banks keep their release places relative
+to the core edges. Each turned bank reaches 416.64 um into the core, and with
+its keep-out the rows beside it in the centre column are 313 um wide. The
+packet pins lie between ``u_hbank_1`` and T0, and the south pins between T1
+and ``u_hbank_6``, which puts the clock pin at x = 1,248.0 um, near the die
+centre. Both turned banks get the via stacks of the turned-bank grid, which
+join their Metal4 bars to the core's TopMetal1 straps, as the sensitivity
+banks have.
+
+The placement guides are sized at the mean density of the rows (0.664) rather
+than at release 1.2's 0.6. Regions of their own for the port registers below
+T0 and for the model evaluator's sequencer beside T1 were tried and dropped,
+and T0 was turned to face west after a trial with it facing east. Run r20
+gives the trials. The floorplan check holds the derivative to 66 +- 2 % at
+the floorplan, to the slot, and to the turned banks' orientations, and checks
+for every macro that a strip of 100 um in front of its pin edge is clear of
+other macros and that its capture registers stand within 120 um of that edge.
+
 Layout figures
 ~~~~~~~~~~~~~~
 

@@ -53,6 +53,20 @@ report of release 1.1 put 17.3 mW on 2,215 flops of the ungated clock tree
 own and the busy groups of the lanes and the hub got finer enables. The
 command traces of the new RTL equal release 1.1's cycle for cycle (r19).
 
+The chip's next spin gives the engine a smaller slot, at most 2,340 x
+1,680 um, so release 1.3 adds a compact derivative (``palila_nmpc_compact``
+and its revision B, ``palila_nmpc_compact_eco``) with the same RTL, memories,
+bench and function. The 62 % starting utilization of the specification sized
+the first slot. For the derivative the slot sets the outline and the
+utilization follows from it, and no function, memory or margin is cut to make
+it fit. At the release outline's margins of 20.16 um and 22.68 um the largest
+core on the site and row grid is 4,791 sites by 432 rows, 2,299.68 x
+1,632.96 um (3.755 mm\ :sup:`2`, aspect 1.408), in a die of 2,340.00 x
+1,678.32 um (3.927 mm\ :sup:`2`). The same 2.47 mm\ :sup:`2` of cells and
+macros that fill release 1.2's core to 61.7 % fill this one to 65.8 %, which
+is the floorplan check's figure. The derivative's floorplan is given in the
+physical design section.
+
 A step has three phases.
 
 1. Preparation. Every node is integrated by one Runge-Kutta step of four

@@ -87,6 +87,12 @@ Trials
      - 74.5 / 58.7 / 65.9 / 43.2
      - 0 violations
      - +0.16
+   * - e6
+     - as e5, lane and hub guides at release 1.2's density of 0.6
+     - 120 %, 3.9 %
+     - 75.6 / 59.0 / 66.8 / 43.5
+     - not finished (stopped once the global route was read)
+     -
 
 Usage is counted against each run's own capacity after the layer
 adjustments. In t2 the router needed a second pass that routes Metal4 off its
@@ -118,6 +124,10 @@ What the trials showed
   (e4's tightest area, at (1195.2, 273.6) um).
 * T0 turned to face west, toward the QP unit and the port registers, took the
   placed slack from -0.60 ns (e1) to -0.02 ns (e4) and +0.16 ns (e5).
+* Guides at release 1.2's density of 0.6 spread the lanes over more rows and
+  pushed the shared units into the rows above lane 1 (e6: 120 % and 3.9 %,
+  tightest area at (792.0, 1252.8) um, below ``u_hbank_1``), so the guides
+  keep the mean density.
 
 e5 is the derivative's floorplan: T0 turned R270 at the east end of the
 centre column, T1 turned R90 at its west end, both pin edges toward the open
