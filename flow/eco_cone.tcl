@@ -136,15 +136,22 @@ proc functional_loads {net} {
 }
 
 # Source of a clock or reset net, through the buffers of its tree
-proc tree_root {net} {
+# A clock tree may also be built of inverter pairs, which a clock query passes
+# through; a root reached through an odd number of them is named as inverted.
+proc tree_root {net {through_inverters 0}} {
+  set inverted 0
   for {set depth 0} {$depth < 40} {incr depth} {
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set suffix [expr {$inverted ? " inverted" : ""}]
     if {$driver eq ""} {
-      return [$net getName]
+      return "[$net getName]$suffix"
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|clkbuf)} [[$inst getMaster] getName]]} {
-      return [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$through_inverters && [string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^sg13g2_(buf|clkbuf)} $master]} {
+      return "[$inst getName]$suffix"
     }
     set net [[$inst findITerm A] getNet]
   }

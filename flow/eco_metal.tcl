@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp* $master]} continue
   if {[string match sg13g2_sdfrbp* $master]} {
     if {![is_tie_net [[$inst findITerm D] getNet]]} continue
-    if {[tree_root [[$inst findITerm CLK] getNet]] ne $clock_root} continue
+    if {[tree_root [[$inst findITerm CLK] getNet] 1] ne $clock_root} continue
   } else {
     set tied 1
     foreach iterm [$inst getITerms] {
