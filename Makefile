@@ -64,35 +64,46 @@ base-layer-xor:
 ECO_CONFIG = signoff/$(ECO_DESIGN)$(if $(filter placement,$(ECO_STYLE)),_placement).toml
 
 # Both outlines: the release outline's two revisions, then the compact
-# derivative's. The layouts of the two outlines are built side by side, and the
-# checks and sign-off runs go one at a time.
+# derivative's. The layouts of the two outlines are built side by side. Then
+# the project's own checks of both outlines run beside the four sign-off runs,
+# which go one at a time, and the hand-off views follow.
 OUTLINES = release compact
 
 signoff:
 	$(MAKE) $(addprefix layout-,$(OUTLINES)) -j 2
 	status=0; \
 	$(MAKE) release-defs || { echo "FAILED: release-defs"; status=1; }; \
+	$(MAKE) own-checks signoff-runs -j 2 || status=1; \
 	for outline in $(OUTLINES); do \
-	  $(MAKE) signoff-outline OUTLINE=$$outline || status=1; done; \
+	  $(MAKE) handoff handoff-eco OUTLINE=$$outline || { echo "FAILED: hand-off views of $$outline"; status=1; }; done; \
 	exit $$status
 
-.PHONY: $(addprefix layout-,$(OUTLINES)) signoff-outline release-defs
+.PHONY: $(addprefix layout-,$(OUTLINES)) own-checks own-checks-outline signoff-runs signoff-runs-outline release-defs
+
+$(addprefix layout-,$(OUTLINES)): layout-%:
+	$(MAKE) eco functional-eco-layout OUTLINE=$*
 
 # Release 1.2's routed DEFs (run r19) must be rebuilt bit for bit.
 release-defs:
 	sha256sum -c runs/release_1_2_defs.sha256
 
-$(addprefix layout-,$(OUTLINES)): layout-%:
-	$(MAKE) eco functional-eco-layout OUTLINE=$*
+own-checks:
+	status=0; for outline in $(OUTLINES); do $(MAKE) own-checks-outline OUTLINE=$$outline || status=1; done; exit $$status
 
-signoff-outline: eco
+own-checks-outline: eco
 	status=0; \
 	for check in xprop scan-shift clock-insertion check-floorplan equivalence cmd-trace cmd-trace-release functional-eco \
 	  $(if $(filter metal,$(ECO_STYLE)),base-layer-xor); do \
-	  $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; done; \
+	  $(MAKE) $$check || { echo "FAILED: $$check ($(OUTLINE) outline)"; status=1; }; done; \
+	exit $$status
+
+signoff-runs:
+	status=0; for outline in $(OUTLINES); do $(MAKE) signoff-runs-outline OUTLINE=$$outline || status=1; done; exit $$status
+
+signoff-runs-outline:
+	status=0; \
 	$(SIGNOFF) run $(CONFIG) || { echo "FAILED: sign-off of $(BASE_DESIGN)"; status=1; }; \
 	$(SIGNOFF) run $(ECO_CONFIG) || { echo "FAILED: sign-off of $(ECO_DESIGN)"; status=1; }; \
-	$(MAKE) handoff handoff-eco || { echo "FAILED: hand-off views"; status=1; }; \
 	exit $$status
 
 # The kit's full DRC deck on both revisions' GDS, with the extra rules that the
