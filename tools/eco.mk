@@ -91,8 +91,9 @@ functional-eco-synth: $(FUNCTIONAL_RESULTS)/1_2_yosys.v
 ECO_STYLE ?= metal
 ECO_SCRIPT = $(if $(filter placement,$(ECO_STYLE)),eco_functional.tcl,eco_metal.tcl)
 ECO_REGISTER_MARGIN = $(if $(filter placement,$(ECO_STYLE)),0,0.8)
+RESET_BRANCH = $(shell sed -n 's/^export RESET_BRANCH = //p' $(PROJECT_ROOT)/flow/outline_$(OUTLINE).mk)
 ECO_LAYOUT_ENV = ECO_SOURCE=$(ECO_BASE_RESULTS)/6_eco.odb ECO_SDC=$(ECO_BASE_RESULTS)/6_final.sdc \
-  ECO_DB=$(FUNCTIONAL_RESULTS)/6_eco.odb
+  ECO_DB=$(FUNCTIONAL_RESULTS)/6_eco.odb RESET_BRANCH=$(RESET_BRANCH)
 ECO_LAYOUT_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_cone.tcl $(ECO_SCRIPT) extract_signoff.tcl wire_rc.tcl routing_layers.tcl)
 
 $(eval $(call stage_stamp,cone_budget,$(ECO_LAYOUT_SCRIPTS),$(FLOW_SETTINGS) ECO_REGISTER_MARGIN))
@@ -143,7 +144,7 @@ $(FUNCTIONAL_RESULTS)/cone.v: $(FUNCTIONAL_RESULTS)/cone_budget.sdc $(ECO_TREE)/
 endif
 
 # Layout stage on the base revision's routed layout
-$(eval $(call stage_stamp,functional_layout,$(ECO_LAYOUT_SCRIPTS),$(FLOW_SETTINGS) ECO_STYLE))
+$(eval $(call stage_stamp,functional_layout,$(ECO_LAYOUT_SCRIPTS),$(FLOW_SETTINGS) ECO_STYLE RESET_BRANCH))
 
 $(FUNCTIONAL_RESULTS)/6_eco.odb $(FUNCTIONAL_RESULTS)/6_eco.v $(FUNCTIONAL_DEF) &: $(FUNCTIONAL_RESULTS)/cone.v \
     $(ECO_BASE_RESULTS)/6_eco.odb $(STAMP_DIR)/functional_layout.stamp
