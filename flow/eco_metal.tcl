@@ -411,8 +411,23 @@ dict for {cell spare} $assigned {
           expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
         expr {$load_count < 8 ? $source : [continue]}
       }]
-      set source [lindex [nearest $candidates $x $y] 0]
+      lassign [nearest $candidates $x $y] source distance
       if {$source eq ""} { error "no branch of the stage's reset has room for [$spare getName]" }
+      # With RESET_BRANCH = earliest the branch whose reset arrives first within
+      # 150 um of the nearest one is taken, since an early leaf of the spare
+      # flop leaves less time for recovery.
+      if {[info exists ::env(RESET_BRANCH)] && $::env(RESET_BRANCH) eq "earliest"} {
+        set earliest ""
+        foreach candidate $candidates {
+          lassign [$candidate getLocation] other_x other_y
+          if {abs($other_x - $x) + abs($other_y - $y) > $distance + 150000} continue
+          set arrival [get_property [timing_pin [$candidate findITerm RESET_B]] arrival_max_rise]
+          if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+            set source $candidate
+          }
+        }
+      }
       set net [[$source findITerm RESET_B] getNet]
     } else {
       if {![dict exists $nets $net_name]} {

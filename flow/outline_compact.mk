@@ -15,3 +15,12 @@ export TRAJECTORY_BANKS = turned
 # worse than the free placement, so the centre column has none.
 export PLACE_DENSITY = 0.74
 export GUIDE_DENSITY = mean
+
+# Revision B
+# The settings of release 1.2. Trials of earlier leaves for the revision-B
+# flops (drive-2 and inverter nets, a window of 0.45 ns) and of the earliest
+# reset branch made the base's own setup worse (run r21).
+export EARLY_LEAF_DRIVES = 4 8 16
+export EARLY_LEAF_CELLS = buf
+export EARLY_LEAF_WINDOW = 0.4
+export RESET_BRANCH = nearest

@@ -10,3 +10,14 @@ export TRAJECTORY_BANKS = flat
 # Placement
 export PLACE_DENSITY = 0.68
 export GUIDE_DENSITY = 0.6
+
+# Revision B
+# Clock nets that may take an early leaf of a revision-B flop or bound
+# register, by the drive of the buffer or inverter that drives them
+export EARLY_LEAF_DRIVES = 4 8 16
+export EARLY_LEAF_CELLS = buf
+export EARLY_LEAF_WINDOW = 0.4
+
+# Each cone register of revision B takes the branch of the stage reset that is
+# nearest its spare flop.
+export RESET_BRANCH = nearest

@@ -5,8 +5,9 @@
 # in those paths. The tree builder balances their leaves with the rest of their
 # units. Each leaf that drives revision-B spare flops or bound registers is
 # therefore moved up the tree, onto the highest net between it and its gate
-# that has room under the fanout limit of 8, is driven by a buffer of drive 4
-# or more, and keeps the leaf within 0.4 ns of the latest sink. A gate's own
+# that has room under the fanout limit of 8, is driven by a buffer or inverter
+# of a drive that the outline's settings allow, and keeps the leaf within
+# 0.4 ns of the latest sink. A gate's own
 # output net is left alone, since the gate cells have drive 1. Hold on the
 # moved registers is repaired after.
 
@@ -66,7 +67,7 @@ foreach inst [$block getInsts] {
 puts "spare clock: $resized revision-B flops and bound registers set to drive 2"
 
 # Skew floor
-# A moved leaf must stay within 0.4 ns of the latest clk_core sink, flop or
+# A moved leaf must stay within 0.4 ns (EARLY_LEAF_WINDOW) of the latest clk_core sink, flop or
 # SRAM clock pin, so that the skew limit of 0.6 ns keeps 0.2 ns for the
 # difference between this estimate and the routed clock. On the QP unit's tree
 # the routed leaf came 0.14 ns earlier than this estimate (run r19), and a
@@ -89,7 +90,7 @@ proc latest_sink {} {
   return $latest
 }
 set latest [latest_sink]
-set floor [expr {$latest - 0.4}]
+set floor [expr {$latest - $::env(EARLY_LEAF_WINDOW)}]
 puts [format "spare clock: latest clk_core sink %.3f ns, floor %.3f ns" $latest $floor]
 
 set moved 0
@@ -97,18 +98,23 @@ dict for {name net} $leaves {
   set driver [clock_driver $net]
   if {$driver eq ""} continue
   set buffer [$driver getInst]
-  if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} continue
+  if {![regexp "^sg13g2_([join $::env(EARLY_LEAF_CELLS) |])_" [[$buffer getMaster] getName]]} continue
   set input [$buffer findITerm A]
 
   # Nets above the leaf, nearest the gate last
+  # The tree may be built of inverter pairs as well as buffers. The walk passes
+  # through inverters, and only a net of the leaf's own polarity is a target.
   set above {}
   set upper [$input getNet]
+  set inverted 0
   while {$upper ne "NULL"} {
     set upper_driver [clock_driver $upper]
     if {$upper_driver eq ""} break
     set upper_cell [$upper_driver getInst]
-    if {![string match sg13g2_buf* [[$upper_cell getMaster] getName]]} break
-    lappend above $upper
+    set upper_master [[$upper_cell getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)} $upper_master]} break
+    if {!$inverted} { lappend above $upper }
+    if {[string match sg13g2_inv* $upper_master]} { set inverted [expr {!$inverted}] }
     set upper [[$upper_cell findITerm A] getNet]
   }
 
@@ -117,10 +123,15 @@ dict for {name net} $leaves {
   set target ""
   foreach candidate $above {
     set loads [llength [lmap iterm [$candidate getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    set strong [regexp {sg13g2_buf_(4|8|16)$} [[[[clock_driver $candidate] getInst] getMaster] getName]]
+    set drive 0
+    regexp {_([0-9]+)$} [[[[clock_driver $candidate] getInst] getMaster] getName] -> drive
+    set strong [expr {$drive in $::env(EARLY_LEAF_DRIVES)}]
     if {$strong && $loads < $fanout_limit && [net_arrival $candidate] + $leaf_delay >= $floor} { set target $candidate }
   }
-  if {$target eq "" || $target eq [$input getNet]} continue
+  if {$target eq "" || $target eq [$input getNet]} {
+    puts [format "spare clock: leaf %s has no net above it to move to (%d nets above)" $name [llength $above]]
+    continue
+  }
 
   # The move stands only if the leaf comes earlier, stays above the floor and
   # leaves the latest sink where it was.
