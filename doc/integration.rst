@@ -28,7 +28,8 @@ stretch of the edge kept 10 um clear of the neighbouring macros. Pins are
    * - north
      - ``pkt_*``, ``clk_fabric``, ``rst_fabric_n``
      - 72
-     - between ``u_tbank_0`` and ``u_hbank_2``
+     - between ``u_tbank_0`` and ``u_hbank_2`` (compact derivative: between
+       ``u_hbank_1`` and ``u_tbank_0``)
      - Metal2
    * - west
      - ``state_*``
@@ -215,13 +216,43 @@ revision B leaves of its own group over the steering bound registers. The
 specification's section Physical design (Spare cells) describes how a change
 uses them.
 
+Compact derivative
+------------------
+
+``palila_nmpc_compact`` and its revision B, ``palila_nmpc_compact_eco``, are
+the same block in a smaller slot for the chip's next spin: a die of
+2,340.00 x 1,678.32 um (3.927 mm\ :sup:`2`) within the slot of 2,340 x
+1,680 um, with its own masks. Ports, clocks, budgets, function, memory test,
+scan and the revisions are those of the release outline above. The
+differences that the chip sees are these:
+
+* The packet pins lie between ``u_hbank_1`` and ``u_tbank_0`` on the north
+  edge, since T0 stands turned at the east end of the centre column, and the
+  south pins between ``u_tbank_1`` and ``u_hbank_6``, with ``clk_core`` at
+  x = 1,248.0 um. The west and east stretches keep their places relative to
+  the sensitivity banks. The abstract LEF gives every pin.
+* With the chip's TopMetal2 straps at the same 180 um pitch and offsets, the
+  block has 684 feed points on each of ``VDD`` and ``VSS``.
+* ``clk_core`` reaches every flop and SRAM clock pin of the base revision in
+  1.717 to 2.188 ns, with 0.471 ns of skew (run r21), at the slow corner. A chip balanced to release 1.2 must be
+  balanced again for the derivative.
+* Static IR drop: 0.040 % on the worst rail (run r21), within the same
+  share as above.
+* Power on the sustained workload: 65.35 mW in the base revision (run r21).
+
+The derivative is not yet released: its revision B misses setup and recovery
+at sign-off (run r21), and the base is released only together with it. Its
+views have not been written.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the base revision under
-``build/handoff/base`` from the block's last layout (after the timing ECO).
-``make handoff-eco`` writes the same views of revision B under
-``build/handoff/eco`` from the layout of the functional ECO. Its database,
+``build/handoff/BASE`` from the block's last layout (after the timing ECO),
+where BASE is ``palila_nmpc``, or ``palila_nmpc_compact`` with
+``OUTLINE=compact``. ``make handoff-eco`` writes the same views of revision B
+under ``build/handoff/palila_nmpc_eco`` (``palila_nmpc_compact_eco``) from the
+layout of the functional ECO. Its database,
 netlist and GDS are given by ``HANDOFF_ECO_DB``, ``HANDOFF_ECO_NETLIST`` and
 ``HANDOFF_ECO_GDS``, and its constraints folder by ``HANDOFF_ECO_CONSTRAINTS``
 (by default ``constraints/``). ``HANDOFF_BUILD`` moves the output folder.

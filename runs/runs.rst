@@ -194,3 +194,24 @@ Each run has its own record in this folder.
      - 0, also with the extra rules
      - 1.94 mm2 of cells, 66.17 and 66.18 mW, 0 ECO cells
      - 115,252 placed
+   * - r20
+     - compact derivative: floorplan trials t1, t2 and e1 to e6 through
+       global and detailed routing
+     - +0.16 placed (e5, functional constraints)
+     - 0.00 placed (e5)
+     -
+     - e5: 113 % tightest area, 2.4 % of the die above 100 % (release 1.2:
+       111 %, 0.8 %)
+     - 0 (router, every routed trial)
+     - 65.8 % at the floorplan
+     - 88,904 synthesized
+   * - r21
+     - compact derivative: base to GDS and sign-off, two revision-B trials;
+       release 1.2 rebuilt bit for bit
+     - +0.063 base sign-off; revision B -0.236 sign-off
+     - 0 base; -6.873 revision B
+     - +0.051 sign-off (base)
+     - no gcell edge short of tracks
+     - 0 (router and main deck)
+     - 69.7 % after routing, 65.35 mW
+     - 113,590 placed
