@@ -318,9 +318,10 @@ covers it. Runs are named as in ``runs/``.
      - serious
      - a base revision with both spare provisions and a revision B wired
        from its spares by metal alone
-     - run r21: two revision-B trials on the derivative's base, both
-       wired with no cell added, moved or resized; sign-off's setup and
-       recovery still fail, so the item stays open in the pending list
+     - run r21: revision B of the derivative wired with no cell added,
+       moved or resized, frozen check, base-layer XOR and proof passed;
+       sign-off's setup and recovery fail, so the item stays open in the
+       pending list
    * - R6-3
      - the turned trajectory banks land on release 1.2's congestion hotspot
        and on the band of the model evaluator's worst paths

@@ -101,6 +101,15 @@ failed:
    fail setup/func/slow_1p08V_125C: -0.23602 ns (at least 0),
      spare_b_flop_11/Q to u_qp.u_stage.tbank0_data[2]$_DFF_P_/D; 88 of 33423 endpoints miss, by 6.873 ns in all
 
+The rest of revision B holds: sign-off's frozen check passed (7 of 7:
+ports, pins, pin order, outline, placement, clock tree, base layers), ``make
+OUTLINE=compact functional-eco-count`` gave ``ECO CELL COUNT PASS: 0 cells
+changed``, ``base-layer-xor`` compared 9 layers below Metal1 with 0 differing
+polygons, and ``functional-eco-eqcheck`` proved the routed netlist
+``EQUIVALENT`` to the patched RTL. These were run on the layout of the first
+trial, rebuilt after the second trial was dropped (its base again read
++0.063324 ns and revision B -0.23602 ns at sign-off).
+
 The bound registers and the revision-B group stand in the QP unit's corner
 south-west of the hub, at about (760, 400) um, and the cone's paths end at
 the stage's T0 read registers at about (1,230, 470) um. The spare flop's clock
