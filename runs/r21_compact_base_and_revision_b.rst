@@ -64,8 +64,10 @@ sign-off on the placed DEF (lock, exceptions, constrained, sdc passed), the
 floorplan check passed (65.8 %), ``CLOCK PASS`` (15,430 sinks with the 14
 SRAM clock pins), ``SCAN PASS 17 chains, 2018 shift cycles``, equivalence of
 the routed netlist with the RTL ``EQUIVALENT``, and sign-off's routing, slack
-and crossing checks passed. The command traces were not run on the
-derivative's netlists in this run.
+and crossing checks passed. ``make OUTLINE=compact cmd-trace-release`` held
+the RTL and the base's routed netlist to release 1.1's RTL on both workloads:
+``TRACE PASS: 207414 cycles, 4 commands, equal cycle for cycle`` for each of
+the four traces.
 
 The timing ECO took the worst setup at sign-off's extraction from -0.223 ns
 to +0.071 ns (71 cells resized, 3 added, 2 moved, 172 nets rerouted), and
@@ -144,6 +146,7 @@ T0 read registers, and recovery margin on the reset branches near the spare
 flops. The next attempt should bring the bound registers, the revision-B group
 and the stage's T0 read registers together in placement (T0 faces west, toward
 the QP unit), rather than move clock leaves after the tree is built. Not run
-on the derivative: the command traces against release 1.1, the DRC deck with
-its extra rules, the hand-off views and a clean ``make signoff`` of all four
-designs.
+on the derivative: the command traces of revision B against release 1.1's
+patched RTL, the DRC deck with its extra rules (a run was started on the first
+base and stopped when the base was rebuilt), the hand-off views and a clean
+``make signoff`` of all four designs.
