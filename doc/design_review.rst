@@ -319,7 +319,8 @@ covers it. Runs are named as in ``runs/``.
      - a base revision with both spare provisions and a revision B wired
        from its spares by metal alone
      - run r21: revision B of the derivative wired with no cell added,
-       moved or resized, frozen check, base-layer XOR and proof passed;
+       moved or resized, frozen check, base-layer XOR, proof and command
+       traces passed;
        sign-off's setup and recovery fail, so the item stays open in the
        pending list
    * - R6-3

@@ -107,8 +107,11 @@ The rest of revision B holds: sign-off's frozen check passed (7 of 7:
 ports, pins, pin order, outline, placement, clock tree, base layers), ``make
 OUTLINE=compact functional-eco-count`` gave ``ECO CELL COUNT PASS: 0 cells
 changed``, ``base-layer-xor`` compared 9 layers below Metal1 with 0 differing
-polygons, and ``functional-eco-eqcheck`` proved the routed netlist
-``EQUIVALENT`` to the patched RTL. These were run on the layout of the first
+polygons, ``functional-eco-eqcheck`` proved the routed netlist
+``EQUIVALENT`` to the patched RTL, and ``functional-eco-trace-release`` held
+the patched RTL and revision B's routed netlist to release 1.1's patched RTL
+on both workloads (four times ``TRACE PASS: 207414 cycles, 4 commands, equal
+cycle for cycle``). These were run on the layout of the first
 trial, rebuilt after the second trial was dropped (its base again read
 +0.063324 ns and revision B -0.23602 ns at sign-off).
 
@@ -136,6 +139,16 @@ report, so the trial was dropped and the derivative went back to release
 (``EARLY_LEAF_DRIVES``, ``EARLY_LEAF_CELLS``, ``EARLY_LEAF_WINDOW``,
 ``RESET_BRANCH``).
 
+CI
+--
+
+``.ci/run`` was rehearsed on a clean clone of commit 38f50e0 with an empty
+HOME. It passed in 40 min 50 s, with the layout checks of both outlines: for
+each, the flow through routing and the timing ECO, early sign-off, the
+floorplan check, ``CLOCK PASS``, ``SCAN PASS`` through 17 chains,
+``EQUIVALENT``, and sign-off's routing, slack and crossing checks. The later
+commits change only the run records, the README and the design review.
+
 Open
 ----
 
@@ -146,7 +159,6 @@ T0 read registers, and recovery margin on the reset branches near the spare
 flops. The next attempt should bring the bound registers, the revision-B group
 and the stage's T0 read registers together in placement (T0 faces west, toward
 the QP unit), rather than move clock leaves after the tree is built. Not run
-on the derivative: the command traces of revision B against release 1.1's
-patched RTL, the DRC deck with its extra rules (a run was started on the first
+on the derivative: the DRC deck with its extra rules (a run was started on the first
 base and stopped when the base was rebuilt), the hand-off views and a clean
 ``make signoff`` of all four designs.
