@@ -107,7 +107,7 @@ The rest of revision B holds: sign-off's frozen check passed (7 of 7:
 ports, pins, pin order, outline, placement, clock tree, base layers), ``make
 OUTLINE=compact functional-eco-count`` gave ``ECO CELL COUNT PASS: 0 cells
 changed``, ``base-layer-xor`` compared 9 layers below Metal1 with 0 differing
-polygons, ``functional-eco-eqcheck`` proved the routed netlist
+polygons, the equivalence check proved the routed netlist
 ``EQUIVALENT`` to the patched RTL, and ``functional-eco-trace-release`` held
 the patched RTL and revision B's routed netlist to release 1.1's patched RTL
 on both workloads (four times ``TRACE PASS: 207414 cycles, 4 commands, equal
