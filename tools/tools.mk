@@ -96,7 +96,7 @@ $(eval $(call stage_stamp,floorplan,$(FLOW_CONFIG) $(FLOOR_SCRIPTS),$(FLOW_SETTI
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMP_DIR)/floorplan.stamp
 	$(ORFS) do-floorplan
 
-PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,placement_guides.tcl scan_stitch.tcl after_global_place.tcl \
+PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,placement_guides.tcl scan_stitch.tcl t0_write_guide.tcl after_global_place.tcl \
   spare_cells.tcl spare_grid.tcl)
 
 $(eval $(call stage_stamp,place,$(FLOW_CONFIG) $(PLACE_SCRIPTS),$(FLOW_SETTINGS) SPARE_PROVISION))
