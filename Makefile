@@ -81,7 +81,7 @@ signoff:
 .PHONY: $(addprefix layout-,$(OUTLINES)) own-checks own-checks-outline signoff-runs signoff-runs-outline release-defs
 
 $(addprefix layout-,$(OUTLINES)): layout-%:
-	$(MAKE) eco functional-eco-layout OUTLINE=$*
+	$(MAKE) eco functional-eco-synth functional-eco-layout OUTLINE=$*
 
 # Release 1.2's routed DEFs (run r19) must be rebuilt bit for bit.
 release-defs:

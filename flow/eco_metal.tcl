@@ -398,10 +398,15 @@ dict for {port name} $cut {
 }
 
 set prefix u_qp.u_stage.u_steer_bounds.
+set reset_pins {}
 dict for {cell spare} $assigned {
   set register [string match sg13g2_sdf* [[$spare getMaster] getName]]
   foreach {pin net_name} [dict get $cone $cell connections] {
     if {$register && $pin in {CLK Q}} continue
+    if {$register && $pin eq "RESET_B" && [info exists ::env(RESET_BRANCH)] && $::env(RESET_BRANCH) eq "buffered"} {
+      lappend reset_pins [$spare findITerm RESET_B]
+      continue
+    }
     if {$register && $pin eq "RESET_B"} {
       # The nearest branch of the stage's reset tree with room under the fanout
       # limit of 8. Taking the nearest alone put all 24 registers on one buffer.
@@ -440,6 +445,65 @@ dict for {cell spare} $assigned {
   }
 }
 puts "ECO loads moved to the patched bounds: $moved_loads"
+
+# Reset of the cone's registers through spare buffers
+# With RESET_BRANCH = buffered the cone's registers take their reset in groups
+# of up to 8, side by side, from a free drive-4 spare buffer at each group's
+# centre. Only the buffer's input joins the stage's reset tree, on the branch
+# with the earliest reset within 150 um of the nearest one that has room. Hung
+# straight on the branches, the 24 reset pins and their wires loaded drive-1
+# buffers of the tree and cost the stage's registers 1.9 ns of recovery (run r21).
+set reset_groups [expr {([llength $reset_pins] + 7) / 8}]
+set reset_pins [lsort -command {apply {{a b} {
+  expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $reset_pins]
+for {set group 0} {$group < $reset_groups} {incr group} {
+  set first [expr {$group * [llength $reset_pins] / $reset_groups}]
+  set last [expr {($group + 1) * [llength $reset_pins] / $reset_groups - 1}]
+  set pins [lrange $reset_pins $first $last]
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  lassign [take_spare sg13g2_buf_4 $x $y] buffer distance
+  lassign [$buffer getLocation] x y
+  set candidates [lmap source $reset_sources {
+    set load_count [llength [lmap iterm [[[$source findITerm RESET_B] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    expr {$load_count < 8 ? $source : [continue]}
+  }]
+  lassign [nearest $candidates $x $y] source nearest_distance
+  if {$source eq ""} { error "no branch of the stage's reset has room for [$buffer getName]" }
+  set earliest ""
+  foreach candidate $candidates {
+    lassign [$candidate getLocation] other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) > $nearest_distance + 150000} continue
+    set arrival [get_property [timing_pin [$candidate findITerm RESET_B]] arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+      set source $candidate
+    }
+  }
+  set branch [[$source findITerm RESET_B] getNet]
+  $buffer setDoNotTouch false
+  set tie [[$buffer findITerm A] getNet]
+  dict set changed_nets [$tie getName] 1
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $branch
+  dict set changed_nets [$branch getName] 1
+  set net [odb::dbNet_create $block "${prefix}reset_$group"]
+  [$buffer findITerm X] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  dict set changed_nets [$net getName] 1
+  puts [format "ECO reset buffer %s on %s: %d cone registers, %.1f um from their centre" \
+    [$buffer getName] [$branch getName] [llength $pins] [expr {$distance / 1000.0}]]
+}
 
 # Fanout of the cut nets
 # A base net that now feeds more inputs than the fanout limit of 8 (the flag and

@@ -16,11 +16,17 @@ export TRAJECTORY_BANKS = turned
 export PLACE_DENSITY = 0.74
 export GUIDE_DENSITY = mean
 
+# T0 stands at the far end of the centre column from the QP unit, so the
+# projection stage's T0 write registers get a region beside the clamp that
+# feeds them, placed from the first global placement (run r22).
+export T0_WRITE_GUIDE = clamp
+
 # Revision B
-# The settings of release 1.2. Trials of earlier leaves for the revision-B
-# flops (drive-2 and inverter nets, a window of 0.45 ns) and of the earliest
-# reset branch made the base's own setup worse (run r21).
+# The early-leaf settings of release 1.2. Trials of earlier leaves for the
+# revision-B flops (drive-2 and inverter nets, a window of 0.45 ns) and of the
+# earliest reset branch made the base's own setup worse (run r21). The cone's
+# registers take their reset through spare drive-4 buffers (run r22).
 export EARLY_LEAF_DRIVES = 4 8 16
 export EARLY_LEAF_CELLS = buf
 export EARLY_LEAF_WINDOW = 0.4
-export RESET_BRANCH = nearest
+export RESET_BRANCH = buffered

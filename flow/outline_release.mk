@@ -11,6 +11,10 @@ export TRAJECTORY_BANKS = flat
 export PLACE_DENSITY = 0.68
 export GUIDE_DENSITY = 0.6
 
+# The projection stage's T0 write registers are placed freely, since T0 stands
+# beside the QP unit.
+export T0_WRITE_GUIDE = none
+
 # Revision B
 # Clock nets that may take an early leaf of a revision-B flop or bound
 # register, by the drive of the buffer or inverter that drives them

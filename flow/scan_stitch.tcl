@@ -145,3 +145,8 @@ dict for {root count} $chain_count {
     puts "scan chain $root $chain: [llength $order] flops"
   }
 }
+
+# Regions that need the first placement
+if {$::env(T0_WRITE_GUIDE) eq "clamp"} {
+  source [file join [file dirname [info script]] t0_write_guide.tcl]
+}
