@@ -100,10 +100,13 @@ own-checks-outline: eco
 signoff-runs:
 	status=0; for outline in $(OUTLINES); do $(MAKE) signoff-runs-outline OUTLINE=$$outline || status=1; done; exit $$status
 
+# SIGNOFF_RUN_FLAGS = --release holds every run to the release bars.
+SIGNOFF_RUN_FLAGS ?=
+
 signoff-runs-outline:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || { echo "FAILED: sign-off of $(BASE_DESIGN)"; status=1; }; \
-	$(SIGNOFF) run $(ECO_CONFIG) || { echo "FAILED: sign-off of $(ECO_DESIGN)"; status=1; }; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RUN_FLAGS) || { echo "FAILED: sign-off of $(BASE_DESIGN)"; status=1; }; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RUN_FLAGS) || { echo "FAILED: sign-off of $(ECO_DESIGN)"; status=1; }; \
 	exit $$status
 
 # The kit's full DRC deck on both revisions' GDS, with the extra rules that the
