@@ -234,15 +234,28 @@ differences that the chip sees are these:
 * With the chip's TopMetal2 straps at the same 180 um pitch and offsets, the
   block has 684 feed points on each of ``VDD`` and ``VSS``.
 * ``clk_core`` reaches every flop and SRAM clock pin of the base revision in
-  1.717 to 2.188 ns, with 0.471 ns of skew (run r21), at the slow corner. A chip balanced to release 1.2 must be
-  balanced again for the derivative.
-* Static IR drop: 0.040 % on the worst rail (run r21), within the same
-  share as above.
-* Power on the sustained workload: 65.35 mW in the base revision (run r21).
+  1.752 to 2.231 ns, with 0.479 ns of skew (run r22), at the slow corner. A
+  chip balanced to release 1.2 must be balanced again for the derivative.
+* Static IR drop: 0.050 % on ``VDD`` and 0.038 % on ``VSS`` (run r22), within
+  the same share as above.
+* Power on the sustained workload: 67.68 mW in the base revision (run r22).
 
-The derivative is not yet released: its revision B misses setup and recovery
-at sign-off (run r21), and the base is released only together with it. Its
-views have not been written.
+The derivative is not released. Its base gives ``SIGNOFF PASS`` on its own
+(setup +0.097 ns, run r22), but its revision B, wired from the base's spares
+by metal alone, misses setup by 0.010 ns on two endpoints, from a steering
+bound register through revision B's two spare gates and the clamp into a
+command register. Three attempts at that closure (runs r21 and r22) took the
+miss from 0.236 ns to 0.010 ns, and the base is released only together with
+a signed-off revision B. What the block needs to close in this slot, with
+masks shared by both revisions, is about 0.03 ns more on those paths in the
+base layout. The base's repair cannot see revision B's gates, so this means
+either an earlier clock leaf for the steering bound registers (their clock
+arrives 0.33 ns after the command registers') or a base in which those
+registers stand next to the command registers as well. Release 1.2's slot of
+2,410.56 x 1,735.02 um closes both revisions with the same RTL. If the chip
+can take a revision B with new base masks (``ECO_STYLE=placement``, at most
+250 cells added or moved), the derivative's base can be used as it is, but
+that was not run on the derivative.
 
 Hand-off views
 --------------

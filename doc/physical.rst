@@ -669,6 +669,22 @@ the floorplan, to the slot, and to the turned banks' orientations, and checks
 for every macro that a strip of 100 um in front of its pin edge is clear of
 other macros and that its capture registers stand within 120 um of that edge.
 
+T0 stands at the far end of the centre column from the QP unit, which
+settles beside T1. Left alone, the projection stage's T0 write registers were
+pulled east of T1 toward T0, about 400 um from the clamp that feeds them and
+from the steering bound registers, so revision B's bound paths ended on that
+wire. In the derivative the write registers, their clock gate and the logic
+that only they read share a region with the 64 bound registers during the
+second global placement (``flow/t0_write_guide.tcl``). The region stands
+where the first global placement put the bound registers, at half the mean
+row density, clear of macro keep-outs and of the other guides. The write
+request then crosses the centre column to T0 with the whole cycle for it.
+Revision B's cone registers take their reset from three spare drive-4
+buffers of the revision-B group, whose inputs join the stage's reset tree
+(``RESET_BRANCH = buffered``). Hung straight on the tree's drive-1 leaf
+buffers, they had cost the stage's own registers 1.9 ns of recovery (runs
+r21 and r22).
+
 Layout figures
 ~~~~~~~~~~~~~~
 

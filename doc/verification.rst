@@ -386,6 +386,12 @@ ports. Each was also run as a mutant in a scratch build, and every run passed.
   tag bits 4 to 0. Tag bit 9 is never set in any lane. The same sites in
   lanes 0 to 2, apart from bit 9, are caught by the workload.
 
+The draw of the derivative's sign-off (run r22) also let through the QP
+stage adder's second-stage load enable held at 1 (``fp_add.sv``, the
+condition of ``if (load_2)``). It was not analysed further, and no case was
+added, since the bench is locked in this release. It stays listed here as an
+open weakness of the bench.
+
 Results
 -------
 

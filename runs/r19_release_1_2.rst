@@ -237,8 +237,8 @@ build, and the same figures:
      - 1.677 to 2.170 ns, 0.493 ns
      - 1.677 to 2.170 ns, 0.493 ns
    * - synthesized cells, placed cells (fill not counted)
-     - 88,904, 115,252
-     - 89,337 (patched RTL), 115,252
+     - 88,904, 114,401
+     - 89,337 (patched RTL), 114,401
    * - revision B
      -
      - 0 cells added, moved or resized; 165 spares and 6 spare diodes
@@ -299,5 +299,8 @@ Not run or not met
 
 The DRC deck's density rules and the kit's stricter antenna deck were not run.
 Revision B's setup margin is thin (+0.049 ns on a bound register into the
-projection stage's bank write data). The placed cell count, 115,252, is above
-the plan's about 110,000.
+projection stage's bank write data). The placed cell count, 114,401, is above
+the plan's about 110,000. (This record and the README gave 115,252 until run
+r22, which counted 114,401 standard cells, fill and SRAMs left out, in this
+layout's DEF and in sign-off's placed-cell figure; no source of the old
+figure was found.)

@@ -193,7 +193,7 @@ Each run has its own record in this folder.
      - no gcell edge short of tracks
      - 0, also with the extra rules
      - 1.94 mm2 of cells, 66.17 and 66.18 mW, 0 ECO cells
-     - 115,252 placed
+     - 114,401 placed
    * - r20
      - compact derivative: floorplan trials t1, t2 and e1 to e6 through
        global and detailed routing
@@ -215,3 +215,14 @@ Each run has its own record in this folder.
      - 0 (router and main deck)
      - 69.7 % after routing, 65.35 mW
      - 113,590 placed
+   * - r22
+     - compact derivative: T0 write guide and buffered reset for revision B,
+       base and revision B to GDS and sign-off; clean build of all four
+       designs
+     - +0.097 base sign-off; revision B -0.010 sign-off
+     - 0 base; -0.013 revision B
+     - +0.053 sign-off (base)
+     - 116 % tightest area, 2.7 % of the die above 100 %
+     - 0 (router and main deck)
+     - 70.2 % after routing, 67.68 mW
+     - 114,569 placed
