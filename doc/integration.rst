@@ -257,6 +257,10 @@ can take a revision B with new base masks (``ECO_STYLE=placement``, at most
 250 cells added or moved), the derivative's base can be used as it is, but
 that was not run on the derivative.
 
+The hand-off views of all four designs were written by the clean build of run
+r22, each under ``build/handoff/DESIGN``. Those of the derivative are built
+from layouts that are not released.
+
 Hand-off views
 --------------
 

@@ -3,7 +3,7 @@ r22: compact derivative, third attempt at revision B
 
 Run r21 left revision B of the derivative 0.236 ns short of setup and 0.165 ns
 short of recovery at sign-off. This run reads both misses, changes the base's
-placement and revision B's reset hookup, and signs both designs off again.
+placement and revision B's reset hookup, and signs both designs off again. A clean build of all four designs ends it.
 The derivative was rebuilt by ``make OUTLINE=compact FLOW_THREADS=8 eco
 functional-eco-synth functional-eco-layout``, and release 1.2's two revisions
 by ``make eco functional-eco-layout release-defs`` after each change to the
@@ -206,7 +206,48 @@ sequencer's operand registers, as in run r21, and were not worked on here.
 
 CI at the last landing (commit ca2e4ba) passed in 35 min 1 s.
 
-A clean build of all four designs (``make signoff FLOW_THREADS=8
-SIGNOFF_RUN_FLAGS=--release`` on a fresh clone of commit a3d357f, with the
-locked limits beside it) and ``make drc-full`` on the derivative's GDS were
-started after these runs; their results follow when they end.
+Clean build of all four designs
+-------------------------------
+
+Commit a3d357f was cloned into an empty folder, with the locked limits beside
+the clone, and ``make signoff FLOW_THREADS=8 SIGNOFF_RUN_FLAGS=--release``
+built the layouts of both outlines side by side, checked release 1.2's DEFs,
+ran the own checks of both outlines beside the four sign-off runs, each held
+to the release bars, and wrote the hand-off views of all four designs under
+``build/handoff/DESIGN``. It took 99 min 47 s and ended with exit status 2,
+for the one expected failure::
+
+    build/flow/palila_nmpc.eco.def: OK
+    build/flow/palila_nmpc.functional.def: OK
+    SIGNOFF PASS palila_nmpc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS palila_nmpc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS palila_nmpc_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL palila_nmpc_compact_eco (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults
+    FAILED: sign-off of palila_nmpc_compact_eco
+
+A release admits no open item, so revision B's listed setup miss fails the
+release run where a plain run gives ``SIGNOFF OPEN``. Every own check of both
+outlines passed: for the derivative ``XPROP PASS 2000 cycles``, ``SCAN PASS
+17 chains, 2020 shift cycles`` (base and revision B), ``CLOCK PASS`` with
+insertion 1.752 to 2.231 ns and skew 0.479 ns (base) and 1.752 to 2.248 ns
+and 0.496 ns (revision B), the floorplan check (65.8 % at the floorplan),
+``EQUIVALENT`` for the base against the RTL and for revision B against the
+patched RTL, ``ECO CELL COUNT PASS: 0 cells changed``, ``BASE LAYERS PASS``
+(9 layers, 0 differ), and the command traces of the RTL and the routed
+netlists against release 1.1's RTL and patched RTL on both workloads
+(``TRACE PASS: 207414 cycles, 4 commands, equal cycle for cycle``). The
+derivative's routed DEFs are equal by SHA-256 to those of the runs above,
+and ``strmcmp`` finds both GDS files equal to theirs.
+
+Full DRC
+--------
+
+``make drc-full OUTLINE=compact`` was run one design at a time, with the
+build above running beside it. On the base GDS the main deck's parts passed
+(2 of 3 items), but the extra rules ran 3 h 21 min and were then stopped by
+the machine's memory (``klayout exited with -9``), since their job had been
+given up first to the out-of-memory killer to keep the sign-off runs alive.
+The run on revision B's GDS was started later and stopped after 47 min,
+because it could not end within this session. The DRC deck's extra rules have
+therefore not been run to the end on either derivative GDS. Each needs the
+machine to itself for about 3.5 h.
