@@ -204,7 +204,10 @@ base's setup margin, +0.097 ns, is still short of release 1.2's +0.208 ns;
 its worst paths are the model sequencer's word registers into the lane
 sequencer's operand registers, as in run r21, and were not worked on here.
 
-CI at the last landing (commit ca2e4ba) passed in 35 min 1 s.
+CI at the last landing (commit ca2e4ba) passed in 35 min 1 s. ``.ci/run`` was
+rehearsed on a clean clone of commit 42a71eb with an empty HOME and passed in
+41 min 2 s; the later commit changes only the run records, the README and the
+integration notes.
 
 Clean build of all four designs
 -------------------------------
