@@ -39,6 +39,21 @@ bench:
 lock:
 	$(SIGNOFF) lock
 
+# Proofs that mutants of the QP stage's load enables change no result. Each
+# copy must take its edit exactly once, or the proof would compare equal files.
+FORMAL_BUILD = build/formal
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	rm -rf $(FORMAL_BUILD)
+	mkdir -p $(FORMAL_BUILD)
+	cp rtl/fp_add.sv rtl/fp_mul.sv tests/formal/*.sv tests/formal/stage_load.sby $(FORMAL_BUILD)/
+	while read module copy script; do \
+	  sed -e "s/^module $$module #(/module $${module}_mutant #(/" -e "$$script" rtl/$$module.sv > $(FORMAL_BUILD)/$$copy.sv; \
+	  test "$$(diff rtl/$$module.sv $(FORMAL_BUILD)/$$copy.sv | grep -c '^>')" = 2 || { echo "edit not applied: $$copy"; exit 1; }; \
+	done < tests/formal/mutants.txt
+	cd $(FORMAL_BUILD) && sby -f stage_load.sby
+
 # Early sign-off on the placed design
 early: $(FLOW_BUILD)/palila_nmpc.placed.def
 	$(SIGNOFF) run $(CONFIG) --early $<
@@ -131,7 +146,7 @@ drc-full:
 
 # What CI runs (.ci/run installs the tools' packages and calls this): the
 # layout checks of the release outline, then those of the compact derivative
-test: check-model unit xprop bench layout-checks
+test: check-model unit xprop bench mutant-proofs layout-checks
 	$(MAKE) layout-checks OUTLINE=compact
 
 # The flow at full size through routing and the timing ECO, then the checks

@@ -348,7 +348,9 @@ Mutants
 
 On the four-lane RTL the sign-off draw catches 28 of 30 mutants over all
 modules and 17 of 20 in control logic, and the runs cover 99.5% of the lines
-and 98.7% of the branches. Two cases of ``fp_edges`` answer mutants that the
+and 98.7% of the branches. On revision B's patched RTL the draw over all
+modules catches 26 of 30 (86.7%, against the limit's 85%), and 17 of 20 in
+control logic (run r22, both releases). Two cases of ``fp_edges`` answer mutants that the
 earlier runs let through.
 Its momentum factor of five significant bits puts some of the QP stage's
 momentum products on exact ties, so a sticky bit that the stage's multiplier
@@ -386,11 +388,28 @@ ports. Each was also run as a mutant in a scratch build, and every run passed.
   tag bits 4 to 0. Tag bit 9 is never set in any lane. The same sites in
   lanes 0 to 2, apart from bit 9, are caught by the workload.
 
-The draw of the derivative's sign-off (run r22) also let through the QP
-stage adder's second-stage load enable held at 1 (``fp_add.sv``, the
-condition of ``if (load_2)``). It was not analysed further, and no case was
-added, since the bench is locked in this release. It stays listed here as an
-open weakness of the bench.
+The draws of the clean release build (run r22) let through three more
+mutants, each also present in release 1.2's designs with the same draw.
+
+* The QP stage adder's second-stage load enable held at 1 (``fp_add.sv``,
+  ``if (load_2)``, base draws) and the QP stage multiplier's first-stage load
+  enable held at 1 (``fp_mul.sv``, ``if (load_1)``, revision B's draws). The
+  QP stage builds both units without stage clock gates, so each stage loads on
+  the valid of the stage before it. A stage that also loads in idle cycles
+  only takes values that the next stage never reads, because the next stage
+  loads on the valid that follows a real load. ``make mutant-proofs`` proves
+  both units equal to their mutant at the ports (valid in every cycle after
+  reset, result from the first valid result on, from any start state of the
+  data registers). Its third task loads the adder's second stage on the input
+  valid, one cycle early, and must fail. It fails with a counterexample at the
+  result comparison, and the whole target was seen to fail when the
+  multiplier's task was given that early-load edit and when an edit did not
+  match its source line.
+* Revision B's ``high_change`` register in ``qp_steer_bounds`` without its
+  reset. The register loads in every cycle after reset, so it differs only up
+  to the first clock edge after ``rst_core_n`` rises. The clamp's result is
+  taken only with the stage-3 valid of a start or QP element, which is reset
+  and needs at least three cycles to rise.
 
 Results
 -------
