@@ -3,7 +3,7 @@
 set -u
 
 missing=0
-for tool in signoff poppy gatesyn laypnr eqcheck openroad klayout; do
+for tool in signoff poppy gatesyn laypnr eqcheck openroad klayout yosys yosys-abc sby; do
   if ! command -v "$tool" >/dev/null; then
     echo "missing tool: $tool"
     missing=1
