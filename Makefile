@@ -103,7 +103,8 @@ release-defs:
 	sha256sum -c runs/release_1_2_defs.sha256
 
 own-checks:
-	status=0; for outline in $(OUTLINES); do $(MAKE) own-checks-outline OUTLINE=$$outline || status=1; done; exit $$status
+	status=0; $(MAKE) mutant-proofs || { echo "FAILED: mutant-proofs"; status=1; }; \
+	for outline in $(OUTLINES); do $(MAKE) own-checks-outline OUTLINE=$$outline || status=1; done; exit $$status
 
 own-checks-outline: eco
 	status=0; \
