@@ -226,3 +226,13 @@ Each run has its own record in this folder.
      - 0 (router and main deck)
      - 70.2 % after routing, 67.68 mW
      - 114,569 placed
+   * - r23
+     - compact derivative: DRC deck with the extra rules on both GDS files of
+       run r22
+     - unchanged (r22)
+     - unchanged (r22)
+     - unchanged (r22)
+     - unchanged (r22)
+     - 0 (main deck and extra rules, both designs)
+     - unchanged (r22)
+     - 114,569 placed
