@@ -71,6 +71,40 @@ element, which needs at least three cycles after reset. No case of the bench
 can kill it, and the bench is locked in this release. The reasoning is in the
 verification notes and is not backed by a proof.
 
+Base worst path
+---------------
+
+The derivative's base signs off at +0.097 ns against release 1.2's
++0.208 ns. Its worst path, read from the clean build's sign-off report at
+the slow corner (run r22), launches at ``u_model.u_sequencer.word[0]`` and
+ends at ``u_model.u_lane_seq.operand_value[4]``::
+
+    2.2172 ^ u_model.u_sequencer.word[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+    5.3955 v _113129_/Y (sg13g2_nand4_1)     0.7294   41.9 fF  slew 0.78
+    6.3943 ^ _113130_/Y (sg13g2_nor4_2)      0.9987   59.9 fF  slew 0.88
+    7.3155 v _126003_/Y (sg13g2_nand2_2)     0.9212  126.7 fF  slew 0.73
+    7.9276 v u_model.u_lane_seq.operand_value[4]$_DFFE_PN0P_/D
+    8.4710 ^ ...operand_value[4]$_DFFE_PN0P_/CLK (capture edge at 6.45 ns)
+    0.1130   clock reconvergence pessimism
+    0.3598   library setup time
+    0.0966   slack (MET)
+
+The launch clock arrives 0.197 ns after the capture clock (2.217 against
+2.020 ns) below the model's unit gate, and the reconvergence credit returns
+0.113 ns of it, so the tree costs the path about 0.08 ns. The larger cost
+is three weak gates, which take 2.65 ns of the 5.71 ns of data path. The
+word register stands at (1,601, 1,157) um and the lane sequencer's operand
+register at (1,152, 1,221) um, along the foot of T0's keep-out. The NOR4
+sits 114 um east of the NAND4 that drives it, and the drive-2 NAND2 drives
+127 fF over about 280 um west to the lane sequencer. The timing ECO on the
+routed base (its log, ``6_eco.log``) found this endpoint at -0.328 ns, sized
+143 cells and reached +0.060 ns against its aim of +0.25 ns, and then
+stopped, since further sizing steps gained less than they cost. After the
+wires were routed again it read +0.096 ns, as sign-off does. Closing the gap to
++0.208 ns would need these gates sized or the lane sequencer's operand
+select placed beside the model sequencer, which changes the base and so both
+revisions. It was not tried.
+
 Before and after
 ----------------
 
