@@ -126,3 +126,8 @@ Before and after
 
 Revision B's setup miss of 0.010 ns (run r22) is unchanged, since neither
 layout was touched.
+
+CI at the last landing (commit 7f552eb) passed in 2,406 s. ``.ci/run`` was
+rehearsed on a clean clone of commit cf8fdfb with an empty HOME, mutant
+proofs included, and passed in 43 min 26 s. The later commits change only
+the README and this record.
