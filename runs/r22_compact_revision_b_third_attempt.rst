@@ -251,6 +251,6 @@ build above running beside it. On the base GDS the main deck's parts passed
 the machine's memory (``klayout exited with -9``), since their job had been
 given up first to the out-of-memory killer to keep the sign-off runs alive.
 The run on revision B's GDS was started later and stopped after 47 min,
-because it could not end within this session. The DRC deck's extra rules have
-therefore not been run to the end on either derivative GDS. Each needs the
-machine to itself for about 3.5 h.
+because the time left would not let it end. The DRC deck's extra rules have
+therefore not been run to the end on either derivative GDS in this run. Run
+r23 ran them with the machine to itself.
