@@ -129,5 +129,6 @@ layout was touched.
 
 CI at the last landing (commit 7f552eb) passed in 2,406 s. ``.ci/run`` was
 rehearsed on a clean clone of commit cf8fdfb with an empty HOME, mutant
-proofs included, and passed in 43 min 26 s. The later commits change only
-the README and this record.
+proofs included, and passed in 43 min 26 s. The later commits change the
+README, the run records and one comment of the proof job, after which
+``make mutant-proofs`` passed again.
