@@ -169,6 +169,14 @@ puts "ECO cells: $added added, $resized resized, $removed removed, $moved moved;
 global_route -end_incremental
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -droute_end_iter 64 \
   -output_drc ${stem}_drc.rpt -verbose 1
+
+# Early clock gates of the outline
+# The gates move after the repair, so that the repair and its reroute are
+# those of the layout without the move, and only the moved clock nets are
+# routed again (run r24).
+if {[info exists ::env(EARLY_GATES)] && $::env(EARLY_GATES) ne ""} {
+  source [file join [file dirname [info script]] clock_eco.tcl]
+}
 check_antennas
 
 # Fill and supplies
