@@ -147,17 +147,20 @@ final-def: $(FLOW_BUILD)/palila_nmpc.final.def
 # Timing ECO on the routed layout, the last layout stage before the hand-off views
 FLOW_ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/palila_nmpc/eco
 FLOW_ECO_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/palila_nmpc/eco
-ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_timing.tcl extract_signoff.tcl wire_rc.tcl routing_layers.tcl)
+ECO_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,eco_timing.tcl clock_eco.tcl extract_signoff.tcl wire_rc.tcl routing_layers.tcl)
+outline_setting = $(shell sed -n 's/^export $(1) = //p' $(PROJECT_ROOT)/flow/outline_$(OUTLINE).mk)
+ECO_EARLY_GATES = $(call outline_setting,EARLY_GATES)
+ECO_LEAF_DRIVES = $(call outline_setting,EARLY_LEAF_DRIVES)
 
 .PHONY: eco
 
-$(eval $(call stage_stamp,eco_timing,$(ECO_SCRIPTS),$(FLOW_SETTINGS)))
+$(eval $(call stage_stamp,eco_timing,$(ECO_SCRIPTS),$(FLOW_SETTINGS) ECO_EARLY_GATES ECO_LEAF_DRIVES))
 
 $(FLOW_RESULTS)/6_eco.odb $(FLOW_RESULTS)/6_eco.v $(FLOW_BUILD)/palila_nmpc.eco.def &: $(FLOW_RESULTS)/6_final.odb \
     $(STAMP_DIR)/eco_timing.stamp
 	ECO_SOURCE=$< ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_DB=$(FLOW_RESULTS)/6_eco.odb ECO_NETLIST=$(FLOW_RESULTS)/6_eco.v \
-	  ECO_DEF=$(FLOW_BUILD)/palila_nmpc.eco.def $(LAYPNR) -exit -threads $(FLOW_THREADS) \
-	  $(PROJECT_ROOT)/flow/eco_timing.tcl > $(FLOW_LOGS)/6_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_eco.log; exit 1)
+	  ECO_DEF=$(FLOW_BUILD)/palila_nmpc.eco.def EARLY_GATES="$(ECO_EARLY_GATES)" EARLY_LEAF_DRIVES="$(ECO_LEAF_DRIVES)" \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(PROJECT_ROOT)/flow/eco_timing.tcl > $(FLOW_LOGS)/6_eco.log 2>&1 || (tail -20 $(FLOW_LOGS)/6_eco.log; exit 1)
 	grep '^ECO cells' $(FLOW_LOGS)/6_eco.log
 
 # The flow's GDS step reads 6_final.def of its own variant, so the ECO's DEF is
