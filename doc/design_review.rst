@@ -318,10 +318,10 @@ covers it. Runs are named as in ``runs/``.
      - serious
      - a base revision with both spare provisions and a revision B wired
        from its spares by metal alone
-     - runs r21 and r22: revision B of the derivative wired with no cell
-       added, moved or resized, frozen check, base-layer XOR, proof and
-       command traces passed; sign-off's setup fails by 0.010 ns after the
-       third attempt (run r22), so the item stays open in the pending list
+     - runs r21, r22 and r24: revision B of the derivative wired with no
+       cell added, moved or resized, frozen check, base-layer XOR, proof and
+       command traces passed; after the bound registers' clock gate moved up
+       the base's routed tree, both revisions give ``SIGNOFF PASS`` (run r24)
    * - R6-3
      - the turned trajectory banks land on release 1.2's congestion hotspot
        and on the band of the model evaluator's worst paths

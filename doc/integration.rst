@@ -234,32 +234,29 @@ differences that the chip sees are these:
 * With the chip's TopMetal2 straps at the same 180 um pitch and offsets, the
   block has 684 feed points on each of ``VDD`` and ``VSS``.
 * ``clk_core`` reaches every flop and SRAM clock pin of the base revision in
-  1.752 to 2.231 ns, with 0.479 ns of skew (run r22), at the slow corner. A
-  chip balanced to release 1.2 must be balanced again for the derivative.
-* Static IR drop: 0.050 % on ``VDD`` and 0.038 % on ``VSS`` (run r22), within
-  the same share as above.
-* Power on the sustained workload: 67.68 mW in the base revision (run r22).
+  1.752 to 2.195 ns, with 0.443 ns of skew, and of revision B in 1.752 to
+  2.196 ns, with 0.445 ns (run r24), at the slow corner. A chip balanced to
+  release 1.2 must be balanced again for the derivative.
+* The steering bound registers' clock gate (``u_port.u_regs.u_step_gate``)
+  takes its clock from a higher net of the tree than the tree builder gave it,
+  so the 200 registers behind it arrive at 2.049 to 2.176 ns instead of 2.288
+  to 2.415 ns (ECO's estimate at sign-off's extraction). This is inside the
+  block and changes nothing at its pins.
+* Static IR drop: 0.050 % on ``VDD`` and 0.038 % on ``VSS`` in the base
+  revision (run r24), within the same share as above.
+* Power on the sustained workload: 67.67 mW in the base revision and
+  67.67 mW in revision B (run r24).
 
-The derivative is not released. Its base gives ``SIGNOFF PASS`` on its own
-(setup +0.097 ns, run r22), but its revision B, wired from the base's spares
-by metal alone, misses setup by 0.010 ns on two endpoints, from a steering
-bound register through revision B's two spare gates and the clamp into a
-command register. Three attempts at that closure (runs r21 and r22) took the
-miss from 0.236 ns to 0.010 ns, and the base is released only together with
-a signed-off revision B. What the block needs to close in this slot, with
-masks shared by both revisions, is about 0.03 ns more on those paths in the
-base layout. The base's repair cannot see revision B's gates, so this means
-either an earlier clock leaf for the steering bound registers (their clock
-arrives 0.33 ns after the command registers') or a base in which those
-registers stand next to the command registers as well. Release 1.2's slot of
-2,410.56 x 1,735.02 um closes both revisions with the same RTL. If the chip
-can take a revision B with new base masks (``ECO_STYLE=placement``, at most
-250 cells added or moved), the derivative's base can be used as it is, but
-that was not run on the derivative.
+Both revisions of the derivative give ``SIGNOFF PASS`` (run r24): the base at
++0.097 ns of setup and +0.034 ns of hold, and revision B, wired from the
+base's spares by metal alone, at +0.097 ns and +0.033 ns of hold. Revision B's
+worst path through its cone reads +0.136 ns in its own report. The setup
+margin of both is below release 1.2's +0.208 ns, on the model evaluator's
+sequencer paths, so the derivative has less room than release 1.2 for a later
+metal change on those paths.
 
-The hand-off views of all four designs were written by the clean build of run
-r22, each under ``build/handoff/DESIGN``. Those of the derivative are built
-from layouts that are not released.
+The hand-off views of all four designs are written by ``make signoff``, each
+under ``build/handoff/DESIGN``.
 
 Hand-off views
 --------------

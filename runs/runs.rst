@@ -236,3 +236,14 @@ Each run has its own record in this folder.
      - 0 (main deck and extra rules, both designs)
      - unchanged (r22)
      - 114,569 placed
+   * - r24
+     - compact derivative: steering bound registers' clock gate moved up the
+       routed tree in the timing ECO (third of three attempts), base and
+       revision B to GDS and sign-off
+     - +0.097 base and revision B sign-off; revision B's cone +0.136
+     - 0
+     - +0.034 sign-off (base), +0.033 (revision B)
+     - 116 % tightest area, 2.7 % of the die above 100 %
+     - 0 (router and main deck)
+     - 70.5 % after routing, 67.67 mW
+     - 114,568 placed
