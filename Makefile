@@ -98,9 +98,10 @@ signoff:
 $(addprefix layout-,$(OUTLINES)): layout-%:
 	$(MAKE) eco functional-eco-synth functional-eco-layout OUTLINE=$*
 
-# Release 1.2's routed DEFs (run r19) must be rebuilt bit for bit.
+# Release 1.2's routed DEFs (run r19) must be rebuilt bit for bit, and so
+# must the derivative's of release 1.3.1 (run r24).
 release-defs:
-	sha256sum -c runs/release_1_2_defs.sha256
+	sha256sum -c runs/release_1_2_defs.sha256 runs/release_1_3_1_defs.sha256
 
 own-checks:
 	status=0; $(MAKE) mutant-proofs || { echo "FAILED: mutant-proofs"; status=1; }; \
