@@ -256,7 +256,9 @@ sequencer paths, so the derivative has less room than release 1.2 for a later
 metal change on those paths.
 
 The hand-off views of all four designs are written by ``make signoff``, each
-under ``build/handoff/DESIGN``.
+under ``build/handoff/DESIGN``. Those of release 1.3.1 came from the clean
+build of run r24, in which all four designs gave ``SIGNOFF PASS`` at the
+release bars.
 
 Hand-off views
 --------------

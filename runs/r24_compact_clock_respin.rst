@@ -395,5 +395,43 @@ earlier region trials for the model evaluator's sequencer routed worse (run
 r20); it was not tried in this run. Revision B's margin on its own cone,
 +0.136 ns, is above release 1.2's +0.049 ns.
 
-The DRC deck's extra rules on the new GDS files and the clean build of all
-four designs follow below.
+Clean build of all four designs
+-------------------------------
+
+Commit d210b3a was cloned into an empty folder, with the locked limits beside
+the clone, and ``make signoff FLOW_THREADS=8 SIGNOFF_RUN_FLAGS=--release``
+built the layouts of both outlines side by side, checked release 1.2's DEFs,
+ran the own checks of both outlines beside the four sign-off runs, each held
+to the release bars, and wrote the hand-off views of all four designs under
+``build/handoff/DESIGN`` (GDS, LEF, netlist, slow and fast Liberty and SPEF,
+and the constraints of both modes). It took 98 min 19 s and ended with exit
+status 0::
+
+    build/flow/palila_nmpc.eco.def: OK
+    build/flow/palila_nmpc.functional.def: OK
+    SIGNOFF PASS palila_nmpc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS palila_nmpc_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS palila_nmpc_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS palila_nmpc_compact_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check of both outlines passed, with the derivative's figures as
+above (``CLOCK PASS`` at 1.752 to 2.195 ns and 0.443 ns for the base and
+1.752 to 2.196 ns and 0.445 ns for revision B, ``SCAN PASS 17 chains, 2020
+shift cycles``, both proofs ``EQUIVALENT``, ``BASE LAYERS PASS`` and every
+command trace equal). The derivative's routed DEFs of the clean build are
+equal by SHA-256 to those of the runs above. Their sums are committed in
+``runs/release_1_3_1_defs.sha256`` beside release 1.2's, and ``make
+release-defs`` now checks both files (it failed as it should on a copy of the
+file with one sum changed). That check came after commit d210b3a, so the
+clean build itself compared only release 1.2's DEFs, and the derivative's
+were compared by hand.
+
+CI
+--
+
+CI at the last landing before this run (commit ee51d31) passed in 2,542 s,
+with the derivative's base through detailed routing and the timing ECO. This
+run adds to that ECO only the clock move on the compact outline, about
+1.3 s of detailed routing and one extraction in its log. CI was not
+rehearsed on this run's commits, because the full DRC below had the machine
+to itself, so no CI time of these commits is recorded here.
