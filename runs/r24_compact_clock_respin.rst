@@ -11,7 +11,7 @@ Clock paths of run r22's base
 -----------------------------
 
 The paths were read on run r22's base with sign-off's extraction of that
-layout (its slow-corner SPEF), in one session with the slow corner loaded,
+layout (its slow-corner SPEF), in one timing run with only the slow corner loaded,
 once with the 5 % derates of the sign-off constraints and once without them.
 Arrivals are at the register clock pins, in ns.
 
@@ -149,7 +149,7 @@ sign-off's extraction and, where the base held, on revision B.
    Sign-off's slack check gave the base -0.165 ns on the model sequencer's
    word paths (8 endpoints), so revision B was not judged on it. A second
    repair round on the rerouted layout, at 0.1 ns of margin, was then tried:
-   it found no sizing step worth its area (``RSZ-9933``) but took the wires of
+   it found no sizing step worth its area but took the wires of
    2,422 nets off, and the reroute left the base at -1.66 ns of TNS. Dropped.
 3. **The move at the end of the timing ECO**, after its repair and reroute.
    The repair and its reroute are those of the layout without the move, and
