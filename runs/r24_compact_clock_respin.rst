@@ -435,3 +435,18 @@ run adds to that ECO only the clock move on the compact outline, about
 1.3 s of detailed routing and one extraction in its log. CI was not
 rehearsed on this run's commits, because the full DRC below had the machine
 to itself, so no CI time of these commits is recorded here.
+
+Full DRC
+--------
+
+``make drc-full OUTLINE=compact`` ran in the clean build's folder on both
+derivative GDS files of release 1.3.1, side by side, with nothing else
+running on the machine. Both passed, with the deck's 862 rules including the
+extra rules and no marker, in 4,251 s (base) and 4,269 s (revision B), 71 min
+in all::
+
+    PASS  drc          3 of 3 items passed, 4251 s
+    PASS  drc          3 of 3 items passed, 4269 s
+
+The deck's density checks were not run, as before, since the block has no
+metal fill.

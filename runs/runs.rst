@@ -244,6 +244,6 @@ Each run has its own record in this folder.
      - 0
      - +0.034 sign-off (base), +0.033 (revision B)
      - 116 % tightest area, 2.7 % of the die above 100 %
-     - 0 (router and main deck)
+     - 0 (router, main deck and extra rules, both designs)
      - 70.5 % after routing, 67.67 mW
      - 114,568 placed
