@@ -1,5 +1,5 @@
 r24: compact derivative, base respun at its clock tree
-=====================================================
+======================================================
 
 Run r22 left revision B of the derivative 0.010 ns short of setup on the
 steering bound paths, and the base's own margin at +0.097 ns. This run reads
