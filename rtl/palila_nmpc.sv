@@ -146,6 +146,7 @@ module palila_nmpc
     .sample_flags(sample_flags),
     .cmd_load(cmd_load),
     .cmd_value(cmd_value),
+    .memory_test(bist_active),
     .mem_request(mem_request),
     .mem_grant(mem_grant),
     .mem_busy(mem_busy),

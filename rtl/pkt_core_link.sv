@@ -19,7 +19,9 @@ module pkt_core_link
   input  logic out_push,
   output logic [FIFO_ADDR-1:0] out_write_addr,
   output logic [FIFO_PTR-1:0] out_write_gray,
-  output logic [FIFO_PTR-1:0] out_free
+  output logic [FIFO_PTR-1:0] out_free,
+  output logic [FIFO_PTR-1:0] out_write_count,
+  output logic [FIFO_PTR-1:0] out_taken_count
 );
 
   logic [FIFO_PTR-1:0] in_write_sync;
@@ -56,9 +58,11 @@ module pkt_core_link
     end
   end
 
-  // Outbound write side
+  // Outbound write side. The read pointer from the fabric side counts words that the host has taken.
   assign out_write_addr = out_write_ptr[FIFO_ADDR-1:0];
-  assign out_free = run ? FIFO_PTR'(FIFO_DEPTH) - (out_write_ptr - gray_to_bin(out_read_sync)) : '0;
+  assign out_taken_count = gray_to_bin(out_read_sync);
+  assign out_write_count = out_write_ptr;
+  assign out_free = run ? FIFO_PTR'(FIFO_DEPTH) - (out_write_ptr - out_taken_count) : '0;
 
   always_ff @(posedge clk_core) begin
     if (clear) begin

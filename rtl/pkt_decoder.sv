@@ -2,7 +2,7 @@
 // where a word with sop high always starts a new packet and a checked header opens
 // it. CFG_WRITE and CFG_READ act on the register bank, while REFERENCE and
 // WARM_START hold their header until the engine grants the memory port and then
-// write one payload word a cycle.
+// write one payload word a cycle. Memory test discards an open memory packet.
 module pkt_decoder
   import port_pkg::*;
 (
@@ -24,6 +24,7 @@ module pkt_decoder
   output logic [1:0] drop_count_up,
 
   // Trajectory memory port
+  input  logic memory_test,
   output logic mem_request,
   input  logic mem_grant,
   output logic mem_busy,
@@ -60,6 +61,8 @@ module pkt_decoder
   logic [7:0] mem_last;
   logic [11:0] write_addr;
   logic mem_word;
+  logic mem_cut;
+  logic stray;
   logic word_load;
   logic header_load;
   logic word_clk;
@@ -120,13 +123,18 @@ module pkt_decoder
 
   assign packet_open = dec_state != DEC_IDLE;
 
-  // Drops: an open packet cut by a header, a bad header, a stray payload word
+  // Memory test takes the memories from under a REFERENCE or WARM_START, so the
+  // packet is dropped whole, and its end can never mark the copy valid.
+  assign mem_cut = memory_test && (dec_state == DEC_MEM_WAIT || dec_state == DEC_MEM_PAYLOAD);
+  assign stray = consume && !word_sop && (dec_state == DEC_IDLE || (dec_state == DEC_MEM_PAYLOAD && memory_test));
+
+  // Drops: an open packet cut by a header or by memory test, a bad header, a stray payload word
   always_comb begin
     drop_count_up = 2'd0;
     if (consume && word_sop) begin
       drop_count_up = 2'(packet_open) + 2'(!header_good);
-    end else if (consume && dec_state == DEC_IDLE) begin
-      drop_count_up = 2'd1;
+    end else begin
+      drop_count_up = 2'(mem_cut) + 2'(stray);
     end
   end
 
@@ -139,7 +147,7 @@ module pkt_decoder
 
   // Packet state
   assign mem_last = mem_warm ? LEN_WARM_START - 1'b1 : LEN_REFERENCE - 1'b1;
-  assign mem_word = consume && !word_sop && dec_state == DEC_MEM_PAYLOAD;
+  assign mem_word = consume && !word_sop && dec_state == DEC_MEM_PAYLOAD && !memory_test;
   assign header_load = consume && word_sop;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -155,6 +163,8 @@ module pkt_decoder
       if (header_good && (header_type == IN_REFERENCE || header_type == IN_WARM_START)) begin
         dec_state <= DEC_MEM_WAIT;
       end
+    end else if (mem_cut) begin
+      dec_state <= DEC_IDLE;
     end else if (cfg_write) begin
       dec_state <= DEC_IDLE;
     end else if (dec_state == DEC_MEM_WAIT && mem_grant) begin

@@ -1,7 +1,9 @@
 // Status packet writer. Each outbound kind has one pending slot that an event fills
 // or replaces, and the writer takes the first pending kind in the fixed order and
 // writes its whole packet, one word a cycle, once the outbound buffer has room for
-// it. While the path is blocked the slots and the sequence number are cleared.
+// it. While the path is blocked the slots and the sequence number are cleared, except
+// for a core reset and a memory loss, which stay recorded until the host has taken
+// the packet that reports them.
 module pkt_writer
   import port_pkg::*;
 (
@@ -26,6 +28,8 @@ module pkt_writer
 
   // Outbound buffer
   input  logic [FIFO_PTR-1:0] out_free,
+  input  logic [FIFO_PTR-1:0] out_write_count,
+  input  logic [FIFO_PTR-1:0] out_taken_count,
   output logic out_push,
   output logic [FIFO_WORD-1:0] out_word
 );
@@ -65,6 +69,17 @@ module pkt_writer
   logic [3:0] word_index;
   logic [31:0] hold_word;
   logic [31:0] payload_word;
+  logic run_q;
+  logic run_qq;
+  logic path_lost;
+  logic reset_open;
+  logic memory_open;
+  logic [FIFO_PTR-1:0] reset_end;
+  logic [FIFO_PTR-1:0] memory_end;
+  logic [FIFO_PTR-1:0] reset_left;
+  logic [FIFO_PTR-1:0] memory_left;
+  logic reset_delivered;
+  logic memory_delivered;
 
   // Pick the first pending kind
   always_comb begin
@@ -94,15 +109,46 @@ module pkt_writer
 
   assign start = run && active_kind == KIND_NONE && next_kind != KIND_NONE && next_length < 8'(out_free);
 
+  // Delivery of the reports that must reach the host. A report is out once the
+  // host has taken the word that ends it, and the sign of the taken count against
+  // that end says so, since the two never lie a whole buffer apart.
+  assign reset_left = out_taken_count - reset_end;
+  assign memory_left = out_taken_count - memory_end;
+  assign reset_delivered = !reset_left[FIFO_PTR-1];
+  assign memory_delivered = !memory_left[FIFO_PTR-1];
+
+  // A path reset loses an open report. The taken count crosses through its own
+  // synchronizer, so it is given two more cycles after the path stops to catch up.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      run_q <= 1'b0;
+      run_qq <= 1'b0;
+    end else begin
+      run_q <= run;
+      run_qq <= run_q;
+    end
+  end
+
+  assign path_lost = !run && !run_q && !run_qq;
+
   // Reset flags outlast a blocked path, since they report it. A core reset sets its own flag.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       reset_core <= 1'b1;
       reset_fabric <= 1'b0;
+      reset_open <= 1'b0;
+      reset_end <= '0;
     end else begin
       if (start && next_kind == KIND_RESET) begin
         reset_core <= 1'b0;
         reset_fabric <= 1'b0;
+        reset_open <= reset_core;
+        reset_end <= out_write_count + FIFO_PTR'(LEN_RESET_STATUS + 1);
+      end else if (reset_open && reset_delivered) begin
+        reset_open <= 1'b0;
+      end else if (reset_open && path_lost) begin
+        reset_open <= 1'b0;
+        reset_core <= 1'b1;
       end
       if (fabric_reset_seen) begin
         reset_fabric <= 1'b1;
@@ -110,23 +156,45 @@ module pkt_writer
     end
   end
 
-  // Pending slots, freed when their header is written
+  // MEMORY_LOST slot, kept through a blocked path like the reset flags
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      memory_pending <= 1'b0;
+      memory_open <= 1'b0;
+      memory_end <= '0;
+    end else begin
+      if (start && next_kind == KIND_MEMORY) begin
+        memory_pending <= ev_memory_lost;
+        memory_open <= 1'b1;
+        memory_end <= out_write_count + FIFO_PTR'(LEN_MEMORY_LOST + 1);
+      end else begin
+        if (ev_memory_lost) begin
+          memory_pending <= 1'b1;
+        end
+        if (memory_open && memory_delivered) begin
+          memory_open <= 1'b0;
+        end else if (memory_open && path_lost) begin
+          memory_open <= 1'b0;
+          memory_pending <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Other slots, freed when their header is written
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       prep_pending <= 1'b0;
       step_pending <= 1'b0;
       read_pending <= 1'b0;
-      memory_pending <= 1'b0;
     end else if (!run) begin
       prep_pending <= 1'b0;
       step_pending <= 1'b0;
       read_pending <= 1'b0;
-      memory_pending <= 1'b0;
     end else begin
       prep_pending <= ev_prep_done || (prep_pending && !(start && next_kind == KIND_PREP));
       step_pending <= ev_step || (step_pending && !(start && next_kind == KIND_STEP));
       read_pending <= cfg_read || (read_pending && !(start && next_kind == KIND_READ));
-      memory_pending <= ev_memory_lost || (memory_pending && !(start && next_kind == KIND_MEMORY));
     end
   end
 

@@ -1,7 +1,8 @@
 // Fabric side of the north packet link: the pin registers, the write side of the
-// inbound buffer and the read side of the outbound buffer. Since the host's ready is
-// registered at the pin, an outbound word is offered for one cycle and offered again
-// two cycles later unless the registered ready shows that the host took it.
+// inbound buffer and the read side of the outbound buffer. The host's ready is
+// registered at the pin, so the link learns one cycle late that a word was taken. An
+// offered word stays on the pins until then, and pkt_out_valid drops in the cycle after
+// the take while the next word is loaded.
 module port_link
   import port_pkg::*;
 (
@@ -42,7 +43,7 @@ module port_link
   logic in_valid_q;
   logic in_ready_q;
   logic pkt_in_ready_q;
-  logic pkt_out_valid_q;
+  logic out_held;
   logic pkt_out_sop_q;
   logic [31:0] pkt_out_data_q;
   logic in_pin_clk;
@@ -52,10 +53,10 @@ module port_link
   logic [FIFO_PTR-1:0] in_used;
   logic out_ready_q;
   logic out_offered;
-  logic out_held;
   logic out_taken;
   logic out_load;
-  logic [FIFO_PTR-1:0] out_read_ptr;
+  logic [FIFO_PTR-1:0] out_load_ptr;
+  logic [FIFO_PTR-1:0] out_taken_ptr;
   logic [FIFO_PTR-1:0] out_write_sync;
   logic out_avail;
 
@@ -136,41 +137,44 @@ module port_link
       out_offered <= 1'b0;
     end else begin
       out_ready_q <= pkt_out_ready;
-      out_offered <= pkt_out_valid_q;
+      out_offered <= pkt_out_valid;
     end
   end
 
+  // The word shown at the last edge was taken there
   assign out_taken = out_offered && out_ready_q;
-  assign out_avail = out_read_ptr != gray_to_bin(out_write_sync);
-  assign out_load = run && !pkt_out_valid_q && (!out_held || out_taken) && out_avail;
-  assign out_read_addr = out_read_ptr[FIFO_ADDR-1:0];
+  assign out_avail = out_load_ptr != gray_to_bin(out_write_sync);
+  assign out_load = run && (!out_held || out_taken) && out_avail;
+  assign out_read_addr = out_load_ptr[FIFO_ADDR-1:0];
 
   always_ff @(posedge clk_fabric) begin
     if (clear) begin
-      out_read_ptr <= '0;
-      out_read_gray <= '0;
+      out_load_ptr <= '0;
     end else if (out_load) begin
-      out_read_ptr <= out_read_ptr + 1'b1;
-      out_read_gray <= bin_to_gray(out_read_ptr + 1'b1);
+      out_load_ptr <= out_load_ptr + 1'b1;
     end
   end
 
-  // Offer, wait a cycle for the verdict, then offer again or move on
+  // The core side sees a word leave the buffer only once the host has taken it
+  always_ff @(posedge clk_fabric) begin
+    if (clear) begin
+      out_taken_ptr <= '0;
+      out_read_gray <= '0;
+    end else if (out_taken) begin
+      out_taken_ptr <= out_taken_ptr + 1'b1;
+      out_read_gray <= bin_to_gray(out_taken_ptr + 1'b1);
+    end
+  end
+
+  // Word register holds an offer until it is taken
   always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
     if (!rst_fabric_n) begin
-      pkt_out_valid_q <= 1'b0;
       out_held <= 1'b0;
     end else if (!run) begin
-      pkt_out_valid_q <= 1'b0;
       out_held <= 1'b0;
-    end else if (pkt_out_valid_q) begin
-      pkt_out_valid_q <= 1'b0;
     end else if (out_load) begin
-      pkt_out_valid_q <= 1'b1;
       out_held <= 1'b1;
-    end else if (out_held && !out_taken) begin
-      pkt_out_valid_q <= 1'b1;
-    end else begin
+    end else if (out_taken) begin
       out_held <= 1'b0;
     end
   end
@@ -194,9 +198,10 @@ module port_link
 
   // Output pins, also masked by the reset level. A simulation that starts with the
   // synchronized reset already low never fires the asynchronous clear, and the registers
-  // would show their start values until the first clock edge.
+  // would show their start values until the first clock edge. Valid also falls in the
+  // cycle after a take, because the word register still holds the taken word.
   assign pkt_in_ready = pkt_in_ready_q && rst_fabric_n;
-  assign pkt_out_valid = pkt_out_valid_q && rst_fabric_n;
+  assign pkt_out_valid = out_held && !out_taken && rst_fabric_n;
   assign pkt_out_sop = pkt_out_sop_q && rst_fabric_n;
   assign pkt_out_data = pkt_out_data_q & {32{rst_fabric_n}};
 

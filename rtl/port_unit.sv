@@ -47,6 +47,7 @@ module port_unit
   input  logic [63:0] cmd_value,
 
   // Trajectory memory port
+  input  logic memory_test,
   output logic mem_request,
   input  logic mem_grant,
   output logic mem_busy,
@@ -93,6 +94,8 @@ module port_unit
   logic [FIFO_ADDR-1:0] out_write_addr;
   logic [FIFO_PTR-1:0] out_write_gray;
   logic [FIFO_PTR-1:0] out_free;
+  logic [FIFO_PTR-1:0] out_write_count;
+  logic [FIFO_PTR-1:0] out_taken_count;
   logic [FIFO_ADDR-1:0] out_read_addr;
   logic [FIFO_WORD-1:0] out_read_word;
   logic [FIFO_PTR-1:0] out_read_gray;
@@ -195,7 +198,9 @@ module port_unit
     .out_push(out_push),
     .out_write_addr(out_write_addr),
     .out_write_gray(out_write_gray),
-    .out_free(out_free)
+    .out_free(out_free),
+    .out_write_count(out_write_count),
+    .out_taken_count(out_taken_count)
   );
 
   pkt_decoder u_decoder (
@@ -211,6 +216,7 @@ module port_unit
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
     .drop_count_up(drop_count_up),
+    .memory_test(memory_test),
     .mem_request(mem_request),
     .mem_grant(mem_grant),
     .mem_busy(mem_busy),
@@ -288,6 +294,8 @@ module port_unit
     .read_data(read_data),
     .lost_count_up(lost_count_up),
     .out_free(out_free),
+    .out_write_count(out_write_count),
+    .out_taken_count(out_taken_count),
     .out_push(out_push),
     .out_word(out_word)
   );
