@@ -115,7 +115,10 @@ cycles of ``clk_fabric`` (160 ns) with both clocks running. The block
 synchronizes their release itself. In scan test, ``test_mode`` must be high
 so that the reset pins reach the flops directly. A fabric reset alone leaves
 the engine and its step running, and the host sees the packet link come back
-with a reset status packet (interface document, section Resets).
+with a reset status packet. A core reset stays reported until the host has
+taken its reset status packet, and a fabric reset that comes just after the
+take can make it reported twice, which the host must accept. A memory-lost
+report is kept in the same way (interface document, section Resets).
 
 Port budgets
 ------------
@@ -173,12 +176,13 @@ Memory test and scan
 
 The chip's memory test controller drives ``bist_*`` on the south edge, on
 ``clk_core``. Raising ``bist_en`` stops the engine in the next cycle. A step
-in progress then sends no command, states offered on the west port are
-ignored, and the 14 macros are reached through their functional pins. Read
-data appears on ``bist_dout`` at the fourth clock edge after the edge that
-samples the request. After ``bist_en`` falls the engine reports
-``MEMORY_LOST`` and stays idle until the host sends references and a warm
-start again, so the chip must not run memory test while the engine is
+still in its feedback then sends no command, states offered on the west port
+are ignored, and the 14 macros are reached through their functional pins.
+Read data appears on ``bist_dout`` at the fourth clock edge after the edge
+that samples the request. A reference or warm-start packet that is open or
+held when ``bist_en`` rises is discarded. After ``bist_en`` falls the engine
+reports ``MEMORY_LOST`` and stays idle until the host sends references and a
+warm start again, so the chip must not run memory test while the engine is
 expected to steer.
 
 There are 16 core scan chains (``scan_core_in[15:0]`` to

@@ -126,10 +126,15 @@ port's clock.
      - fabric
      - the fabric scan chain
 
-An outbound word is taken at a rising edge where ``pkt_out_valid`` and
-``pkt_out_ready`` are both high. After each offer ``pkt_out_valid`` is low
-for one cycle, and the same word is offered again unless it was taken, so the
-link carries at most one outbound word every two cycles.
+An outbound word is taken at a rising edge of ``clk_fabric`` where
+``pkt_out_valid`` and ``pkt_out_ready`` are both high. Once ``pkt_out_valid``
+is high, it stays high at every edge, with ``pkt_out_data`` and
+``pkt_out_sop`` unchanged, until the word is taken or a reset clears the
+link. After the edge that takes a word, ``pkt_out_valid`` is low for one
+cycle and the next word is offered from the following edge, so the link
+carries at most one outbound word every two cycles. The host may raise
+``pkt_out_ready`` at any time and in any pattern, for example only after it
+has seen ``pkt_out_valid``.
 
 ``pkt_in_sop`` and ``pkt_out_sop`` mark headers in the link itself, so a
 receiver that has lost its place finds the next packet without guessing from
@@ -193,13 +198,16 @@ header counts one in ``DROP_COUNT`` and every following word with ``sop`` low
 counts one more. A packet discarded by a reset is not counted, and a fabric reset leaves
 ``DROP_COUNT`` and ``STATUS_LOST`` unchanged. The inbound buffer holds 16
 words. A packet takes effect only when its last word has been received, so a
-packet that is cut short by a new header or by a reset changes nothing that
-the engine uses (see ``REFERENCE`` and ``WARM_START`` below).
+packet that is cut short by a new header, by memory test or by a reset
+changes nothing that the engine uses (see ``REFERENCE`` and ``WARM_START``
+below).
 
 ``REFERENCE`` and ``WARM_START`` write the memories while the engine is not
 using them. Their header is held in the decoder, and ``pkt_in_ready`` falls
 once the inbound buffer has room for fewer than three more words, until the engine is idle or waiting for a
-state. The engine then stays in that state until the packet is complete. The
+state. Depending on the host's pauses and the clock phase, 16 to 18 words of
+a held packet, its header included, are taken before ``pkt_in_ready`` stays
+low. The engine then stays in that state until the packet is complete. The
 first payload word marks the stored copy invalid and the last word marks it
 valid again. If the engine was waiting for a state, it prepares again with the
 new data before it accepts a state, and a held packet is always applied before
@@ -207,7 +215,21 @@ a captured state starts a step. If a packet is cut short and leaves the
 references or the warm start invalid, the engine goes idle when the packet
 path lets go of the memories. A ``WARM_START`` never touches the live
 trajectory: the next preparation starts from it (see the specification,
-section "Warm start and recovery").
+section "Integration with sensitivities").
+
+Memory test takes the memories away from these packets. While memory test
+is active, that is, in every cycle that follows an edge that samples
+``bist_en`` high, the decoder discards an open ``REFERENCE`` or
+``WARM_START``, also one whose header is still held and none of whose payload
+has been written. A header of either kind that the decoder takes while memory
+test is active opens its packet at the next edge, so that packet is discarded
+too unless memory test ends at that edge. No further payload word of a
+discarded packet is written and the packet marks nothing valid. The discarded
+packet counts one in ``DROP_COUNT``, and each of its later payload words is
+then a word with ``sop`` low while no packet is open, dropped and counted one
+each. The references and the warm start therefore stay invalid after memory
+test until a ``REFERENCE`` and a ``WARM_START`` have each arrived whole after
+``bist_en`` has fallen.
 
 Outbound packets
 ~~~~~~~~~~~~~~~~
@@ -223,6 +245,7 @@ Outbound packets
      - ``RESET_STATUS``
      - 1
      - bit 0 a core reset, bit 1 a fabric reset was seen since the last one
+       (see Resets)
    * - 2
      - ``PREP_DONE``
      - 1
@@ -245,8 +268,11 @@ Outbound packets
      - 0
      - memory test ended and references and warm start must be sent again
 
-The argument of an outbound header is a 12-bit sequence number that counts
-every packet sent since the last reset of the packet path, from 0.
+Payload bits that the table does not list are zero, for example bits 31 to 2
+of ``RESET_STATUS``, bits 31 to 4 of word 0 and bits 31 to 8 of word 1 of
+``STEP_STATUS``. The argument of an outbound header is a 12-bit sequence
+number that counts every packet sent since the last reset of the packet path,
+from 0.
 
 Each kind of outbound packet has one pending slot. A packet is written into
 the outbound buffer only whole, when the buffer has room for all its words.
@@ -259,9 +285,12 @@ loses status packets but never delays a command.
 Registers
 ---------
 
-Registers are 32 bits wide and addressed by word. Binary32 values follow the
-arithmetic rules of the specification. Unlisted addresses and the unused bits
-of ``CONTROL`` and ``QP_ITERS`` read as zero, and writes to them are ignored. Every register resets to zero except ``QP_ITERS`` (50).
+Registers are 32 bits wide and addressed by word. A register reads back the
+bit pattern that was written, and binary32 values follow the arithmetic rules
+of the specification where the engine uses them. Unlisted addresses, and bits
+that the table does not list, read as zero (for example bits 31 to 1 of
+``CONTROL`` and bit 3 and bits 31 to 7 of ``ENGINE_STATUS``), and writes to
+them are ignored. Every register resets to zero except ``QP_ITERS`` (50).
 
 .. list-table::
    :header-rows: 1
@@ -394,11 +423,16 @@ A state offered on ``state_valid`` while the engine prepares, waits, runs
 feedback or expands is captured. If a captured state is already waiting, the
 new one replaces it and ``OVERRUN_COUNT`` increments. States offered while the
 engine is idle, in memory test, or while the core domain is in reset are
-ignored. The step starts in the first cycle in which the engine waits and a
-captured state is present. In that cycle the state and all eight flags are
-copied into the sample register, the "step start" registers are copied, and
-the capture register is emptied. The step start is the only meaning of "step
-start" in this document and in the specification.
+ignored. A state captured before the engine goes idle stays waiting, and the
+first step after the next preparation uses it.
+
+The engine decides to start a step in the first cycle in which it waits and a
+captured state is present, and the step starts in the cycle after that one.
+In that cycle the state and all eight flags are copied into the sample
+register, the "step start" registers are copied, and the capture register is
+emptied. A state captured in the deciding cycle therefore still replaces the
+waiting one as an overrun, and the step uses it. The step start is the only
+meaning of "step start" in this document and in the specification.
 
 A preparation takes the same number of cycles whatever its data, and
 whether or not it starts from the warm start.
@@ -409,8 +443,15 @@ command on ``cmd_data`` with ``cmd_valid`` high for one cycle and sends
 command is failed: ``cmd_valid`` stays low, ``cmd_data`` keeps its last value,
 ``STEP_STATUS`` has bit 1 set, ``FAIL_COUNT`` increments, and the next
 preparation starts from the stored warm start. After feedback the engine
-expands and shifts the trajectory and prepares the next step. Clearing
-``RUN`` takes the engine to idle at the end of the phase in progress.
+expands and shifts the trajectory and prepares the next step.
+
+``RUN`` is read when a preparation, a feedback or an expansion ends and while
+the engine waits, so clearing it lets the phase in progress finish. A
+preparation still ends with ``PREP_DONE``, and the engine goes idle after one
+cycle in the wait state. A step finishes its feedback and, when it succeeded,
+its expansion, and the engine then goes idle. A waiting engine goes idle in
+the cycle after ``RUN`` is cleared. Clearing and setting ``RUN`` again within
+a phase changes nothing.
 
 Concurrent requests
 -------------------
@@ -428,16 +469,36 @@ Concurrent requests
      - the preparation in progress keeps its copy, the next one uses the new
        value
    * - ``REFERENCE`` or ``WARM_START`` during a preparation or a step
-     - the packet is held until the engine is idle or waiting, then applied
-       whole; a waiting engine prepares again before it accepts a state
+     - the packet is held until the engine is idle or waiting and is then
+       applied whole. A waiting engine prepares again before it accepts a
+       state.
+   * - several ``REFERENCE`` or ``WARM_START`` packets held during one
+       preparation
+     - they may be applied in one grant, with one more preparation, or one at
+       a time, with a preparation after each. A captured state waits for all
+       of them.
+   * - ``REFERENCE`` or ``WARM_START`` open or held when ``bist_en`` rises
+     - discarded, as described under Inbound packets
    * - a second state during a step
      - replaces the waiting one, ``OVERRUN_COUNT`` increments, bit 3 of the
        next ``STEP_STATUS`` is set
-   * - a state in the cycle the engine starts waiting
-     - captured, and the step starts in the next cycle
+   * - a state captured in the first cycle in which the engine waits with a
+       captured state present
+     - replaces the waiting one as an overrun, counted in ``OVERRUN_COUNT``
+       and in bit 3 of this step's ``STEP_STATUS``, and the step starts in
+       the next cycle with the new state
+   * - a state captured while the engine waits with none waiting
+     - the step starts two cycles later with it
+   * - a state captured in the cycle in which the step starts
+     - stays waiting for the next step and is not an overrun
    * - ``bist_en`` raised during any engine state
-     - the engine stops in the next cycle, a step in progress sends no
-       command and reports bit 2, the waiting state is dropped
+     - the engine stops in the next cycle and the waiting state is dropped.
+       A step still in feedback sends no command and reports bit 2. A
+       command for which ``cmd_valid`` would be high at the second edge after
+       the edge that samples ``bist_en`` high, or at an earlier edge, is still
+       sent with ``STEP_STATUS`` bit 0, and a later one is abandoned with bit
+       2. Memory test during an expansion or a preparation sends no
+       ``STEP_STATUS``.
    * - ``bist_en`` falls
      - the engine is idle, references and warm start are invalid,
        ``MEMORY_LOST`` is sent, and preparation starts again only after both
@@ -452,8 +513,9 @@ Resets
 ``rst_core_n`` and ``rst_fabric_n`` are asserted asynchronously and released
 through two-flop synchronizers in their own clock domain. ``test_mode``
 bypasses the synchronizers. Each reset must be held low for at least 16 cycles
-of ``clk_fabric`` (160 ns) with both clocks running. The specification derives
-this length in "Resets and the packet path".
+of ``clk_fabric`` (160 ns) with both clocks running. The description of the
+packet path and port unit derives this length in its section "Minimum reset
+length".
 
 A core reset clears the whole engine, every register, the sample register and
 the packet path on both sides. The memories keep their contents but the
@@ -468,9 +530,27 @@ direction is discarded at either reset. ``pkt_in_ready`` and ``pkt_out_valid``
 fall with ``rst_fabric_n``, and within 4 cycles of ``clk_fabric`` after
 ``rst_core_n`` falls; words taken in those cycles are discarded. Both stay
 low until the packet path runs again, at most 200 ns after the later reset
-ends. Status events that occur while the packet path is in reset are lost
-and not counted in ``STATUS_LOST``. After every reset
-the engine sends ``RESET_STATUS`` before any other packet.
+ends. A reset of the packet path discards the ``STEP_STATUS``, ``PREP_DONE``
+and ``READ_DATA`` packets that are pending or in the outbound buffer, and
+events of those kinds that occur while the packet path is in reset are lost
+and not counted in ``STATUS_LOST``. After every reset the engine sends
+``RESET_STATUS`` before any other packet.
+
+A core reset and a lost memory stay recorded until the host has taken every
+word of the packet that reports them. If a reset of the packet path discards
+a ``RESET_STATUS`` with bit 0 set before that, from the outbound buffer or
+from the pins, the next ``RESET_STATUS`` carries bit 0 again, so after a
+fabric reset its payload is 3. A ``MEMORY_LOST`` discarded in the same way is
+sent again after the ``RESET_STATUS``, and a memory test that ends while the
+packet path is in reset still gives ``MEMORY_LOST`` once the path runs. A
+core reset drops a ``MEMORY_LOST`` that has not been taken, and its own
+``RESET_STATUS`` carries bit 0.
+
+The engine learns of a take through the clock-domain crossing, a few core
+cycles late. If a fabric reset starts within about one fabric cycle after the
+host takes the last word of a ``RESET_STATUS`` with bit 0 set, or before the
+core side has seen that word taken, bit 0 is reported a second time (payload
+1 and then 3). A host must accept this.
 
 Memory test
 -----------
@@ -483,4 +563,5 @@ reads or writes as ``bist_ren`` and ``bist_wen`` request. ``bist_sel`` is
 sampled with the request, and ``bist_dout`` takes the read data of the
 selected memory at the fourth clock edge after the edge that samples the
 request. Memory test reaches the macros through their
-functional pins.
+functional pins. Requests are ignored while ``rst_core_n`` is low and may be
+ignored in the first two cycles after it rises.

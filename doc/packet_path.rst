@@ -27,7 +27,8 @@ status writer form the packet path, which is one reset group.
      - contents
    * - ``port_link``
      - fabric
-     - north pin registers, inbound write pointer, outbound read pointer
+     - north pin registers, inbound write pointer, outbound load and read
+       pointers
    * - ``cdc_fifo_store``
      - writer's
      - 16 words of 33 bits (``sop`` and 32 data bits), a clock gate per word
@@ -65,15 +66,25 @@ words: the one in the pin register, the one being written and the next one.
 With the buffer draining at up to one word per core cycle, the host can send
 a word every fabric cycle.
 
-Outbound, the host's ready comes through a pin register and arrives one cycle
-late, so we cannot know in the same cycle whether an offered word was taken.
-The link therefore offers a word for one cycle, drops ``pkt_out_valid`` for
-one cycle while the registered ready tells whether the word was taken, and
-then offers the next word or the same one again. The outbound rate is one
-word every two fabric cycles (50 Mword/s), while a step at 1 kHz sends about
-15 status words a millisecond. For example, a host that holds ``pkt_out_ready``
-high receives a ``READ_DATA`` header at one edge and its payload two edges
-later.
+Outbound, the host's ready comes through a pin register, so we only learn
+one cycle after an edge whether the word was taken there. The registered
+ready and a register of the ``pkt_out_valid`` that the host saw at the same
+edge together mark the word as taken. ``pkt_out_valid`` at the pin is the
+word register's holding flag ANDed with "not taken at the last edge" and with
+the reset level. An offered word therefore stays on the pins until the host
+takes it, ``pkt_out_valid`` falls in the cycle after the take, and the next
+word is loaded into the word register at the following edge. The outbound
+rate is one word every two fabric cycles (50 Mword/s), while a step at 1 kHz
+sends about 15 status words a millisecond. For example, a host that holds
+``pkt_out_ready`` high receives a ``READ_DATA`` header at one edge and its
+payload two edges later.
+
+The fabric side keeps two read pointers for the outbound buffer. A local load
+pointer moves when a word goes into the word register. The read pointer that
+crosses to the core side, as a Gray pointer through its synchronizer, moves
+only when the host takes a word. The core side therefore counts a word at the
+pins as still in the buffer, and it can tell when the host has taken a
+``RESET_STATUS`` or a ``MEMORY_LOST`` (see Status writer).
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -93,7 +104,7 @@ Only the signals below cross between the clocks. Every synchronizer is a
      - core
      - ``u_core_link.u_in_write_sync``
      - synchronizer
-   * - outbound read pointer (Gray)
+   * - outbound read pointer (Gray), words taken by the host
      - core
      - ``u_core_link.u_out_read_sync``
      - synchronizer
@@ -224,21 +235,27 @@ What a reset does to the path
 * A ``REFERENCE`` or ``WARM_START`` cut by a reset raises no end pulse, so its
   stored copy stays invalid. ``mem_request`` and ``mem_busy`` fall while the
   core side is blocked.
-* Pending status slots are emptied, and status events that occur while the
-  core side is blocked are lost. They are not counted in ``STATUS_LOST``.
+* The ``STEP_STATUS``, ``PREP_DONE`` and ``READ_DATA`` slots are emptied,
+  and events of those kinds that occur while the core side is blocked are
+  lost. They are not counted in ``STATUS_LOST``.
+* A pending ``MEMORY_LOST`` stays pending, and one that the host has not yet
+  taken is made pending again. ``ev_memory_lost`` fills the slot also while
+  the core side is blocked. The core-reset flag of ``RESET_STATUS`` is kept
+  in the same way (see Status writer).
 * The sequence number restarts at 0, and ``RESET_STATUS`` is the first packet
-  written after the path runs again. Its flags are registers: a core reset sets
-  bit 0 (its reset value), the core side sets bit 1 when it sees a fabric
-  episode, and both clear when the packet's header is written.
+  written after the path runs again. Its flags are registers. A core reset
+  sets bit 0 (its reset value), the core side sets bit 1 when it sees a fabric
+  episode, and both clear when a ``RESET_STATUS`` header is written.
 * ``pkt_in_ready`` and ``pkt_out_valid`` change only on ``clk_fabric`` edges,
   except for their asynchronous clear by ``rst_fabric_n``.
 
 Every output pin of the unit (the north pins and ``cmd_data`` and
-``cmd_valid``) is its register ANDed with its own domain's reset, and every
-clock gate in front of a register with a reset is also enabled while the reset
-is low. In silicon both are redundant, since the asynchronous clear already
-holds those registers. They matter in simulation from a random start, as in the
-gate-level runs at sign-off. There a ``reset_sync`` whose output flop starts at
+``cmd_valid``) is its register ANDed with its own domain's reset, with
+``pkt_out_valid`` taking the word register's holding flag and "not taken" as
+its register. Every clock gate in front of a register with a reset is also
+enabled while the reset is low. In silicon both are redundant, since the
+asynchronous clear already holds those registers. They matter in simulation
+from a random start, as in the gate-level runs at sign-off. There a ``reset_sync`` whose output flop starts at
 0 gives the unit a reset that is low from time zero and never falls, so no
 asynchronous clear fires. Without the mask ``pkt_out_valid`` kept its start
 value up to the first ``clk_fabric`` edge, and without the open gates the host
@@ -275,8 +292,12 @@ effect on ``DROP_COUNT``.
    * - header with a bad sync, type or length
      - rejected, no packet is open afterwards
      - +1
+   * - ``REFERENCE`` or ``WARM_START`` open while ``memory_test`` is high
+     - discarded, no further write and no end pulse
+     - +1
    * - ``sop`` low while no packet is open
-     - dropped (this includes every word after a rejected header)
+     - dropped (this includes every word after a rejected header or after a
+       memory packet discarded by memory test)
      - +1 each
    * - ``CFG_WRITE`` payload
      - written to the register at the header's argument
@@ -333,6 +354,17 @@ Each payload word gives one registered write (``mem_write``, ``mem_bank``,
 A header that arrives before the last word ends the packet without an end
 pulse and counts in ``DROP_COUNT``, as above.
 
+Memory test takes the memories away from the port. ``memory_test`` is
+``bist_en`` as registered at its pin, the same level that stops the
+sequencer. While it is high the decoder discards an open ``REFERENCE`` or
+``WARM_START`` and goes idle, whether the header is still waiting for the
+grant or the payload is being written. A payload word in that cycle is not
+written and counts as a stray word, and so does every later one. A header of
+either kind that is taken during memory test opens its packet and is
+discarded in the next cycle, unless ``memory_test`` has fallen by then. The
+discarded packet raises no begin or end pulse, so it never marks the stored
+copy valid, and ``mem_request`` and ``mem_busy`` fall.
+
 State capture and command
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -341,11 +373,15 @@ The west pins are registered every cycle. When the registered
 state and flags go into the clock-gated capture register and
 ``state_waiting`` rises. A capture that finds ``state_waiting`` high counts in
 ``OVERRUN_COUNT`` and sets the overrun flag for bit 3 of the next
-``STEP_STATUS``. ``step_latch`` copies the capture register into the sample
-register and empties it. A capture in the same cycle stays waiting and is not
-an overrun. ``state_drop`` empties the capture register without counting and
-wins over a capture in the same cycle. A state offered while the core domain
-is in reset, which lasts two cycles beyond the pin's release, is ignored.
+``STEP_STATUS``. The sequencer raises ``step_latch`` in the cycle after the
+first one in which it waits and sees ``state_waiting``. ``step_latch`` copies
+the capture register into the sample register and empties it. A capture in
+the cycle before ``step_latch`` therefore replaces the waiting state as an
+overrun and is the state that the step takes. A capture in the same cycle as
+``step_latch`` stays waiting and is not an overrun. ``state_drop`` empties
+the capture register without counting and wins over a capture in the same
+cycle. A state offered while the core domain is in reset, which lasts two
+cycles beyond the pin's release, is ignored.
 
 ``cmd_load`` loads ``cmd_value`` into the clock-gated register at
 ``cmd_data`` and raises ``cmd_valid`` for the next cycle.
@@ -375,6 +411,20 @@ are copied at the header, but the ``STEP_STATUS`` payload is read from its
 slot during the packet, so ``ev_step`` must come at least 11 cycles after the
 previous one. A step takes thousands of cycles, so the sequencer always meets
 this.
+
+A core reset and a lost memory must reach the host, so the writer keeps them
+until the host has taken their packet. When it writes the header of a
+``RESET_STATUS`` with bit 0 set, or of a ``MEMORY_LOST``, it notes the write
+pointer after the packet's last word and marks the report open. The report is
+delivered once the read pointer from the fabric side, which counts the words
+that the host has taken, has reached that value. The two 5-bit pointers never
+lie a whole buffer apart, so the sign bit of their difference decides. If the
+path stops while a report is open, the writer gives the pointer two more
+cycles to come through its synchronizer and then sets bit 0 again or makes
+``MEMORY_LOST`` pending again. The next ``RESET_STATUS`` then carries bit 0,
+with bit 1 after a fabric reset, and ``MEMORY_LOST`` follows it. A take that
+the core side has not seen by then counts as lost, which gives the second
+report of bit 0 that the interface allows.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -408,7 +458,7 @@ budgets (2.9 ns and 4.5 ns).
    * - ``in_data_q``, ``in_sop_q``
      - ``pkt_in_valid`` is asserted at the pin
    * - ``pkt_out_data_q``, ``pkt_out_sop_q``
-     - a word is taken from the outbound buffer
+     - a word is loaded from the outbound buffer
    * - ``word_data``, ``word_sop``
      - a word is popped from the inbound buffer while the path runs
    * - ``write_addr``, ``mem_warm``
@@ -502,6 +552,10 @@ Port list
      - in
      - 1
      - the engine is idle or waiting and stays so
+   * - ``memory_test``
+     - in
+     - 1
+     - ``bist_en`` as registered at its pin, memory test is active
    * - ``mem_write``, ``mem_bank``, ``mem_addr``, ``mem_data``
      - out
      - 1, 1, 8, 32

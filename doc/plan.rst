@@ -268,9 +268,13 @@ At the step start:
 
 - ds0[i] = x_meas[i] + (-s_0[i]).
 - g[c] = dot((1.0, g0'[c]), then (F[c][i], ds0[i]) for i = 0..5).
-- The iterate starts at z = y = clamp(u), where clamp(x) = hi if x > hi,
-  lo if x < lo, else x, with lo and hi the bounds of the input (a NaN stays
-  NaN, and -0 and +0 compare equal).
+- The iterate starts at z = y = clamp(u), with lo and hi the bounds of the
+  input. clamp(x) is 0x7FC00000 for a NaN x. Otherwise x is raised to lo if
+  x < lo, and the result is lowered to hi if hi is below it, so lo > hi gives
+  hi. -0 and +0 compare equal, and a NaN bound compares false and clips
+  nothing. The clamp does not flush. Bounds and elements compare at their own
+  values, subnormals included, and a clipped element takes the bound's bit
+  pattern.
 
 Each of ``QP_ITERS`` iterations runs:
 
@@ -310,8 +314,8 @@ Cycle budget
 
 A step is counted from the cycle in which a state is accepted to the
 ``PREP_DONE`` packet of the next preparation. Every phase has a fixed length,
-derived in its unit's section below, so the count depends only on
-``QP_ITERS``.
+derived in its unit's section below, so the count of a successful step
+depends only on ``QP_ITERS``.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +341,9 @@ derived in its unit's section below, so the count depends only on
    * - sum
      -
      - 51,904
+
+A failed step has no expansion, so the next ``PREP_DONE`` comes 1,165 cycles
+sooner.
 
 Each line is counted by the unit's schedule model and by its unit test. The
 workload run of the testbench adds the hand-over cycles between phases and the

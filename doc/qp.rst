@@ -277,12 +277,9 @@ OFFSET uses no stage elements, so phase 2 of ``u_tbank_0`` is never wanted
 twice. The unit asserts in simulation that the issue block and the stage never
 request one bank in the same cycle.
 
-The stage has one clamp. Its bounds are chosen per row just in front of it,
-steering for even rows and acceleration for odd rows. clamp(x) gives
-0x7FC00000 for a NaN x, lo if x < lo, and then hi if hi < that value, with the
-IEEE order in which the two zeros are equal and a NaN bound compares false.
-So lo > hi gives hi, and a subnormal bound keeps its true order and its
-pattern.
+The stage has one clamp, as the Feedback section defines it. Its bounds are
+chosen per row just in front of it, steering for even rows and acceleration
+for odd rows.
 
 Order of rows and the y double buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
