@@ -30,8 +30,3 @@ export EARLY_LEAF_DRIVES = 4 8 16
 export EARLY_LEAF_CELLS = buf
 export EARLY_LEAF_WINDOW = 0.4
 export RESET_BRANCH = buffered
-
-# The step settings gate, behind which stand the steering bound registers,
-# takes its clock from a higher net of the routed tree in the timing ECO
-# (run r24).
-export EARLY_GATES = u_port.u_regs.u_step_gate
