@@ -87,6 +87,7 @@
       "+test=reset_core",
       "+test=reset_both +seed=3",
       "+test=overrun",
+      "+test=port_repairs",
       "+test=bist",
       "+test=fp_edges",
       "+test=packets_during_step",

@@ -69,10 +69,15 @@ Checks in every run
 * Every outbound packet: ``sop`` on the header only, sync ``0xA5``, a listed
   type and its listed length, and a sequence number that counts from 0 after
   each reset of the packet path. After every reset ``RESET_STATUS`` comes
-  first, and its payload names the resets asserted since the last one.
+  first, and its payload names the resets asserted since the last report
+  that the host took whole. Bit 0 once more is accepted only after a fabric
+  reset that fell within 20 ns of the host taking a report with bit 0.
 * ``READ_DATA`` only in answer to a ``CFG_READ``.
-* ``pkt_out_valid`` is never high at two fabric edges running, and a word that
-  was offered and not taken is offered again unchanged.
+* A word offered on ``pkt_out_valid`` and not taken stays offered, unchanged,
+  at the next fabric edge, and ``pkt_out_valid`` is low at the edge after a
+  take, unless a reset clears the link. The host's ``pkt_out_ready`` is always
+  high, random, held low, high for the edge after each edge that saw
+  ``pkt_out_valid`` high, or high at every other edge.
 * ``pkt_in_ready`` and ``pkt_out_valid`` are low at every fabric edge while
   ``rst_fabric_n`` is low, and from the fifth fabric edge after ``rst_core_n``
   falls. In the four edges before that the bench goes on as a host would, and
@@ -103,7 +108,11 @@ Runs
 
 QP_ITERS is 50 in the two workload runs only. The other runs use a few iterations,
 so their steps stay short. A preparation takes about 26,000 core cycles, so
-the runs are arranged around as few of them as the cases allow.
+the runs are arranged around as few of them as the cases allow. The sign-off
+command takes twelve runs at most, so ``bist_packet``, ``reset_report`` and
+``out_handshake`` are run there as the three parts of one run,
+``port_repairs``, each from its own power-up and vectors. Each part can also
+be run alone under its own name.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +202,41 @@ the runs are arranged around as few of them as the cases allow.
      - A's command and flags from its own start, ``OVERRUN_COUNT`` and bit 3,
        C with the new bound, D in its predicted cycle
      - DR-03, R2-6
+   * - ``bist_packet``
+     - 4
+     - references and warm start whole, then a ``REFERENCE`` at one word
+       every other cycle with memory test after 40 words (0x7FC0DEAD to
+       words 0 to 159 of memory 13) and the rest sent after it; a
+       ``WARM_START`` sent during memory test; the warm start whole and
+       ``RUN``; a ``REFERENCE`` held for the memory port during a
+       preparation, through memory test; reload and a step
+     - ``ENGINE_STATUS`` 0x40 after each cut packet, 0x60 with the warm
+       start back and no preparation with ``RUN`` set, ``DROP_COUNT`` up by
+       exactly 121, 47 and 161, ``MEMORY_LOST`` each time, then
+       ``PREP_DONE``, the step's command against the model, ``FAIL_COUNT`` 0
+     - port fault: memory test across a memory packet
+   * - ``reset_report``
+     - 4
+     - setup with ``RUN``, then 51 rounds of a core reset and a fabric reset
+       1 to 101 ns after ``pkt_in_ready`` rises; a core reset's report held
+       by ``pkt_out_ready`` low through a fabric reset; ``MEMORY_LOST`` not
+       taken, alone and behind a ``READ_DATA``, through a fabric reset;
+       memory test that ends during a fabric reset
+     - some report with bit 0 in every round and one with bit 1 after the
+       fabric reset (3, or 1 then 2; 1 then 3 only right after a take),
+       payload 3 for the held report, ``MEMORY_LOST`` after the
+       ``RESET_STATUS`` in each case and the ``READ_DATA`` discarded
+     - port fault: reports lost in a path reset
+   * - ``out_handshake``
+     - 4
+     - the configuration, then five reads each with ``pkt_out_ready``
+       following ``pkt_out_valid`` by one edge and high at every other edge
+       in both phases; references, warm start, ``RUN``, a step and the next
+       preparation with those hosts
+     - every ``READ_DATA`` within 300 fabric cycles with its value, both
+       ``PREP_DONE``, the ``STEP_STATUS`` and command against the model,
+       ``STATUS_LOST`` 0
+     - port fault: outbound handshake
    * - ``bist``
      - 10
      - memory test on all 14 macros from idle (own pattern per macro, bit

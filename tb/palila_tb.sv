@@ -15,6 +15,12 @@ module palila_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HELD = 2;
+  localparam int READY_FOLLOW = 3;     // high for the edge after each edge that saw pkt_out_valid high
+  localparam int READY_ALTERNATE = 4;  // high at every other edge, whatever pkt_out_valid does
+
+  // A fabric reset that starts within about one fabric cycle after the host took the last word of
+  // a RESET_STATUS with bit 0 may leave bit 0 reported once more. That is accepted, with this margin.
+  localparam real REPORT_REPEAT_NS = 2.0 * FABRIC_PERIOD_NS;
 
   // Ports
   logic clk_core = 1'b0;
@@ -118,9 +124,14 @@ module palila_tb;
   endfunction
 
   // Clocks
+  bit clocks_running = 1'b0;
+
   task automatic start_clocks();
     real core_start;
     real fabric_start;
+
+    if (clocks_running) return;
+    clocks_running = 1'b1;
 
     // Starts on different 50 ps grids, so rising edges never coincide
     core_start = 0.05 * random_below(int'(core_period_ns / 0.05)) + 0.011;
@@ -178,10 +189,12 @@ module palila_tb;
   longint inbound_taken_cycle = 0;
   int inbound_gap_percent = 0;
   int inbound_stall_run = 0;
+  bit inbound_pace = 1'b0;
 
   // Fabric side: outbound packets
   int ready_mode = READY_ALWAYS;
   int ready_percent = 100;
+  int ready_phase = 0;
   bit rx_open = 1'b0;
   packet_t rx_packet;
   int rx_count = 0;
@@ -191,8 +204,8 @@ module palila_tb;
   int reads_outstanding = 0;
   packet_t rx_packet_scratch;
   bit offer_open = 1'b0;
+  bit taken_last = 1'b0;
   logic [32:0] offer_word;
-  bit out_valid_last = 1'b0;
 
   // Reset bookkeeping
   real reset_since = 0.0;
@@ -204,6 +217,13 @@ module palila_tb;
   bit fabric_reset_seen = 1'b1;
   bit expect_reset_status = 1'b1;
   int reset_status_count = 0;
+  logic [31:0] reset_payloads[$];
+  real core_report_taken = -1.0e9;
+  bit core_report_may_repeat = 1'b0;
+  real core_report_gap = 0.0;
+  bit report_cut = 1'b0;
+  int core_report_repeats = 0;
+  string reset_note = "";
   bit checks_live = 1'b0;
   int steps_started = 0;
   event reset_asserted;
@@ -260,7 +280,7 @@ module palila_tb;
     if (core) core_reset_edges = 0;
     ready_due = 1'b0;
     offer_open = 1'b0;
-    out_valid_last = 1'b0;
+    taken_last = 1'b0;
     rx_open = 1'b0;
     rx_expect_sequence = 0;
     expect_reset_status = 1'b1;
@@ -277,6 +297,11 @@ module palila_tb;
   end
 
   always @(negedge rst_fabric_n) begin
+    report_cut = rx_open && rx_packet.kind == PKT_RESET_STATUS;
+    if (!core_reset_seen && !core_report_may_repeat && $realtime - core_report_taken <= REPORT_REPEAT_NS) begin
+      core_report_may_repeat = 1'b1;
+      core_report_gap = $realtime - core_report_taken;
+    end
     fabric_reset_seen = 1'b1;
     enter_reset(1'b0);
     ->reset_asserted;
@@ -294,11 +319,20 @@ module palila_tb;
     rx_packet.core_cycle = core_cycle;
     rx_packet.index = rx_index++;
     if (rx_packet.kind == PKT_RESET_STATUS) begin
-      if (rx_packet.payload[0] !== {30'd0, fabric_reset_seen, core_reset_seen})
-        fail($sformatf("RESET_STATUS payload %h, expected core %0d fabric %0d", rx_packet.payload[0],
-                       core_reset_seen, fabric_reset_seen));
+      // Bit 0 stays set until the host has taken every word of the report that carries it
+      if (!core_reset_seen && core_report_may_repeat && rx_packet.payload[0] === {30'd0, fabric_reset_seen, 1'b1}) begin
+        core_report_repeats++;
+        $display("RESET_STATUS %h repeats bit 0 after a fabric reset %0.2f ns after the host took the last report",
+                 rx_packet.payload[0], core_report_gap);
+      end else if (rx_packet.payload[0] !== {30'd0, fabric_reset_seen, core_reset_seen}) begin
+        fail($sformatf("RESET_STATUS payload %h, expected core %0d fabric %0d%s", rx_packet.payload[0],
+                       core_reset_seen, fabric_reset_seen, reset_note));
+      end
+      if (rx_packet.payload[0][0]) core_report_taken = $realtime;
       core_reset_seen = 1'b0;
       fabric_reset_seen = 1'b0;
+      core_report_may_repeat = 1'b0;
+      reset_payloads.push_back(rx_packet.payload[0]);
       reset_status_count++;
       return;
     end
@@ -376,17 +410,31 @@ module palila_tb;
       inbound_stall_run++;
     end
 
-    // Outbound handshake: one offer every other cycle, and a word not taken is offered again
-    if (pkt_out_valid === 1'b1 && !blocked && !window) begin
-      if (out_valid_last) fail("pkt_out_valid high in two cycles running");
-      if (offer_open && {pkt_out_sop, pkt_out_data} !== offer_word)
-        fail($sformatf("outbound word %h offered in place of %h, which was not taken", {pkt_out_sop, pkt_out_data},
-                       offer_word));
-      offer_open = !pkt_out_ready;
-      offer_word = {pkt_out_sop, pkt_out_data};
-      if (pkt_out_ready) take_word(pkt_out_sop, pkt_out_data);
+    // Outbound handshake: a word is taken at an edge where pkt_out_valid and pkt_out_ready are both
+    // high. A word offered and not taken is offered again, unchanged, at the next edge, and
+    // pkt_out_valid is low at the edge after a take, so a taken word is never offered again. A
+    // reset may clear the link at any edge.
+    if (blocked || window) begin
+      offer_open = 1'b0;
+      taken_last = 1'b0;
+    end else begin
+      if (offer_open && pkt_out_valid !== 1'b1)
+        fail($sformatf("outbound handshake: pkt_out_valid fell while word %h was offered and not taken", offer_word));
+      if (pkt_out_valid === 1'b1) begin
+        if (offer_open && {pkt_out_sop, pkt_out_data} !== offer_word)
+          fail($sformatf("outbound handshake: word %h offered in place of %h, which was not taken",
+                         {pkt_out_sop, pkt_out_data}, offer_word));
+        if (taken_last)
+          fail($sformatf("outbound handshake: pkt_out_valid high, with word %h, at the edge after word %h was taken",
+                         {pkt_out_sop, pkt_out_data}, offer_word));
+        offer_open = (pkt_out_ready !== 1'b1);
+        taken_last = (pkt_out_ready === 1'b1);
+        offer_word = {pkt_out_sop, pkt_out_data};
+        if (pkt_out_ready) take_word(pkt_out_sop, pkt_out_data);
+      end else begin
+        taken_last = 1'b0;
+      end
     end
-    out_valid_last = (pkt_out_valid === 1'b1) && !blocked && !window;
 
     // Next inbound word; a probe is offered during every reset
     if (!rst_core_n || !rst_fabric_n) begin
@@ -394,7 +442,7 @@ module palila_tb;
       pkt_in_valid <= 1'b1;
       inbound_presenting = 1'b0;
     end else if (!inbound_presenting) begin
-      if (inbound_queue.size() > 0 && random_below(100) >= inbound_gap_percent) begin
+      if (inbound_queue.size() > 0 && random_below(100) >= inbound_gap_percent && !(inbound_pace && fabric_cycle % 2 == 1)) begin
         {pkt_in_sop, pkt_in_data} <= inbound_queue[0];
         pkt_in_valid <= 1'b1;
         inbound_presenting = 1'b1;
@@ -408,6 +456,8 @@ module palila_tb;
     case (ready_mode)
       READY_ALWAYS: pkt_out_ready <= 1'b1;
       READY_RANDOM: pkt_out_ready <= (random_below(100) < ready_percent);
+      READY_FOLLOW: pkt_out_ready <= (pkt_out_valid === 1'b1);
+      READY_ALTERNATE: pkt_out_ready <= (fabric_cycle % 2 == ready_phase);
       default: pkt_out_ready <= 1'b0;
     endcase
 
@@ -420,11 +470,11 @@ module palila_tb;
     for (int i = 1; i < words.size(); i++) inbound_queue.push_back({1'b0, words[i]});
   endtask
 
-  task automatic wait_inbound_drained();
-    longint limit = core_cycle + PREP_TIMEOUT;
+  task automatic wait_inbound_drained(longint timeout = PREP_TIMEOUT, string what = "");
+    longint limit = core_cycle + timeout;
     while (inbound_queue.size() > 0) begin
       @(fabric_tick);
-      if (core_cycle > limit) fail("inbound words not taken");
+      if (core_cycle > limit) fail({"inbound words not taken", what});
     end
   endtask
 
@@ -455,10 +505,11 @@ module palila_tb;
 
   // The engine acts on a write or a finished packet some cycles after the decoder does, with no
   // stated bound, so the state is read only once the link has been quiet for a while.
-  task automatic expect_engine(logic [2:0] engine_state, logic [31:0] valid_bits);
+  task automatic expect_engine(logic [2:0] engine_state, logic [31:0] valid_bits, string note = "");
+    string what = (note == "") ? "(ENGINE_STATUS)" : {"(ENGINE_STATUS, ", note, ")"};
     wait_inbound_drained();
     wait_core(32);
-    expect_reg(REG_ENGINE_STATUS, valid_bits | 32'(engine_state), "(ENGINE_STATUS)");
+    expect_reg(REG_ENGINE_STATUS, valid_bits | 32'(engine_state), what);
   endtask
 
   // Outbound packets
@@ -1412,6 +1463,316 @@ module palila_tb;
     expect_reg(REG_STEP_COUNT, 32'd3);
   endtask
 
+  // A packet of the given kind within the timeout, or a failure that names the case
+  task automatic expect_packet(logic [3:0] kind, longint timeout, string what, output packet_t packet);
+    longint limit = core_cycle + timeout;
+    while (!take_if_present(kind, packet)) begin
+      @(fabric_tick);
+      if (core_cycle > limit) fail($sformatf("no %s within %0d cycles %s", kind_name(kind), timeout, what));
+    end
+  endtask
+
+  // Memory test across memory packets. A REFERENCE open in the decoder, a WARM_START taken during
+  // memory test and a REFERENCE held for the memory port are all discarded: no word of them is
+  // written after memory test starts, the packet counts one in DROP_COUNT and each later payload
+  // word one more, and references and warm start stay invalid until each arrives whole after
+  // bist_en has fallen.
+  localparam logic [31:0] BIST_FILL = 32'h7FC0_DEAD;
+  localparam int BIST_CUT_WORDS = 40;
+
+  task automatic run_bist_packet();
+    logic [31:0] drop;
+    logic [31:0] value;
+    packet_t packet;
+    step_t step;
+    longint offered;
+    longint done;
+    int target;
+
+    power_up();
+    take_setup();
+    send_config(setup_config);
+    send_block(setup_reference);
+    send_block(setup_warm);
+    expect_engine(ENGINE_IDLE, REFERENCES_VALID | WARM_VALID);
+    read_reg(REG_DROP_COUNT, drop);
+
+    // A REFERENCE at one word every other fabric cycle; after 40 payload words memory test fills
+    // words 0 to 159 of memory 13 (u_tbank_1), and the host finishes the packet after bist_en fell
+    inbound_pace = 1'b1;
+    send_block(setup_reference, 1 + BIST_CUT_WORDS);
+    wait_inbound_drained();
+    wait_core(64);
+    @(core_tick);
+    bist_en <= 1'b1;
+    for (int address = 0; address < REFERENCE_WORDS; address++)
+      bist_request(14'(1 << 13), 1'b1, 8'(address), BIST_FILL, '1, 4'd13, '0);
+    bist_request(14'(1 << 13), 1'b0, 8'd0, '0, '0, 4'd13, BIST_FILL);
+    bist_request(14'(1 << 13), 1'b0, 8'd159, '0, '0, 4'd13, BIST_FILL);
+    bist_idle();
+    bist_en <= 1'b0;
+    wait_packet(PKT_MEMORY_LOST, READ_TIMEOUT, packet);
+    for (int i = BIST_CUT_WORDS; i < REFERENCE_WORDS; i++) inbound_queue.push_back({1'b0, vectors[setup_reference + i]});
+    wait_inbound_drained(READ_TIMEOUT, " (rest of a REFERENCE cut by memory test)");
+    inbound_pace = 1'b0;
+    expect_engine(ENGINE_IDLE, MEMORY_LOST, "REFERENCE cut by memory test after 40 words and finished after it");
+    check_drops(drop, 1 + REFERENCE_WORDS - BIST_CUT_WORDS, "a REFERENCE cut by memory test and its 120 later words");
+
+    // A WARM_START whose header is taken during memory test
+    @(core_tick);
+    bist_en <= 1'b1;
+    wait_core(4);
+    send_block(setup_warm);
+    wait_inbound_drained(READ_TIMEOUT, " (WARM_START sent during memory test)");
+    wait_core(64);
+    read_reg(REG_ENGINE_STATUS, value);
+    if (value[2:0] !== ENGINE_MEMORY_TEST) fail($sformatf("ENGINE_STATUS %h during memory test", value));
+    check_drops(drop, 1 + WARM_WORDS, "a WARM_START sent during memory test");
+    @(core_tick);
+    bist_en <= 1'b0;
+    wait_packet(PKT_MEMORY_LOST, READ_TIMEOUT, packet);
+    expect_engine(ENGINE_IDLE, MEMORY_LOST, "WARM_START sent during memory test");
+
+    // The warm start sent whole; with the references still invalid, RUN starts no preparation
+    send_block(setup_warm);
+    expect_engine(ENGINE_IDLE, WARM_VALID | MEMORY_LOST, "WARM_START sent whole, REFERENCE cut by memory test");
+    send_config(setup_run);
+    wait_inbound_drained();
+    wait_core(2000);
+    expect_engine(ENGINE_IDLE, WARM_VALID | MEMORY_LOST, "RUN set, REFERENCE cut by memory test");
+    expect_quiet("with RUN set and the references cut by memory test");
+
+    // A REFERENCE sent whole starts a preparation, and one sent during it is held for the memory
+    // port. Memory test discards the held one, none of whose payload has been written.
+    send_block(setup_reference);
+    expect_engine(ENGINE_PREPARE, REFERENCES_VALID | WARM_VALID);
+    target = inbound_taken + 1;
+    send_block(setup_reference);
+    while (inbound_taken < target) @(fabric_tick);
+    while (inbound_stall_run < 64) @(fabric_tick);
+    @(core_tick);
+    bist_en <= 1'b1;
+    bist_request(14'(1 << 13), 1'b0, 8'd0, '0, '0, 4'd13, vectors[setup_reference]);
+    bist_request(14'(1 << 13), 1'b0, 8'd159, '0, '0, 4'd13, vectors[setup_reference + 159]);
+    bist_idle();
+    bist_en <= 1'b0;
+    wait_packet(PKT_MEMORY_LOST, READ_TIMEOUT, packet);
+    wait_inbound_drained(READ_TIMEOUT, " (REFERENCE held for the memory port through memory test)");
+    expect_engine(ENGINE_IDLE, MEMORY_LOST, "REFERENCE held for the memory port through memory test");
+    check_drops(drop, 1 + REFERENCE_WORDS, "a REFERENCE held for the memory port through memory test");
+    expect_quiet("after memory test during a preparation");
+
+    // Both sent whole again: the engine prepares and the step succeeds
+    send_block(setup_reference);
+    send_block(setup_warm);
+    step = take_step();
+    step_after_prep(step, "step after the final reload", offered, done);
+    expect_reg(REG_STEP_COUNT, 32'd1);
+    expect_reg(REG_FAIL_COUNT, 32'd0);
+    expect_reg(REG_DROP_COUNT, drop);
+  endtask
+
+  // Reset report and MEMORY_LOST kept through a reset of the packet path: bit 0 of RESET_STATUS
+  // and a pending MEMORY_LOST stay until the host has taken every word of their packet
+  task automatic core_reset_pulse();
+    @(fabric_tick);
+    #(0.3 + 0.05 * random_below(150));
+    rst_core_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset_pulse();
+    rst_fabric_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_fabric_n = 1'b1;
+  endtask
+
+  task automatic wait_report_after(int count, string what);
+    longint limit = core_cycle + RESET_TIMEOUT;
+    while (reset_status_count <= count) begin
+      @(fabric_tick);
+      if (core_cycle > limit) fail({"no RESET_STATUS ", what});
+    end
+  endtask
+
+  task automatic memory_test_once();
+    @(core_tick);
+    bist_en <= 1'b1;
+    bist_request(14'h0001, 1'b1, 8'd7, 32'h0BAD_F00D, '1, 4'd0, '0);
+    bist_request(14'h0001, 1'b0, 8'd7, '0, '0, 4'd0, 32'h0BAD_F00D);
+    bist_idle();
+    bist_en <= 1'b0;
+  endtask
+
+  task automatic run_reset_report();
+    int first;
+    int before_fabric;
+    bit core_bit;
+    string seen;
+    string pattern;
+    packet_t packet;
+    real start;
+
+    power_up();
+    take_setup();
+    send_setup();
+
+    // The host takes every word. A core reset, then a fabric reset d ns after pkt_in_ready rises,
+    // from before the report is written to after the host has taken it: some report carries bit 0,
+    // and one after the fabric reset carries bit 1.
+    pattern = "";
+    for (int n = 0; n <= 50; n++) begin
+      real d = 1.0 + 2.0 * n;
+      first = reset_payloads.size();
+      reset_note = $sformatf(" (report of a core reset, fabric reset %0.0f ns after pkt_in_ready rose)", d);
+      core_reset_pulse();
+      wait (pkt_in_ready === 1'b1);
+      #(d);
+      before_fabric = reset_payloads.size();
+      fabric_reset_pulse();
+      wait_report_after(before_fabric, $sformatf("after a fabric reset %0.0f ns after pkt_in_ready rose", d));
+      wait_fabric(40);
+      core_bit = 1'b0;
+      seen = "";
+      for (int i = first; i < reset_payloads.size(); i++) begin
+        core_bit |= reset_payloads[i][0];
+        if (i == before_fabric && report_cut) seen = {seen, ",cut"};
+        seen = $sformatf("%s,%0d", seen, reset_payloads[i]);
+      end
+      if (!core_bit) fail($sformatf("no RESET_STATUS with bit 0 after a core reset, fabric reset %0.0f ns after pkt_in_ready rose", d));
+      if (!reset_payloads[before_fabric][1])
+        fail($sformatf("RESET_STATUS %h after a fabric reset %0.0f ns after pkt_in_ready rose", reset_payloads[before_fabric], d));
+      pattern = $sformatf("%s %0.0f:%s", pattern, d, seen.substr(1, seen.len() - 1));
+    end
+    $display("reports by fabric reset offset (ns:payloads):%s", pattern);
+
+    // The report waits while pkt_out_ready is low, and a fabric reset discards it
+    reset_note = " (report of a core reset waiting through a fabric reset, pkt_out_ready low)";
+    ready_mode = READY_HELD;
+    wait_fabric(2);
+    first = reset_status_count;
+    core_reset_pulse();
+    wait (pkt_in_ready === 1'b1);
+    wait_fabric(30);
+    if (reset_status_count != first) fail("RESET_STATUS taken with pkt_out_ready low");
+    fabric_reset_pulse();
+    ready_mode = READY_ALWAYS;
+    wait_report_after(first, "after a fabric reset that discarded the report of a core reset");
+    if (reset_payloads[$] !== 32'd3) fail($sformatf("RESET_STATUS %h%s", reset_payloads[$], reset_note));
+    reset_note = "";
+
+    // MEMORY_LOST offered and not taken, alone and behind a READ_DATA, then a fabric reset:
+    // RESET_STATUS and MEMORY_LOST follow, and the READ_DATA is discarded
+    for (int variant = 0; variant < 2; variant++) begin
+      ready_mode = READY_HELD;
+      wait_fabric(2);
+      if (variant == 1) begin
+        issue_read(REG_STEP_H);
+        wait_inbound_drained();
+        wait_core(64);
+      end
+      memory_test_once();
+      wait_core(64);
+      first = reset_status_count;
+      @(fabric_tick);
+      #(3.1);
+      fabric_reset_pulse();
+      ready_mode = READY_ALWAYS;
+      wait_report_after(first, "after a fabric reset with MEMORY_LOST not taken");
+      expect_packet(PKT_MEMORY_LOST, READ_TIMEOUT, variant == 0 ?
+                    "after a fabric reset that discarded MEMORY_LOST before the host took it" :
+                    "after a fabric reset that discarded MEMORY_LOST behind a READ_DATA", packet);
+      wait_fabric(100);
+      expect_quiet("after MEMORY_LOST sent again");
+      expect_engine(ENGINE_IDLE, MEMORY_LOST);
+    end
+
+    // Memory test that ends while the packet path is in reset
+    first = reset_status_count;
+    @(fabric_tick);
+    #(2.7);
+    start = $realtime;
+    rst_fabric_n = 1'b0;
+    memory_test_once();
+    wait_core(8);
+    if ($realtime - start < RESET_MIN_NS) #(RESET_MIN_NS - ($realtime - start));
+    rst_fabric_n = 1'b1;
+    wait_report_after(first, "after a fabric reset during which memory test ended");
+    expect_packet(PKT_MEMORY_LOST, READ_TIMEOUT, "after a memory test that ended while the packet path was in reset", packet);
+    wait_fabric(100);
+    expect_quiet("after MEMORY_LOST from a memory test during a fabric reset");
+    expect_engine(ENGINE_IDLE, MEMORY_LOST);
+    if (core_report_repeats > 0) $display("%0d reports repeated bit 0 after a fabric reset right after a take", core_report_repeats);
+  endtask
+
+  // Outbound handshake with hosts whose ready follows valid, or alternates in either phase
+  localparam int HANDSHAKE_READ_CYCLES = 300;
+
+  task automatic read_through(logic [11:0] address, logic [31:0] expected, string host);
+    packet_t packet;
+    longint limit;
+    issue_read(address);
+    limit = fabric_cycle + HANDSHAKE_READ_CYCLES;
+    while (!take_if_present(PKT_READ_DATA, packet)) begin
+      @(fabric_tick);
+      if (fabric_cycle > limit)
+        fail($sformatf("outbound handshake: no READ_DATA of register %h within %0d fabric cycles with %s", address,
+                       HANDSHAKE_READ_CYCLES, host));
+    end
+    if (packet.payload[0] !== expected)
+      fail($sformatf("READ_DATA of register %h is %h, expected %h, with %s", address, packet.payload[0], expected, host));
+  endtask
+
+  function automatic string host_name(int mode, int phase);
+    if (mode == READY_FOLLOW) return "pkt_out_ready following pkt_out_valid by one edge";
+    return $sformatf("pkt_out_ready at every other edge, phase %0d", phase);
+  endfunction
+
+  task automatic set_host(int mode, int phase);
+    ready_mode = mode;
+    ready_phase = phase;
+  endtask
+
+  task automatic run_out_handshake();
+    logic [11:0] addresses [4] = '{REG_STEP_H, REG_STEER_MAX, REG_QP_BETA, REG_QP_ITERS};
+    int modes [3] = '{READY_FOLLOW, READY_ALTERNATE, READY_ALTERNATE};
+    step_t step;
+    longint offered;
+    longint done;
+    longint prep_cycle;
+
+    power_up();
+    take_setup();
+    send_config(setup_config);
+    wait_inbound_drained();
+    for (int m = 0; m < 3; m++) begin
+      set_host(modes[m], m - 1);
+      wait_fabric(3);
+      foreach (addresses[i]) read_through(addresses[i], configured[addresses[i]], host_name(modes[m], m - 1));
+      read_through(REG_STATUS_LOST, 32'd0, host_name(modes[m], m - 1));
+    end
+
+    // PREP_DONE through the host that follows valid, then a step's STEP_STATUS and the next
+    // PREP_DONE with ready at every other edge, one phase each
+    set_host(READY_FOLLOW, 0);
+    send_block(setup_reference);
+    send_block(setup_warm);
+    send_config(setup_run);
+    wait_inbound_drained();
+    expect_prep_done(prep_cycle);
+    set_host(READY_ALTERNATE, 0);
+    step = take_step();
+    offer_now(step, offered);
+    steps_started++;
+    check_step(step, "step 1, pkt_out_ready at every other edge", -1, done);
+    set_host(READY_ALTERNATE, 1);
+    expect_prep_done(prep_cycle);
+    expect_reg(REG_STEP_COUNT, 32'd1);
+    expect_reg(REG_STATUS_LOST, 32'd0);
+    set_host(READY_ALWAYS, 0);
+  endtask
+
   // Fabric reset alone: the engine and its step carry on
   task automatic run_reset_fabric();
     step_t step;
@@ -1565,6 +1926,33 @@ module palila_tb;
     end
   endtask
 
+  // The three port repairs in one run, since the sign-off bench takes twelve runs at most. Each
+  // part loads its own vectors and starts from a power-up with the host's default behaviour, and
+  // each part alone is still a run of its own name.
+  task automatic run_port_repairs();
+    string parts[3] = '{"bist_packet", "reset_report", "out_handshake"};
+
+    foreach (parts[i]) begin
+      test_name = parts[i];
+      load_vectors();
+      vector_pos = 1;
+      ready_mode = READY_ALWAYS;
+      ready_percent = 100;
+      inbound_gap_percent = 0;
+      inbound_pace = 1'b0;
+      reset_note = "";
+      case (i)
+        0: run_bist_packet();
+        1: run_reset_report();
+        default: run_out_handshake();
+      endcase
+      wait_fabric(200);
+      expect_quiet({"at the end of part ", parts[i]});
+      if (vectors[vector_pos][31:24] != KIND_END) fail($sformatf("part ended before its vectors, at word %0d", vector_pos));
+    end
+    test_name = "port_repairs";
+  endtask
+
   // Watchdog and run selection
   localparam real WATCHDOG_US = 3000.0;
 
@@ -1573,7 +1961,7 @@ module palila_tb;
     if ($value$plusargs("seed=%d", seed)) random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 6.45;
     if (random_state == 0) random_state = 1;
-    load_vectors();
+    if (test_name != "port_repairs") load_vectors();
 
     fork
       begin
@@ -1590,6 +1978,10 @@ module palila_tb;
       "reset_core": run_reset_core(1);
       "reset_both": run_reset_core(3);
       "overrun": run_overrun();
+      "bist_packet": run_bist_packet();
+      "reset_report": run_reset_report();
+      "out_handshake": run_out_handshake();
+      "port_repairs": run_port_repairs();
       "bist": run_bist();
       "fp_edges": run_fp_edges();
       "packets_during_step": run_packets_during_step();

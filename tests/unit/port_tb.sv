@@ -63,6 +63,7 @@ module port_tb;
   logic [7:0] sample_flags;
   logic cmd_load = 1'b0;
   logic [63:0] cmd_value = '0;
+  logic memory_test = 1'b0;
   logic mem_request;
   logic mem_grant = 1'b0;
   logic mem_busy;
@@ -136,6 +137,7 @@ module port_tb;
     .sample_flags(sample_flags),
     .cmd_load(cmd_load),
     .cmd_value(cmd_value),
+    .memory_test(memory_test),
     .mem_request(mem_request),
     .mem_grant(mem_grant),
     .mem_busy(mem_busy),
@@ -255,6 +257,13 @@ module port_tb;
   int rx_reset_count = 0;
   int rx_types[$];
 
+  // Bit 0 of RESET_STATUS stays set until the host has taken the whole report. A fabric reset that
+  // starts within about one fabric cycle after the take may give it once more, which is accepted.
+  localparam real REPORT_REPEAT = 2.0 * FABRIC_PERIOD;
+  realtime core_report_taken = -1.0e9;
+  bit core_report_may_repeat = 1'b0;
+  int core_report_repeats = 0;
+
   always @(posedge clk_fabric) begin
     if (pkt_out_valid && pkt_out_ready) begin
       rx_take(pkt_out_sop, pkt_out_data);
@@ -262,6 +271,8 @@ module port_tb;
     case (rx_mode)
       0: pkt_out_ready <= 1'b1;
       1: pkt_out_ready <= $urandom_range(2) == 0;
+      3: pkt_out_ready <= pkt_out_valid === 1'b1;
+      4: pkt_out_ready <= !pkt_out_ready;
       default: pkt_out_ready <= 1'b0;
     endcase
   end
@@ -274,7 +285,10 @@ module port_tb;
     rx_types.push_back(kind);
     case (kind)
       RESET_STATUS: begin
-        if (rx_words[0][0] != (core_resets > core_resets_reported)) begin
+        // A fabric reset right after the host took a report with bit 0 may give bit 0 again
+        if (rx_words[0][0] && core_resets == core_resets_reported && core_report_may_repeat) begin
+          core_report_repeats++;
+        end else if (rx_words[0][0] != (core_resets > core_resets_reported)) begin
           fail($sformatf("RESET_STATUS core bit %0b, %0d core resets unreported", rx_words[0][0],
                          core_resets - core_resets_reported));
         end
@@ -287,6 +301,10 @@ module port_tb;
         end
         core_resets_reported = core_resets;
         fabric_resets_reported = fabric_resets;
+        core_report_may_repeat = 1'b0;
+        if (rx_words[0][0]) begin
+          core_report_taken = $realtime;
+        end
         rx_reset_count++;
         rx_read_data.delete();
         reset_in_progress = 1'b0;
@@ -362,6 +380,47 @@ module port_tb;
   always @(pkt_in_ready or pkt_out_valid) begin
     if ($realtime > 0.0 && $realtime != fabric_edge && $realtime != fabric_reset_fall) begin
       fail("pkt_in_ready or pkt_out_valid changed between fabric edges");
+    end
+  end
+
+  // Outbound handshake: a word is taken at an edge where pkt_out_valid and pkt_out_ready are both
+  // high. A word offered and not taken is offered again, unchanged, at the next edge, and
+  // pkt_out_valid is low at the edge after a take. A reset, of either pin, may clear the link.
+  bit out_offer_open = 1'b0;
+  bit out_taken_last = 1'b0;
+  bit out_reset_seen = 1'b0;
+  logic [32:0] out_offer_word;
+  int out_takes = 0;
+
+  always @(negedge rst_core_pin_n or negedge rst_fabric_pin_n) begin
+    out_reset_seen = 1'b1;
+  end
+
+  always @(posedge clk_fabric) begin
+    if (!judging || !rst_core_pin_n || !rst_fabric_pin_n || out_reset_seen) begin
+      out_offer_open = 1'b0;
+      out_taken_last = 1'b0;
+      out_reset_seen = 1'b0;
+    end else begin
+      if (out_offer_open && pkt_out_valid !== 1'b1) begin
+        fail($sformatf("pkt_out_valid fell while word %09h was offered and not taken", out_offer_word));
+      end
+      if (pkt_out_valid === 1'b1) begin
+        if (out_offer_open && {pkt_out_sop, pkt_out_data} !== out_offer_word) begin
+          fail($sformatf("word %09h offered in place of %09h, which was not taken", {pkt_out_sop, pkt_out_data},
+                         out_offer_word));
+        end
+        if (out_taken_last) begin
+          fail($sformatf("pkt_out_valid high, with word %09h, at the edge after word %09h was taken",
+                         {pkt_out_sop, pkt_out_data}, out_offer_word));
+        end
+        out_offer_open = pkt_out_ready !== 1'b1;
+        out_taken_last = pkt_out_ready === 1'b1;
+        out_offer_word = {pkt_out_sop, pkt_out_data};
+        out_takes += int'(pkt_out_ready === 1'b1);
+      end else begin
+        out_taken_last = 1'b0;
+      end
     end
   end
 
@@ -445,9 +504,10 @@ module port_tb;
   bit grant_exact = 1'b0;
   int grant_wait = 0;
   bit granted_before = 1'b0;
+  bit grant_blocked = 1'b0;
 
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_core_n || memory_test || grant_blocked) begin
       mem_grant <= 1'b0;
       grant_wait = grant_exact ? grant_delay_max : $urandom_range(grant_delay_max);
     end else if (mem_request && !mem_grant) begin
@@ -474,6 +534,22 @@ module port_tb;
   int mem_current = -1;
   int mem_word = 0;
   int mem_writes = 0;
+  bit mem_discarded = 1'b0;
+  logic memory_test_q1 = 1'b0;
+  logic memory_test_q2 = 1'b0;
+
+  // A packet open when memory test starts is discarded: from the second cycle of memory test on,
+  // no write and no begin or end pulse, and none of that packet afterwards
+  always @(posedge clk_core) begin
+    if (judging && memory_test_q1 && memory_test_q2 && (mem_write || ref_begin || ref_end || warm_begin || warm_end)) begin
+      fail($sformatf("memory write to %0d or a begin or end pulse during memory test", mem_addr));
+    end
+    if (memory_test_q1 && memory_test_q2) begin
+      mem_discarded = 1'b1;
+    end
+    memory_test_q2 = memory_test_q1;
+    memory_test_q1 = memory_test;
+  end
 
   function automatic int mem_length(int index);
     return mem_packet_warm[index] ? WARM_LENGTH : REFERENCE_LENGTH;
@@ -498,6 +574,11 @@ module port_tb;
     if ((ref_begin || ref_end) && (warm_begin || warm_end)) begin
       fail("begin or end pulses of both kinds at once");
     end
+    if (!starts && mem_discarded) begin
+      fail($sformatf("memory write %08h to %0d of a packet discarded by memory test", mem_data, mem_addr));
+      return;
+    end
+    mem_discarded = 1'b0;
     if (starts) begin
       if (mem_current >= 0 && !mem_complete(mem_current) && !mem_packet_affected[mem_current]) begin
         fail($sformatf("memory packet %0d stopped at word %0d without a cause", mem_current, mem_word));
@@ -656,6 +737,9 @@ module port_tb;
     if (fabric) begin
       fabric_resets++;
       tx_queue.delete();
+      if ($realtime - core_report_taken <= REPORT_REPEAT) begin
+        core_report_may_repeat = 1'b1;
+      end
     end
     recovery_kind = core && fabric ? 2 : fabric ? 1 : 0;
     fork
@@ -1226,6 +1310,198 @@ module port_tb;
     rx_mode = 0;
   endtask
 
+  // Memory test across memory packets. An open packet, a header held for the grant and a header
+  // taken during memory test are discarded: no write after memory test starts, no end pulse, one
+  // count for the packet and one for each later payload word.
+  task automatic memory_test_for(int cycles);
+    @(negedge clk_core);
+    memory_test <= 1'b1;
+    repeat (cycles) @(negedge clk_core);
+    memory_test <= 1'b0;
+    repeat (3) @(negedge clk_core);
+  endtask
+
+  task automatic test_memory_test_cut();
+    logic [31:0] value;
+    int base;
+    int packet;
+    int writes;
+    realtime start;
+
+    read_reg(51, value);
+    base = int'(value);
+    grant_delay_max = 0;
+
+    // REFERENCE open with 30 words written
+    writes = mem_writes;
+    packet = mem_packet_warm.size();
+    send_memory(1'b0, 1'b0, 30);
+    start = $realtime;
+    while (mem_writes < writes + 30 && $realtime - start < 20000.0) begin
+      @(posedge clk_core);
+    end
+    if (mem_writes != writes + 30) begin
+      fail($sformatf("%0d of 30 words of a REFERENCE written", mem_writes - writes));
+    end
+    repeat (20) @(posedge clk_core);
+    memory_test_for(20);
+    if (mem_request || mem_busy) begin
+      fail("mem_request or mem_busy still high after memory test discarded the open REFERENCE");
+    end
+    for (int i = 30; i < REFERENCE_LENGTH; i++) begin
+      send_word(1'b0, mem_payload[mem_packet_offset[packet] + i]);
+    end
+    expect_drops(base, 1 + REFERENCE_LENGTH - 30, "REFERENCE cut by memory test after 30 words");
+    base += 1 + REFERENCE_LENGTH - 30;
+
+    // WARM_START whose header waits for the grant
+    grant_blocked = 1'b1;
+    send_memory(1'b1, 1'b1, -1);
+    mem_packet_affected[$] = 1'b1;
+    start = $realtime;
+    while (!mem_request && $realtime - start < 20000.0) begin
+      @(posedge clk_core);
+    end
+    repeat (30) @(posedge clk_core);
+    memory_test_for(12);
+    if (mem_request || mem_busy) begin
+      fail("mem_request or mem_busy still high after memory test discarded a held WARM_START");
+    end
+    grant_blocked = 1'b0;
+    expect_drops(base, 1 + WARM_LENGTH, "WARM_START held for the grant through memory test");
+    base += 1 + WARM_LENGTH;
+
+    // REFERENCE whose header is taken during memory test
+    @(negedge clk_core);
+    memory_test <= 1'b1;
+    send_memory(1'b0, 1'b1, -1);
+    mem_packet_affected[$] = 1'b1;
+    while (tx_queue.size() != 0) begin
+      @(posedge clk_fabric);
+    end
+    repeat (40) @(posedge clk_core);
+    expect_drops(base, 1 + REFERENCE_LENGTH, "REFERENCE sent during memory test");
+    base += 1 + REFERENCE_LENGTH;
+    @(negedge clk_core);
+    memory_test <= 1'b0;
+
+    // Whole packets again afterwards
+    send_memory(1'b1, 1'b0, -1);
+    send_memory(1'b0, 1'b1, -1);
+    wait_idle();
+    expect_drops(base, 0, "whole packets after memory test");
+    if (!mem_complete(mem_packet_warm.size() - 1)) begin
+      fail("REFERENCE after memory test not written whole");
+    end
+  endtask
+
+  // Reports that survive a fabric reset: bit 0 of RESET_STATUS and MEMORY_LOST stay until the host
+  // has taken their packet, while a STEP_STATUS is still discarded
+  task automatic memory_lost_event();
+    memory_test_for(8);
+    @(negedge clk_core);
+    ev_memory_lost <= 1'b1;
+    @(negedge clk_core);
+    ev_memory_lost <= 1'b0;
+  endtask
+
+  task automatic wait_valid();
+    realtime start = $realtime;
+    while (pkt_out_valid !== 1'b1 && $realtime - start < 5000.0) begin
+      @(posedge clk_fabric);
+    end
+    if (pkt_out_valid !== 1'b1) begin
+      fail("nothing offered with pkt_out_ready low");
+    end
+    repeat (20) @(posedge clk_fabric);
+  endtask
+
+  task automatic test_reports_kept();
+    int reports;
+    int lost;
+    int statuses;
+    int first;
+
+    // The report of a core reset, not taken, then a fabric reset: payload 3
+    rx_mode = 2;
+    reports = rx_reset_count;
+    apply_reset(1'b1, 1'b0, RESET_LONG, 0.0);
+    wait_valid();
+    if (rx_reset_count != reports) begin
+      fail("RESET_STATUS taken with pkt_out_ready low");
+    end
+    apply_reset(1'b0, 1'b1, 0.0, RESET_LONG);
+    rx_mode = 0;
+    wait_reset_status(reports + 1);
+    write_reg(SENTINEL_ADDRESS, 32'h5E47_1E10);
+    wait_idle();
+
+    // MEMORY_LOST offered and not taken, alone and behind a STEP_STATUS, then a fabric reset
+    for (int variant = 0; variant < 2; variant++) begin
+      rx_mode = 2;
+      repeat (4) @(posedge clk_fabric);
+      reports = rx_reset_count;
+      lost = rx_memory_lost;
+      statuses = rx_step_status.size();
+      if (variant == 1) begin
+        step_event(3'b001, 1'b1, 64'h3F80_0000_3F80_0000);
+      end
+      memory_lost_event();
+      wait_valid();
+      first = rx_types.size();
+      apply_reset(1'b0, 1'b1, 0.0, RESET_LONG);
+      rx_mode = 0;
+      wait_reset_status(reports + 1);
+      wait_packets(rx_packets + 1);
+      repeat (100) @(posedge clk_fabric);
+      if (rx_memory_lost != lost + 1 || rx_types.size() != first + 2 || rx_types[first + 1] != MEMORY_LOST) begin
+        fail($sformatf("%0d MEMORY_LOST and %0d packets after a fabric reset that discarded one not taken",
+                       rx_memory_lost - lost, rx_types.size() - first));
+      end
+      if (rx_step_status.size() != statuses) begin
+        fail("STEP_STATUS sent after a fabric reset that discarded it");
+      end
+    end
+
+    // Memory test that ends while the packet path is in reset
+    reports = rx_reset_count;
+    lost = rx_memory_lost;
+    first = rx_types.size();
+    fork
+      apply_reset(1'b0, 1'b1, 0.0, RESET_LONG);
+      begin
+        repeat (3) @(negedge clk_core);
+        memory_lost_event();
+      end
+    join
+    wait_reset_status(reports + 1);
+    wait_packets(rx_packets + 1);
+    repeat (100) @(posedge clk_fabric);
+    if (rx_memory_lost != lost + 1 || rx_types.size() != first + 2 || rx_types[first + 1] != MEMORY_LOST) begin
+      fail($sformatf("%0d MEMORY_LOST and %0d packets after a memory test that ended in a fabric reset",
+                     rx_memory_lost - lost, rx_types.size() - first));
+    end
+    write_reg(SENTINEL_ADDRESS, 32'h5E47_1E10);
+    wait_idle();
+  endtask
+
+  // Hosts whose ready follows pkt_out_valid, or alternates in either phase
+  task automatic test_ready_patterns();
+    int packets;
+    for (int mode = 0; mode < 3; mode++) begin
+      rx_mode = mode == 0 ? 3 : 4;
+      repeat (mode + 2) @(posedge clk_fabric);
+      for (int address = 1; address <= 8; address++) begin
+        check_reg(address);
+      end
+      packets = rx_packets;
+      step_event(3'b001, 1'b1, {2{unique_value(mode)}});
+      wait_packets(packets + 1);
+    end
+    rx_mode = 0;
+    wait_idle();
+  endtask
+
   // One reset in mid-traffic, an access right after it, and the checks that follow
   task automatic reset_and_recover(bit core, bit fabric, real core_length, real fabric_length, int salt);
     int expected = rx_reset_count + 1;
@@ -1381,10 +1657,14 @@ module port_tb;
     $display("state and status done, %0d errors", errors);
     test_traffic();
     $display("traffic done, %0d errors", errors);
+    test_ready_patterns();
+    test_memory_test_cut();
+    $display("ready patterns and memory test across memory packets done, %0d errors", errors);
     write_reg(SENTINEL_ADDRESS, 32'h5E47_1E10);
     test_reset_mid_traffic();
     test_state_after_reset();
-    $display("resets in mid-traffic done, %0d errors", errors);
+    test_reports_kept();
+    $display("resets in mid-traffic and reports kept done, %0d errors", errors);
     for (int kind = 0; kind < 3; kind++) begin
       test_every_position(1'b1, kind, 1'b0);
     end
@@ -1402,6 +1682,8 @@ module port_tb;
              recovery_worst[1], recovery_worst[2]);
     $display("resets: %0d core, %0d fabric; packets received %0d, cut by resets %0d; memory writes checked %0d",
              core_resets, fabric_resets, rx_packets, rx_partials, mem_writes);
+    $display("outbound words taken %0d; bit 0 reported again after a fabric reset right after the take: %0d",
+             out_takes, core_report_repeats);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
