@@ -1,6 +1,6 @@
 --- a/tb/palila_tb.sv
 +++ b/tb/palila_tb.sv
-@@ -525,7 +525,10 @@
+@@ -576,7 +576,10 @@
    int vector_pos = 1;
  
    task automatic load_vectors();
@@ -12,8 +12,8 @@
      foreach (vectors[i]) vectors[i] = '0;
      $readmemh(path, vectors);
      if (vectors[0][31:24] != KIND_FILE || vectors[0][15:0] < 2 || vectors[0][15:0] > VECTOR_WORDS)
-@@ -1565,6 +1568,63 @@
-     end
+@@ -1953,6 +1956,63 @@
+     test_name = "port_repairs";
    endtask
  
 +  // Flag 0 halves node 0's steering bounds for its own sample only, with the bounds latched at
@@ -76,7 +76,7 @@
    // Watchdog and run selection
    localparam real WATCHDOG_US = 3000.0;
  
-@@ -1593,6 +1653,7 @@
+@@ -1985,6 +2045,7 @@
        "bist": run_bist();
        "fp_edges": run_fp_edges();
        "packets_during_step": run_packets_during_step();

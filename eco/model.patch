@@ -221,7 +221,7 @@
  def reset_fabric(vectors, rng):
      engine = setup(vectors, 6)
      plant = Plant(rng, start_state())
-@@ -421,7 +525,7 @@
+@@ -451,7 +555,7 @@
      makers = {"workload": workload, "packets": packets, "reset_fabric": reset_fabric,
                "reset_core": reset_core, "reset_both": reset_core, "overrun": overrun,
                "bist": bist, "fp_edges": fp_edges, "packets_during_step": packets_during_step,

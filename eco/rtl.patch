@@ -8,7 +8,7 @@
      "rtl/qp_unit.sv",
      "rtl/reset_sync.sv",
      "rtl/result_queue.sv",
-@@ -90,7 +91,8 @@
+@@ -91,7 +92,8 @@
        "+test=bist",
        "+test=fp_edges",
        "+test=packets_during_step",
@@ -20,7 +20,7 @@
    "spec": "doc/plan.rst",
 --- a/rtl/palila_nmpc.sv
 +++ b/rtl/palila_nmpc.sv
-@@ -895,6 +895,7 @@
+@@ -897,6 +897,7 @@
      .unit_busy(qp_busy),
      .sample_state(sample_state),
      .step_cfg(step_cfg),
