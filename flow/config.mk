@@ -40,6 +40,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/placement_guides.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/after_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/bound_spares.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
