@@ -97,7 +97,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMP_DIR)/floorp
 	$(ORFS) do-floorplan
 
 PLACE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/,placement_guides.tcl scan_stitch.tcl t0_write_guide.tcl after_global_place.tcl \
-  spare_cells.tcl spare_grid.tcl)
+  spare_cells.tcl spare_grid.tcl bound_spares.tcl)
 
 $(eval $(call stage_stamp,place,$(FLOW_CONFIG) $(PLACE_SCRIPTS),$(FLOW_SETTINGS) SPARE_PROVISION))
 
