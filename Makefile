@@ -98,10 +98,11 @@ signoff:
 $(addprefix layout-,$(OUTLINES)): layout-%:
 	$(MAKE) eco functional-eco-synth functional-eco-layout OUTLINE=$*
 
-# Release 1.2's routed DEFs (run r19) must be rebuilt bit for bit, and so
-# must the derivative's of release 1.3.1 (run r24).
+# The routed DEFs of release 1.4 (run r25), of both revisions on both
+# outlines, must be rebuilt bit for bit. The sums of earlier releases stay in
+# runs/ and hold for the commits that built them.
 release-defs:
-	sha256sum -c runs/release_1_2_defs.sha256 runs/release_1_3_1_defs.sha256
+	sha256sum -c runs/release_1_4_defs.sha256
 
 own-checks:
 	status=0; $(MAKE) mutant-proofs || { echo "FAILED: mutant-proofs"; status=1; }; \
