@@ -426,6 +426,9 @@ ports. Each was also run as a mutant in a scratch build, and every run passed.
   way land with the value the engine was writing. The specification does not
   say whether such a write lands, and every preparation writes each
   sensitivity word before reading it.
+* Bit 4 of the status writer's end pointer for a ``RESET_STATUS`` held at 0.
+  ``RESET_STATUS`` is always the first packet written after the buffer
+  pointers clear, so its end pointer is always 2 and bit 4 is never set.
 * Operand A from the register file and tag bits 5 to 9 are dead in lane 3.
   Lane 3 has no work in the model phase, the only phase that reads operand A
   from the register file, and its sums go only to the QP stage, which reads
