@@ -27,10 +27,11 @@ covers it. Runs are named as in ``runs/``.
      - serious
      - one reset group for the whole packet path, cleared on both sides
        before either side leaves reset; a start-of-packet bit on the link;
-       headers with sync and length; ``RESET_STATUS`` after every reset
+       headers with sync and length; ``RESET_STATUS`` after every reset,
+       its core-reset bit kept until the host has taken it
      - bench runs ``reset_fabric``, ``reset_core``, ``reset_both`` (every
-       word position of a packet, new header in the first cycle after); unit
-       test of the packet path
+       word position of a packet, new header in the first cycle after) and
+       ``reset_report``; unit test of the packet path
    * - DR-02
      - vx = 0 makes the reciprocal infinite and every later step NaN
      - serious
@@ -101,8 +102,9 @@ covers it. Runs are named as in ``runs/``.
        a wrong command
      - minor
      - ``bist_en`` stops the engine in the next cycle with no command and a
-       status report
-     - bench run ``bist``
+       status report; a ``REFERENCE`` or ``WARM_START`` open when memory
+       test starts is discarded
+     - bench runs ``bist`` and ``bist_packet``
    * - R2-1
      - a warm-start packet while the engine waits replaces s_0 and u, so the
        command mixes the new u with the old gradient

@@ -79,13 +79,13 @@ The 3% static IR-drop limit of each rail covers the whole path from the chip's
 supply to the block's cells, so it is shared between the chip and the block.
 The chip's drop down to the feed points adds to the block's own drop from the
 feed points to its cells. Under the feed-point assumption above, the block's
-own share is 0.044% on each of ``VDD`` and ``VSS`` (sign-off run r19), which
-leaves the chip's grid, bumps and package about 2.95% of each rail down to the
-block's TopMetal1 feed points.
+own share is at most 0.038% of either rail in release 1.4 (sign-off, run
+r25), which leaves the chip's grid, bumps and package about 2.95% of each
+rail down to the block's TopMetal1 feed points.
 
-The block draws 66.17 mW in the base revision and 66.18 mW in revision
+The block draws 64.92 mW in the base revision and 64.93 mW in revision
 B on the sustained workload at 155 MHz, by sign-off's power check at the
-typical corner (run r19). Release 1.1 drew 86.1 mW. Most of the difference is
+typical corner (run r25). Release 1.1 drew 86.1 mW. Most of the difference is
 clock power: from release 1.2 every register group of 8 bits or more has a
 clock gate of its own, and the die-wide spare flops are stopped in functional
 mode. A workload that keeps the lanes busier draws more, since the lanes'
@@ -98,13 +98,13 @@ Clocks and resets
 balanced core tree as the two neighbours, because the west and east budgets
 count from the mean clock arrival at the block's port registers. The chip tree
 should balance its other leaves against the block's own insertion delay. On
-the layout of release 1.2 (run r19) ``clk_core`` reaches every flop and SRAM
-clock pin of the base revision in 1.677 to 2.170 ns at the slow corner, with
-0.493 ns of skew, and those of revision B in the same 1.677 to 2.170 ns. The
-earliest sinks are the revision-B spare flops, whose leaves stand higher in
-the tree. Release 1.1 had 1.786 to 2.238 ns and
-release 1.0.1 1.702 to 2.006 ns, so a chip balanced to an earlier release
-must be balanced again for 1.2.
+the layout of release 1.4 (run r25) ``clk_core`` reaches every flop and SRAM
+clock pin of the base revision in 1.683 to 2.101 ns, with 0.418 ns of skew at the slow corner, with the wires
+extracted as sign-off extracts them at that corner, and those of revision B
+in 1.683 to 2.162 ns, with 0.479 ns of skew. Every release is laid out anew, so a chip balanced to an earlier
+release must be balanced again for 1.4. The figures of releases 1.0.1 to
+1.3.1 in the run records were taken at the nominal wire capacitance, which
+reads 8 to 12 % early against this extraction (run r25).
 The block's limit is 3.0 ns. The timing models carry the tree's delay as
 clock-tree arcs on both clock pins, so chip timing with the models sees it.
 ``clk_fabric`` (100 MHz) enters at the north edge, is asynchronous to
@@ -238,30 +238,25 @@ differences that the chip sees are these:
 * With the chip's TopMetal2 straps at the same 180 um pitch and offsets, the
   block has 684 feed points on each of ``VDD`` and ``VSS``.
 * ``clk_core`` reaches every flop and SRAM clock pin of the base revision in
-  1.752 to 2.195 ns, with 0.443 ns of skew, and of revision B in 1.752 to
-  2.196 ns, with 0.445 ns (run r24), at the slow corner. A chip balanced to
-  release 1.2 must be balanced again for the derivative.
-* The steering bound registers' clock gate (``u_port.u_regs.u_step_gate``)
-  takes its clock from a higher net of the tree than the tree builder gave it,
-  so the 200 registers behind it arrive at 2.049 to 2.176 ns instead of 2.288
-  to 2.415 ns (ECO's estimate at sign-off's extraction). This is inside the
-  block and changes nothing at its pins.
-* Static IR drop: 0.050 % on ``VDD`` and 0.038 % on ``VSS`` in the base
-  revision (run r24), within the same share as above.
-* Power on the sustained workload: 67.67 mW in the base revision and
-  67.67 mW in revision B (run r24).
+  2.010 to 2.389 ns, with 0.379 ns of skew, and of revision B in the same 2.010 to 2.389 ns (run r25), at the slow
+  corner with sign-off's extraction. A chip balanced to the release outline
+  must be balanced again for the derivative.
+* Static IR drop: 0.043 % (VDD), 0.046 % (VSS) in the base revision (run r25), within the same
+  share as above.
+* Power on the sustained workload: 66.45 mW in the base revision and
+  66.46 mW in revision B (run r25).
 
-Both revisions of the derivative give ``SIGNOFF PASS`` (run r24): the base at
-+0.097 ns of setup and +0.034 ns of hold, and revision B, wired from the
-base's spares by metal alone, at +0.097 ns and +0.033 ns of hold. Revision B's
-worst path through its cone reads +0.136 ns in its own report. The setup
-margin of both is below release 1.2's +0.208 ns, on the model evaluator's
-sequencer paths, so the derivative has less room than release 1.2 for a later
-metal change on those paths.
+Both revisions of the derivative give ``SIGNOFF PASS`` (run r25): the base at
++0.066 ns of setup and +0.047 ns of hold, and revision B, wired from the
+base's spares by metal alone, at +0.066 ns and +0.047 ns of hold. Revision B's
+worst path through its cone reads +0.099 ns in its own report. The setup
+margin of both is below the release outline's +0.180 ns, on the model
+evaluator's datapath, so the derivative has less room than the release
+outline for a later metal change on those paths.
 
 The hand-off views of all four designs are written by ``make signoff``, each
-under ``build/handoff/DESIGN``. Those of release 1.3.1 came from the clean
-build of run r24, in which all four designs gave ``SIGNOFF PASS`` at the
+under ``build/handoff/DESIGN``. Those of release 1.4 came from the clean
+build of run r25, in which all four designs gave ``SIGNOFF PASS`` at the
 release bars.
 
 Hand-off views
@@ -329,11 +324,13 @@ clock arrival. The hand-off constraints are therefore written back by the
 router after it has read them on the routed layout at the slow corner, so each
 port budget names its reference register pin and the file sources nothing.
 
-The views of both revisions were built from the layouts of release 1.2 (run
-r19) and read back. Each abstract has the 501 signal pins and ``VDD`` and
+The views of both revisions were built from the layouts of release 1.4 (run
+r25) and read back. Each abstract has the 501 signal pins and ``VDD`` and
 ``VSS`` on TopMetal1, each timing model has the 501 ports, and the fast model
 is the faster on every figure of the table. The two revisions differ in the
-clock's minimum period, by the ECO's paths.
+clock's minimum period, by the ECO's paths. The derivative's models are read
+the same way (base slow: ``cmd_valid`` 4.19 and 4.78 ns, ``pkt_out_valid``
+2.02 ns, minimum period 6.28 ns; revision B's minimum period 6.35 ns).
 
 .. list-table::
    :header-rows: 1
@@ -344,20 +341,20 @@ clock's minimum period, by the ECO's paths.
      - B slow
      - B fast
    * - ``cmd_valid`` after ``clk_core``, early and late
-     - 3.79, 4.79 ns
-     - 1.44, 1.87 ns
-     - 3.79, 4.79 ns
-     - 1.44, 1.87 ns
+     - 3.15, 3.66 ns
+     - 1.25, 1.38 ns
+     - 3.15, 3.66 ns
+     - 1.25, 1.38 ns
    * - ``pkt_out_valid`` after ``clk_fabric``, early
-     - 2.25 ns
-     - 0.93 ns
-     - 2.25 ns
-     - 0.93 ns
+     - 1.78 ns
+     - 0.72 ns
+     - 1.78 ns
+     - 0.72 ns
    * - minimum period of ``clk_core``
-     - 6.25 ns
-     - 2.52 ns
-     - 6.45 ns
+     - 6.31 ns
      - 2.60 ns
+     - 6.40 ns
+     - 2.62 ns
 
 The figures are at the smallest input slew and load of each table. The two
 SPEF files of a revision differ only in their capacitance, by the ratio

@@ -364,7 +364,7 @@ are from sign-off's power check and the routed DEF of each release.
    * - clock tree buffer power
      - 18.26 mW
      - 13.55 mW
-   * - insertion at the slow corner, skew (own script)
+   * - insertion at the slow corner, skew (own script, nominal wire capacitance)
      - 1.786 to 2.238 ns, 0.452 ns
      - 1.677 to 2.170 ns, 0.493 ns
    * - sustained-workload power
@@ -688,13 +688,13 @@ r21 and r22).
 Layout figures
 ~~~~~~~~~~~~~~
 
-The figures below come from the base revision of release 1.2 (run r19), the
-four-lane RTL with the spare cells and the clock gates of release 1.2, built
-by ``make signoff`` from a clean checkout through routing, the timing ECO
-stage and the GDS. Timing, clock and placement figures are sign-off's, on the
-extracted layout, except the insertion at every flop and SRAM pin, which is
-the project's own clock check. The global route and the timing ECO figures
-come from the layout's logs of those two stages.
+The figures below come from the base revision of release 1.4 (run r25), the
+four-lane RTL with the spare cells, the clock gates and the repaired port
+unit, built by ``make signoff`` from a clean checkout through routing, the
+timing ECO stage and the GDS. Timing, clock and placement figures are
+sign-off's, on the extracted layout, except the insertion at every flop and
+SRAM pin, which is the project's own clock check. The global route and the
+timing ECO figures come from the layout's logs of those two stages.
 
 .. list-table::
    :header-rows: 1
@@ -704,38 +704,36 @@ come from the layout's logs of those two stages.
    * - die, core
      - 2,410.56 x 1,735.02 um, 2,370.24 x 1,689.66 um
    * - utilization, cells and macros over the core
-     - 61.7 % at the floorplan, 65.8 % after routing
+     - 61.7 % at the floorplan, 65.5 % after routing
    * - cells placed, standard-cell area
-     - 114,401 (fill not counted), 1.943 mm\ :sup:`2`
+     - 114,305 (fill not counted), 1.929 mm\ :sup:`2`
    * - setup slack at the slow corner, func and shift
-     - +0.208 ns and +1.050 ns to the registers, +0.430 ns and +0.287 ns to
+     - +0.180 ns and +0.814 ns to the registers, +0.486 ns and +0.263 ns to
        the outputs, no failing endpoint
    * - hold slack at the fast corner, func and shift
-     - +0.058 ns and +0.058 ns
-   * - ``clk_core`` latency and skew at the registers
-     - 2.06 ns, 0.441 ns (slow corner)
+     - +0.060 ns and +0.060 ns
+   * - ``clk_core`` mean arrival at the port registers, port skew
+     - 1.86 ns, 0.097 ns (slow corner)
    * - ``clk_core`` insertion at every flop and SRAM clock pin, slow corner
-     - 1.677 to 2.170 ns, skew 0.493 ns (limits 3.0 and 0.6 ns)
+     - 1.683 to 2.101 ns, skew 0.418 ns (limits 3.0 and 0.6 ns)
    * - clock slew at the typical corner
-     - 64.6 ps
-   * - port skew
-     - 0.094 ns (``clk_core``, slow corner)
+     - 68.6 ps
    * - global route
-     - no gcell edge short of tracks, 0.8 % of the die above 100 %
+     - no gcell edge short of tracks, 1.2 % of the die above 100 %
    * - router violations after the timing ECO
      - 0
    * - wire length
-     - 8.87 m
+     - 8.86 m
 
 Global routing counts its usage against the capacity left after the layer
-adjustments given under Routing. It ends with Metal2 at 63.33 %, Metal3 at
-53.35 %, Metal4 at 56.99 % and Metal5 at 38.62 % of that capacity. The
-tightest window, (1238.4, 1166.4) to (1267.2, 1195.2) um, asks for 111 % of
+adjustments given under Routing. It ends with Metal2 at 63.71 %, Metal3 at
+53.21 %, Metal4 at 57.26 % and Metal5 at 38.58 % of that capacity. The
+tightest window, (1252.8, 1224.0) to (1281.6, 1252.8) um, asks for 110 % of
 what detailed routing can fill, but no gcell edge there is short of real
 tracks, and detailed routing ends with no violation.
 
-The timing ECO stage added one buffer, resized 135 cells, moved none and
-rerouted 351 nets. At its own reading on the routed extraction, it took the
-worst setup slack from -0.304 ns (TNS -0.614 ns) to +0.209 ns. Every check of
-sign-off passes on this layout, in the full sign-off run and in the release
-run, DRC and LVS with the main rule deck.
+The timing ECO stage added four buffers (one for a slew, three for hold),
+resized 57 cells, moved two and rerouted 161 nets. At its own reading on the
+routed extraction, it took the worst setup slack from -0.225 ns (TNS
+-0.411 ns, on ``cmd_data[12]`` and the BIST read pick) to +0.181 ns. Every check of sign-off
+passes on this layout, DRC and LVS with the main rule deck.

@@ -394,7 +394,9 @@ On the four-lane RTL the sign-off draw catches 28 of 30 mutants over all
 modules and 17 of 20 in control logic, and the runs cover 99.5% of the lines
 and 98.7% of the branches. On revision B's patched RTL the draw over all
 modules catches 26 of 30 (86.7%, against the limit's 85%), and 17 of 20 in
-control logic (run r22, both releases). Two cases of ``fp_edges`` answer mutants that the
+control logic (run r22, both releases). On the repaired port unit (run r25)
+the draw over all modules catches 26 of 30 and 17 of 20 in control logic, with
+99.5% of the lines and 98.8% of the branches covered. Two cases of ``fp_edges`` answer mutants that the
 earlier runs let through.
 Its momentum factor of five significant bits puts some of the QP stage's
 momentum products on exact ties, so a sticky bit that the stage's multiplier
@@ -524,6 +526,11 @@ seconds on one core of the build machine.
      - 3.3
      - 13.7
      - pass
+   * - ``port_repairs``
+     - 647 us
+     - 2.0
+     - 11.2
+     - pass
 
 The nine runs took 21.2 s together in Verilator, with a load average of
 about 5 on the build machine, within the aim of 40 s. The four-state
@@ -535,6 +542,13 @@ assertion message. Every run other than the workload also passed with seeds
 ``workload_flagged`` was added later. Its row comes from sign-off's bench
 check and from its own four-state run, and in that check the ten runs took
 19.6 s together.
+
+``port_repairs`` was added with the port repair (run r25). Its row gives the
+sums of its three parts, each run alone (``bist_packet`` 215 us, 0.67 s and
+3.7 s; ``reset_report`` 68 us, 0.20 s and 0.4 s; ``out_handshake`` 364 us,
+1.13 s and 7.1 s), and each part also passed with seeds 2 to 6. With it the
+eleven runs of sign-off's bench check passed in the release build's sign-off
+runs.
 
 The workload's steps take 24,745 cycles from the state to the command and
 51,921 or 51,922 to the next ``PREP_DONE``.

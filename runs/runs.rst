@@ -247,3 +247,17 @@ Each run has its own record in this folder.
      - 0 (router, main deck and extra rules, both designs)
      - 70.5 % after routing, 67.67 mW
      - 114,568 placed
+   * - r25
+     - port repair and clock check at the slow corner's extraction; all four
+       designs from synthesis to GDS and sign-off (one relayout of the
+       release outline after a floorplan-check failure); clean build of
+       release 1.4
+     - release +0.180 base, +0.090 revision B; compact +0.066 base, +0.066 revision B
+       (sign-off)
+     - 0
+     - +0.060, +0.060, +0.047, +0.047 sign-off
+     - release 110 %, 1.2 %; compact 116 %, 2.9 %; no gcell edge short of
+       tracks
+     - 0 (router and main deck, all four)
+     - release 65.5 % after routing, 64.92 mW; compact 70.2 %, 66.45 mW
+     - 114,305 and 114,579 placed
