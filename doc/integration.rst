@@ -116,9 +116,10 @@ synchronizes their release itself. In scan test, ``test_mode`` must be high
 so that the reset pins reach the flops directly. A fabric reset alone leaves
 the engine and its step running, and the host sees the packet link come back
 with a reset status packet. A core reset stays reported until the host has
-taken its reset status packet, and a fabric reset that comes just after the
-take can make it reported twice, which the host must accept. A memory-lost
-report is kept in the same way (interface document, section Resets).
+taken its reset status packet. A memory-lost report is kept in the same way.
+A fabric reset that comes just after the host takes either report can make it
+reported twice, which the host must accept (interface document, section
+Resets).
 
 Port budgets
 ------------

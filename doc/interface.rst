@@ -548,9 +548,12 @@ core reset drops a ``MEMORY_LOST`` that has not been taken, and its own
 
 The engine learns of a take through the clock-domain crossing, a few core
 cycles late. If a fabric reset starts within about one fabric cycle after the
-host takes the last word of a ``RESET_STATUS`` with bit 0 set, or before the
-core side has seen that word taken, bit 0 is reported a second time (payload
-1 and then 3). A host must accept this.
+host takes the last word of a ``RESET_STATUS`` with bit 0 set or of a
+``MEMORY_LOST``, or before the core side has seen that word taken, that
+report is sent a second time (bit 0 as payload 1 and then 3, ``MEMORY_LOST``
+after the next ``RESET_STATUS``). A host must accept this. A second
+``MEMORY_LOST`` only asks again for the references and warm start that the
+host sends after a memory test anyway.
 
 Memory test
 -----------

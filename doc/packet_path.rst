@@ -424,7 +424,7 @@ cycles to come through its synchronizer and then sets bit 0 again or makes
 ``MEMORY_LOST`` pending again. The next ``RESET_STATUS`` then carries bit 0,
 with bit 1 after a fabric reset, and ``MEMORY_LOST`` follows it. A take that
 the core side has not seen by then counts as lost, which gives the second
-report of bit 0 that the interface allows.
+report of bit 0 or of ``MEMORY_LOST`` that the interface allows.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -71,7 +71,9 @@ Checks in every run
   each reset of the packet path. After every reset ``RESET_STATUS`` comes
   first, and its payload names the resets asserted since the last report
   that the host took whole. Bit 0 once more is accepted only after a fabric
-  reset that fell within 20 ns of the host taking a report with bit 0.
+  reset that fell within 20 ns of the host taking a report with bit 0. No run
+  starts a fabric reset just after the host takes a ``MEMORY_LOST``, so the
+  second ``MEMORY_LOST`` that the interface allows there is not exercised.
 * ``READ_DATA`` only in answer to a ``CFG_READ``.
 * A word offered on ``pkt_out_valid`` and not taken stays offered, unchanged,
   at the next fabric edge, and ``pkt_out_valid`` is low at the edge after a
